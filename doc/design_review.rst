@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and again later by a second
+reading of the plan. Each failing case below was worked through by hand. The plan was changed as stated, and the
+last column names the test or run that covers the case. Bench runs are those of ``designs/kcd.json``, listed in
+the verification chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-bit fill generation wraps after two updates while the first DMA response is still outstanding, and the
+       stale response then installs a context two updates old.
+     - serious
+     - Each slot has at most one issue outstanding. A fill marked for replay keeps its slot and is issued again only
+       after the answer to the earlier issue has come back and been dropped.
+     - message model; bench run ``coherence`` (300-cycle DMA latency, two updates 8 cycles apart)
+   * - R2
+     - A core reset with fills at DMA lets a response from before the reset install under a new key.
+     - serious
+     - The DMA fill channel must be idle or reset with ``rst_core_n``. Responses in reset, or for fills that are not
+       outstanding, are dropped, and the latter are counted.
+     - bench run ``reset_core`` (minimum-length reset in mid-traffic, request in the first cycle after, stray
+       response dropped and counted)
+   * - R3
+     - A second update of a key under update opens its own transaction and misses a fill that the first transaction
+       then answers with the older context.
+     - serious
+     - An update of a key with a transaction in flight waits at the update input with ``upd_ready`` low.
+     - message model (no sharer holds an older context); bench run ``coherence``
+   * - R4
+     - Three keys on one directory set evict each other's entries while their fills are at DMA, and no fill ever
+       installs.
+     - serious
+     - Pending bit per sharer, set when the fill is forwarded and cleared by the fill-done notice. An entry with a
+       pending bit or a transaction is never a victim, and a fill that finds no victim waits.
+     - message model (every fill installs); bench run ``evict``
+   * - R5
+     - A lookup that reads the tags one slot before an install misses and fills the same key into the other way.
+     - serious
+     - A lookup whose set matches an install in the same or the previous slot replays as a raced request, and a miss
+       never fills a key that is valid or being filled in its set.
+     - pipeline assertion (no key in both ways); bench run ``coherence``
+   * - R6
+     - Requests already inside the pipeline when ready falls overrun the replay queue and fill table.
+     - serious
+     - Ready falls early enough to absorb every request in flight, with a skid in front of S0.
+     - pipeline assertions; bench run ``backpressure`` (20 back-to-back misses with DMA withheld)
+   * - R7
+     - Eight updates in one bank and a fill that needs an eviction deadlock the bank, since no retirement write-back
+       is ever granted.
+     - serious
+     - Write-backs take the bank port ahead of new operations, and a blocked operation leaves the bank pipeline for
+       a hold register at its crossbar input.
+     - bank model (no deadlock with eight transactions); bench run ``evict``
+   * - R8
+     - The west pipelines' verdicts cannot meet the 555 ps output budget from the partition's S4 register.
+     - serious
+     - The verdicts are registered again in the east channel of the top, for a hit latency of 6 cycles.
+     - top-level setup in func mode at the slow corner; flat timing script; bench figure ``hit_latency_cycles``
+   * - R9
+     - The planned outlines exceed the 53% starting utilization.
+     - serious
+     - Outlines of 132 x 100 um and 56 x 194 um, recomputed from the first synthesis.
+     - floorplan check script on the placed partitions
+   * - R10
+     - The area left free beside the tag write-enable logic is too small for the ECO.
+     - serious
+     - A 50% partial placement blockage beside the tag write-enable module.
+     - floorplan check script (free area); ECO run's count of added and moved cells
+   * - S1
+     - Fill-done notices queue behind held fills that wait for the pending bits those notices would clear, so the
+       directory deadlocks.
+     - serious
+     - Notices have their own path into the directory, served ahead of fills, and a notice is also sent when an
+       invalidated fill's response is dropped.
+     - message model; bench run ``evict`` (four keys on one directory set)
+   * - S2
+     - A retirement write-back is overwritten by the write-back of an operation already in the bank pipeline.
+     - serious
+     - Retirement write-backs are prioritized read-modify-write operations through D1 to D3 with the same bypass.
+     - bank model; bench run ``coherence``
+   * - S3
+     - A reissued fill names its old victim again and removes a live sharer from the directory.
+     - serious
+     - Reissued fills carry no victim, and the directory drops a sharer only if its recorded way equals the way
+       named.
+     - message model; bench run ``coherence``
+   * - S4
+     - The interface did not say who writes the new context to memory, so a fill after an update could cache the
+       old context.
+     - serious
+     - The command processor makes the new context visible to DMA reads before it raises ``upd_valid``.
+     - interface specification, context update port; DMA model of the bench; message model
+   * - S5
+     - The east pipelines' ready registers cannot meet the 445 ps output budget at the west pins.
+     - serious
+     - Ready is registered again in the top beside the west pins, with the skid and thresholds enlarged for the
+       extra cycle.
+     - top-level setup on ``req*`` at the slow corner; bench run ``backpressure``
+   * - S6
+     - A "no context" answer is not stored, so a replayed request passes on an invalidated key.
+     - serious
+     - A no-context bit in the tag SRAM word, returned by the checker as status no context.
+     - bench run ``coherence`` (invalidate key with a waiting fill)

@@ -1,0 +1,409 @@
+Sistrum-KCD interface specification
+===================================
+
+Sistrum-KCD checks the memory key of each scatter-gather element of an RDMA NIC against a cached key context and
+returns a verdict. Four validation pipelines each take one request per core cycle. A directory keeps the four
+pipeline caches coherent with the context updates of the command processor, and a DMA port fetches contexts that
+are not cached. This chapter specifies everything that is seen at the ports and registers of the top level
+``kcd``. Bit positions are given with bit 0 as the least significant bit of each bus. All widths and positions
+are also declared in ``rtl/kcd_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - Core clock, 900 MHz (1.111 ns) in functional mode, 100 MHz in scan shift. Every port except AHB-Lite is
+       synchronous to it.
+   * - ``clk_fab``
+     - Fabric clock, 500 MHz (2.0 ns), asynchronous to ``clk_core``. The AHB-Lite port is synchronous to it.
+   * - ``rst_core_n``
+     - Core-domain reset, asynchronous, active low.
+   * - ``rst_fab_n``
+     - Fabric-domain reset, asynchronous, active low.
+   * - ``scan_en``, ``test_mode``
+     - Scan shift enable and test mode. Both must be low in functional operation.
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - Four core scan chains and one fabric chain.
+
+Each reset is synchronized in its own domain by two flip-flops and then acts as a synchronous reset. It takes
+effect at the second rising edge of its clock after assertion and is released at the second rising edge after
+deassertion. The minimum assertion time of either reset is 20 ns, which covers 18 core cycles and 10 fabric
+cycles. That length clears the synchronizers, the core pipelines and the four-phase handshake between the domains.
+The two resets may be asserted together or alone, in any order, and at any time.
+
+A core-domain reset alone clears the four pipelines, the directory, the top's fill, invalidation and verdict paths
+and the event counters. While it is in effect ``req<i>_ready``, ``upd_ready``, ``fill_req_valid`` and
+``verdict<i>_valid`` are low, and every fill response is dropped without being counted. After the release the
+directory clears its four banks in 256 core cycles and holds ``upd_ready`` low until then. Requests are accepted
+from the first cycle after the release, and their misses wait until the directory is ready. The fabric domain
+keeps its registers. An AHB-Lite access to a core-domain register that is in progress, or that starts while the
+core domain is in reset, ends with an ERROR response.
+
+A fabric-domain reset alone clears the AHB-Lite slave and the ``SCRATCH`` register. The core domain is not
+disturbed, and a counter read that was in progress is abandoned without effect. While the fabric domain is in
+reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The first transfer after the release is served normally.
+
+Fill IDs restart after a core reset. The DMA engine's fill channel must therefore be idle or reset together with
+``rst_core_n``. A response that arrives after the release for a fill issued before the reset is dropped and counted
+as a dropped return, but it can match a new fill with the same ID, which the system must prevent.
+
+Port summary
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Width
+     - Handshake
+     - Edge
+   * - Requests 0 to 3
+     - ``req<i>_valid``, ``req<i>_ready``, ``req<i>_data``
+     - 172
+     - valid/ready
+     - west
+   * - Verdicts 0 to 3
+     - ``verdict<i>_valid``, ``verdict<i>_data``
+     - 88
+     - valid only
+     - east
+   * - Fill request
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_data``
+     - 40
+     - valid/ready
+     - north
+   * - Fill response
+     - ``fill_rsp_valid``, ``fill_rsp_data``
+     - 160
+     - valid only
+     - north
+   * - Context update
+     - ``upd_valid``, ``upd_ready``, ``upd_data``
+     - 168
+     - valid/ready
+     - south
+   * - AHB-Lite slave
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - 32
+     - AHB-Lite on ``clk_fab``
+     - south
+
+A valid/ready transfer takes place at a rising edge of ``clk_core`` at which both valid and ready are high. A sender
+must hold valid and data until the transfer. Every ready output is driven from a register, and no output depends
+combinationally on an input.
+
+Keys and contexts
+-----------------
+
+A memory key has 32 bits. Bits 23:0 are the key index, which names the context, and bits 31:24 are the variant,
+which must match the context's variant. A context has 128 bits and a separate 4-bit access field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context bits
+     - Field
+   * - 63:0
+     - Base virtual address of the region
+   * - 95:64
+     - Length of the region in bytes
+   * - 119:96
+     - Protection domain
+   * - 127:120
+     - Variant
+
+Request port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Tag, returned in the verdict
+   * - 47:16
+     - Key (index 39:16, variant 47:40)
+   * - 111:48
+     - Virtual address
+   * - 143:112
+     - Length in bytes
+   * - 147:144
+     - Requested access
+   * - 171:148
+     - Protection domain
+
+Each accepted request receives exactly one verdict on the verdict port of the same number. Tags are not
+interpreted and need not be unique.
+
+``req<i>_ready`` is driven by a register beside the west pins. It is low while the pipeline's skid, replay queue
+or fill table is close to full, and it may be low for a few cycles after a fill install or replay takes the
+pipeline's access slot. A sender may keep ``req<i>_valid`` high at any time.
+
+Verdict port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Tag of the request
+   * - 19:16
+     - Status
+   * - 23:20
+     - Granted access
+   * - 87:24
+     - Offset of the address from the region base
+
+``verdict<i>_valid`` is high for one cycle for each verdict. The port cannot be stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Condition
+   * - 0
+     - pass
+     - every check below passes
+   * - 1
+     - no context
+     - the key index has no context
+   * - 2
+     - variant mismatch
+     - request variant differs from the context variant
+   * - 3
+     - domain mismatch
+     - request protection domain differs from the context's
+   * - 4
+     - access denied
+     - a requested access bit is not granted
+   * - 5
+     - out of bounds
+     - offset bits 63:32 are not zero, or offset bits 31:0 plus the length exceed the region length
+
+The first condition that holds, in the order of the table, gives the status. The offset is the virtual address
+minus the base, modulo 2\ :sup:`64`. The sum of offset bits 31:0 and the length is formed in 33 bits, so a region of
+length L admits the byte range from the base up to the base plus L. For the status no context, the granted access
+and the offset are zero. For every other status, the granted access is the context's access field and the offset
+is computed as stated.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request that hits, with no fill install or replay waiting in its pipeline, is transferred at edge E and has its
+verdict valid after edge E+6, so the verdict is seen at the east pins six cycles after the request was seen at the
+west pins. Each pipeline accepts one request per cycle and returns one verdict per cycle on hits, so the engine
+serves four lookups per core cycle. It does so while the context-update port accepts one update every eight cycles,
+provided that the updates name keys that the lookups do not use. A miss, a raced request and a request that waits
+for a set return their verdicts later. Verdicts of one port may therefore come in another order than their
+requests.
+
+Fill request and response ports
+-------------------------------
+
+A miss is sent to the DMA engine as a fill request. The DMA engine reads the context from memory and returns it on
+the fill response port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill request bits
+     - Field
+   * - 0
+     - Generation
+   * - 5:1
+     - Slot
+   * - 7:6
+     - Pipeline
+   * - 39:8
+     - Key
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill response bits
+     - Field
+   * - 7:0
+     - Fill ID, as in the fill request
+   * - 11:8
+     - Status. 0 means the context is valid. Any other value means that the key has no context.
+   * - 15:12
+     - Access
+   * - 31:16
+     - Reserved, ignored
+   * - 159:32
+     - Context
+
+The DMA engine returns exactly one response for each fill request, with the same fill ID, after any latency of
+one cycle or more and in any order. At most 64 fills are outstanding at once (16 for each pipeline).
+``fill_rsp_valid`` cannot be refused, and at most one response can be given in each cycle. A response whose fill
+ID is not outstanding, or which carries the other generation, is dropped and counted as a dropped return. The
+engine never sends two fill requests with the same fill ID while the first is outstanding.
+
+Context update port
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update bits
+     - Field
+   * - 3:0
+     - Opcode. 1 writes the context, 2 invalidates the key. Other codes are accepted, counted and have no effect.
+   * - 7:4
+     - Access
+   * - 39:8
+     - Key (the variant bits 39:32 are not used)
+   * - 167:40
+     - Context
+
+The command processor must make the new context, or its removal, visible to DMA reads before it raises
+``upd_valid``. The engine never writes memory. A fill that the DMA engine serves after the update has been offered
+therefore returns the new context.
+
+An update takes effect at every request port within 256 core cycles of its transfer. A lookup of the same key index
+that is transferred inside that window may be answered from the old or the new context. A lookup transferred later
+is answered from the new context. An "invalidate key" update makes later lookups of the key return no context until
+a later "write context" update of that key. Updates of one key take effect in the order of their transfers.
+
+``upd_ready`` is low while the update input register is occupied, during and after a core reset until the
+directory has cleared its banks, and while all eight update transactions are busy.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` is high. It accepts only 32-bit transfers at word-aligned
+addresses. A transfer of another size, to an unmapped address or a write to a read-only register ends with the
+two-cycle ERROR response. ``BUSY`` transfers are answered with a zero-wait OKAY response. Registers in the fabric
+domain answer without wait states. Registers in the core domain are reached by a four-phase request and
+acknowledge handshake with a held data word, and ``ahb_hreadyout`` stays low until the acknowledgment returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - Reads 0x4B434430
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - fabric
+     - Bit 0 is high when the core domain is out of reset and the directory has cleared its banks. Other bits read 0.
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - fabric
+     - 32 bits with no effect, reset to 0
+   * - 0x00C
+     - ``COUNTER_CLEAR``
+     - WO
+     - core
+     - Writing 1 to bit 0 clears every event counter. Reads return 0 without error.
+   * - 0x010 to 0x02C
+     - ``COUNTER0`` to ``COUNTER7``
+     - RO
+     - core
+     - Event counters, 32 bits, wrapping
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Offset
+     - Counts
+   * - 0
+     - 0x010
+     - lookups that hit a valid entry, including hits on an entry with no context
+   * - 1
+     - 0x014
+     - misses that allocate or join a fill
+   * - 2
+     - 0x018
+     - fill returns installed in a cache
+   * - 3
+     - 0x01C
+     - replays issued from the replay queues
+   * - 4
+     - 0x020
+     - invalidations delivered to the pipelines
+   * - 5
+     - 0x024
+     - updates accepted at the update port
+   * - 6
+     - 0x028
+     - directory entries evicted while they had sharers
+   * - 7
+     - 0x02C
+     - fill returns dropped (not outstanding, other generation, or answering a fill marked for replay)
+
+Every counter sums the four pipelines. A counter read returns the value of some cycle between the start of the
+access and its end. A clear and an event in the same cycle leave the counter at zero.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests of one port, same key
+     - Both are answered. A request that arrives while a fill of its key is outstanding joins that fill.
+   * - Requests of different ports, same key
+     - Each pipeline fills and caches the key on its own.
+   * - Lookup and update of the same key index
+     - Old or new context inside the 256-cycle window, new context after it.
+   * - Two updates of the same key
+     - They take effect in transfer order. The second waits in the update input with ``upd_ready`` low until the
+       first has retired.
+   * - Update and fill of the same key
+     - A fill that meets the update in the directory waits and is answered from the update (status no context for
+       an invalidate). A fill issued before the update is invalidated and issued again.
+   * - Third miss on a cache set whose two ways are both being filled
+     - It waits in the replay queue until one of the fills installs.
+   * - Many keys on one directory set
+     - A fill for a new key evicts an entry with no fill at DMA, and the evicted key's caches are invalidated. A fill
+       that finds no such entry waits. Every fill is eventually served.
+   * - Invalidation and fill install on the same cache set and way in one cycle
+     - Base revision: the fill installs and is invalidated in the next cycle, before any lookup reads it, and its
+       waiting requests replay and miss again. ECO revision: the install is cancelled and the fill is issued again.
+       The verdicts are the same in both revisions. The counters of installs, replays and dropped returns differ.
+   * - DMA response and directory answer for the same pipeline in one cycle
+     - The DMA response goes first. The directory answer waits in a four-entry queue.
+   * - Counter read and counted event in one cycle
+     - The order is free.
+   * - Counter clear and counted event in one cycle
+     - The counter is zero.
+
+Minimum lengths and tests of reset
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Clears
+   * - ``rst_core_n``
+     - 20 ns
+     - pipelines, directory, top core logic, counters, core side of the clock-crossing handshake
+   * - ``rst_fab_n``
+     - 20 ns
+     - AHB-Lite slave, ``SCRATCH``, fabric side of the clock-crossing handshake

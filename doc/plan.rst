@@ -1,0 +1,176 @@
+Sistrum-KCD design specification
+================================
+
+Sistrum-KCD is the key-context coherence engine of a four-pipeline RDMA NIC. Each of four validation pipelines
+checks the memory key of one scatter-gather element per core cycle against a cached key context and returns a
+verdict. A directory keeps the four caches coherent with the context updates of the command processor. The engine
+is built in ASAP7 for a 900 MHz core clock at the SS corner (0.63 V, 100 C). What is seen at the ports and registers
+is specified in the interface chapter. This chapter gives the partitioning, the pipelines, the coherence rules, the
+floorplan, the clocks and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - Validation pipeline
+     - ``kcd_vpipe``
+     - ``u_vpipe0`` to ``u_vpipe3``
+     - 22,000 each
+     - 2 x ``fakeram7_256x32`` (tags), 2 x ``fakeram_256x128`` (contexts)
+   * - Directory
+     - ``kcd_dir``
+     - ``u_dir``
+     - 20,000
+     - 4 x ``fakeram_256x64``
+   * - Top
+     - ``kcd``
+     -
+     - 10,000 of its own
+     -
+
+The partitions are hardened once each, and the pipeline is placed four times. The sign-off configurations are
+``signoff/kcd_vpipe.toml``, ``signoff/kcd_dir.toml`` and ``signoff/kcd.toml``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 33 ps
+     - 8 ps
+   * - ``clk_fab`` (top only)
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+The fabric clock is asynchronous to the core clock. The modes are ``func`` and ``shift``. In ``shift`` mode both
+clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are high. Every level has the ports ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out``. The RTL ties the scan outputs low, and the flow stitches the chains.
+
+The resets ``rst_core_n`` and ``rst_fab_n`` are asynchronous at the pins. Each is sampled by a two-flop
+synchronizer in its own domain and then used as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The partitions receive the synchronized core reset. In ``test_mode`` the synchronizer is
+bypassed so that reset is controlled from the pin.
+
+Validation pipeline
+-------------------
+
+The pipeline holds a 512-context, 2-way cache. The set is key index bits 7:0 and the tag is bits 23:8. The tag SRAM
+word holds the tag, the four access bits and a no-context bit. Valid bits (512) and replacement bits (256) are
+flip-flops, so an invalidation never takes an SRAM cycle. The SRAMs are single-port, so one access slot per cycle is
+shared by a new request, a replay and a fill install, in the priority install, replay, new request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - E1
+     - S0
+     - request register at the partition pins, slot arbitration, SRAM address and enables
+   * - E2
+     - S1
+     - SRAMs capture the address, data out about 240 ps later with the 10% derate of the typical-only view
+   * - E3
+     - S2
+     - tag compare on both ways with the valid bits, hit way, 128-bit way mux, registered
+   * - E4
+     - S3
+     - variant, domain and access checks, offset as address minus base
+   * - E5
+     - S4
+     - bounds check, verdict register
+
+The top registers every verdict again in the east channel (E6), so a hit seen at the west pins in cycle 0 leaves
+the east pins in cycle 6, one cycle inside the limit of 7.
+
+A miss joins an outstanding fill of its key, or allocates a fill-table entry and a victim way, and then waits in
+the replay queue. The fill table and the replay queue have ``FILLS`` entries each, the sizing parameter (16, legal
+from 8 to 24). The victim is never a way held by an outstanding fill. When both ways of a set are being filled, a
+third miss on the set waits in the replay queue until one installs. The victim's valid bit is cleared at once, and
+the fill request names the victim key and the way, so that the directory drops the pipeline as a sharer of the
+victim. A lookup whose set matches an install in the same or the previous slot read tags older than the install.
+It replays as a raced request and never allocates a fill, so a key is never held in both ways.
+
+A fill return installs tag and context in one slot and sets the valid bit. The requests that wait for it then replay
+in arrival order, and the pipeline sends the directory a fill-done notice. A notice is also sent for a return that
+answers a fill marked for replay, which is dropped. Each slot has at most one issue outstanding. A fill marked for
+replay keeps its slot and is issued again with the next generation, and without a victim, only after the answer to
+its earlier issue has been dropped and its notice accepted.
+
+An invalidation carries the key index, the way and the transaction number. It clears the valid bit of that set and
+way in one cycle, marks any outstanding fill of the same key for replay, and returns an acknowledgment. The
+invalidation port cannot be refused.
+
+``req_ready`` is a register in the pipeline and is registered again in the top beside the west pins, so requests
+keep arriving for two cycles after the pipeline lowers it. The skid in front of S0 and the free-entry threshold
+are sized for those requests and for the ones already in S0 to S2.
+
+An invalidation that meets a fill install on the same set in the same cycle is handled in one small module
+(``kcd_vpipe_tag_we``) beside the tag SRAM wrappers. In the base revision the fill installs and its valid bit is
+cleared in the next cycle, before any lookup can read it. In the ECO revision the install is cancelled and the fill
+is marked for replay.
+
+Directory
+---------
+
+The directory has four banks of one ``fakeram_256x64`` each. The bank is key index bits 1:0 and the word bits 9:2.
+Each word holds two entries (two ways), for 2,048 entries in all. An entry of 29 bits holds a valid bit, a state
+(stable, update pending, evicting), the tag (index bits 23:10), a 4-bit sharer vector, the cache way of each sharer
+and a pending bit for each sharer. A pending bit is set when that pipeline's fill is forwarded to DMA and cleared by
+its fill-done notice. The directory is inclusive of the four caches.
+
+The crossbar takes the four pipelines' misses and the update input, and the four notice inputs, onto the four
+banks. Each bank takes one operation per cycle. Retirement write-backs come first, then notices, then the other
+requesters in round-robin order. A miss that names a victim becomes two operations in its bank, the victim drop
+and then the fill. The victim shares key index bits 7:0 with the miss, so it lies in the same bank. An operation
+that cannot go on waits in a hold register at its crossbar input and is retried when a transaction retires or a
+pending bit clears.
+
+The bank pipeline reads in D1, compares and merges in D2 on the registered bank data, and writes back in D3. The
+SRAM port takes one read or one write per cycle. An operation on the word of the operation ahead of it takes that
+operation's merged result from the bypass and issues in the next cycle, so the bypass compare and sharer merge
+stay in one cycle. Retirement write-backs pass through D1 to D3 in the same way, so no write-back is lost.
+
+Eight transactions serve updates and evictions. An update looks up its key and sends one targeted invalidation to
+each sharer, marks the entry update pending, and collects the acknowledgments. A fill that reaches an entry under
+update waits in the transaction. When every acknowledgment is in, the retirement write-back makes the entry stable
+with the waiting fills as its sharers, and the waiting fills are answered from the update's own context. A fill
+with no conflict registers its pipeline as a sharer before it is forwarded to DMA. An update of a key that has a
+transaction in flight waits at the update input with ``upd_ready`` low. A fill for a new key on a full set takes
+the way of a victim at once. The victim has no transaction and no pending bit, and has the fewest sharers. Its
+sharers are invalidated through a transaction. A fill that finds no victim waits, so a fill still at DMA is never
+evicted. After reset the directory clears its banks in 256 cycles.
+
+Top
+---
+
+The top holds the fill arbiter (a two-entry queue from each bank onto ``fill_req``), the fill-return distribution
+(``fill_rsp`` registered at the north edge and sent to the pipeline that its fill ID names, ahead of directory
+answers, which wait in a four-entry queue), the invalidation spine (one register beside each pipeline in each
+direction), the ready registers at the west pins, the verdict registers at the east pins, the AHB-Lite slave and
+its registers on ``clk_fab``, and the event counters on ``clk_core`` with their clock crossing.
+
+Coherence models
+----------------
+
+The message protocol and the directory bank pipeline were model-checked before the coherence RTL was written. The
+models chapter gives their contents, what they leave out and their results.

@@ -1,0 +1,680 @@
+const
+  PIPES: 2;
+  KEYS: 3;
+  SLOTS: 3;
+  TRANSACTIONS: 3;
+  UPDATES: 2;
+
+type
+  pipe_t: scalarset(PIPES);
+  key_t: scalarset(KEYS);
+  slot_t: scalarset(SLOTS);
+  way_t: scalarset(2);
+  entry_t: scalarset(2);
+  txn_t: scalarset(TRANSACTIONS);
+  version_t: 0..UPDATES;
+  gen_t: 0..1;
+  count_t: 0..SLOTS;
+  revision_t: enum { base, eco };
+
+  line_t: record
+    valid: boolean;
+    key: key_t;
+    version: version_t;
+  end;
+
+  fill_state_t: enum { slot_free, issued, notifying };
+  fill_t: record
+    state: fill_state_t;
+    key: key_t;
+    way: way_t;
+    gen: gen_t;
+    replay: boolean;
+  end;
+
+  miss_t: record
+    slot: slot_t;
+    victim: boolean;
+    victim_key: key_t;
+  end;
+
+  pipeline_t: record
+    line: array[way_t] of line_t;
+    fill: array[slot_t] of fill_t;
+    miss: array[0..SLOTS-1] of miss_t;
+    misses: count_t;
+    notice: array[0..SLOTS-1] of slot_t;
+    notices: count_t;
+  end;
+
+  return_state_t: enum { no_return, at_dma, returning };
+  return_t: record
+    state: return_state_t;
+    gen: gen_t;
+    version: version_t;
+  end;
+
+  invalidation_t: record
+    valid: boolean;
+    key: key_t;
+    way: way_t;
+  end;
+
+  directory_entry_t: record
+    valid: boolean;
+    key: key_t;
+    updating: boolean;
+    sharer: array[pipe_t] of boolean;
+    way: array[pipe_t] of way_t;
+    pending: array[pipe_t] of boolean;
+  end;
+
+  waiter_t: record
+    valid: boolean;
+    slot: slot_t;
+  end;
+
+  txn_kind_t: enum { txn_idle, txn_update, txn_evict };
+  transaction_t: record
+    kind: txn_kind_t;
+    key: key_t;
+    version: version_t;
+    ack_due: array[pipe_t] of boolean;
+    waiter: array[pipe_t] of waiter_t;
+  end;
+
+  offer_t: record
+    valid: boolean;
+    key: key_t;
+    version: version_t;
+  end;
+
+var
+  revision: revision_t;
+  pipe: array[pipe_t] of pipeline_t;
+  fill_return: array[pipe_t] of array[slot_t] of return_t;
+  invalidation: array[pipe_t] of array[txn_t] of invalidation_t;
+  ack: array[pipe_t] of array[txn_t] of boolean;
+  entry: array[entry_t] of directory_entry_t;
+  txn: array[txn_t] of transaction_t;
+  offer: offer_t;
+  offered: 0..UPDATES;
+  memory: array[key_t] of version_t;
+  retired: array[key_t] of version_t;
+
+-- pipeline queries
+
+function holds(p: pipe_t; k: key_t): boolean;
+begin
+  return exists w: way_t do pipe[p].line[w].valid & pipe[p].line[w].key = k end;
+end;
+
+-- a fill table entry blocks a new fill of its key until its notice is accepted
+function filling(p: pipe_t; k: key_t): boolean;
+begin
+  return exists s: slot_t do
+    pipe[p].fill[s].state != slot_free & pipe[p].fill[s].key = k
+  end;
+end;
+
+function way_reserved(p: pipe_t; w: way_t): boolean;
+begin
+  return exists s: slot_t do
+    pipe[p].fill[s].state != slot_free & pipe[p].fill[s].way = w &
+    (pipe[p].fill[s].state = issued | pipe[p].fill[s].replay)
+  end;
+end;
+
+-- directory queries
+
+function entry_of(k: key_t): boolean;
+begin
+  return exists e: entry_t do entry[e].valid & entry[e].key = k end;
+end;
+
+function busy_key(k: key_t): boolean;
+begin
+  return exists t: txn_t do txn[t].kind != txn_idle & txn[t].key = k end;
+end;
+
+function evicting(k: key_t): boolean;
+begin
+  return exists t: txn_t do txn[t].kind = txn_evict & txn[t].key = k end;
+end;
+
+function sharers(e: entry_t): 0..PIPES;
+var n: 0..PIPES;
+begin
+  n := 0;
+  for p: pipe_t do
+    if entry[e].sharer[p] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function victim_allowed(e: entry_t): boolean;
+begin
+  return entry[e].valid & !entry[e].updating &
+         forall p: pipe_t do !entry[e].pending[p] end;
+end;
+
+function head_fill(p: pipe_t): boolean;
+begin
+  return pipe[p].misses > 0 & !pipe[p].miss[0].victim;
+end;
+
+function head_key(p: pipe_t): key_t;
+begin
+  return pipe[p].fill[pipe[p].miss[0].slot].key;
+end;
+
+-- queues
+
+procedure push_miss(p: pipe_t; s: slot_t);
+begin
+  assert pipe[p].misses < SLOTS "miss queue overflow";
+  pipe[p].miss[pipe[p].misses].slot := s;
+  pipe[p].miss[pipe[p].misses].victim := false;
+  pipe[p].misses := pipe[p].misses + 1;
+end;
+
+procedure pop_miss(p: pipe_t);
+begin
+  for i := 1 to SLOTS - 1 do
+    if i < pipe[p].misses then
+      pipe[p].miss[i - 1] := pipe[p].miss[i];
+    end;
+  end;
+  pipe[p].misses := pipe[p].misses - 1;
+  undefine pipe[p].miss[pipe[p].misses];
+end;
+
+procedure push_notice(p: pipe_t; s: slot_t);
+begin
+  assert pipe[p].notices < SLOTS "notice queue overflow";
+  pipe[p].notice[pipe[p].notices] := s;
+  pipe[p].notices := pipe[p].notices + 1;
+end;
+
+procedure pop_notice(p: pipe_t);
+begin
+  for i := 1 to SLOTS - 1 do
+    if i < pipe[p].notices then
+      pipe[p].notice[i - 1] := pipe[p].notice[i];
+    end;
+  end;
+  pipe[p].notices := pipe[p].notices - 1;
+  undefine pipe[p].notice[pipe[p].notices];
+end;
+
+procedure clear_line(p: pipe_t; w: way_t);
+begin
+  pipe[p].line[w].valid := false;
+  undefine pipe[p].line[w].key;
+  undefine pipe[p].line[w].version;
+end;
+
+procedure forward(p: pipe_t; s: slot_t);
+begin
+  assert fill_return[p][s].state = no_return "second issue outstanding on a slot";
+  fill_return[p][s].state := at_dma;
+  fill_return[p][s].gen := pipe[p].fill[s].gen;
+end;
+
+procedure register(e: entry_t; p: pipe_t; s: slot_t);
+begin
+  entry[e].sharer[p] := true;
+  entry[e].way[p] := pipe[p].fill[s].way;
+  entry[e].pending[p] := true;
+  forward(p, s);
+end;
+
+procedure invalidate(t: txn_t; q: pipe_t; k: key_t; w: way_t);
+begin
+  assert !invalidation[q][t].valid & !ack[q][t] "invalidation slot in use";
+  invalidation[q][t].valid := true;
+  invalidation[q][t].key := k;
+  invalidation[q][t].way := w;
+  txn[t].ack_due[q] := true;
+end;
+
+procedure release(t: txn_t);
+begin
+  txn[t].kind := txn_idle;
+  undefine txn[t].key;
+  undefine txn[t].version;
+  for q: pipe_t do
+    txn[t].ack_due[q] := false;
+    txn[t].waiter[q].valid := false;
+    undefine txn[t].waiter[q].slot;
+  end;
+end;
+
+-- invalidation at a pipeline: clear the named way without a tag compare, mark fills of the key
+procedure apply_invalidation(p: pipe_t; t: txn_t);
+begin
+  clear_line(p, invalidation[p][t].way);
+  for s: slot_t do
+    if pipe[p].fill[s].state = issued & pipe[p].fill[s].key = invalidation[p][t].key then
+      pipe[p].fill[s].replay := true;
+    end;
+  end;
+  invalidation[p][t].valid := false;
+  undefine invalidation[p][t].key;
+  undefine invalidation[p][t].way;
+  ack[p][t] := true;
+end;
+
+-- start
+
+ruleset r: revision_t do
+  startstate "reset"
+  begin
+    revision := r;
+    for p: pipe_t do
+      for w: way_t do
+        clear_line(p, w);
+      end;
+      for s: slot_t do
+        pipe[p].fill[s].state := slot_free;
+        undefine pipe[p].fill[s].key;
+        undefine pipe[p].fill[s].way;
+        undefine pipe[p].fill[s].gen;
+        pipe[p].fill[s].replay := false;
+        fill_return[p][s].state := no_return;
+        undefine fill_return[p][s].gen;
+        undefine fill_return[p][s].version;
+      end;
+      undefine pipe[p].miss;
+      pipe[p].misses := 0;
+      undefine pipe[p].notice;
+      pipe[p].notices := 0;
+      for t: txn_t do
+        invalidation[p][t].valid := false;
+        undefine invalidation[p][t].key;
+        undefine invalidation[p][t].way;
+        ack[p][t] := false;
+      end;
+    end;
+    for e: entry_t do
+      entry[e].valid := false;
+      undefine entry[e].key;
+      entry[e].updating := false;
+      for p: pipe_t do
+        entry[e].sharer[p] := false;
+        undefine entry[e].way[p];
+        entry[e].pending[p] := false;
+      end;
+    end;
+    for t: txn_t do
+      release(t);
+    end;
+    offer.valid := false;
+    undefine offer.key;
+    undefine offer.version;
+    offered := 0;
+    for k: key_t do
+      memory[k] := 0;
+      retired[k] := 0;
+    end;
+  end;
+end;
+
+-- lookups
+
+ruleset p: pipe_t; w: way_t do
+  rule "lookup hit"
+    pipe[p].line[w].valid
+  ==>
+  begin
+    assert pipe[p].line[w].version >= retired[pipe[p].line[w].key] "lookup passed on a stale context";
+  end;
+end;
+
+ruleset p: pipe_t; k: key_t; s: slot_t; w: way_t do
+  rule "lookup miss allocates fill"
+    !holds(p, k) & !filling(p, k) &
+    pipe[p].fill[s].state = slot_free & !way_reserved(p, w)
+  ==>
+  var tail: count_t;
+  begin
+    pipe[p].fill[s].state := issued;
+    pipe[p].fill[s].key := k;
+    pipe[p].fill[s].way := w;
+    pipe[p].fill[s].gen := 0;
+    pipe[p].fill[s].replay := false;
+
+    tail := pipe[p].misses;
+    push_miss(p, s);
+    if pipe[p].line[w].valid then
+      pipe[p].miss[tail].victim := true;
+      pipe[p].miss[tail].victim_key := pipe[p].line[w].key;
+      clear_line(p, w);
+    end;
+  end;
+end;
+
+-- directory: misses in arrival order from each pipeline
+
+ruleset p: pipe_t do
+  rule "drop victim"
+    pipe[p].misses > 0 & pipe[p].miss[0].victim
+  ==>
+  var named: way_t;
+  begin
+    named := pipe[p].fill[pipe[p].miss[0].slot].way;
+    for e: entry_t do
+      if entry[e].valid & entry[e].key = pipe[p].miss[0].victim_key &
+         entry[e].sharer[p] & entry[e].way[p] = named then
+        entry[e].sharer[p] := false;
+        undefine entry[e].way[p];
+      end;
+    end;
+    pipe[p].miss[0].victim := false;
+    undefine pipe[p].miss[0].victim_key;
+  end;
+
+  rule "fill joins entry"
+    head_fill(p) & !evicting(head_key(p)) &
+    exists e: entry_t do entry[e].valid & entry[e].key = head_key(p) & !entry[e].updating end
+  ==>
+  var s: slot_t;
+  begin
+    s := pipe[p].miss[0].slot;
+    for e: entry_t do
+      if entry[e].valid & entry[e].key = head_key(p) then
+        register(e, p, s);
+      end;
+    end;
+    pop_miss(p);
+  end;
+
+  rule "fill waits for update"
+    head_fill(p) &
+    exists e: entry_t do entry[e].valid & entry[e].key = head_key(p) & entry[e].updating end
+  ==>
+  var s: slot_t;
+  begin
+    s := pipe[p].miss[0].slot;
+    for t: txn_t do
+      if txn[t].kind = txn_update & txn[t].key = head_key(p) then
+        assert !txn[t].waiter[p].valid "two fills of one pipeline wait in an update";
+        txn[t].waiter[p].valid := true;
+        txn[t].waiter[p].slot := s;
+      end;
+    end;
+    pop_miss(p);
+  end;
+
+  ruleset e: entry_t do
+    rule "fill takes free entry"
+      head_fill(p) & !evicting(head_key(p)) & !entry_of(head_key(p)) & !entry[e].valid
+    ==>
+    begin
+      entry[e].valid := true;
+      entry[e].key := head_key(p);
+      entry[e].updating := false;
+      register(e, p, pipe[p].miss[0].slot);
+      pop_miss(p);
+    end;
+
+    -- the victim has no transaction and no fill at dma, fewest sharers first
+    ruleset t: txn_t do
+      rule "fill evicts victim"
+        head_fill(p) & !evicting(head_key(p)) & !entry_of(head_key(p)) &
+        (forall f: entry_t do entry[f].valid end) &
+        victim_allowed(e) &
+        (forall f: entry_t do !victim_allowed(f) | sharers(f) >= sharers(e) end) &
+        (sharers(e) = 0 | txn[t].kind = txn_idle)
+      ==>
+      begin
+        if sharers(e) > 0 then
+          txn[t].kind := txn_evict;
+          txn[t].key := entry[e].key;
+          for q: pipe_t do
+            if entry[e].sharer[q] then
+              invalidate(t, q, entry[e].key, entry[e].way[q]);
+            end;
+          end;
+        end;
+
+        entry[e].key := head_key(p);
+        for q: pipe_t do
+          entry[e].sharer[q] := false;
+          undefine entry[e].way[q];
+          entry[e].pending[q] := false;
+        end;
+        register(e, p, pipe[p].miss[0].slot);
+        pop_miss(p);
+      end;
+    end;
+  end;
+end;
+
+-- directory: fill-done notices on their own path
+
+ruleset p: pipe_t do
+  rule "notice accepted"
+    pipe[p].notices > 0
+  ==>
+  var s: slot_t;
+  begin
+    s := pipe[p].notice[0];
+    pop_notice(p);
+    for e: entry_t do
+      if entry[e].valid & entry[e].key = pipe[p].fill[s].key then
+        entry[e].pending[p] := false;
+      end;
+    end;
+
+    if pipe[p].fill[s].replay then
+      pipe[p].fill[s].state := issued;
+      pipe[p].fill[s].gen := 1 - pipe[p].fill[s].gen;
+      pipe[p].fill[s].replay := false;
+      push_miss(p, s);
+    else
+      pipe[p].fill[s].state := slot_free;
+      undefine pipe[p].fill[s].key;
+      undefine pipe[p].fill[s].way;
+      undefine pipe[p].fill[s].gen;
+    end;
+  end;
+end;
+
+-- updates: memory changes when the update is offered
+
+ruleset k: key_t do
+  rule "update offered"
+    !offer.valid & offered < UPDATES
+  ==>
+  begin
+    offered := offered + 1;
+    memory[k] := offered;
+    offer.valid := true;
+    offer.key := k;
+    offer.version := offered;
+  end;
+end;
+
+ruleset t: txn_t do
+  rule "update accepted"
+    offer.valid & !busy_key(offer.key) & txn[t].kind = txn_idle
+  ==>
+  begin
+    if entry_of(offer.key) then
+      txn[t].kind := txn_update;
+      txn[t].key := offer.key;
+      txn[t].version := offer.version;
+      for e: entry_t do
+        if entry[e].valid & entry[e].key = offer.key then
+          entry[e].updating := true;
+          for q: pipe_t do
+            if entry[e].sharer[q] then
+              invalidate(t, q, offer.key, entry[e].way[q]);
+            end;
+          end;
+        end;
+      end;
+    else
+      assert offer.version > retired[offer.key] "updates retire out of order";
+      retired[offer.key] := offer.version;
+    end;
+    offer.valid := false;
+    undefine offer.key;
+    undefine offer.version;
+  end;
+
+  rule "update retires"
+    txn[t].kind = txn_update & forall q: pipe_t do !txn[t].ack_due[q] end
+  ==>
+  var s: slot_t;
+  begin
+    assert txn[t].version > retired[txn[t].key] "updates retire out of order";
+    retired[txn[t].key] := txn[t].version;
+    for e: entry_t do
+      if entry[e].valid & entry[e].key = txn[t].key then
+        entry[e].updating := false;
+        for q: pipe_t do
+          if txn[t].waiter[q].valid then
+            s := txn[t].waiter[q].slot;
+            assert pipe[q].fill[s].state = issued "answer for a fill that is not outstanding";
+            entry[e].sharer[q] := true;
+            entry[e].way[q] := pipe[q].fill[s].way;
+            assert fill_return[q][s].state = no_return "second issue outstanding on a slot";
+            fill_return[q][s].state := returning;
+            fill_return[q][s].gen := pipe[q].fill[s].gen;
+            fill_return[q][s].version := txn[t].version;
+          else
+            entry[e].sharer[q] := false;
+            undefine entry[e].way[q];
+          end;
+        end;
+      end;
+    end;
+    release(t);
+  end;
+
+  rule "eviction retires"
+    txn[t].kind = txn_evict & forall q: pipe_t do !txn[t].ack_due[q] end
+  ==>
+  begin
+    release(t);
+  end;
+end;
+
+-- invalidations and acknowledgments
+
+ruleset p: pipe_t; t: txn_t do
+  rule "invalidation"
+    invalidation[p][t].valid
+  ==>
+  begin
+    apply_invalidation(p, t);
+  end;
+
+  rule "acknowledgment"
+    ack[p][t]
+  ==>
+  begin
+    assert txn[t].kind != txn_idle & txn[t].ack_due[p] "unexpected acknowledgment";
+    txn[t].ack_due[p] := false;
+    ack[p][t] := false;
+  end;
+end;
+
+-- dma and fill returns
+
+ruleset p: pipe_t; s: slot_t do
+  rule "dma reads memory"
+    fill_return[p][s].state = at_dma
+  ==>
+  begin
+    fill_return[p][s].state := returning;
+    fill_return[p][s].version := memory[pipe[p].fill[s].key];
+  end;
+
+  rule "fill return"
+    fill_return[p][s].state = returning
+  ==>
+  var w: way_t;
+  begin
+    assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
+      "return for a fill that is not outstanding";
+    if !pipe[p].fill[s].replay then
+      w := pipe[p].fill[s].way;
+      assert !pipe[p].line[w].valid "install over a valid line";
+      pipe[p].line[w].valid := true;
+      pipe[p].line[w].key := pipe[p].fill[s].key;
+      pipe[p].line[w].version := fill_return[p][s].version;
+    end;
+    pipe[p].fill[s].state := notifying;
+    push_notice(p, s);
+    fill_return[p][s].state := no_return;
+    undefine fill_return[p][s].gen;
+    undefine fill_return[p][s].version;
+  end;
+
+  -- base: the same meeting is the return rule followed by the invalidation rule
+  ruleset t: txn_t do
+    rule "eco invalidation cancels install"
+      revision = eco & fill_return[p][s].state = returning & invalidation[p][t].valid &
+      !pipe[p].fill[s].replay
+    ==>
+    begin
+      assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
+        "return for a fill that is not outstanding";
+      pipe[p].fill[s].replay := true;
+      pipe[p].fill[s].state := notifying;
+      push_notice(p, s);
+      fill_return[p][s].state := no_return;
+      undefine fill_return[p][s].gen;
+      undefine fill_return[p][s].version;
+      apply_invalidation(p, t);
+    end;
+  end;
+end;
+
+-- properties
+
+invariant "inclusive directory"
+  forall p: pipe_t do forall w: way_t do
+    pipe[p].line[w].valid ->
+      (exists e: entry_t do
+         entry[e].valid & entry[e].key = pipe[p].line[w].key &
+         entry[e].sharer[p] & entry[e].way[p] = w end) |
+      (exists t: txn_t do
+         invalidation[p][t].valid & invalidation[p][t].key = pipe[p].line[w].key &
+         invalidation[p][t].way = w end)
+  end end;
+
+invariant "no stale context held"
+  forall p: pipe_t do forall w: way_t do
+    pipe[p].line[w].valid -> pipe[p].line[w].version >= retired[pipe[p].line[w].key]
+  end end;
+
+invariant "one transaction per key"
+  forall t: txn_t do forall u: txn_t do
+    (t != u & txn[t].kind != txn_idle & txn[u].kind != txn_idle) -> txn[t].key != txn[u].key
+  end end;
+
+invariant "key in one way"
+  forall p: pipe_t do forall w: way_t do forall x: way_t do
+    (w != x & pipe[p].line[w].valid & pipe[p].line[x].valid) ->
+      pipe[p].line[w].key != pipe[p].line[x].key
+  end end end;
+
+invariant "one entry per key"
+  forall e: entry_t do forall f: entry_t do
+    (e != f & entry[e].valid & entry[f].valid) -> entry[e].key != entry[f].key
+  end end;
+
+invariant "fill at dma keeps its pending bit"
+  forall p: pipe_t do forall s: slot_t do
+    fill_return[p][s].state = at_dma ->
+      exists e: entry_t do
+        entry[e].valid & entry[e].key = pipe[p].fill[s].key & entry[e].pending[p]
+      end
+  end end;
+
+liveness "every fill completes"
+  forall p: pipe_t do forall s: slot_t do pipe[p].fill[s].state = slot_free end end;
