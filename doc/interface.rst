@@ -45,7 +45,8 @@ keeps its registers. An AHB-Lite access to a core-domain register that is in pro
 core domain is in reset, ends with an ERROR response.
 
 A fabric-domain reset alone clears the AHB-Lite slave and the ``SCRATCH`` register. The core domain is not
-disturbed, and a counter read that was in progress is abandoned without effect. While the fabric domain is in
+disturbed, and a counter read that was in progress is abandoned without effect (see the AHB-Lite section for a
+clear in progress). While the fabric domain is in
 reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The first transfer after the release is served normally.
 
 Fill IDs restart after a core reset. The DMA engine's fill channel must therefore be idle or reset together with
@@ -201,8 +202,8 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A request that hits, with no fill install or replay waiting in its pipeline, is transferred at edge E and has its
-verdict valid after edge E+6, so the verdict is seen at the east pins six cycles after the request was seen at the
-west pins. Each pipeline accepts one request per cycle and returns one verdict per cycle on hits, so the engine
+verdict valid from edge E+5 to edge E+6, where the receiver samples it. The verdict is therefore seen at the east
+pins six cycles after the request was seen at the west pins. Each pipeline accepts one request per cycle and returns one verdict per cycle on hits, so the engine
 serves four lookups per core cycle. It does so while the context-update port accepts one update every eight cycles,
 provided that the updates name keys that the lookups do not use. A miss, a raced request and a request that waits
 for a set return their verdicts later. Verdicts of one port may therefore come in another order than their
@@ -245,7 +246,7 @@ the fill response port.
      - Context
 
 The DMA engine returns exactly one response for each fill request, with the same fill ID, after any latency of
-one cycle or more and in any order. At most 64 fills are outstanding at once (16 for each pipeline).
+one cycle or more and in any order. At most 44 fills are outstanding at once (11 for each pipeline).
 ``fill_rsp_valid`` cannot be refused, and at most one response can be given in each cycle. A response whose fill
 ID is not outstanding, or which carries the other generation, is dropped and counted as a dropped return. The
 engine never sends two fill requests with the same fill ID while the first is outstanding.
@@ -287,6 +288,16 @@ addresses. A transfer of another size, to an unmapped address or a write to a re
 two-cycle ERROR response. ``BUSY`` transfers are answered with a zero-wait OKAY response. Registers in the fabric
 domain answer without wait states. Registers in the core domain are reached by a four-phase request and
 acknowledge handshake with a held data word, and ``ahb_hreadyout`` stays low until the acknowledgment returns.
+Such an access takes 5 to 11 wait states at 900 and 500 MHz, and 5 to 7 when no core-domain access ended in the
+four fabric cycles before its address phase.
+
+A core-domain access whose address phase sees the core domain in reset ends with ERROR. The fabric domain sees the
+core reset two to three fabric cycles late, so an access that starts up to three fabric cycles after the release
+can also end with ERROR. Core-domain registers are served while the directory clears its banks. An access in
+progress when the core reset takes effect ends with ERROR, unless its acknowledgment was already crossing, in which
+case it ends OKAY with the value read before the reset. A fabric reset in mid-access drops the access. A
+``COUNTER_CLEAR`` write whose request had already been raised (its first data-phase cycle was complete) may still
+clear the counters.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,91 @@
+module kcd_dir_update
+  import kcd_pkg::*;
+  import kcd_dir_pkg::*;
+(
+  input  logic                clk_core,
+  input  logic                rst_core_n,
+  input  logic                scan_en,
+  input  logic                initialized,
+  input  logic                all_busy_next,
+
+  input  logic                upd_valid,
+  output logic                upd_ready,
+  input  logic [UPD_W-1:0]    upd_data,
+
+  output logic                request_valid,
+  output logic [INDEX_W-1:0]  request_index,
+  input  logic                issue,
+  input  logic                result_valid,
+  input  logic                result_hold,
+  input  logic                wake,
+
+  output logic                update_invalidate,
+  output logic [ACCESS_W-1:0] update_access,
+  output logic [CTX_W-1:0]    update_context,
+  output logic                event_update
+);
+
+  logic full_q;
+  logic busy_q;
+  logic held_q;
+  logic wake_q;
+  logic accept;
+  logic effective;
+  logic full_next;
+  logic gated_clock;
+
+  assign accept = upd_valid & upd_ready;
+  assign effective = (upd_data[3:0] == OP_WRITE) | (upd_data[3:0] == OP_INVALIDATE);
+
+  // input register
+  kcd_clock_gate u_gate (
+    .clk         (clk_core),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clock)
+  );
+
+  always_ff @(posedge gated_clock) begin
+    update_invalidate <= upd_data[3:0] == OP_INVALIDATE;
+    update_access <= upd_data[UPD_ACCESS_LSB +: ACCESS_W];
+    request_index <= upd_data[UPD_KEY_LSB +: INDEX_W];
+    update_context <= upd_data[UPD_CTX_LSB +: CTX_W];
+  end
+
+  // other opcodes are counted and leave no trace
+  assign full_next = (accept & effective) | (full_q & !(result_valid & !result_hold));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      full_q <= 1'b0;
+      busy_q <= 1'b0;
+      held_q <= 1'b0;
+      wake_q <= 1'b0;
+      upd_ready <= 1'b0;
+      event_update <= 1'b0;
+    end else begin
+      full_q <= full_next;
+      upd_ready <= initialized & !full_next & !all_busy_next;
+      event_update <= accept;
+
+      if (issue) begin
+        busy_q <= 1'b1;
+        held_q <= 1'b0;
+        wake_q <= 1'b0;
+      end else if (result_valid) begin
+        busy_q <= 1'b0;
+        held_q <= result_hold;
+        wake_q <= result_hold & (wake_q | wake);
+      end else if (wake & (busy_q | held_q)) begin
+        wake_q <= 1'b1;
+      end
+    end
+  end
+
+  assign request_valid = full_q & !busy_q & (!held_q | wake_q);
+
+  no_overwrite: assert property (@(posedge clk_core) disable iff (!rst_core_n) accept |-> !full_q);
+  issue_when_offered: assert property (@(posedge clk_core) disable iff (!rst_core_n) issue |-> request_valid);
+  result_when_busy: assert property (@(posedge clk_core) disable iff (!rst_core_n) result_valid |-> busy_q);
+
+endmodule

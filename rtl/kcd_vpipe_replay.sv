@@ -1,0 +1,218 @@
+module kcd_vpipe_replay
+  import kcd_pkg::*;
+#(
+  parameter int FILLS = 11,
+  parameter int ENTRY_W = 4,
+  parameter int HEADROOM = 6
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // new entry from s2
+  input  logic               write,
+  input  logic [REQ_W-1:0]   write_data,
+  output logic               free_any,
+  output logic [ENTRY_W-1:0] free_entry,
+  output logic               room,
+
+  // what an entry waits for after its lookup
+  input  logic               update_valid,
+  input  logic [ENTRY_W-1:0] update_entry,
+  input  logic               update_ready,
+  input  logic               update_wait_set,
+  input  logic               update_wait_free,
+  input  logic [ENTRY_W-1:0] update_fill,
+  input  logic               release_valid,
+  input  logic [ENTRY_W-1:0] release_entry,
+
+  // wake-up events
+  input  logic               install_fire,
+  input  logic [ENTRY_W-1:0] install_entry,
+  input  logic [SET_W-1:0]   install_set,
+  input  logic               fill_freed,
+
+  // oldest ready entry, chosen one cycle ahead
+  input  logic               take,
+  output logic               pick_valid,
+  output logic [ENTRY_W-1:0] pick_entry,
+  output logic [SET_W-1:0]   pick_set,
+  output logic [REQ_W-1:0]   pick_data
+);
+
+  localparam int COUNT_W = $clog2(FILLS + 1);
+
+  logic                 entry_valid [FILLS];
+  logic                 ready [FILLS];
+  logic                 flight [FILLS];
+  logic                 wait_set [FILLS];
+  logic                 wait_free [FILLS];
+  logic [ENTRY_W-1:0]   wait_fill [FILLS];
+  logic [REQ_W-1:0]     data [FILLS];
+  logic                 older [FILLS][FILLS];
+
+  logic [FILLS-1:0]     valid_vector;
+  logic [FILLS-1:0]     candidate;
+  logic [FILLS-1:0]     oldest;
+  logic [FILLS-1:0]     pick_grant;
+  logic [COUNT_W-1:0]   free_count;
+  logic [ENTRY_W-1:0]   oldest_entry;
+  logic [SET_W-1:0]     oldest_set;
+
+  // free entries
+  kcd_vpipe_first #(
+    .N (FILLS),
+    .W (ENTRY_W)
+  ) u_free (
+    .request (~valid_vector),
+    .found   (free_any),
+    .index   (free_entry)
+  );
+
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      free_count = free_count + COUNT_W'(!valid_vector[i]);
+    end
+  end
+
+  assign room = free_count >= COUNT_W'(HEADROOM);
+
+  // entries
+  for (genvar i = 0; i < FILLS; i++) begin : g_entry
+    logic             allocate;
+    logic             updated;
+    logic             wake;
+    logic             entry_clk;
+    logic [REQ_W-1:0] stored;
+
+    assign valid_vector[i] = entry_valid[i];
+    assign allocate = write && free_entry == ENTRY_W'(i);
+    assign updated = update_valid && update_entry == ENTRY_W'(i);
+    assign wake = !wait_set[i] && !wait_free[i] && install_fire && install_entry == wait_fill[i]
+               || wait_set[i] && install_fire && install_set == data[i][REQ_KEY_LSB +: SET_W]
+               || wait_free[i] && fill_freed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+        ready[i] <= 1'b0;
+        flight[i] <= 1'b0;
+      end else begin
+        if (allocate) begin
+          entry_valid[i] <= 1'b1;
+        end
+        if (release_valid && release_entry == ENTRY_W'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (take && pick_grant[i]) begin
+          flight[i] <= 1'b1;
+          ready[i] <= 1'b0;
+        end
+        if (updated) begin
+          flight[i] <= 1'b0;
+          ready[i] <= update_ready;
+        end else if (entry_valid[i] && !flight[i] && wake) begin
+          ready[i] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (updated) begin
+        wait_set[i] <= update_wait_set;
+        wait_free[i] <= update_wait_free;
+        wait_fill[i] <= update_fill;
+      end
+    end
+
+    kcd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_data;
+    end
+
+    assign data[i] = stored;
+
+    // arrival order, kept for i < j as "i is older than j"
+    for (genvar j = i + 1; j < FILLS; j++) begin : g_age
+      always_ff @(posedge clk) begin
+        if (write && free_entry == ENTRY_W'(j)) begin
+          older[i][j] <= 1'b1;
+        end else if (allocate) begin
+          older[i][j] <= 1'b0;
+        end
+      end
+    end
+
+    assign candidate[i] = entry_valid[i] && ready[i] && !flight[i] && !(take && pick_grant[i]);
+
+    update_only_valid: assert property (@(posedge clk) disable iff (!rst_n)
+      !(updated && !allocate) || entry_valid[i] && flight[i]);
+  end
+
+  // oldest ready entry
+  for (genvar i = 0; i < FILLS; i++) begin : g_oldest
+    logic [FILLS-1:0] earlier;
+
+    for (genvar j = 0; j < FILLS; j++) begin : g_earlier
+      if (j < i) begin : g_lower
+        assign earlier[j] = older[j][i];
+      end else if (j > i) begin : g_upper
+        assign earlier[j] = !older[i][j];
+      end else begin : g_self
+        assign earlier[j] = 1'b0;
+      end
+    end
+
+    assign oldest[i] = candidate[i] && !(|(candidate & earlier));
+  end
+
+  always_comb begin
+    oldest_entry = '0;
+    oldest_set = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      if (oldest[i]) begin
+        oldest_entry = oldest_entry | ENTRY_W'(i);
+        oldest_set = oldest_set | data[i][REQ_KEY_LSB +: SET_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_grant <= '0;
+    end else begin
+      pick_valid <= |candidate;
+      pick_grant <= oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_entry <= oldest_entry;
+    pick_set <= oldest_set;
+  end
+
+  always_comb begin
+    pick_data = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      pick_data = pick_data | (data[i] & {REQ_W{pick_grant[i]}});
+    end
+  end
+
+  one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(oldest) && ((|candidate) == (|oldest)));
+
+  release_only_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    !release_valid || entry_valid[release_entry] && flight[release_entry]);
+
+  take_only_picked: assert property (@(posedge clk) disable iff (!rst_n)
+    !take || pick_valid);
+
+endmodule
