@@ -61,18 +61,36 @@
   "bench": {
     "top": "kcd_tb",
     "files": [
+      "model/kcd_model_pkg.sv",
+      "tb/kcd_tb_dma_pkg.sv",
+      "tb/kcd_tb_ahb_pkg.sv",
       "tb/kcd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=basic",
+      "+test=races",
+      "+test=capacity",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=reset_handshake",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +resets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/kcd_model_pkg.sv",
   "macros": [
+    "kcd_vpipe",
+    "kcd_dir",
     "fakeram7_256x32",
     "fakeram_256x128",
     "fakeram_256x64"

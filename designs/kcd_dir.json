@@ -49,15 +49,31 @@
       "rtl/kcd_vpipe_resolve.sv",
       "rtl/kcd_vpipe_rotate.sv",
       "rtl/kcd_vpipe_tag_we.sv",
+      "model/kcd_model_pkg.sv",
+      "tb/kcd_tb_dma_pkg.sv",
+      "tb/kcd_tb_ahb_pkg.sv",
       "tb/kcd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=races",
+      "+test=capacity",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=reset_handshake",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +resets"
     ],
-    "instance": "dut.u_dir"
+    "instance": "dut.u_dir",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/kcd_model_pkg.sv",

@@ -49,15 +49,31 @@
       "rtl/kcd_reset_sync.sv",
       "rtl/kcd_sram_directory.sv",
       "rtl/kcd_sync.sv",
+      "model/kcd_model_pkg.sv",
+      "tb/kcd_tb_dma_pkg.sv",
+      "tb/kcd_tb_ahb_pkg.sv",
       "tb/kcd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=races",
+      "+test=capacity",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=reset_handshake",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +resets"
     ],
-    "instance": "dut.u_vpipe0"
+    "instance": "dut.u_vpipe0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/kcd_model_pkg.sv",

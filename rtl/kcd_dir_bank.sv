@@ -141,6 +141,7 @@ module kcd_dir_bank
   logic [1:0][2:0]         count;
   logic                    victim_exists;
   logic                    victim_way;
+  entry_t                  victim;
   logic [DIRECTORY_TAG_W-1:0] victim_tag;
   logic [PIPES-1:0]        victim_sharers;
   logic [PIPES-1:0]        victim_ways;
@@ -385,9 +386,10 @@ module kcd_dir_bank
 
   assign victim_exists = |allowed;
   assign victim_way = allowed[1] & (!allowed[0] | (count[1] < count[0]));
-  assign victim_tag = entries[victim_way].tag;
-  assign victim_sharers = entries[victim_way].sharers;
-  assign victim_ways = entries[victim_way].ways;
+  assign victim = victim_way ? entries[1] : entries[0];
+  assign victim_tag = victim.tag;
+  assign victim_sharers = victim.sharers;
+  assign victim_ways = victim.ways;
 
   assign mask = PIPES'(1) << d2_pipe_q;
 
@@ -493,9 +495,13 @@ module kcd_dir_bank
   end
 
   always_comb begin
+    // two fixed halves, because yosys read a variable part-select on the left as a no-op
     merged = word;
-    if (modify) begin
-      merged[32 * changed_way +: 32] = changed;
+    if (modify & !changed_way) begin
+      merged[31:0] = changed;
+    end
+    if (modify & changed_way) begin
+      merged[63:32] = changed;
     end
   end
 

@@ -1,0 +1,312 @@
+Verification
+============
+
+The top level ``kcd`` is verified by a self-checking testbench, ``kcd_tb``, that reaches the design only through
+its ports. It drives the four request ports, a DMA engine, a command processor and an AHB-Lite master, and a
+reference model predicts every verdict from the DMA memory image and the history of context updates. Verilator
+builds it with ``--binary --timing`` and it runs once for each plusargs entry of the bench. ``+period_ns`` sets the
+core clock period (1.111 ns by default). The fabric clock runs at 2.0 ns with a phase offset to the core clock.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/kcd_tb.sv``
+     - Clocks, the design as ``dut``, input drivers, output monitors, the checks made in every cycle, waits,
+       AHB-Lite and counter helpers, reset tasks
+   * - ``tb/kcd_tb_tests.svh``
+     - The test sequences, included by ``kcd_tb.sv``
+   * - ``tb/kcd_tb_dma_pkg.sv``
+     - DMA engine model
+   * - ``tb/kcd_tb_ahb_pkg.sv``
+     - AHB-Lite master, with a second slave that adds wait states
+   * - ``model/kcd_model_pkg.sv``
+     - Reference model: field layouts, the verdict function, the memory image with its versions, the request
+       scoreboard and the random generator
+   * - ``tb/models/``
+     - Behavioural models of ``fakeram7_256x32``, ``fakeram_256x128``, ``fakeram_256x64`` and
+       ``ICGx1_ASAP7_75t_R`` for local runs
+   * - ``tb/tb.mk``
+     - ``make sim`` builds the testbench and runs every run. ``make sim-<run>`` runs one.
+
+Inputs change after the falling edge of their clock and outputs are sampled just before the rising edge, so the
+testbench behaves the same on RTL and on zero-delay netlists. Every random choice comes from the testbench's own
+generator, seeded from ``+seed`` and the test name, so a run repeats exactly whatever the simulator's seed.
+
+Every run starts from a random state. The inputs toggle at random for 8 to 15 core cycles, and then both resets are
+asserted together for their minimum of 20 ns. No output is judged before the reset has acted. The test sequence
+starts once the directory has cleared its banks.
+
+The DMA engine model accepts fill requests under random backpressure. It reads the context from memory when it
+accepts a fill (in the random runs half of the fills read it when they are answered) and answers after a latency
+of 1 to 300 cycles, in any order, at most one response in each cycle. A key without a context is answered with a
+random non-zero status. While ``rst_core_n`` is asserted the model drops its outstanding fills and refuses new ones.
+A test can hold the fills of chosen keys, withhold every response, or send a response for a fill ID that is not
+outstanding.
+
+The command processor changes the memory image when it raises ``upd_valid``, before the transfer, and keeps valid
+and data until the transfer.
+
+Reference model
+---------------
+
+Each key index has an initial context drawn at random when the key is first used (8% of keys have none, 10% in
+the random runs). Contexts include zero lengths, the full 32-bit length, bases near the top of the address space
+and partial access fields. Each "write context" or "invalidate key" update adds a version of its key with the
+cycle at which it was offered and the cycle of its transfer. Other opcodes add no version.
+
+A verdict of a request transferred at cycle *t* and seen at cycle *v* may come from version *j* of its key when
+version *j* had been offered by cycle *v* and the next version had not been transferred more than 256 cycles before
+*t*. A port never goes back. Once it has returned version *j* of a key, a request of that port transferred later
+must not be answered from an earlier version. The verdict itself (status, granted access and offset) is computed
+from the request and the version as the interface specification states.
+
+Requests carry a tag that is unique on its port while outstanding. Every accepted request must receive exactly one
+verdict with its tag on its own port, in any order. A core reset ends the outstanding requests without verdicts.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Verdicts
+     - Each verdict matches an outstanding request of its port and one of its acceptable versions. No request is
+       left without a verdict at the end of a step.
+   * - Request age
+     - No request waits more than 3,000 cycles for its verdict, except while the DMA model withholds responses.
+   * - Core reset
+     - ``req<i>_ready``, ``upd_ready``, ``fill_req_valid`` and ``verdict<i>_valid`` are low from the fifth core
+       edge after assertion up to the third edge after release.
+   * - Directory clearing
+     - ``upd_ready`` is low for 250 core cycles after the release of the core reset and has been high by cycle 280.
+   * - First cycles after a reset
+     - A request held valid through a reset is accepted within 8 core cycles of the release.
+   * - Fill requests
+     - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
+       has at most 16 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
+   * - Registered outputs
+     - No output changes between the falling edge at which the inputs change and the next rising edge of its
+       clock.
+   * - AHB-Lite
+     - Fabric registers, ``BUSY`` and ``IDLE`` answer with a zero-wait OKAY. Core registers answer OKAY after 5 to
+       11 wait states, or 5 to 7 when no core-domain access ended in the five fabric cycles before the address
+       phase. ERROR takes two cycles. An idle slave shows ``ahb_hreadyout`` high and OKAY, as does the slave in
+       fabric reset.
+   * - Counters
+     - Exact increments in quiet steps of the directed runs. At the end of the random and reset runs the update
+       counter equals the updates accepted since the last core reset, and installs plus drops are at least the DMA
+       responses.
+   * - Update rate
+     - In the workload each update is transferred before the next is offered, 8 cycles later.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Contents
+   * - workload
+     - ``+test=workload``
+     - 64 lookup keys and 96 update keys are warmed in all four pipelines. For 2,048 cycles every port offers a
+       lookup in every cycle, mostly passing, while an update every 8 cycles writes or invalidates an update key.
+       Prints ``lookups_per_cycle``, ``hit_latency_cycles`` and the window as ``window_start_ns`` and
+       ``window_end_ns``. Counters are checked exactly. The rewritten keys are then looked up on every port.
+   * - basic
+     - ``+test=basic``
+     - Registers and every AHB-Lite error case, pipelined transfers, a write followed at once by a read, ``BUSY``,
+       ``IDLE`` and a second slave with wait states. A miss, isolated hits of 6 cycles, every status, contexts at
+       the limits of the checks, four requests of one key joining one fill, one key on four ports, a key without
+       context, write, invalidate and ignored opcodes, an eviction from a full directory set, six keys on one
+       directory set at latencies up to 300, 48 misses in any order, returns with no outstanding fill and of the
+       other generation, and ``COUNTER_CLEAR``.
+   * - races
+     - ``+test=races``
+     - Review findings R1, R3 and R5 and the update, fill and replay races listed below.
+   * - capacity
+     - ``+test=capacity``
+     - Review findings R4, R6 and R7, fill-done notices against held fills, and a third miss on a set whose two
+       ways are being filled.
+   * - reset_core
+     - ``+test=reset_core``
+     - Three core resets of 20 ns in mid-traffic with DMA latencies up to 300, random fill responses while in
+       reset, STATUS and a counter read in reset, a request and a counter read in the first cycle after release,
+       stale responses of fills issued before the reset, a reset while the directory clears, and counters after a
+       reset (review finding R2).
+   * - reset_fab
+     - ``+test=reset_fab``
+     - Four fabric resets of 20 ns in mid-traffic with AHB-Lite transfers in flight. The core traffic goes on and
+       is checked. ``SCRATCH`` reads 0 in the first transfer after the release.
+   * - reset_both
+     - ``+test=reset_both``
+     - Both resets together, overlapped in either order and together again, each 20 ns in mid-traffic with every
+       input toggling while the reset is in effect.
+   * - reset_handshake
+     - ``+test=reset_handshake``
+     - A fabric reset, then a core reset, asserted in each cycle of a counter read, and both resets with a read or
+       a clear in flight.
+   * - random_seed1, random_seed2
+     - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 3,500 cycles of random lookups on 48 keys crowded on 16 cache sets, updates every 6 to 40 cycles, DMA
+       latencies up to 300 with backpressure, and AHB-Lite accesses.
+   * - random_resets_seed3
+     - ``+test=random +seed=3 +resets``
+     - As above, with a core, fabric or double reset every 300 to 900 cycles.
+
+Review findings and races
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Stimulus
+   * - R1, one-bit fill generation
+     - races
+     - The first fill of two keys is held at DMA for 300 cycles while two updates 8 cycles apart write them (one
+       ends with an invalidate). The same ports miss on new keys every 10 cycles to reuse slots. Every verdict is
+       checked, including lookups after the window.
+   * - R2, core reset with fills at DMA
+     - reset_core
+     - Core resets of 20 ns in mid-traffic, requests held valid through the reset, then responses with the IDs of
+       the fills dropped by the reset and one more ID, each counted as a dropped return.
+   * - R3, second update of a key under update
+     - races
+     - For 12 keys, an update, a fill from another port 0 to 11 cycles later and a second update 1 to 3 cycles
+       after that. Every port then looks up every key.
+   * - R4, eviction with fills at DMA
+     - capacity
+     - Four ports miss four keys of one directory set at 300 cycles, then keep missing on them for 1,200 cycles.
+       Every verdict must arrive within the request age.
+   * - R5, lookup racing an install
+     - races
+     - A held fill is answered from 3 cycles before to 4 cycles after a second request of its key, then the key is
+       written and looked up twice after the window.
+   * - R6, requests inside overrunning the tables
+     - capacity
+     - DMA withholds every response while 26 requests on one port and 22 on each other port arrive back to back,
+       with three keys of one cache set and repeated keys.
+   * - R7, all transactions in one bank
+     - capacity
+     - Eight updates in bank 0 on keys cached by all four pipelines, with a miss that needs an eviction in bank 0
+       1 to 11 cycles later, six times.
+   * - R8, hit latency
+     - workload, basic
+     - ``hit_latency_cycles`` over the window, and 6 cycles for an isolated hit.
+   * - Fill-done notices against held fills
+     - capacity
+     - As R4, with keys A, B, C and D on one directory set.
+   * - Retirement racing a fill on one directory word
+     - races
+     - For 14 directory sets, an update of one key and a miss on the other key of the set 0 to 13 cycles later.
+       Both keys are updated again and looked up on three ports.
+   * - Reissued fill and victim way
+     - races
+     - On six cache sets, a miss that names a victim is held at DMA, its key is written, the stale response is
+       dropped and the fill issued again while the victim key misses into the other way. All three keys are
+       written and looked up.
+   * - Update retirement before a fill reads memory
+     - races
+     - For 21 keys, a miss from 8 cycles before to 12 cycles after the update of its key, at DMA latencies of 1 to 3.
+   * - No-context entry stored and replayed
+     - races
+     - A key without context missed three times and hit three times, and 9 keys invalidated 0 to 8 cycles before
+       two misses, then written and looked up.
+
+Results
+-------
+
+The runs below were made by ``make sim`` on the RTL in this repository. Requests are those accepted by the design.
+CPU time is Verilator's figure for the run, 3.2 s for all eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Requests
+     - CPU time (s)
+     - Result
+   * - workload
+     - 4,338
+     - 8,992
+     - 0.33
+     - pass
+   * - basic
+     - 6,557
+     - 144
+     - 0.42
+     - pass
+   * - races
+     - 7,101
+     - 580
+     - 0.44
+     - pass
+   * - capacity
+     - 4,659
+     - 426
+     - 0.31
+     - pass
+   * - reset_core
+     - 4,156
+     - 491
+     - 0.27
+     - pass
+   * - reset_fab
+     - 2,071
+     - 487
+     - 0.13
+     - pass
+   * - reset_both
+     - 3,586
+     - 926
+     - 0.22
+     - pass
+   * - reset_handshake
+     - 2,537
+     - 9
+     - 0.20
+     - pass
+   * - random_seed1
+     - 4,541
+     - 2,298
+     - 0.29
+     - pass
+   * - random_seed2
+     - 4,632
+     - 2,706
+     - 0.31
+     - pass
+   * - random_resets_seed3
+     - 4,616
+     - 1,178
+     - 0.29
+     - pass
+
+The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
+for every hit. In the capacity run, with every DMA response withheld, each port took 16 requests and 64 fills were
+outstanding. The sign-off coverage check over the eleven runs reached 99.6% of the RTL's lines and 99.2% of its
+branches.
+
+The same runs on the RTL as Yosys reads it, which is the form that the mutant check simulates, fail in basic, races,
+reset_fab and the three random runs. The basic run sees no eviction when a third key fills a full directory set,
+and the others see verdicts from the wrong context. The result is the same when the SRAM models hold their
+outputs instead of returning X, so SRAM read timing is not the cause. The mutant check cannot run until this is
+resolved.
+
+Not checked
+-----------
+
+The testbench does not judge ``verdict<i>_data`` while ``verdict<i>_valid`` is low, ``scan_out``, a counter clear in
+the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, or counter wrap. Counter
+values read during traffic are checked only for OKAY.

@@ -1,0 +1,1275 @@
+  // power-up from a random state: inputs toggle, then both resets at their minimum length
+  task automatic startup();
+    core_noise = 1;
+    fab_noise = 1;
+    wait_core(8 + random.below(8));
+    #(core_period * random.below(100) / 100.0);
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    #(RESET_NS);
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    core_noise = 0;
+    fab_noise = 0;
+    wait_directory();
+    check_read(REG_ID, ID_VALUE, 0, "ID after power-up");
+    check_read(REG_STATUS, 32'h1, 0, "STATUS after power-up");
+  endtask
+
+  function automatic void stop_traffic();
+    for (int port = 0; port < 4; port++)
+      auto_lookup[port] = 0;
+    auto_update = 0;
+    strict_update_rate = 0;
+  endfunction
+
+  function automatic void start_traffic(int pool_size, int rate, int period);
+    lookup_pool.delete();
+    for (int index = 0; index < pool_size; index++)
+      lookup_pool.push_back(key_at(1 + random.below(5), random.below(6) * 64 + random.below(3)));
+    update_pool = lookup_pool;
+    for (int port = 0; port < 4; port++) begin
+      auto_lookup[port] = 1;
+      lookup_percent[port] = rate;
+    end
+    update_period = period;
+    next_update_cycle = cycle + period;
+    auto_update = 1;
+  endfunction
+
+  // reset with the inputs toggling while the reset is in effect
+  task automatic noisy_reset(bit core, bit fabric, real fabric_delay);
+    fork
+      if (core) begin
+        real start = $realtime;
+        rst_core_n = 0;
+        wait_core(6);
+        core_noise = 1;
+        #(start + RESET_NS - $realtime);
+        core_noise = 0;
+        rst_core_n = 1;
+      end
+      if (fabric) begin
+        real start;
+        #(fabric_delay);
+        start = $realtime;
+        rst_fab_n = 0;
+        wait_fab(6);
+        fab_noise = 1;
+        #(start + RESET_NS - $realtime);
+        fab_noise = 0;
+        rst_fab_n = 1;
+      end
+    join
+  endtask
+
+  // registers and the AHB-Lite slave
+  task automatic test_registers();
+    ahb_result_t result;
+    logic [31:0] value;
+    int ids [$];
+    logic [11:0] address;
+
+    check_read(REG_ID, ID_VALUE, 0, "ID");
+    check_read(REG_STATUS, 32'h1, 0, "STATUS");
+    check_read(REG_SCRATCH, 32'h0, 0, "SCRATCH after reset");
+    foreach (ids[position])
+      ids.delete();
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      case (pattern)
+        0: value = 32'hffff_ffff;
+        1: value = 32'ha5a5_a5a5;
+        2: value = 32'h5a5a_5a5a;
+        3: value = 32'h0000_0001;
+        4: value = 32'h8000_0000;
+        default: value = random.word();
+      endcase
+      check_write(REG_SCRATCH, value, 0, "SCRATCH write");
+      check_read(REG_SCRATCH, value, 0, "SCRATCH read back");
+    end
+    check_read(REG_CLEAR, 32'h0, 0, "COUNTER_CLEAR read");
+
+    // write followed at once by a read of the same register
+    value = random.word();
+    ids.push_back(ahb_post(1, REG_SCRATCH, value));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0));
+    ids.push_back(ahb_post(0, REG_ID, 0));
+    ids.push_back(ahb_post(1, REG_SCRATCH, ~value));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0));
+    ids.push_back(ahb_post(0, REG_STATUS, 0));
+    for (int position = 0; position < ids.size(); position++) begin
+      ahb_wait(ids[position], result);
+      case (position)
+        1: check_result(result, 0, REG_SCRATCH, value, 0, "back-to-back SCRATCH read", '1);
+        2: check_result(result, 0, REG_ID, ID_VALUE, 0, "back-to-back ID read", '1);
+        4: check_result(result, 0, REG_SCRATCH, ~value, 0, "back-to-back SCRATCH read", '1);
+        5: check_result(result, 0, REG_STATUS, 32'h1, 0, "back-to-back STATUS read", '1);
+        default: check_result(result, 1, REG_SCRATCH, 0, 0, "back-to-back SCRATCH write", 0);
+      endcase
+    end
+    ids.delete();
+
+    // error responses
+    for (int index = 0; index < 10; index++) begin
+      address = index < 2 ? 12'(4 * index) : REG_COUNTER + 12'(4 * (index - 2));
+      check_write(address, random.word(), 1, "write to a read-only register");
+    end
+    check_read(REG_COUNTER + 12'h20, 0, 1, "read of an unmapped address");
+    check_read(12'h100, 0, 1, "read of an unmapped address");
+    check_read(12'hffc, 0, 1, "read of an unmapped address");
+    check_write(12'h030, 0, 1, "write to an unmapped address");
+    check_write(12'h804, 0, 1, "write to an unmapped address");
+    check_read(12'h001, 0, 1, "read at an unaligned address");
+    check_read(12'h00a, 0, 1, "read at an unaligned address");
+    check_write(12'h009, 32'h1234_5678, 1, "write at an unaligned address");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(0, REG_ID, 0, 3'(size), result);
+      check_result(result, 0, REG_ID, 0, 1, $sformatf("ID read of size %0d", size), 0);
+      ahb_access(0, REG_COUNTER, 0, 3'(size), result);
+      check_result(result, 0, REG_COUNTER, 0, 1, $sformatf("counter read of size %0d", size), 0);
+      ahb_access(1, REG_SCRATCH, 32'hdead_0000 | size, 3'(size), result);
+      check_result(result, 1, REG_SCRATCH, 0, 1, $sformatf("SCRATCH write of size %0d", size), 0);
+    end
+    check_write(REG_CLEAR, 32'h1, 1, "COUNTER_CLEAR write of byte size", SIZE_BYTE);
+    check_read(REG_SCRATCH, ~value, 0, "SCRATCH after refused writes");
+
+    // transfers behind an error, BUSY and IDLE, and behind another slave
+    ids.push_back(ahb_post(1, REG_ID, 32'h1));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0));
+    ids.push_back(ahb_post(0, REG_ID, 0, SIZE_WORD, TRANS_BUSY));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0, SIZE_WORD, TRANS_IDLE));
+    ids.push_back(ahb_post(1, REG_SCRATCH, 32'h1111_2222, SIZE_WORD, TRANS_NONSEQ, 0, 3));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0));
+    ids.push_back(ahb_post(0, REG_ID, 0, SIZE_WORD, TRANS_NONSEQ, 0, 2));
+    ids.push_back(ahb_post(1, REG_SCRATCH, value));
+    ids.push_back(ahb_post(0, REG_COUNTER, 0, SIZE_WORD, TRANS_NONSEQ, 0, 1));
+    ids.push_back(ahb_post(0, REG_SCRATCH, 0));
+    ids.push_back(ahb_post(0, REG_CLEAR, 0));
+    ids.push_back(ahb_post(1, REG_STATUS, 0));
+    ids.push_back(ahb_post(0, REG_STATUS, 0));
+    for (int position = 0; position < ids.size(); position++) begin
+      ahb_wait(ids[position], result);
+      case (position)
+        0: check_result(result, 1, REG_ID, 0, 1, "ID write in a burst", 0);
+        1: check_result(result, 0, REG_SCRATCH, ~value, 0, "SCRATCH read behind an error", '1);
+        5: check_result(result, 0, REG_SCRATCH, ~value, 0, "SCRATCH read behind another slave's write", '1);
+        9: check_result(result, 0, REG_SCRATCH, value, 0, "SCRATCH read behind another slave", '1);
+        10: check_result(result, 0, REG_CLEAR, 0, 0, "COUNTER_CLEAR read in a burst", '1);
+        11: check_result(result, 1, REG_STATUS, 0, 1, "STATUS write in a burst", 0);
+        12: check_result(result, 0, REG_STATUS, 1, 0, "STATUS read behind an error", '1);
+        7: check_result(result, 1, REG_SCRATCH, 0, 0, "SCRATCH write in a burst", 0);
+        default: ;
+      endcase
+    end
+    ids.delete();
+    check_read(REG_SCRATCH, value, 0, "SCRATCH after the burst");
+  endtask
+
+  // many hits on four ports while updates rewrite other keys
+  task automatic test_workload();
+    int lookups [$];
+    int updates [$];
+    int first_touches;
+    counters_t baseline;
+    counters_t counts;
+    longint accepted_before;
+    longint updates_before;
+    longint window_start;
+    real lookups_per_cycle;
+    int window;
+    int tag;
+
+    watchdog_cycles = 9000;
+    window = 2048;
+    for (int set = 0; set < 64; set++) begin
+      lookups.push_back(key_at(new_high(), set));
+      model.set_initial(lookups[$], model.random_entry(!random.chance(5)));
+    end
+    for (int set = 128; set < 224; set++) begin
+      updates.push_back(key_at(new_high(), set));
+      make_present(updates[$]);
+    end
+
+    dma.latency_min = 2;
+    dma.latency_max = 24;
+    for (int port = 0; port < 4; port++) begin
+      foreach (lookups[position])
+        void'(send(port, lookups[position]));
+      foreach (updates[position])
+        void'(send(port, updates[position]));
+    end
+    wait_idle(3000);
+    read_counters(baseline);
+    if (baseline[MISSES] != 4 * (lookups.size() + updates.size()) || baseline[FILLS] != baseline[MISSES])
+      model.error($sformatf("warm-up of %0d keys counted %0d misses and %0d fills", 4 * (lookups.size() + updates.size()),
+                            baseline[MISSES], baseline[FILLS]));
+    if (baseline[DROPPED] != 0 || baseline[EVICTIONS] != 0 || baseline[INVALIDATIONS] != 0 || baseline[UPDATES] != 0)
+      model.error("warm-up counted drops, evictions, invalidations or updates");
+    clear_counters();
+    read_counters(baseline);
+
+    // sustained window
+    accepted_before = model.accepted;
+    updates_before = updates_accepted;
+    lookup_pool = lookups;
+    update_pool = updates;
+    update_position = 0;
+    update_period = 8;
+    write_percent = 55;
+    invalidate_percent = 35;
+    pass_percent = 85;
+    for (int port = 0; port < 4; port++) begin
+      auto_lookup[port] = 1;
+      lookup_percent[port] = 100;
+    end
+    wait_core(16);
+    first_touches = 0;
+    measure = 1;
+    window_start = cycle;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    next_update_cycle = cycle + 2;
+    auto_update = 1;
+    strict_update_rate = 1;
+    update_touched.delete();
+    while (cycle - window_start < window)
+      wait_core(1);
+    measure = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    stop_traffic();
+    wait_idle(1000);
+    first_touches = update_touched.num();
+
+    lookups_per_cycle = real'(measured_lookups) / real'(measured_cycles);
+    $display("window of %0d cycles: %0d lookups, %0d updates, hit latency %0d to %0d cycles", measured_cycles,
+             measured_lookups, updates_accepted - updates_before, latency_min, latency_max);
+    $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (lookups_per_cycle < 4.0)
+      model.error($sformatf("%0.3f lookups per cycle, below 4.0", lookups_per_cycle));
+    if (latency_max > 7 || latency_count == 0)
+      model.error($sformatf("hit latency %0d cycles, above 7", latency_max));
+    if (updates_accepted - updates_before < window / update_period - 1)
+      model.error($sformatf("%0d updates accepted in %0d cycles", updates_accepted - updates_before, window));
+
+    wait_core(300 - 12);
+    expect_counters(baseline, int'(model.accepted - accepted_before), 0, 0, 0, 4 * first_touches,
+                    int'(updates_accepted - updates_before), 0, 0, "workload", counts);
+
+    // the rewritten keys now answer from their last update
+    for (int position = 0; position < 24; position++)
+      for (int port = 0; port < 4; port++)
+        tag = send(port, updates[position]);
+    wait_idle(1500);
+  endtask
+
+  // hits, misses, merges, updates, evictions, drops and counters in quiet steps
+  task automatic test_basic();
+    counters_t baseline;
+    counters_t counts;
+    int key;
+    int shared;
+    int tag;
+    int keys [$];
+    int directory_set;
+    int victim_sharers;
+    longint requests_before;
+    logic [FILL_ID_W-1:0] id;
+    entry_t entry;
+
+    watchdog_cycles = 24000;
+    test_registers();
+    clear_counters();
+    read_counters(baseline);
+
+    // one miss, then isolated hits of six cycles
+    key = fresh_key();
+    make_present(key);
+    tag = send(0, key, KIND_PASS);
+    wait_verdict(0, tag, 400);
+    wait_core(20);
+    expect_counters(baseline, ANY, 1, 1, ANY, 0, 0, 0, 0, "one miss", counts);
+    baseline = counts;
+    for (int count = 0; count < 3; count++) begin
+      tag = send(0, key, KIND_PASS);
+      wait_verdict(0, tag, 100);
+      if (model.last_latency != 6)
+        model.error($sformatf("cycle %0d: isolated hit took %0d cycles, not 6", cycle, model.last_latency));
+    end
+    for (int kind = KIND_PASS; kind <= KIND_WRAP; kind++)
+      if (kind != 1)
+        tag = send(0, key, kind);
+    wait_idle(200);
+    expect_counters(baseline, 10, 0, 0, 0, 0, 0, 0, 0, "hits", counts);
+    baseline = counts;
+
+    // contexts at the limits of the checks
+    for (int shape = 0; shape < 4; shape++) begin
+      key = fresh_key();
+      entry = model.random_entry(1);
+      case (shape)
+        0: entry.ctx[CTX_LENGTH_LSB +: 32] = 0;
+        1: entry.ctx[CTX_LENGTH_LSB +: 32] = 32'hffff_ffff;
+        2: entry.ctx[CTX_BASE_LSB +: 64] = 64'hffff_ffff_ffff_fff0;
+        default: entry.access = 0;
+      endcase
+      model.set_initial(key, entry);
+      for (int kind = KIND_PASS; kind <= KIND_WRAP; kind++)
+        if (kind != 1)
+          tag = send(shape, key, kind);
+    end
+    wait_idle(400);
+
+    // requests of one port joining one fill
+    read_counters(baseline);
+    key = fresh_key();
+    make_present(key);
+    dma.key_latency[key] = 80;
+    requests_before = dma.requests;
+    for (int count = 0; count < 4; count++)
+      tag = send(1, key);
+    wait_idle(400);
+    dma.key_latency.delete(key);
+    expect_counters(baseline, ANY, 4, 1, ANY, 0, 0, 0, 0, "four requests on one fill", counts);
+    baseline = counts;
+    if (dma.requests - requests_before != 1)
+      model.error($sformatf("four requests of one key on one port made %0d fill requests", dma.requests - requests_before));
+
+    // one key on every port
+    shared = fresh_key();
+    make_present(shared);
+    requests_before = dma.requests;
+    for (int port = 0; port < 4; port++)
+      tag = send(port, shared);
+    wait_idle(400);
+    expect_counters(baseline, ANY, 4, 4, ANY, 0, 0, 0, 0, "one key on four ports", counts);
+    baseline = counts;
+    if (dma.requests - requests_before != 4)
+      model.error($sformatf("one key on four ports made %0d fill requests", dma.requests - requests_before));
+
+    // a key without context is cached too
+    key = fresh_key();
+    make_absent(key);
+    for (int count = 0; count < 3; count++)
+      tag = send(2, key);
+    wait_idle(400);
+    for (int count = 0; count < 2; count++)
+      tag = send(2, key);
+    wait_idle(100);
+    expect_counters(baseline, ANY, 3, 1, ANY, 0, 0, 0, 0, "key without context", counts);
+    baseline = counts;
+
+    // write, invalidate and ignored opcodes
+    post_update(shared, OP_WRITE);
+    wait_idle(100);
+    wait_core(280);
+    expect_counters(baseline, 0, 0, 0, 0, 4, 1, 0, 0, "write update", counts);
+    baseline = counts;
+    for (int port = 0; port < 4; port++)
+      tag = send(port, shared);
+    wait_idle(400);
+    expect_counters(baseline, ANY, 4, 4, ANY, 0, 0, 0, 0, "lookups after a write update", counts);
+    baseline = counts;
+    post_update(shared, OP_INVALIDATE);
+    wait_idle(100);
+    wait_core(280);
+    for (int port = 0; port < 4; port++)
+      tag = send(port, shared);
+    wait_idle(400);
+    expect_counters(baseline, ANY, 4, 4, ANY, 4, 1, 0, 0, "invalidate update", counts);
+    baseline = counts;
+    post_update(shared, 4'd0);
+    post_update(shared, 4'd3);
+    post_update(shared, 4'd15);
+    wait_idle(200);
+    wait_core(280);
+    for (int port = 0; port < 4; port++)
+      tag = send(port, shared);
+    wait_idle(100);
+    expect_counters(baseline, 4, 0, 0, 0, 0, 3, 0, 0, "ignored opcodes", counts);
+    baseline = counts;
+    post_update(shared, OP_WRITE);
+    wait_idle(100);
+    wait_core(280);
+    expect_counters(baseline, 0, 0, 0, 0, 4, 1, 0, 0, "write update of a key without context", counts);
+    baseline = counts;
+
+    // eviction from a full directory set
+    directory_set = fresh_directory_set();
+    keys.delete();
+    for (int count = 0; count < 3; count++) begin
+      keys.push_back(key_at(new_high(), directory_set));
+      make_present(keys[$]);
+    end
+    tag = send(0, keys[0]);
+    wait_idle(200);
+    tag = send(0, keys[1]);
+    tag = send(1, keys[1]);
+    wait_idle(200);
+    read_counters(baseline);
+    tag = send(2, keys[2]);
+    wait_idle(300);
+    wait_core(40);
+    expect_counters(baseline, ANY, 1, 1, ANY, ANY, 0, 1, 0, "eviction", counts);
+    victim_sharers = counts[INVALIDATIONS] - baseline[INVALIDATIONS];
+    baseline = counts;
+    if (victim_sharers == 1) begin
+      tag = send(0, keys[1]);
+      tag = send(1, keys[1]);
+      wait_idle(200);
+      expect_counters(baseline, 2, 0, 0, 0, ANY, 0, ANY, 0, "lookups of the kept key", counts);
+      baseline = counts;
+      tag = send(0, keys[0]);
+    end else if (victim_sharers == 2) begin
+      tag = send(0, keys[0]);
+      wait_idle(200);
+      expect_counters(baseline, 1, 0, 0, 0, ANY, 0, ANY, 0, "lookups of the kept key", counts);
+      baseline = counts;
+      tag = send(0, keys[1]);
+      tag = send(1, keys[1]);
+    end else begin
+      model.error($sformatf("an eviction invalidated %0d sharers, expected 1 or 2", victim_sharers));
+    end
+    wait_idle(300);
+    expect_counters(baseline, ANY, victim_sharers, victim_sharers, ANY, ANY, 0, ANY, 0, "lookups of the evicted key", counts);
+    baseline = counts;
+
+    // six keys on one directory set from every port at long latencies
+    directory_set = fresh_directory_set();
+    keys.delete();
+    for (int count = 0; count < 6; count++)
+      keys.push_back(key_at(new_high(), directory_set));
+    dma.long_percent = 60;
+    for (int round = 0; round < 2; round++)
+      for (int port = 0; port < 4; port++)
+        for (int count = 0; count < 3; count++)
+          tag = send(port, keys[random.below(6)]);
+    wait_idle(4000);
+
+    // any order at latencies up to 300
+    for (int count = 0; count < 48; count++)
+      tag = send(count % 4, fresh_key());
+    wait_idle(2000);
+    dma.long_percent = 0;
+    wait_core(20);
+
+    // returns that no fill waits for
+    read_counters(baseline);
+    for (int pipe = 0; pipe < 4; pipe++)
+      dma.inject({2'(pipe), 5'(random.below(32)), 1'(random.below(2))}, pipe == 0 ? FILL_OK : 4'(pipe));
+    wait_core(30);
+    expect_counters(baseline, 0, 0, 0, 0, 0, 0, 0, 4, "returns with no outstanding fill", counts);
+    baseline = counts;
+
+    // a return of the other generation
+    key = fresh_key();
+    make_present(key);
+    dma.key_hold[key] = 1;
+    tag = send(3, key);
+    wait_fills(1, 100);
+    id = dma.id_of(key);
+    dma.inject(id ^ 8'h01, FILL_OK);
+    wait_core(20);
+    dma.key_hold.delete(key);
+    dma.release_key(key, cycle + 2);
+    wait_idle(200);
+    expect_counters(baseline, ANY, 1, 1, ANY, 0, 0, 0, 1, "return of the other generation", counts);
+    baseline = counts;
+
+    // counter clear only on bit 0
+    check_write(REG_CLEAR, 32'h0, 0, "COUNTER_CLEAR write of zero");
+    expect_counters(baseline, 0, 0, 0, 0, 0, 0, 0, 0, "COUNTER_CLEAR write of zero", counts);
+    check_write(REG_CLEAR, 32'hffff_fffe, 0, "COUNTER_CLEAR write without bit 0");
+    expect_counters(baseline, 0, 0, 0, 0, 0, 0, 0, 0, "COUNTER_CLEAR write without bit 0", counts);
+    for (int index = 0; index < 8; index++)
+      if (baseline[index] == 0 && index != REPLAYS && index != EVICTIONS)
+        model.error($sformatf("counter %s never counted", counter_name(index)));
+    clear_counters();
+  endtask
+
+  // updates 8 cycles apart while the first fill of their key is at DMA for 300 cycles
+  task automatic case_fill_generation();
+    int keys [2];
+    int tag;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      keys[pair] = fresh_key();
+      make_present(keys[pair]);
+      tag = send(2 * pair + 1, keys[pair]);
+    end
+    wait_idle(300);
+    for (int pair = 0; pair < 2; pair++) begin
+      dma.key_latency[keys[pair]] = 300;
+      tag = send(2 * pair, keys[pair]);
+    end
+    wait_fills(2, 100);
+    for (int pair = 0; pair < 2; pair++)
+      dma.key_latency.delete(keys[pair]);
+    wait_core(20);
+    post_update(keys[0], OP_WRITE);
+    post_update(keys[1], OP_WRITE);
+    wait_core(8);
+    post_update(keys[0], OP_WRITE);
+    post_update(keys[1], OP_INVALIDATE);
+    for (int step = 0; step < 40; step++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        tag = send(2 * pair, keys[pair]);
+        tag = send(2 * pair, fresh_key());
+      end
+      wait_core(10);
+    end
+    wait_idle(1500);
+    wait_core(280);
+    for (int port = 0; port < 4; port++)
+      for (int pair = 0; pair < 2; pair++)
+        tag = send(port, keys[pair]);
+    wait_idle(600);
+  endtask
+
+  // first update, a fill from another port, second update on one key
+  task automatic case_update_fill_update();
+    int keys [12];
+    int tag;
+    longint start;
+
+    for (int point = 0; point < 12; point++) begin
+      keys[point] = fresh_key();
+      make_present(keys[point]);
+      tag = send(0, keys[point]);
+    end
+    wait_idle(400);
+    for (int point = 0; point < 12; point++) begin
+      start = cycle;
+      post_update(keys[point], OP_WRITE);
+      while (cycle - start < point) wait_core(1);
+      tag = send(1 + point % 3, keys[point]);
+      while (cycle - start < point + 1 + point % 3) wait_core(1);
+      post_update(keys[point], point % 4 == 3 ? OP_INVALIDATE : OP_WRITE);
+      wait_core(30);
+    end
+    wait_idle(1500);
+    wait_core(280);
+    for (int port = 0; port < 4; port++)
+      foreach (keys[point])
+        tag = send(port, keys[point]);
+    wait_idle(800);
+  endtask
+
+  // a fill return one slot either side of a request of its key, then an update
+  task automatic case_install_race();
+    int keys [8];
+    int tag;
+    longint start;
+
+    for (int point = 0; point < 8; point++) begin
+      keys[point] = fresh_key();
+      make_present(keys[point]);
+      dma.key_hold[keys[point]] = 1;
+      tag = send(0, keys[point]);
+    end
+    wait_fills(8, 200);
+    foreach (keys[point])
+      dma.key_hold.delete(keys[point]);
+    for (int point = 0; point < 8; point++) begin
+      start = cycle;
+      dma.release_key(keys[point], start + 6 + (point - 3));
+      wait_core(5);
+      tag = send(0, keys[point]);
+      wait_core(30);
+    end
+    wait_idle(600);
+    foreach (keys[point])
+      post_update(keys[point], OP_WRITE);
+    wait_idle(400);
+    wait_core(280);
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++)
+      foreach (keys[point])
+        tag = send(0, keys[point]);
+    wait_idle(600);
+  endtask
+
+  // retirement of an update and a fill of another key on one directory set
+  task automatic case_retire_race();
+    int first [14];
+    int second [14];
+    int directory_set;
+    int tag;
+    longint start;
+
+    for (int point = 0; point < 14; point++) begin
+      directory_set = fresh_directory_set();
+      first[point] = key_at(new_high(), directory_set);
+      second[point] = key_at(new_high(), directory_set);
+      make_present(first[point]);
+      make_present(second[point]);
+      tag = send(0, first[point]);
+      tag = send(1, first[point]);
+    end
+    wait_idle(400);
+    for (int point = 0; point < 14; point++) begin
+      start = cycle;
+      post_update(first[point], OP_WRITE);
+      while (cycle - start < point) wait_core(1);
+      tag = send(2, second[point]);
+      wait_core(24);
+    end
+    wait_idle(800);
+    foreach (first[point]) begin
+      post_update(second[point], OP_WRITE);
+      post_update(first[point], OP_WRITE);
+    end
+    wait_idle(800);
+    wait_core(280);
+    foreach (first[point]) begin
+      for (int port = 0; port < 3; port++)
+        tag = send(port, first[point]);
+      tag = send(2, second[point]);
+      tag = send(0, second[point]);
+    end
+    wait_idle(800);
+  endtask
+
+  // a fill that named a victim is invalidated and issued again
+  task automatic case_reissue_victim();
+    int keys [6][3];
+    int set;
+    int tag;
+
+    for (int point = 0; point < 6; point++) begin
+      set = 255 - point;
+      for (int way = 0; way < 3; way++) begin
+        keys[point][way] = key_at(new_high(), 256 * (way + 1) + set);
+        make_present(keys[point][way]);
+      end
+      tag = send(0, keys[point][0]);
+    end
+    wait_idle(300);
+    for (int point = 0; point < 6; point++)
+      tag = send(0, keys[point][1]);
+    wait_idle(300);
+    for (int point = 0; point < 6; point++) begin
+      dma.key_hold[keys[point][2]] = 1;
+      tag = send(0, keys[point][2]);
+    end
+    wait_fills(6, 200);
+    for (int point = 0; point < 6; point++) begin
+      dma.key_hold.delete(keys[point][2]);
+      wait_core(2 * point);
+      post_update(keys[point][2], OP_WRITE);
+    end
+    wait_core(30);
+    for (int point = 0; point < 6; point++) begin
+      dma.release_key(keys[point][2], cycle + 2 + point);
+      tag = send(0, keys[point][0]);
+      tag = send(0, keys[point][1]);
+    end
+    wait_idle(800);
+    for (int point = 0; point < 6; point++)
+      for (int way = 0; way < 3; way++)
+        post_update(keys[point][way], OP_WRITE);
+    wait_idle(400);
+    wait_core(280);
+    for (int point = 0; point < 6; point++)
+      for (int way = 0; way < 3; way++)
+        tag = send(0, keys[point][way]);
+    wait_idle(600);
+  endtask
+
+  // a miss around the offer of an update of its key
+  task automatic case_update_before_read();
+    int keys [21];
+    int tag;
+    longint start;
+
+    for (int point = 0; point < 21; point++) begin
+      keys[point] = fresh_key();
+      make_present(keys[point]);
+      tag = send(1, keys[point]);
+    end
+    wait_idle(400);
+    dma.latency_min = 1;
+    dma.latency_max = 3;
+    for (int point = 0; point < 21; point++) begin
+      start = cycle;
+      if (point < 8) begin
+        tag = send(0, keys[point]);
+        while (cycle - start < 8 - point) wait_core(1);
+        post_update(keys[point], OP_WRITE);
+      end else begin
+        post_update(keys[point], OP_WRITE);
+        while (cycle - start < point - 8) wait_core(1);
+        tag = send(0, keys[point]);
+      end
+      wait_core(24);
+    end
+    wait_idle(600);
+    wait_core(280);
+    foreach (keys[point]) begin
+      tag = send(0, keys[point]);
+      tag = send(1, keys[point]);
+    end
+    wait_idle(600);
+    dma.latency_min = 1;
+    dma.latency_max = 12;
+  endtask
+
+  // no-context entries from DMA and from an invalidate that answers a waiting fill
+  task automatic case_no_context();
+    int key;
+    int keys [9];
+    int tag;
+    longint start;
+
+    key = fresh_key();
+    make_absent(key);
+    for (int count = 0; count < 3; count++)
+      tag = send(2, key);
+    wait_idle(300);
+    for (int count = 0; count < 3; count++)
+      tag = send(2, key);
+    wait_idle(100);
+
+    for (int point = 0; point < 9; point++) begin
+      keys[point] = fresh_key();
+      make_present(keys[point]);
+      tag = send(1, keys[point]);
+    end
+    wait_idle(300);
+    for (int point = 0; point < 9; point++) begin
+      start = cycle;
+      post_update(keys[point], OP_INVALIDATE);
+      while (cycle - start < point) wait_core(1);
+      tag = send(0, keys[point]);
+      tag = send(0, keys[point]);
+      wait_core(24);
+    end
+    wait_idle(600);
+    wait_core(280);
+    foreach (keys[point])
+      tag = send(0, keys[point]);
+    wait_idle(300);
+    foreach (keys[point])
+      post_update(keys[point], OP_WRITE);
+    wait_idle(300);
+    wait_core(280);
+    foreach (keys[point]) begin
+      tag = send(0, keys[point]);
+      tag = send(1, keys[point]);
+    end
+    wait_idle(600);
+  endtask
+
+  task automatic test_races();
+    watchdog_cycles = 30000;
+    case_fill_generation();
+    case_update_fill_update();
+    case_install_race();
+    case_retire_race();
+    case_reissue_victim();
+    case_update_before_read();
+    case_no_context();
+  endtask
+
+  // four keys of one directory set missing on four ports at 300 cycles
+  task automatic case_directory_set();
+    int keys [4];
+    int directory_set;
+    int tag;
+    longint start;
+
+    directory_set = fresh_directory_set();
+    for (int index = 0; index < 4; index++) begin
+      keys[index] = key_at(new_high(), directory_set);
+      make_present(keys[index]);
+      dma.key_latency[keys[index]] = 300;
+    end
+    for (int port = 0; port < 4; port++)
+      tag = send(port, keys[port]);
+    wait_idle(1400);
+    start = cycle;
+    while (cycle - start < 1200) begin
+      for (int port = 0; port < 4; port++)
+        if ((cycle - start) % (port == 3 ? 60 : 40) == 0)
+          tag = send(port, keys[port]);
+      wait_core(1);
+    end
+    wait_idle(1400);
+    foreach (keys[index])
+      dma.key_latency.delete(keys[index]);
+  endtask
+
+  // DMA withholds every return while misses keep coming
+  task automatic case_withheld();
+    int keys [$];
+    int set;
+    int tag;
+    longint sent_before [4];
+
+    dma.withhold = 1;
+    for (int port = 0; port < 4; port++)
+      sent_before[port] = sent[port];
+    for (int count = 0; count < 20; count++)
+      tag = send(0, fresh_key());
+    set = fresh_directory_set() & 255;
+    for (int way = 0; way < 3; way++) begin
+      keys.push_back(key_at(new_high(), 256 * way + set));
+      tag = send(0, keys[$]);
+      tag = send(0, keys[$]);
+    end
+    for (int port = 1; port < 4; port++)
+      for (int count = 0; count < 22; count++)
+        tag = send(port, fresh_key());
+    wait_core(200);
+    $display("with returns withheld the ports took %0d, %0d, %0d and %0d requests, %0d fills", sent[0] - sent_before[0],
+             sent[1] - sent_before[1], sent[2] - sent_before[2], sent[3] - sent_before[3], dma.count());
+    dma.withhold = 0;
+    wait_idle(2000);
+  endtask
+
+  // eight updates in bank 0 and a fill that needs an eviction in bank 0
+  task automatic case_bank_transactions();
+    int updates [8];
+    int full [3];
+    int directory_set;
+    int tag;
+    longint start;
+
+    for (int index = 0; index < 8; index++) begin
+      updates[index] = key_at(new_high(), 4 * (100 + index));
+      make_present(updates[index]);
+    end
+    for (int point = 0; point < 6; point++) begin
+      foreach (updates[index])
+        for (int port = 0; port < 4; port++)
+          tag = send(port, updates[index]);
+      directory_set = 4 * (120 + point);
+      for (int way = 0; way < 3; way++) begin
+        full[way] = key_at(new_high(), directory_set);
+        make_present(full[way]);
+      end
+      tag = send(0, full[0]);
+      tag = send(1, full[1]);
+      wait_idle(600);
+      start = cycle;
+      foreach (updates[index])
+        post_update(updates[index], random.chance(50) ? OP_WRITE : OP_INVALIDATE);
+      while (cycle - start < 2 * point + 1) wait_core(1);
+      tag = send(2, full[2]);
+      tag = send(3, updates[point]);
+      wait_idle(1500);
+    end
+  endtask
+
+  // a third miss on a cache set whose two ways are being filled
+  task automatic case_third_miss();
+    int keys [3];
+    int set;
+    int tag;
+
+    set = fresh_directory_set() & 255;
+    for (int way = 0; way < 3; way++) begin
+      keys[way] = key_at(new_high(), 256 * way + set);
+      make_present(keys[way]);
+    end
+    dma.key_hold[keys[0]] = 1;
+    dma.key_hold[keys[1]] = 1;
+    tag = send(1, keys[0]);
+    tag = send(1, keys[1]);
+    tag = send(1, keys[2]);
+    tag = send(1, keys[2]);
+    wait_fills(2, 100);
+    wait_core(60);
+    if (dma.count() != 2)
+      model.error($sformatf("cycle %0d: %0d fills for a set with both ways being filled", cycle, dma.count()));
+    dma.key_hold.delete(keys[0]);
+    dma.key_hold.delete(keys[1]);
+    dma.release_key(keys[1], cycle + 3);
+    wait_core(40);
+    dma.release_key(keys[0], cycle + 3);
+    wait_idle(400);
+  endtask
+
+  task automatic test_capacity();
+    watchdog_cycles = 30000;
+    case_directory_set();
+    case_withheld();
+    case_third_miss();
+    case_bank_transactions();
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_reset_core();
+    ahb_result_t result;
+    counters_t baseline;
+    counters_t counts;
+    logic [FILL_ID_W-1:0] stale [$];
+    longint sent_before [4];
+    bit waiting [4];
+    int tag;
+    int key;
+    int count;
+
+    watchdog_cycles = 16000;
+    dma.long_percent = 30;
+    dma.ready_percent = 80;
+    start_traffic(40, 60, 20);
+    check_write(REG_SCRATCH, 32'h600d_cafe, 0, "SCRATCH before a core reset");
+    for (int round = 0; round < 3; round++) begin
+      wait_core(300 + random.below(100));
+      foreach (dma.fills[position])
+        stale.push_back(dma.fills[position].id);
+      reset_junk = round != 1;
+      #(core_period * random.below(100) / 100.0);
+      fork
+        core_reset(RESET_NS);
+        begin
+          wait_core(6);
+          check_read(REG_STATUS, 0, 0, "STATUS while the core domain is in reset");
+          check_read(REG_COUNTER, 0, 1, "counter read while the core domain is in reset");
+        end
+      join
+      for (int port = 0; port < 4; port++) begin
+        sent_before[port] = sent[port];
+        waiting[port] = req_pending[port];
+      end
+      fork
+        begin
+          ahb_access(0, REG_COUNTER + 12'h14, 0, SIZE_WORD, result);
+          if (!result.error && result.rdata != 0)
+            model.error($sformatf("update counter read %0d just after a core reset", result.rdata));
+          check_read(REG_SCRATCH, 32'h600d_cafe, 0, "SCRATCH after a core reset");
+        end
+        begin
+          wait_core(8);
+          for (int port = 0; port < 4; port++)
+            if (waiting[port] && sent[port] == sent_before[port])
+              model.error($sformatf("cycle %0d: port %0d accepted nothing in the first cycles after a core reset",
+                                    cycle, port));
+        end
+      join
+      wait_core(40);
+      check_read(REG_STATUS, 0, 0, "STATUS while the directory clears");
+      wait_directory();
+      check_read(REG_STATUS, 1, 0, "STATUS after the directory cleared");
+      reset_junk = 0;
+    end
+
+    // stale returns after the release
+    stop_traffic();
+    wait_idle(3000);
+    read_counters(baseline);
+    count = stale.size() > 6 ? 6 : stale.size();
+    for (int position = 0; position < count; position++)
+      dma.inject(stale[position], FILL_OK);
+    dma.inject(8'h02, FILL_OK);
+    wait_core(30);
+    expect_counters(baseline, 0, 0, 0, 0, 0, 0, 0, count + 1, "stale returns after a core reset", counts);
+    baseline = counts;
+
+    // reset while the directory clears, with an update and requests waiting
+    core_reset(RESET_NS);
+    wait_core(100);
+    key = fresh_key();
+    post_update(key, OP_WRITE);
+    tag = send(0, key);
+    tag = send(1, fresh_key());
+    core_reset(RESET_NS);
+    wait_core(1);
+    for (int port = 0; port < 2; port++)
+      tag = send(port, fresh_key());
+    wait_directory();
+    wait_idle(600);
+    read_counters(counts);
+    if (counts[UPDATES] != 1)
+      model.error($sformatf("update counter %0d after one update following a core reset", counts[UPDATES]));
+
+    // counters restart from zero
+    core_reset(RESET_NS);
+    wait_directory();
+    read_counters(counts);
+    for (int index = 0; index < 8; index++)
+      if (counts[index] != 0)
+        model.error($sformatf("counter %s reads %0d after a core reset", counter_name(index), counts[index]));
+  endtask
+
+  // fabric reset alone in mid-traffic
+  task automatic test_reset_fab();
+    ahb_result_t result;
+    counters_t counts;
+    longint updates_before;
+    int ids [$];
+
+    watchdog_cycles = 12000;
+    dma.long_percent = 20;
+    start_traffic(40, 70, 12);
+    for (int round = 0; round < 4; round++) begin
+      check_write(REG_SCRATCH, random.word() | 1, 0, "SCRATCH before a fabric reset");
+      for (int count = 0; count < 6; count++)
+        ids.push_back(ahb_post(count % 2, count % 3 == 0 ? REG_SCRATCH : REG_COUNTER + 12'(4 * count), random.word()));
+      ids.push_back(ahb_post(1, REG_ID, 0));
+      wait_fab(3 + round * 5);
+      #(FAB_PERIOD * random.below(100) / 100.0);
+      fab_reset(RESET_NS);
+      foreach (ids[position])
+        if (!ahb_master.results[ids[position]].done)
+          model.error("a transfer was not ended by the fabric reset");
+      ids.delete();
+      @(posedge clk_fab);
+      @(posedge clk_fab);
+      #(FAB_PERIOD * 0.25);
+      check_read(REG_SCRATCH, 0, 0, "first transfer after a fabric reset");
+      check_read(REG_COUNTER, 0, 0, "counter read after a fabric reset", 0);
+      check_read(REG_ID, ID_VALUE, 0, "ID after a fabric reset");
+      wait_core(200);
+    end
+    stop_traffic();
+    wait_idle(3000);
+    wait_core(280);
+    read_counters(counts);
+    if (counts[UPDATES] != int'(updates_accepted))
+      model.error($sformatf("update counter %0d after %0d updates", counts[UPDATES], updates_accepted));
+  endtask
+
+  // both resets together and overlapped, with the inputs toggling in reset
+  task automatic test_reset_both();
+    counters_t counts;
+    longint updates_before;
+    longint sent_before [4];
+    bit waiting [4];
+    int tag;
+
+    watchdog_cycles = 16000;
+    dma.long_percent = 20;
+    start_traffic(40, 60, 16);
+    for (int round = 0; round < 4; round++) begin
+      wait_core(250 + random.below(100));
+      #(core_period * random.below(100) / 100.0);
+      case (round)
+        0: noisy_reset(1, 1, 0.0);
+        1: noisy_reset(1, 1, 7.3);
+        2: begin
+          fork
+            noisy_reset(0, 1, 0.0);
+            begin
+              #(11.1);
+              noisy_reset(1, 0, 0.0);
+            end
+          join
+        end
+        default: both_reset(RESET_NS);
+      endcase
+      updates_before = updates_accepted;
+      fork
+        check_read(REG_SCRATCH, 0, 0, "SCRATCH after both resets");
+        begin
+          wait_core(1);
+          for (int port = 0; port < 4; port++) begin
+            sent_before[port] = sent[port];
+            waiting[port] = req_pending[port];
+          end
+          wait_core(7);
+          for (int port = 0; port < 4; port++)
+            if (waiting[port] && sent[port] == sent_before[port])
+              model.error($sformatf("cycle %0d: port %0d accepted nothing in the first cycles after both resets",
+                                    cycle, port));
+        end
+      join
+      wait_directory();
+      check_read(REG_STATUS, 1, 0, "STATUS after both resets");
+    end
+    stop_traffic();
+    wait_idle(3000);
+    wait_core(280);
+    read_counters(counts);
+    if (counts[UPDATES] != int'(updates_accepted - updates_before))
+      model.error($sformatf("update counter %0d after %0d updates", counts[UPDATES], updates_accepted - updates_before));
+  endtask
+
+  // a reset asserted in each cycle of a counter read
+  task automatic test_reset_handshake();
+    ahb_result_t result;
+    counters_t counts;
+    int hits;
+    int id;
+    int length;
+    int key;
+    int tag;
+    real start;
+
+    watchdog_cycles = 16000;
+    key = fresh_key();
+    for (int count = 0; count < 5; count++)
+      tag = send(count % 4, key);
+    wait_idle(400);
+    read_counters(counts);
+    hits = counts[HITS];
+    start = $realtime;
+    check_read(REG_COUNTER, hits, 0, "counter read");
+    length = int'(($realtime - start) / core_period) + 3;
+    $display("a counter read takes %0.1f ns", $realtime - start);
+
+    // fabric reset: the read is abandoned and the first transfer after it is served
+    for (int offset = 0; offset * FAB_PERIOD < length * core_period; offset++) begin
+      id = ahb_post(0, REG_COUNTER, 0);
+      wait_fab(offset);
+      #(FAB_PERIOD * random.below(100) / 100.0);
+      fab_reset(RESET_NS);
+      ahb_wait(id, result);
+      if (!result.abandoned && (result.error || result.rdata != hits))
+        model.error($sformatf("counter read around a fabric reset at offset %0d gave %h", offset, result.rdata));
+      @(posedge clk_fab);
+      @(posedge clk_fab);
+      #(FAB_PERIOD * 0.25);
+      check_read(REG_COUNTER, hits, 0, $sformatf("first counter read after a fabric reset at offset %0d", offset));
+      check_read(REG_SCRATCH, 0, 0, "SCRATCH after a fabric reset");
+    end
+
+    // core reset: the read ends, with ERROR when the reset came before the core could answer
+    for (int offset = 0; offset < length; offset++) begin
+      id = ahb_post(0, REG_COUNTER, 0);
+      wait_core(offset);
+      #(core_period * random.below(100) / 100.0);
+      core_reset(RESET_NS);
+      ahb_wait(id, result);
+      if (!result.error && result.rdata != hits)
+        model.error($sformatf("counter read around a core reset at offset %0d gave %h", offset, result.rdata));
+      if (!result.error && offset < 2)
+        model.error($sformatf("counter read with a core reset at offset %0d ended OKAY", offset));
+      hits = 0;
+      wait_core(10);
+      check_read(REG_COUNTER, 0, 0, $sformatf("counter read after a core reset at offset %0d", offset));
+    end
+
+    // both resets, with a read or a clear in flight
+    for (int offset = 0; offset < 6; offset++) begin
+      id = ahb_post(offset % 2, offset % 2 ? REG_CLEAR : REG_COUNTER + 12'h4, 1);
+      wait_fab(offset);
+      both_reset(RESET_NS);
+      ahb_wait(id, result);
+      @(posedge clk_fab);
+      @(posedge clk_fab);
+      #(FAB_PERIOD * 0.25);
+      check_read(REG_SCRATCH, 0, 0, "first transfer after both resets");
+      wait_core(10);
+      check_read(REG_COUNTER + 12'h4, 0, 0, "counter read after both resets");
+    end
+    wait_directory();
+    for (int count = 0; count < 4; count++)
+      tag = send(count, key);
+    wait_idle(400);
+    read_counters(counts);
+    if (counts[MISSES] != 4)
+      model.error($sformatf("miss counter %0d after four misses", counts[MISSES]));
+  endtask
+
+  // random traffic on a few crowded sets
+  task automatic test_random();
+    counters_t counts;
+    longint start;
+    longint responses_before;
+    longint updates_before;
+    longint next_reset;
+    bit resets;
+    int kind;
+    int tag;
+    logic [31:0] scratch;
+
+    watchdog_cycles = 16000;
+    resets = $test$plusargs("resets");
+    next_reset = cycle + random.range(300, 900);
+    updates_before = 0;
+    model.absent_percent = 10;
+    dma.latency_max = 40;
+    dma.long_percent = 12;
+    dma.ready_percent = 75;
+    dma.late_read_percent = 50;
+    write_percent = 50;
+    invalidate_percent = 30;
+    pass_percent = 60;
+    responses_before = dma.responses;
+    lookup_pool.delete();
+    for (int index = 0; index < 48; index++)
+      lookup_pool.push_back(key_at(1 + random.below(6), 256 * random.below(2) + 16 * random.below(8) + index % 2));
+    update_pool = lookup_pool;
+    for (int port = 0; port < 4; port++)
+      auto_lookup[port] = 1;
+    scratch = 0;
+    start = cycle;
+    while (cycle - start < 3500) begin
+      if ((cycle - start) % 500 < 2) begin
+        for (int port = 0; port < 4; port++)
+          lookup_percent[port] = random.range(20, 100);
+        update_period = random.range(6, 40);
+        next_update_cycle = cycle + update_period;
+        auto_update = 1;
+      end
+      kind = random.below(8);
+      case (kind)
+        0: check_read(REG_ID, ID_VALUE, 0, "random ID read");
+        1: begin
+          scratch = random.word();
+          check_write(REG_SCRATCH, scratch, 0, "random SCRATCH write");
+        end
+        2: check_read(REG_SCRATCH, scratch, 0, "random SCRATCH read");
+        3: check_read(12'(4 * random.range(12, 1023)), 0, 1, "random unmapped read");
+        4: check_read(REG_STATUS, 1, 0, "random STATUS read");
+        default: check_read(REG_COUNTER + 12'(4 * random.below(8)), 0, 0, "random counter read", 0);
+      endcase
+      if (random.chance(5))
+        for (int count = 0; count < 4; count++)
+          tag = send(random.below(4), lookup_pool[random.below(lookup_pool.size())]);
+      if (resets && cycle >= next_reset) begin
+        case (random.below(3))
+          0: begin
+            noisy_reset(1, 0, 0.0);
+            updates_before = updates_accepted;
+            responses_before = dma.responses;
+            wait_directory();
+          end
+          1: begin
+            noisy_reset(0, 1, 0.0);
+            scratch = 0;
+          end
+          default: begin
+            noisy_reset(1, 1, random.below(15));
+            updates_before = updates_accepted;
+            responses_before = dma.responses;
+            scratch = 0;
+            wait_directory();
+          end
+        endcase
+        next_reset = cycle + random.range(300, 900);
+      end
+      wait_core(random.range(1, 60));
+    end
+    stop_traffic();
+    wait_idle(3000);
+    wait_core(280);
+    read_counters(counts);
+    if (counts[UPDATES] != int'(updates_accepted - updates_before))
+      model.error($sformatf("update counter %0d after %0d updates", counts[UPDATES], updates_accepted - updates_before));
+    if (longint'(counts[FILLS]) + longint'(counts[DROPPED]) < dma.responses - responses_before)
+      model.error($sformatf("%0d installs and %0d drops for %0d DMA returns", counts[FILLS], counts[DROPPED],
+                            dma.responses - responses_before));
+  endtask
+
+  task automatic run_test();
+    startup();
+    case (test)
+      "workload": test_workload();
+      "basic": test_basic();
+      "races": test_races();
+      "capacity": test_capacity();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_both": test_reset_both();
+      "reset_handshake": test_reset_handshake();
+      "random": test_random();
+      default: model.error($sformatf("no test named %s", test));
+    endcase
+    stop_traffic();
+    wait_idle(3000);
+    $display("%0d requests, %0d verdicts, %0d fills, %0d updates in %0d cycles", model.accepted, model.verdicts,
+             dma.requests, updates_accepted, cycle);
+  endtask
