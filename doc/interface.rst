@@ -39,8 +39,10 @@ The two resets may be asserted together or alone, in any order, and at any time.
 A core-domain reset alone clears the four pipelines, the directory, the top's fill, invalidation and verdict paths
 and the event counters. While it is in effect ``req<i>_ready``, ``upd_ready``, ``fill_req_valid`` and
 ``verdict<i>_valid`` are low, and every fill response is dropped without being counted. After the release the
-directory clears its four banks in 256 core cycles and holds ``upd_ready`` low until then. Requests are accepted
-from the first cycle after the release, and their misses wait until the directory is ready. The fabric domain
+directory clears its four banks in 256 core cycles and holds ``upd_ready`` low until then. The ready and valid
+outputs of the core domain are low from the fifth rising edge of ``clk_core`` after the assertion until the third
+rising edge after the release. A request held valid through the reset is accepted within eight core cycles of the
+release, and its miss waits until the directory is ready. The fabric domain
 keeps its registers. An AHB-Lite access to a core-domain register that is in progress, or that starts while the
 core domain is in reset, ends with an ERROR response.
 
@@ -131,7 +133,7 @@ Request port
    * - 15:0
      - Tag, returned in the verdict
    * - 47:16
-     - Key (index 39:16, variant 47:40)
+     - Key of the lookup that allocated the fill, variant included (index 39:16, variant 47:40)
    * - 111:48
      - Virtual address
    * - 143:112
@@ -142,7 +144,9 @@ Request port
      - Protection domain
 
 Each accepted request receives exactly one verdict on the verdict port of the same number. Tags are not
-interpreted and need not be unique.
+interpreted and need not be unique. The data buses of valid-only outputs (``verdict<i>_data``,
+``fill_req_data`` while ``fill_req_valid`` is low, ``ahb_hrdata`` outside a read data phase) carry no defined value
+when not valid.
 
 ``req<i>_ready`` is driven by a register beside the west pins. It is low while the pipeline's skid, replay queue
 or fill table is close to full, and it may be low for a few cycles after a fill install or replay takes the
@@ -227,7 +231,7 @@ the fill response port.
    * - 7:6
      - Pipeline
    * - 39:8
-     - Key
+     - Key of the lookup that allocated the fill, variant included
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +268,7 @@ Context update port
    * - 7:4
      - Access
    * - 39:8
-     - Key (the variant bits 39:32 are not used)
+     - Key of the lookup that allocated the fill, variant included (the variant bits 39:32 are not used)
    * - 167:40
      - Context
 
@@ -283,7 +287,9 @@ directory has cleared its banks, and while all eight update transactions are bus
 AHB-Lite slave
 --------------
 
-The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` is high. It accepts only 32-bit transfers at word-aligned
+The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` is high. Whenever no transfer to the slave is in its data
+phase, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A read of ``SCRATCH`` right behind a write returns the
+written value without a wait state. It accepts only 32-bit transfers at word-aligned
 addresses. A transfer of another size, to an unmapped address or a write to a read-only register ends with the
 two-cycle ERROR response. ``BUSY`` transfers are answered with a zero-wait OKAY response. Registers in the fabric
 domain answer without wait states. Registers in the core domain are reached by a four-phase request and
@@ -341,13 +347,13 @@ clear the counters.
      - Counts
    * - 0
      - 0x010
-     - lookups that hit a valid entry, including hits on an entry with no context
+     - lookups that hit a valid entry, including hits on an entry with no context and replays that hit
    * - 1
      - 0x014
      - misses that allocate or join a fill
    * - 2
      - 0x018
-     - fill returns installed in a cache
+     - fill returns installed in a cache, including returns with status no context
    * - 3
      - 0x01C
      - replays issued from the replay queues
@@ -390,9 +396,12 @@ Where requests meet
    * - Third miss on a cache set whose two ways are both being filled
      - It waits in the replay queue until one of the fills installs.
    * - Many keys on one directory set
-     - A fill for a new key evicts an entry with no fill at DMA, and the evicted key's caches are invalidated. A fill
-       that finds no such entry waits. Every fill is eventually served.
-   * - Invalidation and fill install on the same cache set and way in one cycle
+     - A fill for a new key takes an empty way first (way 0 before way 1). On a full set it evicts the stable entry
+       with no fill at DMA and the fewest sharers (way 0 on a tie), and the evicted key's caches are invalidated. A
+       fill that finds no such entry waits. Every fill is eventually served.
+   * - Update of a key with no directory entry or no sharers
+     - It takes effect at once, with no invalidation.
+   * - Invalidation and fill install on the same cache set in one cycle, any ways
      - Base revision: the fill installs and is invalidated in the next cycle, before any lookup reads it, and its
        waiting requests replay and miss again. ECO revision: the install is cancelled and the fill is issued again.
        The verdicts are the same in both revisions. The counters of installs, replays and dropped returns differ.
