@@ -1,0 +1,78 @@
+set_cmd_units -time ps -capacitance fF
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+set period [dict get {func 1111 shift 10000} $mode]
+
+# clocks
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 33 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# scan controls are held only in the sign-off modes. The flow leaves them free, so that
+# hold repair also sees the shift paths, and drops only their own setup paths, which no
+# sign-off mode times either.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+} else {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the sram views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# drivers and loads are the top's repeaters. The views for the top are written without the
+# driver, which their timing model would otherwise add to every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# requests come straight from the west pins, so the top's 445 ps and up to 335 ps of its wiring
+# to the far pipeline arrive before the pin
+set requests [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$core -max 780 $requests
+set_input_delay {*}$core -min 0 $requests
+set_output_delay {*}$core -max 700 [get_ports req_ready]
+set_output_delay {*}$core -min 0 [get_ports req_ready]
+
+# verdicts are registered again by the top in the east channel
+set verdicts [get_ports {verdict_valid verdict_data[*]}]
+set_output_delay {*}$core -max 700 $verdicts
+set_output_delay {*}$core -min 0 $verdicts
+
+# misses and notices to the directory
+set_output_delay {*}$core -max 600 [get_ports {miss_valid miss_data[*] done_valid done_index[*]}]
+set_output_delay {*}$core -min 0 [get_ports {miss_valid miss_data[*] done_valid done_index[*]}]
+set_input_delay {*}$core -max 550 [get_ports {miss_ready done_ready}]
+set_input_delay {*}$core -min 0 [get_ports {miss_ready done_ready}]
+
+# fill returns travel from the top's north-edge register
+set_input_delay {*}$core -max 650 [get_ports {ret_valid ret_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ret_valid ret_data[*]}]
+
+# invalidations and acknowledgments through the top's spine
+set_input_delay {*}$core -max 450 [get_ports {inv_valid inv_index[*] inv_way inv_txn[*]}]
+set_input_delay {*}$core -min 0 [get_ports {inv_valid inv_index[*] inv_way inv_txn[*]}]
+set_output_delay {*}$core -max 600 [get_ports {ack_valid ack_txn[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ack_valid ack_txn[*]}]
+
+# counter events
+set_output_delay {*}$core -max 600 [get_ports event_*]
+set_output_delay {*}$core -min 0 [get_ports event_*]
+
+# reset and scan
+set_input_delay {*}$core -max 500 [get_ports {rst_core_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rst_core_n scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

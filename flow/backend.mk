@@ -1,0 +1,68 @@
+BACKEND_THREADS ?= 4
+BACKEND_OPENROAD := openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
+STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: backend $(foreach b,$(PARTITIONS),cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-$(b))
+
+define backend_rules
+$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/cts.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(FLOW)/lib/cts.tcl
+
+$(BUILD)/$(1)/5_1_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log $(FLOW)/lib/route.tcl
+
+$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=detail $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
+
+$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log $(FLOW)/lib/finish.tcl
+
+$(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/stream.py $$(STREAM_LEFS) $$(STREAM_GDS),)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.hash
+	klayout -zz -r $(FLOW)/lib/stream.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS)" -rd gds_files="$$(STREAM_GDS)" \
+	  -rd gds_file=$$@ > $(BUILD)/$(1)/logs/6_final_gds.log
+
+# final views for the top, one openroad session a corner
+$(BUILD)/$(1)/final_views.hash: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/views.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: $(BUILD)/$(1)/final_views.hash
+	for corner in slow typical fast; do \
+	  BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$$$corner $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/views_final_$$$$corner.log $(FLOW)/lib/views.tcl || exit 1; \
+	done
+
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+groute-$(1): $(BUILD)/$(1)/5_1_grt.odb
+droute-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
+final-views-$(1): $(BUILD)/$(1)/$(1).lef
+backend-$(1): final-$(1) final-views-$(1)
+
+picture-$(1): $(BUILD)/$(1)/6_final.gds
+	mkdir -p runs/img
+	klayout -zz -r $(FLOW)/lib/picture.py -rd gds_file=$$< -rd design=$(1) -rd png_file=runs/img/$(1).png
+
+signoff-$(1): final-$(1)
+	signoff run signoff/$(1).toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1)
+endef
+
+$(foreach b,$(PARTITIONS),$(eval $(call backend_rules,$(b))))
+
+backend: $(foreach b,$(PARTITIONS),backend-$(b))

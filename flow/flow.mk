@@ -1,0 +1,101 @@
+FLOW := flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_DIR ?= rtl
+FILLS ?= 11
+PARTITIONS := kcd_vpipe kcd_dir
+LIB_DIR := $(BUILD)/lib
+
+export PLATFORM_DIR LIB_DIR THREADS FILLS
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+.PHONY: FORCE floorplan ci-place $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) gplace-$(b) place-$(b) views-$(b) cts-$(b) check-$(b))
+FORCE:
+
+# a stage reruns when the hash of its inputs changes, never on dates alone
+define hash_inputs
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# unzipped liberty, which abc reads
+$(LIB_DIR)/.done:
+	mkdir -p $(LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then gunzip -c $$lib > $(LIB_DIR)/$$name; else cp $$lib $(LIB_DIR)/$$name; fi; \
+	done
+	for lib in $(PLATFORM_DIR)/lib/NLDM/fakeram*.lib; do \
+	  name=$$(basename $$lib .lib); \
+	  cp $$lib $(LIB_DIR)/$$name.lib; \
+	  sed "s/^library *( *$$name *)/library($${name}_fast)/" $$lib > $(LIB_DIR)/$${name}_fast.lib; \
+	done
+	touch $@
+
+define block_rules
+$(BUILD)/$(1)/1_synth.hash: FORCE
+	$$(call hash_inputs,$$(RTL_FILES) $(FLOW)/lib/synth.tcl $(FLOW)/$(1)/setup.tcl,FILLS=$$(FILLS))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash $(LIB_DIR)/.done
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	cd $(BUILD)/$(1) && BLOCK=$(1) FLOW_DIR=$(CURDIR)/$(FLOW) RTL_FILES="$$(abspath $$(RTL_FILES))" \
+	  LIB_DIR=$(abspath $(LIB_DIR)) TMPDIR=/tmp \
+	  yosys -q -l logs/1_synth.log -c $(CURDIR)/$(FLOW)/lib/synth.tcl > /dev/null
+
+$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $$($(1)_VIEWS) FORCE
+	$$(call hash_inputs,$$< $$($(1)_VIEWS) $(addprefix $(FLOW)/lib/,common.tcl scan.tcl pdn.tcl floorplan.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/2_floorplan.log $(FLOW)/lib/floorplan.tcl
+
+$(BUILD)/$(1)/3_1_gplace.hash: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl scan.tcl gplace.tcl) $(FLOW)/$(1)/setup.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/3_1_gplace.odb: $(BUILD)/$(1)/3_1_gplace.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/3_1_gplace.log $(FLOW)/lib/gplace.tcl
+
+$(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/3_1_gplace.odb FORCE
+	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl place.tcl) $(FLOW)/$(1)/setup.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/3_place.log $(FLOW)/lib/place.tcl
+
+$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl cts.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(FLOW)/lib/cts.tcl
+
+# timing and abstract views for the top
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl abstract.tcl) constraints/$(1).sdc,)
+
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_abstract.lef &: $(BUILD)/$(1)/views.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=slow $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_slow.log $(FLOW)/lib/abstract.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=fast $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_fast.log $(FLOW)/lib/abstract.tcl
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+gplace-$(1): $(BUILD)/$(1)/3_1_gplace.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+views-$(1): $(BUILD)/$(1)/$(1)_slow.lib
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+
+check-$(1): $(BUILD)/$(1)/3_place.odb
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_ODB=$$< $$(OPENROAD) -log $(BUILD)/$(1)/logs/check_floorplan.log scripts/check_floorplan.tcl
+endef
+
+kcd_VIEWS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow.lib $(BUILD)/$(b)/$(b)_fast.lib $(BUILD)/$(b)/$(b)_abstract.lef)
+
+$(foreach b,$(PARTITIONS) kcd,$(eval $(call block_rules,$(b))))
+
+synth: $(foreach b,$(PARTITIONS) kcd,synth-$(b))
+floorplan: $(foreach b,$(PARTITIONS) kcd,floorplan-$(b))
+place: $(foreach b,$(PARTITIONS) kcd,place-$(b))
+
+# the main partition through global placement, with the checks that stop a landing
+ci-place: $(BUILD)/kcd_vpipe/3_1_gplace.odb
+	BLOCK=kcd_vpipe BUILD_DIR=$(BUILD)/kcd_vpipe CHECK_ODB=$< $(OPENROAD) -log $(BUILD)/kcd_vpipe/logs/ci_place.log scripts/check_floorplan.tcl \
+	  && echo "PASS ci-place kcd_vpipe" || { echo "FAIL ci-place kcd_vpipe: see $(BUILD)/kcd_vpipe/logs"; exit 1; }

@@ -1,0 +1,48 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# channel and band edges from the placed partitions
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set south_y [expr {double([[[$block findInst u_vpipe2] getBBox] yMin]) / $dbu}]
+set south_top [expr {double([[[$block findInst u_vpipe2] getBBox] yMax]) / $dbu}]
+set north_bottom [expr {double([[[$block findInst u_vpipe0] getBBox] yMin]) / $dbu}]
+
+# The m8 pitch divides the distance from the south band to the middle channel, so that a pair
+# of straps runs along each horizontal channel and band and meets the channel's m5 straps
+# there. A pair must fit between the core edge and the partitions' halo, where pdngen makes no vias.
+set band_middle [expr {($core_y + $south_y - $macro_halo) / 2}]
+set channel_middle [expr {($south_top + $north_bottom) / 2}]
+set m8_pitch [expr {($channel_middle - $band_middle) / round(($channel_middle - $band_middle) / $strap_pitch)}]
+set m8_width 0.8
+set m8_spacing 0.6
+set m8_offset [expr {$band_middle - $core_y - ($m8_width + $m8_spacing) / 2}]
+if {$m8_offset < 0.1} {
+  error "pdn: an m8 pair does not fit in the [format %.2f [expr {$south_y - $macro_halo - $core_y}]] um band"
+}
+
+# The m5 pitch is below the narrowest vertical band, so that every row segment in a channel
+# meets a strap pair. Straps stop at the partitions, whose own m5 straps are their supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $channel_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# pdngen's default arrays break the v6 and v8 cut spacing, so stacks through m6 and m7 and the
+# m8 to m9 vias get their own cut pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# via stacks from the m8 straps down to the partitions' m5 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt

@@ -1,0 +1,1 @@
+# the directory takes no part in the eco

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db $build_dir/5_route.odb
+
+# fill every gap of every row, taps stay
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+
+# extraction drops the router's patches, so it comes after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# one parasitics file for each corner, or the fast corner keeps the slow values
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_constraints
+report_clock_skew
+report_stage 6_final
