@@ -31,3 +31,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after floorplan and global placement"
+
+# port budgets, derived from the top's in the design specification
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# reset and scan
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# misses and notices come straight from the pipelines
+[[timing.port]]
+name = ["miss*", "done*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
+
+# the update port lies 11 um beyond the column's south end
+[[timing.port]]
+name = ["upd*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# forwarded fills and answers go to queues in the top
+[[timing.port]]
+name = ["fwd*", "ans*"]
+output_ns = [0.0, 0.6]
+
+# invalidations go to the top's spine registers
+[[timing.port]]
+name = ["inv*"]
+output_ns = [0.0, 0.65]
+
+# acknowledgments come from the top's spine registers
+[[timing.port]]
+name = ["ack*"]
+input_ns = [0.0, 0.6]
+
+# events go to the counters in the top
+[[timing.port]]
+name = ["event*"]
+output_ns = [0.0, 0.6]

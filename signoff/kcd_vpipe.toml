@@ -31,3 +31,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after floorplan and global placement"
+
+# port budgets, derived from the top's in the design specification
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# reset, scan and invalidations: the top's budget of one register stage
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+# requests arrive 445 ps after the top's clock plus up to 335 ps of wiring to the far pipeline
+[[timing.port]]
+name = ["req*"]
+input_ns = [0.0, 0.78]
+output_ns = [0.0, 0.7]
+
+# verdicts go to the top's east-channel register
+[[timing.port]]
+name = ["verdict*"]
+output_ns = [0.0, 0.7]
+
+# misses and notices go straight to the directory
+[[timing.port]]
+name = ["miss*", "done*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
+
+# fill returns come from the top's per-pipeline register
+[[timing.port]]
+name = ["ret*"]
+input_ns = [0.0, 0.65]
+
+# acknowledgments and events go to registers in the top
+[[timing.port]]
+name = ["ack*", "event*"]
+output_ns = [0.0, 0.6]
