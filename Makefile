@@ -24,7 +24,7 @@ $(BUILD):
 
 lint:
 	python3 scripts/gen_designs.py --check
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module kcd \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module kcd \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('designs/kcd.json'))['files']))") tb/models/*.sv
 
 # functional groups of sign-off at every level

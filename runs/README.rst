@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. WNS, TNS and hold are at the slow corner
+for setup and the fast corner for hold, in ps, from the flow's own report of that stage unless the row says
+sign-off. Overflow is the global router's, DRC the router's violation count. Area is standard cells plus macros.
+The records beside this table give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, FILLS 16
+     - ``kcd_vpipe``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``001-first-synthesis``
+   * - place, commit 830510c
+     - ``kcd_vpipe``
+     - placement
+     - +24.0
+     - 0
+     - +10.3
+     -
+     -
+     - 7,202
+     - ``003-partition-placement``
+   * - place, commit 830510c
+     - ``kcd_dir``
+     - placement
+     - +47.2
+     - 0
+     - +9.2
+     -
+     -
+     - 6,763
+     - ``003-partition-placement``
