@@ -1,0 +1,54 @@
+# Sistrum-KCD
+
+Sistrum-KCD is the key-context coherence engine of a four-pipeline RDMA NIC. Four validation pipelines each check
+the memory key of one scatter-gather element per core cycle against a cached key context and return a verdict,
+and a directory keeps the four caches coherent with the context updates of the command processor. It is built in
+ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
+directory partition `kcd_dir` and the top `kcd`.
+
+![Placed validation pipeline partition](runs/img/kcd_vpipe.png)
+
+The design is **not signed off**. The partitions are placed with the specification's clock and the functional
+sign-off groups pass except the mutant bar. Clock trees, routing, GDS and the top level are open, and every open
+item is listed in `signoff/pending` or below.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lookups per core cycle | at least 4.0 | 4.000 | bench `test=workload`, commit 363b54c |
+| Hit latency, west pins to east pins | at most 7 cycles | 6 | bench `test=workload`, commit 363b54c |
+| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 21,980 placed | `runs/001-first-synthesis.rst`, place at 830510c |
+| Cells of the directory | about 20,000 | 28,715 synthesized | `runs/001-first-synthesis.rst` |
+| Cells of the top's own logic | about 10,000 | 11,067 synthesized | `runs/001-first-synthesis.rst` |
+| Starting utilization | 53% | 52.8% pipeline, 52.7% directory | place at 830510c |
+| Placed slow-corner setup, pipeline | WNS at least -55 ps | +24.0 ps | place at 830510c |
+| Placed slow-corner setup, directory | WNS at least -55 ps | +47.2 ps | place at 830510c |
+| SLVT share of cells | at most 32% | 14.3% pipeline, 13.7% directory | place at 830510c |
+| RTL line and branch coverage | at least 90% | passes | `signoff --only coverage`, commit 363b54c |
+| Mutants caught | 26 of 30 | 24 of 30 (open) | `signoff --only mutants`, commit 363b54c |
+| Routed timing, IR drop, DRC, LVS | sign-off | not run yet | |
+
+## Building and testing
+
+The tools are those installed on the ASAP7 machine: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout,
+Verilator, Icarus and the `signoff` command, which is the project's sign-off and is needed for every check.
+The protocol models need the `rumur` package.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lint, functional sign-off groups at every level, the pipeline partition through global placement with its floorplan checks, and early sign-off at every level |
+| `make sim` | every bench run in Verilator, outside sign-off |
+| `make model` | the two Murphi protocol models |
+| `make place-kcd_vpipe`, `make place-kcd_dir` | a partition from RTL to detailed placement |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command (not complete yet) |
+
+`build/` may be a link to a folder outside the checkout. Stages are redone when the content of their inputs
+changes.
+
+## Documents
+
+The specification is in `doc/plan.rst` (partitioning, pipelines, coherence rules, floorplan, clocks and budgets)
+and `doc/interface.rst` (everything seen at the ports and registers). The plan's review findings and their tests
+are in `doc/design_review.rst`, the test plan in `doc/verification.rst`, and the protocol models in
+`doc/models.rst`. Run records are in `runs/`.
