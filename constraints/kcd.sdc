@@ -31,6 +31,10 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
+# Two partition outputs are constant: verdict status codes stop at 5, and FILLS = 11 leaves the top
+# slot bit of a miss at 0. The partitions' timing views carry no constant, so state them here.
+set_case_analysis 0 [get_pins {u_vpipe*/verdict_data[19] u_vpipe*/miss_data[36]}]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

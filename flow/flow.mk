@@ -10,7 +10,7 @@ export PLATFORM_DIR LIB_DIR THREADS FILLS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: FORCE floorplan ci-place $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) gplace-$(b) place-$(b) views-$(b) cts-$(b) check-$(b))
+.PHONY: FORCE floorplan ci-place $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) gplace-$(b) place-$(b) views-$(b) check-$(b))
 FORCE:
 
 # a stage reruns when the hash of its inputs changes, never on dates alone
@@ -62,17 +62,11 @@ $(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/3_1_gplace.odb FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/3_place.log $(FLOW)/lib/place.tcl
 
-$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl cts.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
-
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(FLOW)/lib/cts.tcl
-
-# timing and abstract views for the top
-$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/3_place.odb FORCE
+# early views for the top, from the placed database, one corner a session
+$(BUILD)/$(1)/place_views.hash: $(BUILD)/$(1)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl abstract.tcl) constraints/$(1).sdc,)
 
-$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_abstract.lef &: $(BUILD)/$(1)/views.hash
+$(BUILD)/$(1)/$(1)_place_slow.lib $(BUILD)/$(1)/$(1)_place_fast.lib $(BUILD)/$(1)/$(1)_place.lef &: $(BUILD)/$(1)/place_views.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=slow $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_slow.log $(FLOW)/lib/abstract.tcl
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=fast $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_fast.log $(FLOW)/lib/abstract.tcl
 
@@ -80,14 +74,13 @@ synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 gplace-$(1): $(BUILD)/$(1)/3_1_gplace.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
-views-$(1): $(BUILD)/$(1)/$(1)_slow.lib
-cts-$(1): $(BUILD)/$(1)/4_cts.odb
+views-$(1): $(BUILD)/$(1)/$(1)_place_slow.lib
 
 check-$(1): $(BUILD)/$(1)/3_place.odb
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_ODB=$$< $$(OPENROAD) -log $(BUILD)/$(1)/logs/check_floorplan.log scripts/check_floorplan.tcl
 endef
 
-kcd_VIEWS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_slow.lib $(BUILD)/$(b)/$(b)_fast.lib $(BUILD)/$(b)/$(b)_abstract.lef)
+kcd_VIEWS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_place_slow.lib $(BUILD)/$(b)/$(b)_place_fast.lib $(BUILD)/$(b)/$(b)_place.lef)
 
 $(foreach b,$(PARTITIONS) kcd,$(eval $(call block_rules,$(b))))
 

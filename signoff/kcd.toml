@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after floorplan and global placement"
 
+# scan ports keep one register stage of the top's budget in both modes
+[[timing.port]]
+name = ["scan*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # scan shift keeps the functional budgets, which the specification gives for the functional mode only
 [[timing.port]]
 name = ["*"]

@@ -9,7 +9,7 @@ read_constraints
 set_parasitics
 estimate_parasitics -placement
 
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_place_$corner -cell_name $design $build_dir/${design}_place_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/${design}_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/${design}_place.lef
 }

@@ -24,7 +24,7 @@ proc liberty_files {view} {
     lappend files $lib_dir/$master[expr {$view eq "FF" ? "_fast" : ""}].lib
   }
   foreach partition $partitions {
-    lappend files [partition_view $partition [expr {$view eq "FF" ? "fast" : "slow"}].lib]
+    lappend files [partition_view $partition place_[expr {$view eq "FF" ? "fast" : "slow"}].lib]
   }
   return $files
 }
@@ -43,7 +43,7 @@ proc read_libraries {{corners {}}} {
   }
 }
 
-# a hardened partition's views, written by its own abstract stage
+# a hardened partition's views, written from its placed database
 proc partition_view {partition suffix} {
   global build_dir
   return [file dirname $build_dir]/$partition/${partition}_$suffix
@@ -59,7 +59,7 @@ proc read_physical {} {
     read_lef $platform/lef/$master.lef
   }
   foreach partition $partitions {
-    read_lef [partition_view $partition abstract.lef]
+    read_lef [partition_view $partition place.lef]
   }
 }
 
