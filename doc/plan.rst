@@ -103,7 +103,7 @@ The top registers every verdict again in the east channel (E6), so a hit seen at
 the east pins in cycle 6, one cycle inside the limit of 7.
 
 A miss joins an outstanding fill of its key, or allocates a fill-table entry and a victim way, and then waits in
-the replay queue. The fill table and the replay queue have ``FILLS`` entries each, the sizing parameter (16, legal
+the replay queue. The fill table and the replay queue have ``FILLS`` entries each, the sizing parameter (11, legal
 from 8 to 24). The victim is never a way held by an outstanding fill. When both ways of a set are being filled, a
 third miss on the set waits in the replay queue until one installs. The victim's valid bit is cleared at once, and
 the fill request names the victim key and the way, so that the directory drops the pipeline as a sharer of the
@@ -174,3 +174,114 @@ Coherence models
 
 The message protocol and the directory bank pipeline were model-checked before the coherence RTL was written. The
 models chapter gives their contents, what they leave out and their results.
+
+Floorplan
+---------
+
+The die holds two rows of two pipelines with the directory as a column between them. ``u_vpipe0`` and
+``u_vpipe1`` form the north row and are placed R0, ``u_vpipe2`` and ``u_vpipe3`` the south row and are placed MX,
+so that every pipeline's signal pins face the middle channel. Requests enter on the west edge and verdicts leave
+on the east edge, fill ports are on the north edge and the update and AHB-Lite ports on the south edge. The
+directory column stops short of the north and south edges, where the fill logic and the update and AHB-Lite logic
+sit next to their pins.
+
+The outlines follow from the first synthesis at the specification's starting utilization of 53% (standard cells,
+taps and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Standard cells (um2)
+     - Macros (um2)
+     - Outline (um)
+     - Utilization at the start of placement
+   * - ``kcd_vpipe``
+     - 3,691
+     - 3,511
+     - 136.512 x 103.680
+     - 52.2%
+   * - ``kcd_dir``
+     - 3,954
+     - 2,809
+     - 62.208 x 216.000
+     - 52.1%
+   * - ``kcd``
+     - 2,172
+     - the five partitions
+     - 365.040 x 226.800
+     -
+
+The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
+to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand near the outer edge with their
+pins facing each other across the way-mux channel, and the tag SRAMs stand beside the compare logic. A logic band
+along the inner edge carries the pipeline from the request pins in the west half to the verdict pins in the east
+half. The tag write-enable module is fenced between the tag SRAMs' write-enable pins, with a partial placement
+blockage of 30 um2 at 50% beside it, which leaves room for the ECO's logic. The directory's four SRAMs are two
+facing pairs, one at each end of the column, with the crossbar and the transactions between them.
+
+Partitions route on M1 to M5, with signal pins on M5 along horizontal edges and on M4 along vertical ones. Their
+power is M1 rails and M5 straps that cross the SRAMs' M4 supply stripes, and the straps are the partitions' supply
+pins. The top routes on M1 to M7 and crosses the partitions on M6 and M7, with repeaters only in the channels. M8
+and M9 carry the top's power grid, with via stacks to the partitions' M5 straps and to the top's own channel rails.
+
+Budgets
+-------
+
+The top's port budgets are the specification's. The partition budgets below are derived from them and from the
+top's own wiring, as delays outside the partition measured from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Budget outside (ps)
+     - Derivation
+   * - ``kcd_vpipe`` requests in
+     - 780
+     - 445 at the west pins plus up to 335 of repeated M6 and M7 wiring to the far pipeline, leaving 298 ps to S0
+   * - ``kcd_vpipe`` ready and verdicts out
+     - 700
+     - one top register beside the west pins or in the east channel, 378 ps left for clock-to-output and wiring
+   * - ``kcd_vpipe`` misses and notices out, ``kcd_dir`` misses and notices in
+     - 600 and 550
+     - a direct link across the middle channel, split between the two partitions
+   * - ``kcd_vpipe`` fill returns in
+     - 650
+     - from the top's register for that pipeline
+   * - ``kcd_dir`` invalidations out, ``kcd_vpipe`` invalidations in
+     - 650 and 450
+     - one spine register in the channel beside each pipeline
+   * - ``kcd_dir`` update port in and out
+     - 550
+     - 445 at the south pins plus about 105 of wiring to the column's south end
+   * - ``kcd_dir`` forwarded fills and answers out
+     - 600
+     - queues in the top near the north edge
+
+The verdicts of the west pipelines travel about 230 um to the east edge, which the 555 ps output budget does not
+allow after the partition's clock insertion, so the top registers every verdict again in the east channel. A hit
+therefore takes 6 cycles from the west pins to the east pins, against the specification's limit of 7. In the S2
+stage the SRAM read data arrives about 240 ps after the clock with the 10% derate of its typical-only view, which
+leaves about 840 ps for the 16-bit tag compares, the valid bits and the 128-bit way mux.
+
+The static IR-drop limit of 3% is shared as 1% in each partition and 2% at the top, since the drops of the levels
+add. In the IR run each SRAM carries at least the specification's power (4 mW per 256x128, 2.5 mW per 256x64 and
+1.5 mW per 256x32).
+
+Clocks, scan and power
+----------------------
+
+``clk_core`` and ``clk_fab`` enter at the middle of the south edge. The core trunk runs up the directory's west
+channel to the middle channel and branches to the clock pins at the middle of each partition's inner edge. The top
+balances the directory's branch against the pipelines' at flat timing. Partition trees are built with the clock
+wires estimated on M5, and the SRAM clock pins are hung on the register tree. Clock gates are ICG cells with the
+test enable on ``scan_en``.
+
+Each partition has four core chains. The top has four core chains, each passing through its own core flops and
+every partition with a lockup latch at each partition boundary, and one fabric chain. Flops are swapped to scan
+flops by an odb script after floorplan, because scan replacement fails on ASAP7, and chains are stitched by
+location after global placement. No chain ends on a synchronizer's first stage.
+
+The RTL parameter ``FILLS`` (outstanding fills per pipeline) is 11. At the planned 16 the pipeline synthesized to
+26,274 cells against its estimate of 22,000, and 11 comes nearest the estimate (21,848 cells).
