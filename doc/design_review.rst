@@ -21,7 +21,7 @@ the verification chapter.
      - serious
      - Each slot has at most one issue outstanding. A fill marked for replay keeps its slot and is issued again only
        after the answer to the earlier issue has come back and been dropped.
-     - message model; bench run ``coherence`` (300-cycle DMA latency, two updates 8 cycles apart)
+     - message model; bench run ``races`` (300-cycle DMA latency, two updates 8 cycles apart)
    * - R2
      - A core reset with fills at DMA lets a response from before the reset install under a new key.
      - serious
@@ -34,32 +34,32 @@ the verification chapter.
        then answers with the older context.
      - serious
      - An update of a key with a transaction in flight waits at the update input with ``upd_ready`` low.
-     - message model (no sharer holds an older context); bench run ``coherence``
+     - message model (no sharer holds an older context); bench run ``races``
    * - R4
      - Three keys on one directory set evict each other's entries while their fills are at DMA, and no fill ever
        installs.
      - serious
      - Pending bit per sharer, set when the fill is forwarded and cleared by the fill-done notice. An entry with a
        pending bit or a transaction is never a victim, and a fill that finds no victim waits.
-     - message model (every fill installs); bench run ``evict``
+     - message model (every fill installs); bench run ``capacity``
    * - R5
      - A lookup that reads the tags one slot before an install misses and fills the same key into the other way.
      - serious
      - A lookup whose set matches an install in the same or the previous slot replays as a raced request, and a miss
        never fills a key that is valid or being filled in its set.
-     - pipeline assertion (no key in both ways); bench run ``coherence``
+     - pipeline assertion (no key in both ways); bench run ``races``
    * - R6
      - Requests already inside the pipeline when ready falls overrun the replay queue and fill table.
      - serious
      - Ready falls early enough to absorb every request in flight, with a skid in front of S0.
-     - pipeline assertions; bench run ``backpressure`` (20 back-to-back misses with DMA withheld)
+     - pipeline assertions; bench run ``capacity`` (back-to-back misses with DMA withheld)
    * - R7
      - Eight updates in one bank and a fill that needs an eviction deadlock the bank, since no retirement write-back
        is ever granted.
      - serious
      - Write-backs take the bank port ahead of new operations, and a blocked operation leaves the bank pipeline for
        a hold register at its crossbar input.
-     - bank model (no deadlock with eight transactions); bench run ``evict``
+     - bank model (no deadlock with eight transactions); bench run ``capacity``
    * - R8
      - The west pipelines' verdicts cannot meet the 555 ps output budget from the partition's S4 register.
      - serious
@@ -81,32 +81,33 @@ the verification chapter.
      - serious
      - Notices have their own path into the directory, served ahead of fills, and a notice is also sent when an
        invalidated fill's response is dropped.
-     - message model; bench run ``evict`` (four keys on one directory set)
+     - message model; bench run ``capacity`` (four keys on one directory set)
    * - S2
      - A retirement write-back is overwritten by the write-back of an operation already in the bank pipeline.
      - serious
      - Retirement write-backs are prioritized read-modify-write operations through D1 to D3 with the same bypass.
-     - bank model; bench run ``coherence``
+     - bank model; bench run ``races`` (retirement racing a fill on one directory word)
    * - S3
      - A reissued fill names its old victim again and removes a live sharer from the directory.
      - serious
      - Reissued fills carry no victim, and the directory drops a sharer only if its recorded way equals the way
        named.
-     - message model; bench run ``coherence``
+     - message model; bench run ``races`` (reissued fill and victim way)
    * - S4
      - The interface did not say who writes the new context to memory, so a fill after an update could cache the
        old context.
      - serious
      - The command processor makes the new context visible to DMA reads before it raises ``upd_valid``.
-     - interface specification, context update port; DMA model of the bench; message model
+     - interface specification, context update port; DMA model of the bench; message model; bench run ``races``
+       (update retirement before a fill reads memory)
    * - S5
      - The east pipelines' ready registers cannot meet the 445 ps output budget at the west pins.
      - serious
      - Ready is registered again in the top beside the west pins, with the skid and thresholds enlarged for the
        extra cycle.
-     - top-level setup on ``req*`` at the slow corner; bench run ``backpressure``
+     - top-level setup on ``req*`` at the slow corner; bench run ``capacity``
    * - S6
      - A "no context" answer is not stored, so a replayed request passes on an invalidated key.
      - serious
      - A no-context bit in the tag SRAM word, returned by the checker as status no context.
-     - bench run ``coherence`` (invalidate key with a waiting fill)
+     - bench run ``races`` (no-context entry stored and replayed)
