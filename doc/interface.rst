@@ -383,6 +383,8 @@ Where requests meet
      - Outcome
    * - Two requests of one port, same key
      - Both are answered. A request that arrives while a fill of its key is outstanding joins that fill.
+   * - Requests of one port waiting on one fill
+     - They are answered in the order of their transfers when the fill installs.
    * - Requests of different ports, same key
      - Each pipeline fills and caches the key on its own.
    * - Lookup and update of the same key index

@@ -46,7 +46,7 @@ accepts a fill (in the random runs half of the fills read it when they are answe
 of 1 to 300 cycles, in any order, at most one response in each cycle. A key without a context is answered with a
 random non-zero status. While ``rst_core_n`` is asserted the model drops its outstanding fills and refuses new ones.
 A test can hold the fills of chosen keys, withhold every response, or send a response for a fill ID that is not
-outstanding.
+outstanding. The model counts the fill requests of each key, so a directed step can tell a hit from a second fetch.
 
 The command processor changes the memory image when it raises ``upd_valid``, before the transfer, and keeps valid
 and data until the transfer.
@@ -90,7 +90,13 @@ Checks
      - A request held valid through a reset is accepted within 8 core cycles of the release.
    * - Fill requests
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
-       has at most 16 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
+       has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
+   * - Fetches
+     - In the victim choice and install sweep cases, each key is fetched exactly as often as the specification
+       predicts. A cached key makes no fill request, and an evicted or invalidated key makes one at its next lookup
+       in each sharer.
+   * - Replay order
+     - Requests of one port that wait on the same fill receive their verdicts in the order of their transfers.
    * - Registered outputs
      - No output changes between the falling edge at which the inputs change and the next rising edge of its
        clock.
@@ -102,7 +108,7 @@ Checks
    * - Counters
      - Exact increments in quiet steps of the directed runs. At the end of the random and reset runs the update
        counter equals the updates accepted since the last core reset, and installs plus drops are at least the DMA
-       responses.
+       responses. After a core reset every counter reads 0, apart from updates transferred after the release.
    * - Update rate
      - In the workload each update is transferred before the next is offered, 8 cycles later.
 
@@ -131,17 +137,18 @@ Runs
        other generation, and ``COUNTER_CLEAR``.
    * - races
      - ``+test=races``
-     - Review findings R1, R3 and R5 and the update, fill and replay races listed below.
+     - Review findings R1, R3 and R5, the update, fill and replay races, the invalidation that meets an install,
+       replay order and updates in four banks, as listed below.
    * - capacity
      - ``+test=capacity``
-     - Review findings R4, R6 and R7, fill-done notices against held fills, and a third miss on a set whose two
-       ways are being filled.
+     - Review findings R4, R6 and R7, fill-done notices against held fills, a third miss on a set whose two
+       ways are being filled, victim choice in every bank, transactions from several banks and a full fill table.
    * - reset_core
      - ``+test=reset_core``
      - Three core resets of 20 ns in mid-traffic with DMA latencies up to 300, random fill responses while in
        reset, STATUS and a counter read in reset, a request and a counter read in the first cycle after release,
-       stale responses of fills issued before the reset, a reset while the directory clears, and counters after a
-       reset (review finding R2).
+       stale responses of fills issued before the reset, a reset while the directory clears, counters after a
+       reset (review finding R2), and eight core resets in bursts of invalidations.
    * - reset_fab
      - ``+test=reset_fab``
      - Four fabric resets of 20 ns in mid-traffic with AHB-Lite transfers in flight. The core traffic goes on and
@@ -222,12 +229,52 @@ Review findings and races
      - races
      - A key without context missed three times and hit three times, and 9 keys invalidated 0 to 8 cycles before
        two misses, then written and looked up.
+   * - Invalidation meeting a fill install
+     - races
+     - In each pipeline a key cached in one way of a set is written while a held fill of another key of the set is
+       answered. The update is offered from 27 cycles before to 3 cycles after the response to pipeline 0, and the
+       responses to the other pipelines follow one cycle apart. Each of the 31 offsets has a fresh setup, and the
+       sweep is made with the cached key in way 0 and in way 1. Exactly one offset of each sweep must fetch the
+       installed key a second time, and it does so once. On the RTL it is the update offered 3 cycles before the
+       pipeline's own response.
+   * - Replay order
+     - races
+     - On every port, five requests on one held fill, three requests on each of two fills, and six requests on one
+       fill that took queue entries freed out of index order. The requests of each fill must be answered in
+       arrival order.
+   * - Updates in four banks
+     - races
+     - Eight updates of keys in the four banks, offered back to back with sharers on three pipelines, and misses on
+       the same keys from the other pipelines 0 to 10 cycles later. Every port looks the keys up 260 cycles after
+       the last transfer.
+   * - Victim choice in every bank
+     - capacity
+     - In each bank, eight cases in which the way 0 key has a fill at DMA from each pipeline in turn, so the way 1
+       key (one or two sharers) must be evicted, and four cases without a fill at DMA, where the key with fewer
+       sharers goes and way 0 on a tie. The counters and the fetches of later lookups show which key was evicted,
+       and that its sharers were invalidated.
+   * - Transactions from several banks
+     - capacity
+     - Sixteen full directory sets spread over the banks, evicted by misses from all four ports at once, with eight
+       updates 0 to 22 cycles earlier, in 12 rounds. Then, in each bank, a miss from a pipeline that does not share
+       the key from 4 cycles before to 11 cycles after the transfer of an update of that key.
+   * - Full fill table
+     - capacity
+     - On each port, 14 held misses fill the table and 8 more wait at the port. The held fills are answered one per
+       cycle, in a pattern with gaps of 7 cycles, or at random gaps of 1 to 5 cycles, and every request must be
+       answered within 1,000 cycles.
+   * - Core reset in a burst of invalidations
+     - reset_core
+     - Eight keys in the four banks cached on every pipeline are updated back to back, and a core reset is asserted
+       0 to 14 cycles after the first transfer. Every counter must read 0 after the directory has cleared, apart
+       from the updates transferred after the release.
 
 Results
 -------
 
-The runs below were made by ``make sim`` on the RTL in this repository. Requests are those accepted by the design.
-CPU time is Verilator's figure for the run, 3.2 s for all eleven.
+The runs below were made by ``make -f tb/tb.mk sim`` on the RTL in this repository. Requests are those accepted by
+the design. CPU time is Verilator's figure for the run, 3.5 s for all eleven. The sign-off bench check
+(``signoff run signoff/kcd.toml --only bench``) passed all eleven runs in 51 s of wall time, including the build.
 
 .. list-table::
    :header-rows: 1
@@ -238,75 +285,109 @@ CPU time is Verilator's figure for the run, 3.2 s for all eleven.
      - CPU time (s)
      - Result
    * - workload
-     - 4,338
-     - 8,992
-     - 0.33
+     - 4,445
+     - 8,988
+     - 0.18
      - pass
    * - basic
-     - 6,557
+     - 6,672
      - 144
-     - 0.42
+     - 0.23
      - pass
    * - races
-     - 7,101
-     - 580
-     - 0.44
+     - 23,987
+     - 1,796
+     - 0.77
      - pass
    * - capacity
-     - 4,659
-     - 426
-     - 0.31
+     - 35,179
+     - 3,218
+     - 1.26
      - pass
    * - reset_core
-     - 4,156
-     - 491
-     - 0.27
+     - 10,246
+     - 680
+     - 0.32
      - pass
    * - reset_fab
-     - 2,071
-     - 487
-     - 0.13
+     - 2,141
+     - 382
+     - 0.09
      - pass
    * - reset_both
-     - 3,586
-     - 926
-     - 0.22
+     - 3,411
+     - 629
+     - 0.13
      - pass
    * - reset_handshake
      - 2,537
      - 9
-     - 0.20
+     - 0.07
      - pass
    * - random_seed1
-     - 4,541
-     - 2,298
-     - 0.29
+     - 4,535
+     - 1,778
+     - 0.16
      - pass
    * - random_seed2
-     - 4,632
-     - 2,706
-     - 0.31
+     - 4,541
+     - 2,249
+     - 0.18
      - pass
    * - random_resets_seed3
-     - 4,616
-     - 1,178
-     - 0.29
+     - 4,519
+     - 1,237
+     - 0.15
      - pass
 
 The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
-for every hit. In the capacity run, with every DMA response withheld, each port took 16 requests and 64 fills were
-outstanding. The sign-off coverage check over the eleven runs reached 99.6% of the RTL's lines and 99.2% of its
-branches.
+for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
+outstanding.
 
-The same runs on the RTL as Yosys reads it, which is the form that the mutant check simulates, fail in basic, races,
-reset_fab and the three random runs. The basic run sees no eviction when a third key fills a full directory set,
-and the others see verdicts from the wrong context. The result is the same when the SRAM models hold their
-outputs instead of returning X, so SRAM read timing is not the cause. The mutant check cannot run until this is
-resolved.
+The sign-off coverage check over the eleven runs (``signoff run signoff/kcd.toml --only coverage``) reached 99.6% of
+the RTL's lines and 99.2% of its branches.
+
+Mutant check
+~~~~~~~~~~~~
+
+The mutant check (``signoff run signoff/kcd.toml --only mutants -j 4``) simulates the eleven runs on the RTL as Yosys
+reads it, with one mutant switched on at a time. With no mutant every run passes. The draw is the same as in the
+check made with the earlier bench, because the RTL has not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+   * - Before the directed cases above
+     - 24 caught
+     - 16 caught
+   * - With them
+     - 27 caught
+     - 16 caught
+
+The install sweep catches a lost deferred valid clear in one pipeline, where one offset of one sweep no longer
+fetches the installed key again. Victim choice catches an inverted bit of the bank 1 directory word, which made a
+key with a fill at DMA from pipeline 2 look like a victim. The misses that meet an update in each bank catch a
+transaction of bank 3 that never answers its waiting fill, so one request has no verdict.
+
+Three mutants of the full draw survive. A stuck bit in the round-robin pointer of one pipeline's fill issue changes
+only the order of fill requests, which the specification leaves open. The invalidation spine without its core reset
+was not caught by the eight core resets asserted into bursts of invalidations, after which every counter read 0.
+The register follows the directory's output, which the same reset clears, so it can differ for at most one cycle at
+the start of a reset. A lost update of the wait flag of replay queue entries that wait for a free fill entry left
+every run unchanged. In every case tried a port accepted at most 11 requests, the size of its fill table, and no
+request was seen to find the table full.
+
+Four control mutants survive. Three corrupt the age matrix of a replay queue and one the round-robin pointer of
+fill-done notices in bank 1. The replay order cases see arrival order with all three, so the matrix decides the
+order only in states that these cases do not reach.
 
 Not checked
 -----------
 
 The testbench does not judge ``verdict<i>_data`` while ``verdict<i>_valid`` is low, ``scan_out``, a counter clear in
-the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, or counter wrap. Counter
-values read during traffic are checked only for OKAY.
+the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, counter wrap, the order of
+fill requests, or the replay counter while a request waits for a free fill entry. Counter values read during traffic
+are checked only for OKAY.

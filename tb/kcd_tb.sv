@@ -165,6 +165,7 @@ module kcd_tb;
   longint sent [4];
   longint last_sent_cycle [4];
   logic [TAG_W-1:0] last_sent_tag [4];
+  logic [TAG_W-1:0] verdict_order [4][$];
 
   logic [UPD_W-1:0] update_queue [$];
   bit upd_pending;
@@ -280,6 +281,7 @@ module kcd_tb;
         if (core_quiet)
           model.error($sformatf("cycle %0d: verdict%0d_valid high while the core domain is in reset", cycle, port));
         else if (model.check_verdict(port, verdict_data[port], cycle)) begin
+          verdict_order[port].push_back(verdict_data[port][VERDICT_TAG_LSB +: TAG_W]);
           if (measure) begin
             latency_count++;
             if (model.last_latency > latency_max)

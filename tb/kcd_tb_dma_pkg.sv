@@ -2,6 +2,8 @@ package kcd_tb_dma_pkg;
   import kcd_pkg::*;
   import kcd_model_pkg::*;
 
+  localparam int PIPE_FILLS = 11;
+
   typedef struct {
     logic [FILL_ID_W-1:0] id;
     logic [KEY_W-1:0] key;
@@ -29,6 +31,7 @@ package kcd_tb_dma_pkg;
     int key_latency [int];
     bit key_hold [int];
     int pipe_count [4];
+    int key_requests [int];
     longint requests;
     longint responses;
     longint injections;
@@ -99,7 +102,11 @@ package kcd_tb_dma_pkg;
         model.error($sformatf("cycle %0d: fill id %h for key %h, which no outstanding request of port %0d names", cycle,
                               fill.id, fill.key, pipe));
       pipe_count[pipe]++;
-      if (pipe_count[pipe] > 16)
+      if (key_requests.exists(index))
+        key_requests[index]++;
+      else
+        key_requests[index] = 1;
+      if (pipe_count[pipe] > PIPE_FILLS)
         model.error($sformatf("cycle %0d: pipeline %0d has %0d fills outstanding", cycle, pipe, pipe_count[pipe]));
       fill.accepted = cycle;
       fill.due = cycle + latency_for(index);
@@ -168,6 +175,10 @@ package kcd_tb_dma_pkg;
 
     function int count();
       return fills.size();
+    endfunction
+
+    function int requests_for(int index);
+      return key_requests.exists(index) ? key_requests[index] : 0;
     endfunction
 
     function bit busy_pipe(int pipe);

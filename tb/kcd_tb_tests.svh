@@ -760,8 +760,230 @@
     wait_idle(600);
   endtask
 
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      wait_core(1);
+  endtask
+
+  // an invalidation of one way while the other way of the set installs
+  task automatic case_install_invalidation();
+    int shared;
+    int installing [4];
+    int extra [2][4][$];
+    int hits;
+    int refetches;
+    int tag;
+    int set;
+    int offset;
+    longint response_cycle;
+
+    for (int variant = 0; variant < 2; variant++)
+      for (int step = 0; step < 31; step++) begin
+        offset = step - 27;
+        set = fresh_directory_set() & 255;
+        shared = key_at(new_high(), set);
+        make_present(shared);
+        for (int pipe = 0; pipe < 4; pipe++) begin
+          installing[pipe] = key_at(new_high(), set + 256 * (1 + pipe % 3));
+          make_present(installing[pipe]);
+        end
+
+        // variant 0 caches the shared key first, variant 1 fills it beside the held fill
+        if (variant == 0) begin
+          for (int pipe = 0; pipe < 4; pipe++)
+            tag = send(pipe, shared);
+          wait_idle(300);
+        end
+        for (int pipe = 0; pipe < 4; pipe++) begin
+          dma.key_hold[installing[pipe]] = 1;
+          tag = send(pipe, installing[pipe]);
+        end
+        wait_fills(4, 200);
+        if (variant == 1) begin
+          for (int pipe = 0; pipe < 4; pipe++) begin
+            tag = send(pipe, shared);
+            wait_verdict(pipe, tag, 300);
+          end
+        end
+        wait_core(8);
+
+        response_cycle = cycle + 48;
+        for (int pipe = 0; pipe < 4; pipe++) begin
+          dma.release_key(installing[pipe], response_cycle + pipe);
+          dma.key_hold.delete(installing[pipe]);
+        end
+        wait_until(response_cycle + offset - 1);
+        post_update(shared, OP_WRITE);
+        wait_idle(400);
+        for (int pipe = 0; pipe < 4; pipe++)
+          tag = send(pipe, installing[pipe]);
+        wait_idle(300);
+        for (int pipe = 0; pipe < 4; pipe++)
+          extra[variant][pipe].push_back(dma.requests_for(installing[pipe]) - 1);
+      end
+
+    // exactly one offset of each sweep makes the invalidation meet the install
+    for (int variant = 0; variant < 2; variant++)
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        string text = "";
+        hits = 0;
+        refetches = 0;
+        foreach (extra[variant][pipe][step]) begin
+          text = {text, $sformatf(" %0d", extra[variant][pipe][step])};
+          if (extra[variant][pipe][step] != 0)
+            hits++;
+          refetches += extra[variant][pipe][step];
+        end
+        $display("install sweep variant %0d pipeline %0d:%s", variant, pipe, text);
+        if (hits != 1 || refetches != 1)
+          model.error($sformatf("variant %0d pipeline %0d: %0d offsets of the sweep fetched the installed key %0d more times, expected one offset and one fetch",
+                                variant, pipe, hits, refetches));
+      end
+  endtask
+
+  // requests that wait on one fill replay in arrival order
+  function automatic void check_order(int port, int tags [$], string label);
+    int previous = -1;
+    int found;
+
+    foreach (tags[position]) begin
+      found = -1;
+      foreach (verdict_order[port][index])
+        if (found < 0 && verdict_order[port][index] == 16'(tags[position]))
+          found = index;
+      if (found >= 0 && found < previous)
+        model.error($sformatf("cycle %0d: %s on port %0d answered tag %h before tag %h", cycle, label, port,
+                              tags[position], tags[position - 1]));
+      if (found >= 0)
+        previous = found;
+    end
+  endfunction
+
+  task automatic case_replay_order();
+    int keys [2];
+    int first [$];
+    int second [$];
+    int blocking [3];
+    int tag;
+
+    for (int port = 0; port < 4; port++) begin
+      keys[0] = fresh_key();
+      make_present(keys[0]);
+      dma.key_hold[keys[0]] = 1;
+      verdict_order[port].delete();
+      first.delete();
+      for (int count = 0; count < 5; count++)
+        first.push_back(send(port, keys[0]));
+      wait_sent(100);
+      wait_fills(1, 100);
+      wait_core(10 + port);
+      dma.key_hold.delete(keys[0]);
+      dma.release_key(keys[0], cycle + 2);
+      wait_idle(300);
+      check_order(port, first, "five requests on one fill");
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      foreach (keys[index]) begin
+        keys[index] = fresh_key();
+        make_present(keys[index]);
+        dma.key_hold[keys[index]] = 1;
+      end
+      verdict_order[port].delete();
+      first.delete();
+      second.delete();
+      for (int count = 0; count < 6; count++)
+        if (count % 2 == 0)
+          first.push_back(send(port, keys[0]));
+        else
+          second.push_back(send(port, keys[1]));
+      wait_sent(100);
+      wait_fills(2, 100);
+      wait_core(10);
+      foreach (keys[index]) begin
+        dma.key_hold.delete(keys[index]);
+        dma.release_key(keys[index], cycle + 2 + port % 2 * index);
+      end
+      wait_idle(300);
+      check_order(port, first, "requests on the first of two fills");
+      check_order(port, second, "requests on the second of two fills");
+    end
+
+    // the waiting requests sit on both sides of freed queue entries
+    for (int port = 0; port < 4; port++) begin
+      foreach (blocking[index]) begin
+        blocking[index] = fresh_key();
+        make_present(blocking[index]);
+        dma.key_hold[blocking[index]] = 1;
+        for (int count = 0; count < 2 - index % 2; count++)
+          tag = send(port, blocking[index]);
+      end
+      keys[0] = fresh_key();
+      make_present(keys[0]);
+      dma.key_hold[keys[0]] = 1;
+      wait_sent(100);
+      wait_fills(3, 100);
+      first.delete();
+      verdict_order[port].delete();
+      for (int step = 0; step < 3; step++) begin
+        if (step < 2) begin
+          dma.key_hold.delete(blocking[2 - 2 * step]);
+          dma.release_key(blocking[2 - 2 * step], cycle + 2);
+          wait_core(30);
+        end
+        for (int count = 0; count < 2; count++)
+          first.push_back(send(port, keys[0]));
+        wait_sent(100);
+        wait_core(4);
+      end
+      dma.key_hold.delete(keys[0]);
+      dma.release_key(keys[0], cycle + 2);
+      wait_core(60);
+      dma.key_hold.delete(blocking[1]);
+      dma.release_key(blocking[1], cycle + 2);
+      wait_idle(300);
+      check_order(port, first, "requests on one fill in reused queue entries");
+    end
+  endtask
+
+  // back-to-back updates in the four banks while other pipelines fill the same keys
+  task automatic case_bank_updates();
+    int keys [8];
+    int tag;
+    longint start;
+
+    for (int offset = 0; offset < 12; offset += 2) begin
+      foreach (keys[index]) begin
+        keys[index] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + index % 4);
+        make_present(keys[index]);
+        tag = send(0, keys[index]);
+        tag = send(1, keys[index]);
+        if (index % 2 == 0)
+          tag = send(2, keys[index]);
+      end
+      wait_idle(400);
+      start = cycle;
+      foreach (keys[index])
+        post_update(keys[index], index % 3 == 2 ? OP_INVALIDATE : OP_WRITE);
+      wait_until(start + offset);
+      foreach (keys[index]) begin
+        tag = send(3, keys[index]);
+        if (index % 2 == 1)
+          tag = send(2, keys[index]);
+      end
+      wait_idle(1500);
+      wait_until(last_update_transfer + 260);
+      foreach (keys[index])
+        for (int port = 0; port < 4; port++)
+          tag = send(port, keys[index]);
+      wait_idle(400);
+    end
+  endtask
+
   task automatic test_races();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
+    case_install_invalidation();
+    case_replay_order();
     case_fill_generation();
     case_update_fill_update();
     case_install_race();
@@ -769,6 +991,7 @@
     case_reissue_victim();
     case_update_before_read();
     case_no_context();
+    case_bank_updates();
   endtask
 
   // four keys of one directory set missing on four ports at 300 cycles
@@ -891,11 +1114,283 @@
   endtask
 
   task automatic test_capacity();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
+    case_victim_choice();
+    case_bank_storm();
+    case_bank_update_fill();
+    case_fill_table_full();
     case_directory_set();
     case_withheld();
     case_third_miss();
     case_bank_transactions();
+  endtask
+
+  // victim choice on a full directory set in every bank
+  task automatic case_victim_choice();
+    int first;
+    int second;
+    int third;
+    int set;
+    int scenario;
+    int holder;
+    int others [3];
+    int first_count;
+    int second_count;
+    int first_before;
+    int second_before;
+    int evicted;
+    int tag;
+    counters_t baseline;
+    counters_t counts;
+
+    for (int bank = 0; bank < 4; bank++)
+      for (scenario = 0; scenario < 12; scenario++) begin
+        set = 512 + 4 * scenario + bank;
+        first = key_at(new_high(), set);
+        second = key_at(new_high(), set);
+        third = key_at(new_high(), set);
+        make_present(first);
+        make_present(second);
+        make_present(third);
+
+        if (scenario < 8) begin
+          // the way 0 key has a fill at DMA, so the way 1 key must go
+          holder = scenario / 2;
+          for (int index = 0; index < 3; index++)
+            others[index] = (holder + 1 + index) % 4;
+          second_count = 1 + scenario % 2;
+          dma.key_hold[first] = 1;
+          tag = send(holder, first);
+          wait_fills(1, 100);
+          for (int index = 0; index < second_count; index++) begin
+            tag = send(others[index], second);
+            wait_verdict(others[index], tag, 300);
+          end
+          wait_core(20);
+          read_counters(baseline);
+          tag = send(others[2], third);
+          wait_verdict(others[2], tag, 600);
+          wait_core(40);
+          expect_counters(baseline, ANY, 1, 1, ANY, second_count, 0, 1, 0,
+                          $sformatf("eviction beside a fill at DMA, bank %0d pipeline %0d", bank, holder), counts);
+          dma.key_hold.delete(first);
+          dma.release_key(first, cycle + 2);
+          wait_idle(300);
+          first_before = dma.requests_for(first);
+          second_before = dma.requests_for(second);
+          tag = send(holder, first);
+          for (int index = 0; index < second_count; index++)
+            tag = send(others[index], second);
+          wait_idle(300);
+          if (dma.requests_for(first) != first_before || dma.requests_for(second) != second_before + second_count)
+            model.error($sformatf("bank %0d: key with a fill at DMA on pipeline %0d fetched %0d more times, the other key %0d more times (expected 0 and %0d)",
+                                  bank, holder, dma.requests_for(first) - first_before,
+                                  dma.requests_for(second) - second_before, second_count));
+        end else begin
+          // no fill at DMA: fewest sharers, way 0 on a tie
+          first_count = 1 + (scenario - 8) / 2;
+          second_count = 1 + scenario % 2;
+          holder = (bank + scenario) % 4;
+          for (int index = 0; index < 3; index++)
+            others[index] = (holder + 1 + index) % 4;
+          tag = send(holder, first);
+          wait_verdict(holder, tag, 300);
+          if (first_count == 2) begin
+            tag = send(others[0], first);
+            wait_verdict(others[0], tag, 300);
+          end
+          tag = send(others[1], second);
+          wait_verdict(others[1], tag, 300);
+          if (second_count == 2) begin
+            tag = send(others[0], second);
+            wait_verdict(others[0], tag, 300);
+          end
+          evicted = first_count <= second_count ? 0 : 1;
+          wait_core(20);
+          read_counters(baseline);
+          tag = send(others[2], third);
+          wait_verdict(others[2], tag, 600);
+          wait_core(40);
+          expect_counters(baseline, ANY, 1, 1, ANY, evicted == 0 ? first_count : second_count, 0, 1, 0,
+                          $sformatf("eviction of the key with fewer sharers, bank %0d", bank), counts);
+          baseline = counts;
+          first_before = dma.requests_for(first);
+          second_before = dma.requests_for(second);
+          tag = send(holder, first);
+          if (first_count == 2)
+            tag = send(others[0], first);
+          tag = send(others[1], second);
+          if (second_count == 2)
+            tag = send(others[0], second);
+          wait_idle(300);
+          if (dma.requests_for(first) - first_before != (evicted == 0 ? first_count : 0) ||
+              dma.requests_for(second) - second_before != (evicted == 1 ? second_count : 0))
+            model.error($sformatf("bank %0d: sharers %0d and %0d, way 0 key fetched %0d more times, way 1 key %0d more times",
+                                  bank, first_count, second_count, dma.requests_for(first) - first_before,
+                                  dma.requests_for(second) - second_before));
+        end
+      end
+  endtask
+
+  // more evictions and updates than transactions, spread over the four banks
+  task automatic case_bank_storm();
+    int victims [16][2];
+    int newcomers [16];
+    int updated [8];
+    int all_keys [$];
+    int set;
+    int tag;
+    longint start;
+
+    for (int offset = 0; offset < 12; offset++) begin
+      foreach (newcomers[index]) begin
+        set = 4 * (fresh_directory_set() % 256) + index % 4;
+        for (int way = 0; way < 2; way++) begin
+          victims[index][way] = key_at(new_high(), set);
+          make_present(victims[index][way]);
+          tag = send((index + way) % 4, victims[index][way]);
+          tag = send((index + way + 2) % 4, victims[index][way]);
+          all_keys.push_back(victims[index][way]);
+        end
+        newcomers[index] = key_at(new_high(), set);
+        make_present(newcomers[index]);
+        all_keys.push_back(newcomers[index]);
+      end
+      foreach (updated[index]) begin
+        updated[index] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + index % 4);
+        make_present(updated[index]);
+        all_keys.push_back(updated[index]);
+        tag = send(index % 4, updated[index]);
+        tag = send((index + 1) % 4, updated[index]);
+      end
+      wait_idle(800);
+
+      start = cycle;
+      foreach (updated[index])
+        post_update(updated[index], index % 4 == 3 ? OP_INVALIDATE : OP_WRITE);
+      wait_until(start + 2 * offset);
+      for (int round = 0; round < 4; round++)
+        for (int port = 0; port < 4; port++)
+          tag = send(port, newcomers[4 * round + (port + round) % 4]);
+      for (int port = 0; port < 4; port++) begin
+        tag = send(port, updated[(port + 2) % 4]);
+        tag = send(port, updated[4 + (port + 3) % 4]);
+        tag = send(port, victims[4 * (offset % 4) + port][offset % 2]);
+      end
+      wait_idle(2000);
+    end
+    wait_core(280);
+    foreach (all_keys[index])
+      tag = send(index % 4, all_keys[index]);
+    wait_idle(3000);
+  endtask
+
+  // a fill on each bank meeting the update of its key at every offset
+  task automatic case_bank_update_fill();
+    int keys [4];
+    int tag;
+    longint transfers [4];
+    int last;
+
+    for (int offset = -4; offset < 12; offset++) begin
+      foreach (keys[bank]) begin
+        keys[bank] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + bank);
+        make_present(keys[bank]);
+        tag = send(bank, keys[bank]);
+        tag = send((bank + 1) % 4, keys[bank]);
+      end
+      wait_idle(400);
+      for (int bank = 0; bank < 4; bank++) begin
+        last = updates_accepted;
+        post_update(keys[bank], (bank + offset) % 2 == 0 ? OP_INVALIDATE : OP_WRITE);
+        if (offset < 0) begin
+          wait_core(-offset);
+          tag = send((bank + 2) % 4, keys[bank]);
+        end
+        while (updates_accepted == last)
+          wait_core(1);
+        if (offset >= 0) begin
+          wait_core(offset);
+          tag = send((bank + 2) % 4, keys[bank]);
+        end
+        tag = send((bank + 3) % 4, keys[bank]);
+      end
+      wait_idle(600);
+    end
+  endtask
+
+  // misses beyond a full fill table, released one per cycle and at uneven gaps
+  task automatic case_fill_table_full();
+    int held [$];
+    int extra [$];
+    int gaps [$];
+    int tag;
+    int port;
+    longint due;
+
+    for (int round = 0; round < 12; round++) begin
+      port = round % 4;
+      held.delete();
+      extra.delete();
+      for (int count = 0; count < 14; count++) begin
+        held.push_back(fresh_key());
+        make_present(held[$]);
+        dma.key_hold[held[$]] = 1;
+        tag = send(port, held[$]);
+      end
+      for (int count = 0; count < 8; count++) begin
+        extra.push_back(fresh_key());
+        make_present(extra[$]);
+        tag = send(port, extra[$]);
+      end
+      wait_core(80);
+      due = cycle + 2;
+      foreach (held[index]) begin
+        dma.key_hold.delete(held[index]);
+        dma.release_key(held[index], due);
+        case (round / 4)
+          0: due += 1;
+          1: due += index % 3 == 2 ? 7 : 1;
+          default: due += random.range(1, 5);
+        endcase
+      end
+      wait_idle(1000);
+    end
+  endtask
+
+  // a core reset in the middle of a burst of invalidations
+  task automatic case_reset_invalidations();
+    int keys [8];
+    int tag;
+    longint updates_before;
+    counters_t counts;
+
+    for (int step = 0; step < 16; step += 2) begin
+      foreach (keys[index]) begin
+        keys[index] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + index % 4);
+        make_present(keys[index]);
+        for (int port = 0; port < 4; port++)
+          tag = send(port, keys[index]);
+      end
+      wait_idle(400);
+      updates_before = updates_accepted;
+      foreach (keys[index])
+        post_update(keys[index], index % 4 == 3 ? OP_INVALIDATE : OP_WRITE);
+      while (updates_accepted == updates_before)
+        wait_core(1);
+      wait_core(step);
+      #(core_period * random.below(100) / 100.0);
+      update_queue.delete();
+      core_reset(RESET_NS);
+      updates_before = updates_accepted;
+      wait_directory();
+      wait_core(20);
+      read_counters(counts);
+      for (int index = 0; index < 8; index++)
+        if (counts[index] != (index == UPDATES ? int'(updates_accepted - updates_before) : 0))
+          model.error($sformatf("counter %s reads %0d after a core reset %0d cycles into a burst of invalidations",
+                                counter_name(index), counts[index], step));
+    end
   endtask
 
   // core reset alone in mid-traffic
@@ -910,7 +1405,7 @@
     int key;
     int count;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     dma.long_percent = 30;
     dma.ready_percent = 80;
     start_traffic(40, 60, 20);
@@ -991,6 +1486,7 @@
     for (int index = 0; index < 8; index++)
       if (counts[index] != 0)
         model.error($sformatf("counter %s reads %0d after a core reset", counter_name(index), counts[index]));
+    case_reset_invalidations();
   endtask
 
   // fabric reset alone in mid-traffic
