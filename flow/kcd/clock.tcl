@@ -1,4 +1,23 @@
-set_wire_rc -clock -layer M7
+# tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_buffer_distance 60
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+# gated branches within 15 ps of the mean
+set clock_gate_window 15
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set sram_clock_level 1
+
+# repair after the tree
+set clock_setup_margin 10
+set clock_hold_margin 10
+
+# The top crosses the partitions on m6 and m7 alone, and the global router already halves m6
+# over every partition because m5 is blocked below it, so m6 and m7 get no further adjustment.
+set route_adjustment 0.25
+set route_layer_adjustments {M6 0.0 M7 0.0}
+set route_setup_margin 5
+set route_hold_margin 5
+set route_iterations 40

@@ -57,6 +57,27 @@ edge_pins [ports verdict0_*] right [expr {$middle + $reach / 2}] [expr {$middle 
 edge_pins [ports verdict3_*] right [expr {$middle - $reach / 2}] [expr {$middle - 0.5}] M6
 edge_pins [ports verdict2_*] right [expr {$middle - $reach}] [expr {$middle - $reach / 2}] M6
 
+# Each request ready register is fixed in the west band level with its port, so the port sees
+# the register alone. Rows are cut around the partitions first, because tapcell leaves a row
+# that holds a placed cell whole, and the register stands clear of the row's endcap.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ready_x [expr {[[$block getCoreArea] xMin] + 10 * $site_width}]
+foreach inst [$block getInsts] {
+  if {![regexp {^req_ready_copy\\?\[(\d)\\?\]} [$inst getName] -> pipe]} continue
+  set pin [[$block findBTerm "req${pipe}_ready"] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $ready_x [$box yMin]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # fills above the directory column, where its fill forwards and answers leave
 set column_middle [expr {$dir_x + $dir_width / 2}]
 edge_pins [ports fill_req_*] top [expr {$column_middle - 55}] [expr {$column_middle - 20}] M7

@@ -6,7 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # channel and band edges from the placed partitions
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_right [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set west_x [expr {double([[[$block findInst u_vpipe0] getBBox] xMin]) / $dbu}]
+set east_x [expr {double([[[$block findInst u_vpipe1] getBBox] xMax]) / $dbu}]
 set south_y [expr {double([[[$block findInst u_vpipe2] getBBox] yMin]) / $dbu}]
 set south_top [expr {double([[[$block findInst u_vpipe2] getBBox] yMax]) / $dbu}]
 set north_bottom [expr {double([[[$block findInst u_vpipe0] getBBox] yMin]) / $dbu}]
@@ -24,12 +28,18 @@ if {$m8_offset < 0.1} {
   error "pdn: an m8 pair does not fit in the [format %.2f [expr {$south_y - $macro_halo - $core_y}]] um band"
 }
 
-# The m5 pitch is below the narrowest vertical band, so that every row segment in a channel
-# meets a strap pair. Straps stop at the partitions, whose own m5 straps are their supply pins.
+# The m5 pitch divides the distance between the west and east bands, so that a pair runs down
+# the middle of each, and is close enough that every row segment of a vertical channel meets
+# one. Straps stop at the partitions, whose own m5 straps are their supply pins.
+set west_middle [expr {($core_x + $west_x - $macro_halo) / 2}]
+set east_middle [expr {($east_x + $macro_halo + $core_right) / 2}]
+set m5_pitch [expr {($east_middle - $west_middle) / round(($east_middle - $west_middle) / $channel_strap_pitch)}]
+set m5_offset [expr {$west_middle - $core_x - (0.12 + 0.072) / 2}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $channel_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
