@@ -29,17 +29,27 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      - ``001-first-synthesis``
-   * - place, commit 830510c
+   * - bench on the Yosys reading
+     - ``kcd``
+     - function
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``002-yosys-read-of-the-directory``
+   * - place, commit 6dc64db
      - ``kcd_vpipe``
      - placement
-     - +24.0
+     - +10.2
      - 0
-     - +10.3
+     - +9.9
      -
      -
      - 7,202
      - ``003-partition-placement``
-   * - place, commit 830510c
+   * - place, commit 6dc64db
      - ``kcd_dir``
      - placement
      - +47.2
@@ -49,3 +59,23 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      - 6,763
      - ``003-partition-placement``
+   * - place, commit 6dc64db
+     - ``kcd``
+     - placement
+     - +48.9
+     - 0
+     - +9.8
+     -
+     -
+     - 2,171 and the partitions
+     - ``003-partition-placement``
+   * - global route, 50 iterations
+     - ``kcd``
+     - global route
+     - -769.5
+     -
+     -
+     - 6,426
+     -
+     -
+     - ``005-top-global-route``
