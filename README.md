@@ -8,9 +8,9 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ![Placed validation pipeline partition](runs/img/kcd_vpipe.png)
 
-The design is **not signed off**. The partitions are placed with the specification's clock and the functional
-sign-off groups pass except the mutant bar. Clock trees, routing, GDS and the top level are open, and every open
-item is listed in `signoff/pending` or below.
+The design is **not signed off**. Every level is placed at full size with the specification's clock, and the
+functional sign-off groups (bench, coverage, mutants) pass. Clock trees, routing, GDS, the whole sign-off runs,
+the ECO revision and the hand-off are open. The top's global route does not converge yet (`runs/005-top-global-route.rst`).
 
 ## Targets and results
 
@@ -18,15 +18,17 @@ item is listed in `signoff/pending` or below.
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 | bench `test=workload`, commit 363b54c |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | bench `test=workload`, commit 363b54c |
-| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 21,980 placed | `runs/001-first-synthesis.rst`, place at 830510c |
+| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 22,042 placed | `runs/001-first-synthesis.rst`, place at 6dc64db |
 | Cells of the directory | about 20,000 | 28,715 synthesized | `runs/001-first-synthesis.rst` |
-| Cells of the top's own logic | about 10,000 | 11,067 synthesized | `runs/001-first-synthesis.rst` |
-| Starting utilization | 53% | 52.8% pipeline, 52.7% directory | place at 830510c |
-| Placed slow-corner setup, pipeline | WNS at least -55 ps | +24.0 ps | place at 830510c |
-| Placed slow-corner setup, directory | WNS at least -55 ps | +47.2 ps | place at 830510c |
-| SLVT share of cells | at most 32% | 14.3% pipeline, 13.7% directory | place at 830510c |
-| RTL line and branch coverage | at least 90% | passes | `signoff --only coverage`, commit 363b54c |
-| Mutants caught | 26 of 30 | 24 of 30 (open) | `signoff --only mutants`, commit 363b54c |
+| Cells of the top's own logic | about 10,000 | 11,067 synthesized, 12,923 placed | `runs/001-first-synthesis.rst`, place at 6dc64db |
+| Starting utilization | 53% | 52.2% pipeline, 52.1% directory | place at 6dc64db |
+| Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 365.04 x 226.80 um (1.61), channels 10.03 um, edge bands 4.7 to 4.9 um | top floorplan at 6dc64db |
+| Placed slow-corner setup, pipeline | WNS at least -55 ps | +10.2 ps | place at 6dc64db |
+| Placed slow-corner setup, directory | WNS at least -55 ps | +47.2 ps | place at 6dc64db |
+| Placed slow-corner setup, top | WNS at least -55 ps | +48.9 ps (placed-partition views) | place at 6dc64db |
+| SLVT share of cells | at most 32% | 14.3% pipeline, 13.7% directory, 6.3% top | place at 6dc64db |
+| RTL line and branch coverage | at least 90% | 99.6% lines, 99.2% branches | `signoff --only coverage`, commit 019b6d4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 019b6d4 |
 | Routed timing, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Building and testing
