@@ -18,6 +18,7 @@ all: signoff
 -include flow/backend.mk
 -include flow/top.mk
 -include tb/tb.mk
+-include scripts/scripts.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -41,5 +42,9 @@ ci-early: ci-place synth-kcd_dir synth-kcd
 
 ci: ci-function ci-early
 
-clean:
-	rm -rf $(BUILD)/*
+# every level to gds, then the whole sign-off run of each level and the project's own checks
+signoff: backend
+	status=0; \
+	for level in kcd_vpipe kcd_dir kcd; do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status

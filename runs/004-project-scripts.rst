@@ -3,7 +3,7 @@ Scan shift and reset checks on the synthesized and placed netlists
 
 The first runs of ``scan-shift-<level>`` and ``reset-xcheck-<level>`` (``scripts/scripts.mk``, described in the
 chapter Netlist checks outside sign-off) read the netlists below. The RTL is that of commit 363b54c, unchanged up
-to 019b6d4, and the synthesis hashes of all three levels match that tree. The partitions' placed databases match
+to 90918b8, and the synthesis hashes of all three levels match that tree. The partitions' placed databases match
 the flow of commit 830510c by their stage hashes. The top's placed database was built before the top SDC of
 commit 6dc64db, and its floorplan hash does not match the present tree. The top's results therefore hold for the
 netlist in that database, which the hashes below identify.
@@ -79,7 +79,9 @@ became longer than the run::
       scan_out[1] stays unknown for 1410 cycles
     FAIL scan-shift kcd_vpipe (broken copy): 3 chain faults
 
-``kcd_dir`` gave the same picture with 733 flops from ``scan_in[1]`` to ``scan_out[0]``.
+``kcd_dir`` gave the same picture with 733 flops from ``scan_in[1]`` to ``scan_out[0]``. At the top the swap of
+``u_counters.count[67]`` (chain 0) and ``u_fill_return.ret_data[528]`` (chain 1) left 6,838 flops from
+``scan_in[1]`` to ``scan_out[0]``, with the wrong parity, and chain 1 unknown for all 7,069 cycles (1,788 s).
 
 Reset
 -----
