@@ -69,6 +69,16 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      - 2,171 and the partitions
      - ``003-partition-placement``
+   * - scan shift and reset checks, placed netlists
+     - every level
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``004-project-scripts``
    * - global route, 50 iterations
      - ``kcd``
      - global route
