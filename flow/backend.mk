@@ -57,7 +57,7 @@ backend-$(1): final-$(1) final-views-$(1)
 
 picture-$(1): $(BUILD)/$(1)/6_final.gds
 	mkdir -p runs/img
-	klayout -zz -r $(FLOW)/lib/picture.py -rd gds_file=$$< -rd design=$(1) -rd png_file=runs/img/$(1).png
+	python3 scripts/layout_picture.py $$< runs/img/$(1).png 900
 
 signoff-$(1): final-$(1)
 	signoff run signoff/$(1).toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1)

@@ -73,6 +73,9 @@ puts [format "check: directory column ends %.3f um from the north edge and %.3f 
 if {abs($north_room - $south_room) > 0.1} {
   lappend failures "the directory column is off centre"
 }
+if {min($north_room, $south_room) < 9.0} {
+  lappend failures [format "the directory column ends %.3f um from the die edge, planned about 11" [expr {min($north_room, $south_room)}]]
+}
 
 # aspect ratio of the die
 set aspect [expr {double([$die dx]) / [$die dy]}]

@@ -117,7 +117,8 @@ proc mean {values} {
 
 # The builder balances a gated branch by an estimate of its depth, and left some 40 ps
 # early, which cost hold buffers on every scan path out of them. Each such branch gets
-# delay buffers ahead of its gate until it is within the window of the registers' mean.
+# delay buffers ahead of its gate until it is within the window of the free tree's mean.
+# The free tree is the target because it does not move as gated branches are delayed.
 set gates {}
 foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
   dict set gates [[sta::sta_to_db_inst $cell] getName] $cell
@@ -125,12 +126,12 @@ foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set latencies [latencies_by_gate]
-  set target [mean [concat {*}[dict values $latencies]]]
+  set target [mean [dict get $latencies ""]]
   set early 0
   dict for {gate values} $latencies {
     if {$gate eq "" || [mean $values] > $target - $clock_gate_window} continue
     set pin [get_pins -of_objects [dict get $gates $gate] -filter "lib_pin_name == CLK"]
-    puts [format "cts: %s at %.1f ps, mean %.1f ps" $gate [mean $values] $target]
+    puts [format "cts: %s at %.1f ps, free tree at %.1f ps" $gate [mean $values] $target]
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
       -buffer_name clkdelay_$added -net_name clkdelay_net_$added
     incr added

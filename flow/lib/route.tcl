@@ -38,12 +38,12 @@ if {$step eq "global"} {
 } else {
   read_libraries
   read_db $build_dir/5_1_grt.odb
+  set_parasitics
   if {![grt::have_routes]} {
     error "route: $build_dir/5_1_grt.odb has no global routes"
   }
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
-    -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 10 \
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter $route_iterations -verbose 1
   if {![design_is_routed]} {
     error "route: unrouted nets are left"

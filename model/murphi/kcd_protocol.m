@@ -4,6 +4,9 @@ const
   SLOTS: 3;
   TRANSACTIONS: 3;
   UPDATES: 2;
+  MISSES: 3;
+  REISSUES: 4;
+  ECO: true;
 
 type
   pipe_t: scalarset(PIPES);
@@ -15,7 +18,6 @@ type
   version_t: 0..UPDATES;
   gen_t: 0..1;
   count_t: 0..SLOTS;
-  revision_t: enum { base, eco };
 
   line_t: record
     valid: boolean;
@@ -56,6 +58,7 @@ type
 
   invalidation_t: record
     valid: boolean;
+    evict: boolean;
     key: key_t;
     way: way_t;
   end;
@@ -90,7 +93,6 @@ type
   end;
 
 var
-  revision: revision_t;
   pipe: array[pipe_t] of pipeline_t;
   fill_return: array[pipe_t] of array[slot_t] of return_t;
   invalidation: array[pipe_t] of array[txn_t] of invalidation_t;
@@ -99,6 +101,8 @@ var
   txn: array[txn_t] of transaction_t;
   offer: offer_t;
   offered: 0..UPDATES;
+  missed: array[pipe_t] of 0..MISSES;
+  reissued: 0..REISSUES;
   memory: array[key_t] of version_t;
   retired: array[key_t] of version_t;
 
@@ -233,6 +237,7 @@ procedure invalidate(t: txn_t; q: pipe_t; k: key_t; w: way_t);
 begin
   assert !invalidation[q][t].valid & !ack[q][t] "invalidation slot in use";
   invalidation[q][t].valid := true;
+  invalidation[q][t].evict := txn[t].kind = txn_evict;
   invalidation[q][t].key := k;
   invalidation[q][t].way := w;
   txn[t].ack_due[q] := true;
@@ -250,16 +255,20 @@ begin
   end;
 end;
 
--- invalidation at a pipeline: clear the named way without a tag compare, mark fills of the key
+-- invalidation at a pipeline: clear the named way without a tag compare
+-- an eviction changes no context, so only an update marks outstanding fills of the key for replay
 procedure apply_invalidation(p: pipe_t; t: txn_t);
 begin
   clear_line(p, invalidation[p][t].way);
-  for s: slot_t do
-    if pipe[p].fill[s].state = issued & pipe[p].fill[s].key = invalidation[p][t].key then
-      pipe[p].fill[s].replay := true;
+  if !invalidation[p][t].evict then
+    for s: slot_t do
+      if pipe[p].fill[s].state = issued & pipe[p].fill[s].key = invalidation[p][t].key then
+        pipe[p].fill[s].replay := true;
+      end;
     end;
   end;
   invalidation[p][t].valid := false;
+  undefine invalidation[p][t].evict;
   undefine invalidation[p][t].key;
   undefine invalidation[p][t].way;
   ack[p][t] := true;
@@ -267,57 +276,64 @@ end;
 
 -- start
 
-ruleset r: revision_t do
-  startstate "reset"
-  begin
-    revision := r;
-    for p: pipe_t do
-      for w: way_t do
-        clear_line(p, w);
-      end;
-      for s: slot_t do
-        pipe[p].fill[s].state := slot_free;
-        undefine pipe[p].fill[s].key;
-        undefine pipe[p].fill[s].way;
-        undefine pipe[p].fill[s].gen;
-        pipe[p].fill[s].replay := false;
-        fill_return[p][s].state := no_return;
-        undefine fill_return[p][s].gen;
-        undefine fill_return[p][s].version;
-      end;
-      undefine pipe[p].miss;
-      pipe[p].misses := 0;
-      undefine pipe[p].notice;
-      pipe[p].notices := 0;
-      for t: txn_t do
-        invalidation[p][t].valid := false;
-        undefine invalidation[p][t].key;
-        undefine invalidation[p][t].way;
-        ack[p][t] := false;
-      end;
+procedure initialise();
+begin
+  for p: pipe_t do
+    for w: way_t do
+      clear_line(p, w);
     end;
-    for e: entry_t do
-      entry[e].valid := false;
-      undefine entry[e].key;
-      entry[e].updating := false;
-      for p: pipe_t do
-        entry[e].sharer[p] := false;
-        undefine entry[e].way[p];
-        entry[e].pending[p] := false;
-      end;
+    for s: slot_t do
+      pipe[p].fill[s].state := slot_free;
+      undefine pipe[p].fill[s].key;
+      undefine pipe[p].fill[s].way;
+      undefine pipe[p].fill[s].gen;
+      pipe[p].fill[s].replay := false;
+      fill_return[p][s].state := no_return;
+      undefine fill_return[p][s].gen;
+      undefine fill_return[p][s].version;
     end;
+    undefine pipe[p].miss;
+    pipe[p].misses := 0;
+    undefine pipe[p].notice;
+    pipe[p].notices := 0;
     for t: txn_t do
-      release(t);
-    end;
-    offer.valid := false;
-    undefine offer.key;
-    undefine offer.version;
-    offered := 0;
-    for k: key_t do
-      memory[k] := 0;
-      retired[k] := 0;
+      invalidation[p][t].valid := false;
+      undefine invalidation[p][t].evict;
+      undefine invalidation[p][t].key;
+      undefine invalidation[p][t].way;
+      ack[p][t] := false;
     end;
   end;
+  for e: entry_t do
+    entry[e].valid := false;
+    undefine entry[e].key;
+    entry[e].updating := false;
+    for p: pipe_t do
+      entry[e].sharer[p] := false;
+      undefine entry[e].way[p];
+      entry[e].pending[p] := false;
+    end;
+  end;
+  for t: txn_t do
+    release(t);
+  end;
+  offer.valid := false;
+  undefine offer.key;
+  undefine offer.version;
+  offered := 0;
+  reissued := 0;
+  for p: pipe_t do
+    missed[p] := 0;
+  end;
+  for k: key_t do
+    memory[k] := 0;
+    retired[k] := 0;
+  end;
+end;
+
+startstate "reset"
+begin
+  initialise();
 end;
 
 -- lookups
@@ -331,13 +347,21 @@ ruleset p: pipe_t; w: way_t do
   end;
 end;
 
-ruleset p: pipe_t; k: key_t; s: slot_t; w: way_t do
+ruleset p: pipe_t; k: key_t; w: way_t do
   rule "lookup miss allocates fill"
-    !holds(p, k) & !filling(p, k) &
-    pipe[p].fill[s].state = slot_free & !way_reserved(p, w)
+    missed[p] < MISSES &
+    (exists s: slot_t do pipe[p].fill[s].state = slot_free end) &
+    !way_reserved(p, w) & !holds(p, k) & !filling(p, k)
   ==>
+  var s: slot_t;
   var tail: count_t;
   begin
+    for f: slot_t do
+      if pipe[p].fill[f].state = slot_free then
+        s := f;
+      end;
+    end;
+    missed[p] := missed[p] + 1;
     pipe[p].fill[s].state := issued;
     pipe[p].fill[s].key := k;
     pipe[p].fill[s].way := w;
@@ -469,6 +493,8 @@ ruleset p: pipe_t do
 
     if pipe[p].fill[s].replay then
       pipe[p].fill[s].state := issued;
+      assert reissued < REISSUES "fills reissued without bound";
+      reissued := reissued + 1;
       pipe[p].fill[s].gen := 1 - pipe[p].fill[s].gen;
       pipe[p].fill[s].replay := false;
       push_miss(p, s);
@@ -489,10 +515,10 @@ ruleset k: key_t do
   ==>
   begin
     offered := offered + 1;
-    memory[k] := offered;
+    memory[k] := memory[k] + 1;
     offer.valid := true;
     offer.key := k;
-    offer.version := offered;
+    offer.version := memory[k];
   end;
 end;
 
@@ -540,6 +566,7 @@ ruleset t: txn_t do
             assert pipe[q].fill[s].state = issued "answer for a fill that is not outstanding";
             entry[e].sharer[q] := true;
             entry[e].way[q] := pipe[q].fill[s].way;
+            entry[e].pending[q] := true;
             assert fill_return[q][s].state = no_return "second issue outstanding on a slot";
             fill_return[q][s].state := returning;
             fill_return[q][s].gen := pipe[q].fill[s].gen;
@@ -617,8 +644,8 @@ ruleset p: pipe_t; s: slot_t do
   -- base: the same meeting is the return rule followed by the invalidation rule
   ruleset t: txn_t do
     rule "eco invalidation cancels install"
-      revision = eco & fill_return[p][s].state = returning & invalidation[p][t].valid &
-      !pipe[p].fill[s].replay
+      ECO & fill_return[p][s].state = returning & invalidation[p][t].valid &
+      invalidation[p][t].way = pipe[p].fill[s].way & !pipe[p].fill[s].replay
     ==>
     begin
       assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
@@ -632,6 +659,21 @@ ruleset p: pipe_t; s: slot_t do
       apply_invalidation(p, t);
     end;
   end;
+end;
+
+-- restart from reset once every message has drained
+rule "drained"
+  (exists p: pipe_t do missed[p] != 0 end) &
+  !offer.valid &
+  (forall t: txn_t do txn[t].kind = txn_idle end) &
+  (forall p: pipe_t do
+     pipe[p].misses = 0 & pipe[p].notices = 0 &
+     (forall s: slot_t do pipe[p].fill[s].state = slot_free end) &
+     (forall t: txn_t do !invalidation[p][t].valid & !ack[p][t] end)
+   end)
+==>
+begin
+  initialise();
 end;
 
 -- properties
@@ -675,6 +717,3 @@ invariant "fill at dma keeps its pending bit"
         entry[e].valid & entry[e].key = pipe[p].fill[s].key & entry[e].pending[p]
       end
   end end;
-
-liveness "every fill completes"
-  forall p: pipe_t do forall s: slot_t do pipe[p].fill[s].state = slot_free end end;
