@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. WNS, TNS and hold are at the slow corner
 for setup and the fast corner for hold, in ps, from the flow's own report of that stage unless the row says
 sign-off. Overflow is the global router's, DRC the router's violation count. Area is standard cells plus macros.
-The records beside this table give the tool's lines, the diagnosis and the fix.
+The run records beside this table give the tool's lines, the diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      -
-     - ``001-first-synthesis``
+     - First synthesis and the choice of FILLS
    * - bench on the Yosys reading
      - ``kcd``
      - function
@@ -38,7 +38,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      -
-     - ``002-yosys-read-of-the-directory``
+     - Yosys read of the directory merge
    * - place, commit 6dc64db
      - ``kcd_vpipe``
      - placement
@@ -48,7 +48,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      - 7,202
-     - ``003-partition-placement``
+     - Placement of the partitions and the top
    * - place, commit 6dc64db
      - ``kcd_dir``
      - placement
@@ -58,7 +58,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      - 6,763
-     - ``003-partition-placement``
+     - Placement of the partitions and the top
    * - place, commit 6dc64db
      - ``kcd``
      - placement
@@ -68,7 +68,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      - 2,171 and the partitions
-     - ``003-partition-placement``
+     - Placement of the partitions and the top
    * - scan shift and reset checks, placed netlists
      - every level
      - placement
@@ -78,7 +78,7 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      -
      -
      -
-     - ``004-project-scripts``
+     - Scan shift and reset checks on the synthesized and placed netlists
    * - global route, 50 iterations
      - ``kcd``
      - global route
@@ -88,4 +88,4 @@ The records beside this table give the tool's lines, the diagnosis and the fix.
      - 6,426
      -
      -
-     - ``005-top-global-route``
+     - Global route of the top

@@ -10,7 +10,8 @@ directory partition `kcd_dir` and the top `kcd`.
 
 The design is **not signed off**. Every level is placed at full size with the specification's clock, and the
 functional sign-off groups (bench, coverage, mutants) pass. Clock trees, routing, GDS, the whole sign-off runs,
-the ECO revision and the hand-off are open. The top's global route does not converge yet (`runs/005-top-global-route.rst`).
+the ECO revision and the hand-off are open. The protocol models find no violation but do not finish within five
+minutes ("Protocol models", Results). The top's global route does not converge yet (run record "Global route of the top").
 
 ## Targets and results
 
@@ -18,9 +19,9 @@ the ECO revision and the hand-off are open. The top's global route does not conv
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 | bench `test=workload`, commit 363b54c |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | bench `test=workload`, commit 363b54c |
-| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 22,042 placed | `runs/001-first-synthesis.rst`, place at 6dc64db |
-| Cells of the directory | about 20,000 | 28,715 synthesized | `runs/001-first-synthesis.rst` |
-| Cells of the top's own logic | about 10,000 | 11,067 synthesized, 12,923 placed | `runs/001-first-synthesis.rst`, place at 6dc64db |
+| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 22,042 placed | run record "First synthesis", place at 6dc64db |
+| Cells of the directory | about 20,000 | 28,715 synthesized | run record "First synthesis" |
+| Cells of the top's own logic | about 10,000 | 11,067 synthesized, 12,923 placed | run record "First synthesis", place at 6dc64db |
 | Starting utilization | 53% | 52.2% pipeline, 52.1% directory | place at 6dc64db |
 | Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 365.04 x 226.80 um (1.61), channels 10.03 um, edge bands 4.7 to 4.9 um | top floorplan at 6dc64db |
 | Placed slow-corner setup, pipeline | WNS at least -55 ps | +10.2 ps | place at 6dc64db |
@@ -50,7 +51,8 @@ changes.
 
 ## Documents
 
-The specification is in `doc/plan.rst` (partitioning, pipelines, coherence rules, floorplan, clocks and budgets)
-and `doc/interface.rst` (everything seen at the ports and registers). The plan's review findings and their tests
-are in `doc/design_review.rst`, the test plan in `doc/verification.rst`, and the protocol models in
-`doc/models.rst`. Run records are in `runs/`.
+The specification is the "Sistrum-KCD design specification" (partitioning, pipelines, coherence rules, floorplan,
+clocks and budgets) with the "Sistrum-KCD interface specification" (everything seen at the ports and registers),
+both in `doc/`. The review findings and their tests are in "Design review", the test plan in "Verification", the
+protocol models in "Protocol models", and the project's own checks in their own chapter. Run records are in
+`runs/`.
