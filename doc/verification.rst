@@ -17,7 +17,7 @@ Testbench
      - Contents
    * - ``tb/kcd_tb.sv``
      - Clocks, the design as ``dut``, input drivers, output monitors, the checks made in every cycle, waits,
-       AHB-Lite and counter helpers, reset tasks
+       AHB-Lite and counter tasks, reset tasks
    * - ``tb/kcd_tb_tests.svh``
      - The test sequences, included by ``kcd_tb.sv``
    * - ``tb/kcd_tb_dma_pkg.sv``

@@ -99,7 +99,7 @@ var
   other_turn: source_t;
   writeback: record valid: boolean; other: boolean; key: key_t; end;
 
--- helpers
+-- queries
 
 procedure clear_entry(var e: entry_t);
 begin
