@@ -111,3 +111,28 @@ the verification chapter.
      - serious
      - A no-context bit in the tag SRAM word, returned by the checker as status no context.
      - bench run ``races`` (no-context entry stored and replayed)
+   * - M1
+     - A stale fill-done notice clears the pending bit of a newer fill of the same key while it is at DMA (message
+       model, 11 steps).
+     - serious
+     - A miss waits behind every pending notice of its pipeline.
+     - message model; bench run ``capacity``
+   * - M2
+     - Replays feed each other through evictions while one directory way is held (message model, 45 steps, ECO
+       ordering).
+     - serious
+     - Open. Invalidations would carry an update-or-eviction bit so that only update invalidations mark fills for
+       replay, and fills answered at retirement would keep pending bits. Not yet in the RTL.
+     - message model (with the fix, in the model only)
+   * - M3
+     - An ECO cancellation on the set alone livelocks (message model, 54 steps).
+     - serious
+     - Open. The model cancels only on the same set and way; the ECO text says set, so this needs a decision
+       before the ECO is made.
+     - message model
+   * - M4
+     - Two transactions for one key in a bank, after an update of a key with no entry keeps its transaction (bank
+       model, 20 steps).
+     - serious
+     - An update of a key with no entry or no sharers takes no transaction, as the RTL does.
+     - bank model; directory assertion on transactions

@@ -1,14 +1,12 @@
 const
   KEYS: 3;
-  REQUESTERS: 2;
+  FILLS: 2;
   TRANSACTIONS: 8;
 
 type
   -- set 0 holds the keys that are filled, set 1 only takes updates of other keys
   set_t: 0..1;
   key_t: 0..KEYS-1;
-  requester_t: 0..REQUESTERS-1;
-  source_t: 0..REQUESTERS;
   way_t: 0..1;
   count_t: 0..TRANSACTIONS;
   lag_t: 0..3;
@@ -17,14 +15,13 @@ type
     valid: boolean;
     key: key_t;
     busy: boolean;
-    pending: array[requester_t] of boolean;
+    pending: boolean;
   end;
   word_t: array[way_t] of entry_t;
 
   op_kind_t: enum { op_fill, op_notice, op_update, op_writeback };
   op_t: record
     kind: op_kind_t;
-    source: source_t;
     set: set_t;
     key: key_t;
   end;
@@ -42,36 +39,28 @@ type
   write_t: record
     valid: boolean;
     op: op_t;
-    word: lag_t;
+    data: lag_t;
   end;
   bypass_t: record
     valid: boolean;
     set: set_t;
-    word: lag_t;
+    data: lag_t;
   end;
 
-  -- one fill at a time from each requester, from its miss to its fill-done notice
-  requester_phase_t: enum {
-    idle, fill_waiting, fill_issued, fill_held, in_update, at_dma, notice_waiting, notice_issued
-  };
-  requester_state_t: record
-    phase: requester_phase_t;
+  input_state_t: enum { input_idle, input_waiting, input_issued, input_held };
+  input_t: record
+    state: input_state_t;
     armed: boolean;
     key: key_t;
   end;
+  fill_state_t: enum { no_fill, in_update, at_dma, returned };
 
   phase_t: enum { txn_free, txn_lookup, txn_acks, txn_retire, txn_writeback };
   txn_kind_t: enum { txn_update, txn_evict };
   transaction_t: record
     phase: phase_t;
     kind: txn_kind_t;
-    waiter: array[requester_t] of boolean;
-  end;
-
-  offer_t: record
-    valid: boolean;
-    set: set_t;
-    key: key_t;
+    waiter: boolean;
   end;
 
 -- the reference holds each word as the operations in issue order leave it, the bank and the
@@ -84,20 +73,23 @@ var
   d3: write_t;
   bypass: bypass_t;
 
-  requester: array[requester_t] of requester_state_t;
-  offer: offer_t;
+  -- one pipeline: its miss input with the hold register, its fills and its notice path
+  input: input_t;
+  fill: array[key_t] of fill_state_t;
+  notice: input_t;
+
   update_op: record valid: boolean; issued: boolean; set: set_t; key: key_t; end;
 
   -- transactions of the filled keys by key, the others counted by phase
   txn: array[key_t] of transaction_t;
   other_lookup: 0..1;
   other_acks: count_t;
-  other_retire: count_t;
+  other_retire: 0..1;
   other_writeback: count_t;
 
-  notice_turn: requester_t;
-  other_turn: source_t;
+  update_turn: boolean;
   writeback: record valid: boolean; other: boolean; key: key_t; end;
+  quiet: boolean;
 
 -- queries
 
@@ -106,9 +98,7 @@ begin
   e.valid := false;
   e.key := 0;
   e.busy := false;
-  for r: requester_t do
-    e.pending[r] := false;
-  end;
+  e.pending := false;
 end;
 
 function find_key(w: word_t; k: key_t): 0..2;
@@ -138,13 +128,26 @@ begin
   return busy_count() < TRANSACTIONS;
 end;
 
+function fills_in_flight(): 0..KEYS + 1;
+var n: 0..KEYS + 1;
+begin
+  n := 0;
+  if input.state != input_idle then
+    n := 1;
+  end;
+  for k: key_t do
+    if fill[k] != no_fill then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 procedure release(k: key_t);
 begin
   txn[k].phase := txn_free;
   undefine txn[k].kind;
-  for r: requester_t do
-    txn[k].waiter[r] := false;
-  end;
+  txn[k].waiter := false;
 end;
 
 -- one operation at d2 on the word it sees; true when it cannot go on
@@ -159,7 +162,7 @@ begin
   switch o.kind
   case op_notice:
     if x != 2 then
-      w[x].pending[o.source] := false;
+      w[x].pending := false;
     end;
 
   case op_update:
@@ -170,10 +173,8 @@ begin
   case op_writeback:
     if txn[o.key].kind = txn_update & x != 2 then
       w[x].busy := false;
-      for r: requester_t do
-        if txn[o.key].waiter[r] then
-          w[x].pending[r] := true;
-        end;
+      if txn[o.key].waiter then
+        w[x].pending := true;
       end;
     end;
 
@@ -183,7 +184,7 @@ begin
     end;
     if x != 2 then
       if !w[x].busy then
-        w[x].pending[o.source] := true;
+        w[x].pending := true;
       end;
       return false;
     end;
@@ -191,15 +192,15 @@ begin
       if !w[y].valid then
         w[y].valid := true;
         w[y].key := o.key;
-        w[y].pending[o.source] := true;
+        w[y].pending := true;
         return false;
       end;
     end;
+
     -- the victim's key must have no transaction, which the busy bit alone does not show
     v := 2;
     for y: way_t do
-      if !w[y].busy & txn[w[y].key].phase = txn_free &
-         (forall r: requester_t do !w[y].pending[r] end) then
+      if !w[y].busy & !w[y].pending & txn[w[y].key].phase = txn_free then
         v := y;
       end;
     end;
@@ -212,7 +213,7 @@ begin
     clear_entry(w[v]);
     w[v].valid := true;
     w[v].key := o.key;
-    w[v].pending[o.source] := true;
+    w[v].pending := true;
   end;
   return false;
 end;
@@ -223,8 +224,9 @@ var x: 0..2;
 begin
   switch o.kind
   case op_notice:
-    requester[o.source].phase := idle;
-    undefine requester[o.source].key;
+    notice.state := input_idle;
+    undefine notice.key;
+    fill[o.key] := no_fill;
     armed := true;
 
   case op_update:
@@ -246,24 +248,24 @@ begin
     if o.set = 1 then
       other_writeback := other_writeback - 1;
     else
-      for r: requester_t do
-        if txn[o.key].waiter[r] then
-          assert requester[r].phase = in_update "answer for a fill that does not wait";
-          requester[r].phase := at_dma;
-        end;
+      if txn[o.key].waiter then
+        assert fill[o.key] = in_update "answer for a fill that does not wait";
+        fill[o.key] := at_dma;
       end;
       release(o.key);
     end;
     armed := true;
 
   case op_fill:
+    input.state := input_idle;
+    undefine input.key;
     x := find_key(w, o.key);
     if w[x].busy then
       assert txn[o.key].phase != txn_free & txn[o.key].kind = txn_update "busy entry without an update";
-      txn[o.key].waiter[o.source] := true;
-      requester[o.source].phase := in_update;
+      txn[o.key].waiter := true;
+      fill[o.key] := in_update;
     else
-      requester[o.source].phase := at_dma;
+      fill[o.key] := at_dma;
     end;
   end;
 end;
@@ -273,49 +275,46 @@ procedure cycle();
 var port_busy: boolean;
 var armed: boolean;
 var held: boolean;
-var view: lag_t;
 var result: word_t;
 var next_d2: compare_t;
 var next_d3: write_t;
 var next_bypass: bypass_t;
 var chosen: boolean;
 var pick: op_t;
-var turn: source_t;
 begin
   armed := false;
 
   -- d3 write
   port_busy := d3.valid;
   if d3.valid then
-    bank[d3.op.set] := d3.word;
+    bank[d3.op.set] := d3.data;
   end;
 
   -- d2 compare and merge
   next_d3.valid := false;
   undefine next_d3.op;
-  undefine next_d3.word;
+  undefine next_d3.data;
   next_bypass.valid := false;
   undefine next_bypass.set;
-  undefine next_bypass.word;
+  undefine next_bypass.data;
   if d2.valid then
     if d2.bypass then
       assert bypass.valid & bypass.set = d2.op.set "bypass planned without data";
-      view := bypass.word;
+      assert bypass.data = 0 "operation sees stale bank data";
     else
-      view := d2.data;
+      assert d2.data = 0 "operation sees stale bank data";
     end;
-    assert view = 0 "operation sees stale bank data";
     result := reference[d2.op.set];
     held := merge(result, d2.op);
 
     -- a held operation still drives the bypass, with the word unchanged
     next_bypass.valid := true;
     next_bypass.set := d2.op.set;
-    next_bypass.word := 0;
+    next_bypass.data := 0;
     if held then
       assert d2.op.kind = op_fill "only a fill waits in a hold register";
-      requester[d2.op.source].phase := fill_held;
-      requester[d2.op.source].armed := false;
+      input.state := input_held;
+      input.armed := false;
     else
       reference[d2.op.set] := result;
       if bank[d2.op.set] < 3 then
@@ -324,7 +323,7 @@ begin
       complete(d2.op, result, armed);
       next_d3.valid := true;
       next_d3.op := d2.op;
-      next_d3.word := 0;
+      next_d3.data := 0;
     end;
   end;
 
@@ -348,43 +347,19 @@ begin
     end;
   end;
 
-  -- retries
-  if armed then
-    for r: requester_t do
-      if requester[r].phase = fill_held then
-        requester[r].armed := true;
-      end;
-    end;
+  -- retry
+  if armed & input.state = input_held then
+    input.armed := true;
   end;
 
-  -- update input: a transaction is taken when the update is accepted
-  if offer.valid & !update_op.valid & free_txn() &
-     (offer.set = 1 | txn[offer.key].phase = txn_free) then
-    update_op.valid := true;
-    update_op.issued := false;
-    update_op.set := offer.set;
-    if offer.set = 1 then
-      other_lookup := 1;
-      undefine update_op.key;
-    else
-      txn[offer.key].phase := txn_lookup;
-      txn[offer.key].kind := txn_update;
-      update_op.key := offer.key;
-    end;
-    offer.valid := false;
-    undefine offer.set;
-    undefine offer.key;
-  end;
-
-  -- arbitration: write-backs, then notices, then fills and updates in turn
+  -- arbitration: write-backs, then notices, then the miss input and the update input in turn
   if !d1.valid then
     chosen := false;
     if writeback.valid then
       chosen := true;
       pick.kind := op_writeback;
-      pick.source := REQUESTERS;
       if writeback.other then
-        other_retire := other_retire - 1;
+        other_retire := 0;
         other_writeback := other_writeback + 1;
         pick.set := 1;
         undefine pick.key;
@@ -393,50 +368,36 @@ begin
         pick.set := 0;
         pick.key := writeback.key;
       end;
+    elsif notice.state = input_waiting then
+      chosen := true;
+      notice.state := input_issued;
+      pick.kind := op_notice;
+      pick.set := 0;
+      pick.key := notice.key;
     end;
 
-    for i := 0 to REQUESTERS - 1 do
-      turn := (notice_turn + i) % REQUESTERS;
-      if !chosen & requester[turn].phase = notice_waiting then
-        chosen := true;
-        requester[turn].phase := notice_issued;
-        pick.kind := op_notice;
-        pick.source := turn;
-        pick.set := 0;
-        pick.key := requester[turn].key;
-        notice_turn := (turn + 1) % REQUESTERS;
+    if !chosen & update_op.valid & !update_op.issued &
+       (update_turn | !(input.state = input_waiting | (input.state = input_held & input.armed))) then
+      chosen := true;
+      update_op.issued := true;
+      update_turn := false;
+      pick.kind := op_update;
+      pick.set := update_op.set;
+      if update_op.set = 0 then
+        pick.key := update_op.key;
+      else
+        undefine pick.key;
       end;
     end;
 
-    for i := 0 to REQUESTERS do
-      turn := (other_turn + i) % (REQUESTERS + 1);
-      if !chosen then
-        if turn = REQUESTERS then
-          if update_op.valid & !update_op.issued then
-            chosen := true;
-            update_op.issued := true;
-            pick.kind := op_update;
-            pick.source := REQUESTERS;
-            pick.set := update_op.set;
-            if update_op.set = 0 then
-              pick.key := update_op.key;
-            else
-              undefine pick.key;
-            end;
-            other_turn := (turn + 1) % (REQUESTERS + 1);
-          end;
-        elsif requester[turn].phase = fill_waiting |
-              (requester[turn].phase = fill_held & requester[turn].armed) then
-          chosen := true;
-          requester[turn].phase := fill_issued;
-          requester[turn].armed := false;
-          pick.kind := op_fill;
-          pick.source := turn;
-          pick.set := 0;
-          pick.key := requester[turn].key;
-          other_turn := (turn + 1) % (REQUESTERS + 1);
-        end;
-      end;
+    if !chosen & (input.state = input_waiting | (input.state = input_held & input.armed)) then
+      chosen := true;
+      input.state := input_issued;
+      input.armed := false;
+      update_turn := true;
+      pick.kind := op_fill;
+      pick.set := 0;
+      pick.key := input.key;
     end;
 
     if chosen then
@@ -452,7 +413,7 @@ end;
 
 -- start
 
-startstate "reset"
+procedure initialise();
 begin
   for s: set_t do
     for y: way_t do
@@ -468,65 +429,74 @@ begin
   undefine d2.data;
   d3.valid := false;
   undefine d3.op;
-  undefine d3.word;
+  undefine d3.data;
   bypass.valid := false;
   undefine bypass.set;
-  undefine bypass.word;
-  for r: requester_t do
-    requester[r].phase := idle;
-    requester[r].armed := false;
-    undefine requester[r].key;
+  undefine bypass.data;
+
+  input.state := input_idle;
+  input.armed := false;
+  undefine input.key;
+  notice.state := input_idle;
+  notice.armed := false;
+  undefine notice.key;
+  for k: key_t do
+    fill[k] := no_fill;
+    release(k);
   end;
-  offer.valid := false;
-  undefine offer.set;
-  undefine offer.key;
+
   update_op.valid := false;
   update_op.issued := false;
   undefine update_op.set;
   undefine update_op.key;
-  for k: key_t do
-    release(k);
-  end;
   other_lookup := 0;
   other_acks := 0;
   other_retire := 0;
   other_writeback := 0;
-  notice_turn := 0;
-  other_turn := 0;
+
+  update_turn := false;
   writeback.valid := false;
   undefine writeback.other;
   undefine writeback.key;
+  quiet := false;
 end;
 
--- requesters, command processor, acknowledgments
+startstate "reset"
+begin
+  initialise();
+end;
 
-ruleset r: requester_t do
-  ruleset k: key_t do
-    rule "fill offered"
-      requester[r].phase = idle
-    ==>
-    begin
-      requester[r].phase := fill_waiting;
-      requester[r].key := k;
-    end;
+-- pipeline, command processor, acknowledgments
+
+ruleset k: key_t do
+  rule "miss"
+    !quiet & input.state = input_idle & fill[k] = no_fill & fills_in_flight() < FILLS
+  ==>
+  begin
+    input.state := input_waiting;
+    input.key := k;
   end;
 
   rule "fill returns"
-    requester[r].phase = at_dma
+    fill[k] = at_dma & notice.state = input_idle
   ==>
   begin
-    requester[r].phase := notice_waiting;
+    fill[k] := returned;
+    notice.state := input_waiting;
+    notice.key := k;
   end;
-end;
 
-ruleset k: key_t do
-  rule "update offered"
-    !offer.valid
+  -- an update takes a transaction when it is accepted, and one of a key with a transaction waits
+  rule "update accepted"
+    !quiet & !update_op.valid & free_txn() & txn[k].phase = txn_free
   ==>
   begin
-    offer.valid := true;
-    offer.set := 0;
-    offer.key := k;
+    txn[k].phase := txn_lookup;
+    txn[k].kind := txn_update;
+    update_op.valid := true;
+    update_op.issued := false;
+    update_op.set := 0;
+    update_op.key := k;
   end;
 
   rule "acknowledgments complete"
@@ -537,13 +507,14 @@ ruleset k: key_t do
   end;
 end;
 
-rule "other update offered"
-  !offer.valid
+rule "other update accepted"
+  !quiet & !update_op.valid & free_txn()
 ==>
 begin
-  offer.valid := true;
-  offer.set := 1;
-  undefine offer.key;
+  other_lookup := 1;
+  update_op.valid := true;
+  update_op.issued := false;
+  update_op.set := 1;
 end;
 
 -- write-back requests of the other updates come one at a time
@@ -552,7 +523,7 @@ rule "other acknowledgments complete"
 ==>
 begin
   other_acks := other_acks - 1;
-  other_retire := other_retire + 1;
+  other_retire := 1;
 end;
 
 -- clock, with a choice of the finished transaction that writes back first
@@ -573,7 +544,7 @@ ruleset k: key_t do
 end;
 
 rule "cycle with other write-back"
-  other_retire > 0
+  other_retire = 1
 ==>
 begin
   writeback.valid := true;
@@ -588,6 +559,24 @@ rule "cycle"
 ==>
 begin
   cycle();
+end;
+
+-- once the inputs stop, every operation must finish and every transaction retire; a state that
+-- cannot move on from there is reported as a deadlock
+rule "inputs stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+rule "drained"
+  quiet & !update_op.valid & !d1.valid & !d2.valid & !d3.valid &
+  busy_count() = 0 & input.state = input_idle & notice.state = input_idle &
+  (forall k: key_t do fill[k] = no_fill end)
+==>
+begin
+  initialise();
 end;
 
 -- properties
@@ -607,11 +596,11 @@ cover "all transactions busy"
   busy_count() = TRANSACTIONS;
 
 cover "fill held with all transactions busy"
-  (exists r: requester_t do requester[r].phase = fill_held end) & busy_count() = TRANSACTIONS;
+  input.state = input_held & busy_count() = TRANSACTIONS;
+
+cover "fill held for a pending bit"
+  input.state = input_held & busy_count() < TRANSACTIONS &
+  (exists y: way_t do reference[0][y].pending end);
 
 cover "bypass from the operation ahead"
   d2.valid & d2.bypass;
-
-liveness "bank drains"
-  !d1.valid & !d2.valid & !d3.valid & busy_count() = 0 &
-  (forall r: requester_t do requester[r].phase != fill_held end);

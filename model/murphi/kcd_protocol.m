@@ -1,12 +1,4 @@
-const
-  PIPES: 2;
-  KEYS: 3;
-  SLOTS: 3;
-  TRANSACTIONS: 3;
-  UPDATES: 2;
-  MISSES: 3;
-  REISSUES: 4;
-  ECO: true;
+-- the sizes are declared in kcd_protocol_updates.m or kcd_protocol_fills.m, which make places in front
 
 type
   pipe_t: scalarset(PIPES);
@@ -151,7 +143,9 @@ var n: 0..PIPES;
 begin
   n := 0;
   for p: pipe_t do
-    if entry[e].sharer[p] then n := n + 1; end;
+    if entry[e].sharer[p] then
+      n := n + 1;
+    end;
   end;
   return n;
 end;
@@ -564,6 +558,7 @@ ruleset t: txn_t do
           if txn[t].waiter[q].valid then
             s := txn[t].waiter[q].slot;
             assert pipe[q].fill[s].state = issued "answer for a fill that is not outstanding";
+            -- an answered fill keeps its entry from eviction until its notice, like a fill at dma
             entry[e].sharer[q] := true;
             entry[e].way[q] := pipe[q].fill[s].way;
             entry[e].pending[q] := true;
@@ -641,7 +636,8 @@ ruleset p: pipe_t; s: slot_t do
     undefine fill_return[p][s].version;
   end;
 
-  -- base: the same meeting is the return rule followed by the invalidation rule
+  -- the eco rule is a choice, so a run with ECO set covers the base ordering as well, in which
+  -- the meeting is the return rule followed by the invalidation rule
   ruleset t: txn_t do
     rule "eco invalidation cancels install"
       ECO & fill_return[p][s].state = returning & invalidation[p][t].valid &
@@ -717,3 +713,9 @@ invariant "fill at dma keeps its pending bit"
         entry[e].valid & entry[e].key = pipe[p].fill[s].key & entry[e].pending[p]
       end
   end end;
+
+cover "eviction invalidates a sharer"
+  exists t: txn_t do txn[t].kind = txn_evict & exists q: pipe_t do txn[t].ack_due[q] end end;
+
+cover "fill reissued"
+  reissued > 0;

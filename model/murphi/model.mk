@@ -1,16 +1,28 @@
-# protocol models, run outside ci: rumur, then the checker's c at -O2 with a pinned thread count
-MODELS := kcd_protocol kcd_bank
-MODEL_THREADS ?= 4
 MODEL_DIR := $(BUILD)/model
+MODEL_THREADS ?= 4
+MODEL_CHECKERS := protocol_updates protocol_fills bank
 
-.PHONY: model $(addprefix model-,$(MODELS))
+.SECONDARY: $(foreach checker,$(MODEL_CHECKERS),$(MODEL_DIR)/$(checker).m $(MODEL_DIR)/$(checker).c)
 
-model: $(addprefix model-,$(MODELS))
-
-$(MODEL_DIR)/%: model/murphi/%.m
+$(MODEL_DIR):
 	mkdir -p $(MODEL_DIR)
-	rumur --threads $(MODEL_THREADS) --output $@.c $<
-	cc -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
 
-$(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%
-	timeout 300 $< | tee $<.log
+$(MODEL_DIR)/protocol_%.m: model/murphi/kcd_protocol_%.m model/murphi/kcd_protocol.m | $(MODEL_DIR)
+	cat $^ > $@
+
+$(MODEL_DIR)/bank.m: model/murphi/kcd_bank.m | $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# the checker exits non-zero on an error, a deadlock or a cover that was not hit
+model: $(addprefix $(MODEL_DIR)/,$(MODEL_CHECKERS))
+	cd $(MODEL_DIR) && for checker in $(MODEL_CHECKERS); do \
+	  echo "model $$checker"; \
+	  ./$$checker > $$checker.log || { tail -n 80 $$checker.log; exit 1; }; \
+	  grep -E 'cover|No error found|states, ' $$checker.log; \
+	done

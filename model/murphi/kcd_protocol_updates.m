@@ -1,0 +1,10 @@
+const
+  PIPES: 2;
+  KEYS: 3;
+  SLOTS: 2;
+  TRANSACTIONS: 2;
+  UPDATES: 2;
+  MISSES: 2;
+  REISSUES: 8;
+  ECO: true;
+
