@@ -4,7 +4,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$
   $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
 STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: backend $(foreach b,$(PARTITIONS),cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-$(b))
+.PHONY: backend $(foreach b,$(PARTITIONS),cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-tl-$(b) signoff-$(b))
 
 define backend_rules
 $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
@@ -19,11 +19,21 @@ $(BUILD)/$(1)/5_1_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log $(FLOW)/lib/route.tcl
 
-$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_1_grt.odb FORCE
+$(BUILD)/$(1)/5_2_droute.hash: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
+$(BUILD)/$(1)/5_2_droute.odb: $(BUILD)/$(1)/5_2_droute.hash
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=detail $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_2_droute.log $(FLOW)/lib/route.tcl
+
+$(BUILD)/$(1)/5_2_droute.spef: $(BUILD)/$(1)/5_2_droute.odb
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=extract $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_2_extract.log $(FLOW)/lib/route.tcl
+
+# setup and hold mended on extracted parasitics, touched nets routed again
+$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,BACKEND_THREADS=$(BACKEND_THREADS))
+
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=detail $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
 
 $(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb FORCE
 	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc,)
@@ -58,6 +68,9 @@ backend-$(1): final-$(1) final-views-$(1)
 picture-$(1): $(BUILD)/$(1)/6_final.gds
 	mkdir -p runs/img
 	python3 scripts/layout_picture.py $$< runs/img/$(1).png 900
+
+signoff-tl-$(1): final-$(1)
+	signoff run signoff/$(1).toml --only timing,layout -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1).tl
 
 signoff-$(1): final-$(1)
 	signoff run signoff/$(1).toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1)

@@ -75,3 +75,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["event*"]
 output_ns = [0.0, 0.6]
+
+# sram power at the specification's figures, above what their views state
+[power]
+macro_mw.fakeram_256x64 = 2.5

@@ -70,3 +70,8 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["ack*", "event*"]
 output_ns = [0.0, 0.6]
+
+# sram power at the specification's figures, above what their views state
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 1.5

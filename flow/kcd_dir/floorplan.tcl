@@ -2,11 +2,13 @@ lassign [die_size] width height
 lassign $sram_grid x_step y_step
 lassign [sram_size fakeram_256x64] bank_width bank_height
 
-# two facing pairs of banks at the ends of the column, read pins toward the crossbar between them
+# Two facing pairs of banks near the ends of the column, read pins toward the crossbar between them.
+# The north pair stands five rows below the edge, because with the banks at the edge the fill and
+# answer pins above them could leave only on m5 and global routing overflowed there.
 lassign [srams fakeram_256x64] bank0 bank1 bank2 bank3
 set west_x [grid_up $core_margin $x_step]
 set east_x [grid_down [expr {$width - $core_margin - $bank_width}] $x_step]
-set north_y [grid_down [expr {$height - $core_margin - $bank_height}] $y_step]
+set north_y [grid_down [expr {$height - $core_margin - $bank_height - 5 * 2.16}] $y_step]
 set south_y [grid_up $core_margin $y_step]
 place_sram $bank0 $west_x $north_y MY
 place_sram $bank1 $east_x $north_y R0
@@ -20,7 +22,7 @@ proc pipeline_ports {pipe} {
   return [concat \
     [bits miss_valid $pipe 1] [bits miss_ready $pipe 1] [bits miss_data [expr {$pipe * 64}] 64] \
     [bits done_valid $pipe 1] [bits done_ready $pipe 1] [bits done_index [expr {$pipe * 24}] 24] \
-    [bits inv_valid $pipe 1] [bits inv_way $pipe 1] [bits inv_index [expr {$pipe * 24}] 24] [bits inv_txn [expr {$pipe * 3}] 3] \
+    [bits inv_valid $pipe 1] [bits inv_evict $pipe 1] [bits inv_way $pipe 1] [bits inv_index [expr {$pipe * 24}] 24] [bits inv_txn [expr {$pipe * 3}] 3] \
     [bits ack_valid $pipe 1] [bits ack_txn [expr {$pipe * 3}] 3]]
 }
 place_pin_row [pipeline_ports 0] left [expr {$middle + 1}] [expr {$middle + 1 + $span}] M4

@@ -10,7 +10,7 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set synth_period 1111
 
 # floorplan
-set outline {56 194}
+set outline {63 194}
 set utilization 0.53
 set core_margin 1.08
 set macro_halo 2.0

@@ -3,31 +3,30 @@ lassign $sram_grid x_step y_step
 lassign [sram_size fakeram_256x128] context_width context_height
 lassign [sram_size fakeram7_256x32] tag_width tag_height
 set band [grid_up 14.0 $y_step]
-set channel 24.0
-set east_margin 18.0
-set compare_gap 18.0
 
-# context srams 2 um from the outer edge, pins facing across the way-mux channel
+# The srams stand against the side edges with their pins inward, so the middle of the block holds logic
+# only. With the context srams 24 um apart in the middle, 489 nets had to cross the west one and global
+# routing overflowed over it.
 lassign [srams fakeram_256x128] context0 context1
 set context_y [grid_down [expr {$height - 2.0 - $context_height}] $y_step]
-set context1_x [grid_down [expr {$width - $east_margin - $context_width}] $x_step]
-set context0_x [grid_down [expr {$context1_x - $channel - $context_width}] $x_step]
+set context0_x [grid_up $core_margin $x_step]
+set context1_x [grid_down [expr {$width - $core_margin - $context_width}] $x_step]
 place_sram $context0 $context0_x $context_y MY
 place_sram $context1 $context1_x $context_y R0
 
-# tag srams back to back with the west context sram, read pins facing their compare logic
+# tag srams in the south band, 4 um inside the context srams
 lassign [srams fakeram7_256x32] tag0 tag1
-set tag1_x [grid_down [expr {$context0_x - $tag_width}] $x_step]
-set tag0_x [grid_down [expr {$tag1_x - $compare_gap - $tag_width}] $x_step]
+set tag0_x [grid_up [expr {$context0_x + $context_width + 4.0}] $x_step]
+set tag1_x [grid_down [expr {$context1_x - 4.0 - $tag_width}] $x_step]
 place_sram $tag0 $tag0_x $band MY
 place_sram $tag1 $tag1_x $band R0
 
-# the tag write-enable module is held between the tag srams' write-enable pins, and the eco room
+# the tag write-enable module is held beside the west tag sram's write-enable pin, and the eco room
 # lies right above it
-set gap_middle [expr {$tag0_x + $tag_width + $compare_gap / 2}]
-set write_enable_y [expr {$band + 40.4}]
-fence tag_write_enable u_tag_we/* [list [expr {$gap_middle - 3}] [expr {$write_enable_y - 3}] [expr {$gap_middle + 3}] [expr {$write_enable_y + 1}]]
-create_blockage -region [list [expr {$gap_middle - 3}] [expr {$write_enable_y + 1.5}] [expr {$gap_middle + 3}] [expr {$write_enable_y + 6.5}]] -max_density 50
+set write_enable_x [expr {$tag0_x + $tag_width + $macro_halo + 1.0}]
+set write_enable_y [expr {$band + 40.38}]
+fence tag_write_enable u_tag_we/* [list $write_enable_x [expr {$write_enable_y - 3}] [expr {$write_enable_x + 6}] [expr {$write_enable_y + 1}]]
+create_blockage -region [list $write_enable_x [expr {$write_enable_y + 1.5}] [expr {$write_enable_x + 6}] [expr {$write_enable_y + 6.5}]] -max_density 50
 
 # pins on the inner edge: requests west, verdicts east, the directory's interfaces in the middle
 set middle [expr {$width / 2}]
@@ -36,7 +35,7 @@ place_pin_row [ports req_valid req_data* req_ready] bottom [expr {0.02 * $width}
 place_pin_row [ports miss_valid miss_ready miss_data* done_valid done_ready done_index* ack_valid ack_txn* event_*] \
   bottom [expr {0.35 * $width}] [expr {$middle - 1}] M5
 place_pin_row [ports clk_core] bottom [expr {$middle - 0.5}] [expr {$middle + 0.5}] M5
-place_pin_row [ports rst_core_n scan_en test_mode inv_valid inv_way inv_index* inv_txn* ret_valid ret_data*] \
+place_pin_row [ports rst_core_n scan_en test_mode inv_valid inv_evict inv_way inv_index* inv_txn* ret_valid ret_data*] \
   bottom [expr {$middle + 1}] [expr {0.76 * $width}] M5
 place_pin_row [ports verdict_valid verdict_data*] bottom [expr {0.77 * $width}] [expr {0.98 * $width}] M5
 place_pin_row [ports scan_out*] bottom [expr {0.98 * $width}] [expr {$width - 0.5}] M5

@@ -7,6 +7,10 @@ read_constraints
 set_parasitics
 set_repair_cells
 
+# Every port that switches needs a buffer of its own at sign-off. Placement leaves them out,
+# so they are added here, ahead of the tree and its repairs.
+buffer_ports -inputs -outputs
+
 # the platform's clock wire is 51 ohm/um, the tree runs on m5 at 19
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $build_dir/5_route.odb
 
-# fill every gap of every row, taps stay
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill every gap of every row in the flavour beside it, taps stay
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

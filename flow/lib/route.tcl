@@ -26,6 +26,9 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization 80
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_timing -hold -hold_margin $route_hold_margin -max_utilization 80
+
+  # hold delay cells are weak and some drove 370 ps edges at the slow corner
+  repair_design -slew_margin 10 -max_utilization 80
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
@@ -35,7 +38,7 @@ if {$step eq "global"} {
   report_clock_skew
   report_stage 5_1_grt
   save_stage 5_1_grt
-} else {
+} elseif {$step eq "detail"} {
   read_libraries
   read_db $build_dir/5_1_grt.odb
   set_parasitics
@@ -43,10 +46,64 @@ if {$step eq "global"} {
     error "route: $build_dir/5_1_grt.odb has no global routes"
   }
 
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 10 \
+  detailed_route -output_drc $build_dir/reports/5_2_droute_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter $route_iterations -verbose 1
   if {![design_is_routed]} {
     error "route: unrouted nets are left"
+  }
+  save_stage 5_2_droute
+} elseif {$step eq "extract"} {
+  # a session of its own, since extraction drops the router's patches from the database
+  read_db $build_dir/5_2_droute.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/5_2_droute.spef
+} else {
+  read_libraries
+  read_db $build_dir/5_2_droute.odb
+  set_parasitics
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_2_droute.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_repair_cells
+  report_stage 5_2_droute
+
+  # Extracted slack differed from the global-route estimate by up to 20 ps on port paths,
+  # so the last setup and hold misses are mended here and only the touched nets routed again.
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_margin -max_utilization 85
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_timing -hold -hold_margin $eco_margin -max_utilization 85
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  if {![design_is_routed]} {
+    error "route: unrouted nets are left after the repair"
   }
   save_stage 5_route
 }
