@@ -146,3 +146,134 @@ The scan shift does not test capture cycles, the clock gates with ``scan_en`` lo
 clock of its own phase. The reset check covers one sequence only: both resets together from power-up with idle
 inputs. It does not judge the values of the control outputs, which the testbench does, nor a reset asserted during
 traffic or a reset of one domain alone. The SRAMs are the behavioural models of ``tb/models/``, not the kit's.
+
+Layout checks
+-------------
+
+Sign-off judges each level on its own, and at the top it times the partitions through their Liberty views, so
+paths inside a partition and the partitions' clock latencies are not seen together. Three further checks read
+the layouts directly: flat timing of the top through every partition's netlist, the clock tree's insertion delay
+and skew at every level, and the cell mix, utilization and channel widths. The flat timing and clock tree checks
+run in OpenSTA with one corner to a session, as sign-off times them. The cell mix check reads the layout database
+in OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``flat-timing``
+     - Flat timing of ``kcd`` at both corners
+   * - ``flat-timing-<level>``, ``flat-timing-<level>-<corner>``
+     - Flat timing from that level down, at both corners or at one
+   * - ``clock-tree``, ``clock-tree-<level>``, ``clock-tree-<level>-<corner>``
+     - The clock tree figures of every level, of one level, or of one level at one corner
+   * - ``cell-mix``, ``cell-mix-<level>``, ``cell-mix-<level>-<stage>``
+     - The cell mix of each stage of ``CELL_MIX_STAGES`` (default ``3_place 6_final``)
+   * - ``flat-timing-<level>-<corner>-broken``, ``clock-tree-<level>-<corner>-broken``,
+       ``cell-mix-<level>-<stage>-broken``
+     - The same check on a faulty copy, which must fail
+   * - ``layout-checks``
+     - ``flat-timing``, ``clock-tree`` and ``cell-mix``
+
+Each session prints one line that starts with ``PASS`` or ``FAIL``, names the level, the corner or stage and the
+figures, and exits non-zero on failure. A missing netlist, parasitics file, Liberty file or database is a failure,
+and so is any warning while the netlists are linked or the parasitics and constraints are read. A tool error ends
+the session with the tool's message and a non-zero exit. Reports go to ``$(CHECKS_DIR)/<level>/`` and those of the
+faulty copies to ``$(CHECKS_DIR)/<level>/broken/``. The sessions use ``CHECK_THREADS`` threads (default 2).
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Files
+   * - Netlists
+     - ``build/<level>/6_final.v`` of the level and of every partition in it
+   * - Parasitics
+     - ``build/<level>/6_final.spef``, and at the top each partition's own file once for every instance
+       (``read_spef -path u_vpipe0`` to ``u_vpipe3`` and ``u_dir``)
+   * - Liberty
+     - The kit's LVT, RVT and SLVT views of the corner from ``$(LIB_DIR)`` and the SRAM views of every level
+       (``slow`` reads SS and the SRAMs' typical views, ``fast`` reads FF and their ``_fast`` copies)
+   * - Constraints
+     - ``constraints/<level>.sdc`` in the ``func`` mode (``SIGNOFF_MODE``), with ``clock_tree_built`` set and
+       every clock propagated
+   * - Databases
+     - ``build/<level>/<stage>.odb``
+
+The partitions and SRAM masters of each level are taken from ``flow/<level>/setup.tcl``. The top's constraints
+carry no SRAM derate, because the partitions' views include it, so the flat session applies the partitions'
+10% cell-delay derate to every ``fakeram*`` cell.
+
+Flat timing
+~~~~~~~~~~~
+
+The level's netlist is linked with the netlists of its partitions and timed with the parasitics of every level.
+The worst three setup and hold paths of each clock group, with the clock paths expanded, are written to
+``flat_timing_<corner>.rpt``. The check fails when the worst setup or hold slack at the corner is negative, or when
+no path is constrained. Sign-off already times each partition alone, so ``flat-timing`` runs the top only, and the
+partitions' targets serve to try the script on a routed partition before the top is routed.
+
+``BREAK`` picks the endpoint of the worst setup path and assigns one clock period (1,111 ps) to the wire into its
+data pin.
+
+Clock tree
+~~~~~~~~~~
+
+The latency of the rising edge of ``clk_core`` is measured at the clock pin of every register and SRAM, with the
+on-chip variation derate removed so that the figures describe the tree itself. Clock gates are not sinks.
+Insertion delay is the latency at a pin, and skew is the largest minus the smallest insertion delay over all pins
+of the level. At the top the pins inside the partitions are included. ``clock_tree_<corner>.rpt`` gives the
+figures for the level's own registers, for each partition instance, for the SRAMs alone and for all pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Skew of ``clk_core`` over all register and SRAM clock pins, at each corner
+     - 60 ps (``SKEW_LIMIT``)
+
+The specification states no skew or insertion budget, so the 60 ps limit is the project's own. Insertion delay is
+reported and not judged.
+
+``BREAK`` assigns 150 ps to the clock wire into the first SRAM's ``clk`` pin.
+
+Cell mix
+~~~~~~~~
+
+Standard cells are every instance other than macros, taps, end caps and fillers. Utilization is the area of the
+standard cells, the taps and the macros over the core area, with fillers excluded, so that the placed and final
+stages compare with the starting utilization of the floorplan. At the top the partitions are the macros, and the
+channels are measured between every two partitions that face each other with no other partition between them.
+The figures go to ``cell_mix_<stage>.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Share of SLVT cells among the level's standard cells
+     - 32% (``SLVT_LIMIT``)
+   * - Width of each channel between partitions at the top
+     - 12 um (``CHANNEL_LIMIT``)
+   * - Overlap of two partitions
+     - None
+
+The SLVT and channel limits are the specification's. The SLVT limit is applied to every level alone, which also
+holds it for the whole die. Utilization is reported for the record. The specification's 53% applies at the start of placement,
+which the floorplan check already holds.
+
+``BREAK`` swaps every standard cell that has an SLVT twin to that twin and, at the top, moves the first partition
+15 um east.
+
+Not covered
+~~~~~~~~~~~
+
+Flat timing and the clock figures use the ``func`` mode only, not scan shift. The SRAMs are timed through their
+typical views with the derate above. The skew figure is global over all pins and does not follow launch and capture
+pairs, so a tree can fail it while every path meets hold. Channel widths do not include the gaps between the
+partitions and the die edge, which the top's floorplan check measures.

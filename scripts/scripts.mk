@@ -50,3 +50,67 @@ $(foreach b,$(CHECK_BLOCKS),$(foreach s,$(RESET_STAGES),$(eval $(call stage_rule
 # the top's scan shift is the longest run, so it starts first under -j
 project-checks: $(foreach b,$(CHECK_BLOCKS),scan-shift-$(b)) $(foreach b,$(CHECK_BLOCKS),reset-xcheck-$(b))
 	@echo "PASS project-checks"
+
+# flat timing, clock tree and cell mix on the layouts of every level
+LAYOUT_CORNERS := slow fast
+CELL_MIX_STAGES ?= 3_place 6_final
+SLVT_LIMIT ?= 32
+CHANNEL_LIMIT ?= 12
+SKEW_LIMIT ?= 60
+CHECK_THREADS ?= 2
+STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: layout-checks flat-timing clock-tree cell-mix $(foreach b,$(CHECK_BLOCKS),flat-timing-$(b) clock-tree-$(b) cell-mix-$(b) \
+	$(foreach c,$(LAYOUT_CORNERS),flat-timing-$(b)-$(c) flat-timing-$(b)-$(c)-broken clock-tree-$(b)-$(c) clock-tree-$(b)-$(c)-broken) \
+	$(foreach s,$(CELL_MIX_STAGES),cell-mix-$(b)-$(s) cell-mix-$(b)-$(s)-broken))
+
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LIB_DIR=$(LIB_DIR) REPORT_DIR=$(CHECKS_DIR)/$(1)$(if $(2),/broken $(2)=1)
+flat_timing = $(call layout_env,$(1),$(if $(3),BREAK)) CORNER=$(2) $(STA) scripts/flat_timing/flat_timing.tcl
+clock_tree = $(call layout_env,$(1),$(if $(3),BREAK)) CORNER=$(2) SKEW_LIMIT=$(SKEW_LIMIT) $(STA) scripts/clock_tree/clock_tree.tcl
+cell_mix = $(call layout_env,$(1),$(if $(3),BREAK)) STAGE=$(2) SLVT_LIMIT=$(SLVT_LIMIT) CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
+	openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/$(1)/cell_mix_$(2)$(if $(3),_broken).log scripts/cell_mix/cell_mix.tcl
+
+define layout_level_rules
+flat-timing-$(1): $(foreach c,$(LAYOUT_CORNERS),flat-timing-$(1)-$(c))
+clock-tree-$(1): $(foreach c,$(LAYOUT_CORNERS),clock-tree-$(1)-$(c))
+cell-mix-$(1): $(foreach s,$(CELL_MIX_STAGES),cell-mix-$(1)-$(s))
+endef
+
+define layout_corner_rules
+flat-timing-$(1)-$(2): $(LIB_DIR)/.done
+	$$(call flat_timing,$(1),$(2))
+
+# a copy with one setup endpoint's data a period late
+flat-timing-$(1)-$(2)-broken: $(LIB_DIR)/.done
+	$$(call flat_timing,$(1),$(2),broken)
+
+clock-tree-$(1)-$(2): $(LIB_DIR)/.done
+	$$(call clock_tree,$(1),$(2))
+
+# a copy with one sram's clock 150 ps late
+clock-tree-$(1)-$(2)-broken: $(LIB_DIR)/.done
+	$$(call clock_tree,$(1),$(2),broken)
+endef
+
+define cell_mix_rules
+cell-mix-$(1)-$(2):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call cell_mix,$(1),$(2))
+
+# a copy with every cell swapped to slvt where it can be, and one partition moved 15 um east
+cell-mix-$(1)-$(2)-broken:
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call cell_mix,$(1),$(2),broken)
+endef
+
+$(foreach b,$(CHECK_BLOCKS),$(eval $(call layout_level_rules,$(b))))
+$(foreach b,$(CHECK_BLOCKS),$(foreach c,$(LAYOUT_CORNERS),$(eval $(call layout_corner_rules,$(b),$(c)))))
+$(foreach b,$(CHECK_BLOCKS),$(foreach s,$(CELL_MIX_STAGES),$(eval $(call cell_mix_rules,$(b),$(s)))))
+
+# the partitions are timed alone by sign-off, so only the top is timed flat here
+flat-timing: flat-timing-kcd
+clock-tree: $(foreach b,$(CHECK_BLOCKS),clock-tree-$(b))
+cell-mix: $(foreach b,$(CHECK_BLOCKS),cell-mix-$(b))
+
+layout-checks: flat-timing clock-tree cell-mix
+	@echo "PASS layout-checks"

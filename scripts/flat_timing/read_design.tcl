@@ -1,0 +1,111 @@
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set build_dir $::env(BUILD_DIR)
+set lib_dir $::env(LIB_DIR)
+set report_dir $::env(REPORT_DIR)
+set breaking [expr {[info exists ::env(BREAK)] && $::env(BREAK) ne ""}]
+file mkdir $report_dir
+
+proc fail {message} {
+  puts "FAIL $::check $::level $::corner: $message"
+  exit 1
+}
+
+proc input {path} {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+  return $path
+}
+
+# any warning while reading means a netlist, parasitics or constraints file that was not fully read
+proc quietly {step script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    fail "$step: $message"
+  }
+  if {[regexp -line {^(Warning|Error).*$} $text line]} {
+    fail "$step: $line"
+  }
+}
+
+# srams and partitions of this level, from the flow's own settings
+proc setting {block name} {
+  set reader [interp create]
+  $reader eval source [input $::root/flow/$block/setup.tcl]
+  set value [$reader eval set $name]
+  interp delete $reader
+  return $value
+}
+set partitions [setting $level partitions]
+set srams [setting $level macro_masters]
+foreach partition $partitions {
+  lappend srams {*}[setting $partition macro_masters]
+}
+set srams [lsort -unique $srams]
+
+# liberty of one corner
+set view [dict get {slow SS fast FF} $corner]
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach name [list AO_${vt}_${view}_nldm_211120 INVBUF_${vt}_${view}_nldm_220122 OA_${vt}_${view}_nldm_211120 \
+                     SIMPLE_${vt}_${view}_nldm_211120 SEQ_${vt}_${view}_nldm_220123] {
+    read_liberty [input $lib_dir/asap7sc7p5t_$name.lib]
+  }
+}
+# the sram views are typical only, renamed for the fast corner
+foreach sram $srams {
+  read_liberty [input $lib_dir/$sram[expr {$corner eq "fast" ? "_fast" : ""}].lib]
+}
+
+# netlists of every level, linked at this one
+set netlists [list [input $build_dir/$level/6_final.v]]
+set parasitics [list {} [input $build_dir/$level/6_final.spef]]
+foreach partition $partitions {
+  lappend netlists [input $build_dir/$partition/6_final.v]
+}
+quietly link {
+  foreach netlist $netlists {
+    read_verilog $netlist
+  }
+  link_design $level
+}
+
+# parasitics of every level, each partition's copy under its instance path
+set copies {}
+foreach partition $partitions {
+  if {![llength [get_cells -quiet -filter "ref_name == $partition" *]]} {
+    fail "no instance of $partition in $level"
+  }
+  foreach instance [get_cells -quiet -filter "ref_name == $partition" *] {
+    lappend copies [get_full_name $instance]
+    lappend parasitics [get_full_name $instance] [input $build_dir/$partition/6_final.spef]
+  }
+}
+quietly parasitics {
+  foreach {path spef} $parasitics {
+    if {$path eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+  }
+}
+puts "read: [llength $netlists] netlists, [expr {[llength $parasitics] / 2}] parasitics files at $corner"
+
+# function mode with the tree built, as sign-off times it
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+quietly constraints {
+  source [input $root/constraints/$level.sdc]
+}
+set_propagated_clock [all_clocks]
+
+# The top's constraints leave the srams' derate to the partitions, whose views carry it, so it is
+# repeated here for the flat netlist.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
