@@ -58,8 +58,8 @@ set_input_delay {*}$core -max 500 [get_ports {fwd_ready[*] ans_ready}]
 set_input_delay {*}$core -min 0 [get_ports {fwd_ready[*] ans_ready}]
 
 # invalidations to the spine registers beside each pipeline, acknowledgments back from them
-set_output_delay {*}$core -max 650 [get_ports {inv_valid[*] inv_index[*] inv_way[*] inv_txn[*]}]
-set_output_delay {*}$core -min 0 [get_ports {inv_valid[*] inv_index[*] inv_way[*] inv_txn[*]}]
+set_output_delay {*}$core -max 650 [get_ports {inv_valid[*] inv_index[*] inv_way[*] inv_evict[*] inv_txn[*]}]
+set_output_delay {*}$core -min 0 [get_ports {inv_valid[*] inv_index[*] inv_way[*] inv_evict[*] inv_txn[*]}]
 set_input_delay {*}$core -max 600 [get_ports {ack_valid[*] ack_txn[*]}]
 set_input_delay {*}$core -min 0 [get_ports {ack_valid[*] ack_txn[*]}]
 

@@ -62,8 +62,8 @@ set_input_delay {*}$core -max 650 [get_ports {ret_valid ret_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {ret_valid ret_data[*]}]
 
 # invalidations and acknowledgments through the top's spine
-set_input_delay {*}$core -max 450 [get_ports {inv_valid inv_index[*] inv_way inv_txn[*]}]
-set_input_delay {*}$core -min 0 [get_ports {inv_valid inv_index[*] inv_way inv_txn[*]}]
+set_input_delay {*}$core -max 450 [get_ports {inv_valid inv_index[*] inv_way inv_evict inv_txn[*]}]
+set_input_delay {*}$core -min 0 [get_ports {inv_valid inv_index[*] inv_way inv_evict inv_txn[*]}]
 set_output_delay {*}$core -max 600 [get_ports {ack_valid ack_txn[*]}]
 set_output_delay {*}$core -min 0 [get_ports {ack_valid ack_txn[*]}]
 

@@ -121,9 +121,9 @@ the verification chapter.
      - Replays feed each other through evictions while one directory way is held (message model, 45 steps, ECO
        ordering).
      - serious
-     - Open. Invalidations would carry an update-or-eviction bit so that only update invalidations mark fills for
-       replay, and fills answered at retirement would keep pending bits. Not yet in the RTL.
-     - message model (with the fix, in the model only)
+     - Each invalidation carries an update-or-eviction bit (``inv_evict``), and only an update invalidation marks
+       fills for replay. A fill answered when its update retires keeps its pending bit until its notice.
+     - message model; bench run ``races`` (eviction beside a refill, one fill request per key)
    * - M3
      - An ECO cancellation on the set alone livelocks (message model, 54 steps).
      - serious

@@ -399,8 +399,12 @@ Where requests meet
      - It waits in the replay queue until one of the fills installs.
    * - Many keys on one directory set
      - A fill for a new key takes an empty way first (way 0 before way 1). On a full set it evicts the stable entry
-       with no fill at DMA and the fewest sharers (way 0 on a tie), and the evicted key's caches are invalidated. A
-       fill that finds no such entry waits. Every fill is eventually served.
+       with no fill outstanding and the fewest sharers (way 0 on a tie), and the evicted key's caches are
+       invalidated. A fill answered from an update counts as outstanding until its pipeline has installed or dropped
+       the answer. A fill that finds no such entry waits. Every fill is eventually served.
+   * - Eviction of a key while a fill of that key is outstanding at a pipeline
+     - The eviction clears the cached line only. The fill is not issued again, and it installs the context that
+       memory holds when the DMA engine reads it.
    * - Update of a key with no directory entry or no sharers
      - It takes effect at once, with no invalidation.
    * - Invalidation and fill install on the same cache set in one cycle, any ways

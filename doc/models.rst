@@ -258,7 +258,8 @@ steps, ownership invariant).
 
 In the testbench case, pipelines 0 and 1 miss keys A and C of one directory set while pipeline 2 holds a fill of key
 B of the same set at DMA (latency 300 cycles), with an update of A during the first fills. Both fills must install
-within three DMA round trips.
+within three DMA round trips. The bench run ``races`` evicts a key from its directory set while pipeline 0
+refills it, over a sweep of 15 relative timings, and requires exactly one fill request for the refill.
 
 3. ECO cancellation by set alone livelocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

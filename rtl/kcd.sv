@@ -117,6 +117,7 @@ module kcd
   logic [PIPES-1:0]         pipe_inv_valid;
   logic [PIPES*INDEX_W-1:0] pipe_inv_index;
   logic [PIPES-1:0]         pipe_inv_way;
+  logic [PIPES-1:0]         pipe_inv_evict;
   logic [PIPES*TXN_W-1:0]   pipe_inv_txn;
   logic [PIPES-1:0]         pipe_ack_valid;
   logic [PIPES*TXN_W-1:0]   pipe_ack_txn;
@@ -137,6 +138,7 @@ module kcd
   logic [PIPES-1:0]            dir_inv_valid;
   logic [PIPES*INDEX_W-1:0]    dir_inv_index;
   logic [PIPES-1:0]            dir_inv_way;
+  logic [PIPES-1:0]            dir_inv_evict;
   logic [PIPES*TXN_W-1:0]      dir_inv_txn;
   logic [PIPES-1:0]            dir_ack_valid;
   logic [PIPES*TXN_W-1:0]      dir_ack_txn;
@@ -195,6 +197,7 @@ module kcd
     .inv_valid     (pipe_inv_valid[0]),
     .inv_index     (pipe_inv_index[0*INDEX_W +: INDEX_W]),
     .inv_way       (pipe_inv_way[0]),
+    .inv_evict     (pipe_inv_evict[0]),
     .inv_txn       (pipe_inv_txn[0*TXN_W +: TXN_W]),
     .ack_valid     (pipe_ack_valid[0]),
     .ack_txn       (pipe_ack_txn[0*TXN_W +: TXN_W]),
@@ -228,6 +231,7 @@ module kcd
     .inv_valid     (pipe_inv_valid[1]),
     .inv_index     (pipe_inv_index[1*INDEX_W +: INDEX_W]),
     .inv_way       (pipe_inv_way[1]),
+    .inv_evict     (pipe_inv_evict[1]),
     .inv_txn       (pipe_inv_txn[1*TXN_W +: TXN_W]),
     .ack_valid     (pipe_ack_valid[1]),
     .ack_txn       (pipe_ack_txn[1*TXN_W +: TXN_W]),
@@ -261,6 +265,7 @@ module kcd
     .inv_valid     (pipe_inv_valid[2]),
     .inv_index     (pipe_inv_index[2*INDEX_W +: INDEX_W]),
     .inv_way       (pipe_inv_way[2]),
+    .inv_evict     (pipe_inv_evict[2]),
     .inv_txn       (pipe_inv_txn[2*TXN_W +: TXN_W]),
     .ack_valid     (pipe_ack_valid[2]),
     .ack_txn       (pipe_ack_txn[2*TXN_W +: TXN_W]),
@@ -294,6 +299,7 @@ module kcd
     .inv_valid     (pipe_inv_valid[3]),
     .inv_index     (pipe_inv_index[3*INDEX_W +: INDEX_W]),
     .inv_way       (pipe_inv_way[3]),
+    .inv_evict     (pipe_inv_evict[3]),
     .inv_txn       (pipe_inv_txn[3*TXN_W +: TXN_W]),
     .ack_valid     (pipe_ack_valid[3]),
     .ack_txn       (pipe_ack_txn[3*TXN_W +: TXN_W]),
@@ -330,6 +336,7 @@ module kcd
     .inv_valid    (dir_inv_valid),
     .inv_index    (dir_inv_index),
     .inv_way      (dir_inv_way),
+    .inv_evict    (dir_inv_evict),
     .inv_txn      (dir_inv_txn),
     .ack_valid    (dir_ack_valid),
     .ack_txn      (dir_ack_txn),
@@ -371,12 +378,14 @@ module kcd
     .dir_inv_valid  (dir_inv_valid),
     .dir_inv_index  (dir_inv_index),
     .dir_inv_way    (dir_inv_way),
+    .dir_inv_evict  (dir_inv_evict),
     .dir_inv_txn    (dir_inv_txn),
     .dir_ack_valid  (dir_ack_valid),
     .dir_ack_txn    (dir_ack_txn),
     .pipe_inv_valid (pipe_inv_valid),
     .pipe_inv_index (pipe_inv_index),
     .pipe_inv_way   (pipe_inv_way),
+    .pipe_inv_evict (pipe_inv_evict),
     .pipe_inv_txn   (pipe_inv_txn),
     .pipe_ack_valid (pipe_ack_valid),
     .pipe_ack_txn   (pipe_ack_txn)

@@ -485,7 +485,8 @@ module kcd_dir_bank
         changed.transaction = '0;
         changed.sharers = transaction_waiters[d2_transaction_q];
         changed.ways = transaction_waiter_ways[d2_transaction_q] & transaction_waiters[d2_transaction_q];
-        changed.pending = target.pending & ~transaction_waiters[d2_transaction_q];
+        // an answered fill keeps its pending bit until its notice, so the entry can't be evicted under the answer
+        changed.pending = target.pending | transaction_waiters[d2_transaction_q];
         modify = hit_any;
       end
 

@@ -50,6 +50,7 @@ module kcd_dir_transactions
   output logic [PIPES-1:0]                      inv_valid,
   output logic [PIPES*INDEX_W-1:0]              inv_index,
   output logic [PIPES-1:0]                      inv_way,
+  output logic [PIPES-1:0]                      inv_evict,
   output logic [PIPES*TXN_W-1:0]                inv_txn,
   input  logic [PIPES-1:0]                      ack_valid,
   input  logic [PIPES*TXN_W-1:0]                ack_txn,
@@ -319,6 +320,7 @@ module kcd_dir_transactions
       if (inv_found[p]) begin
         inv_index[p * INDEX_W +: INDEX_W] <= index[inv_choice[p]];
         inv_way[p] <= ways_q[inv_choice[p]][p];
+        inv_evict[p] <= kind[inv_choice[p]] == KIND_EVICT;
         inv_txn[p * TXN_W +: TXN_W] <= inv_choice[p];
       end
     end

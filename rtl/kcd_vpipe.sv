@@ -34,6 +34,7 @@ module kcd_vpipe
   input  logic                inv_valid,
   input  logic [INDEX_W-1:0]  inv_index,
   input  logic                inv_way,
+  input  logic                inv_evict,
   input  logic [TXN_W-1:0]    inv_txn,
   output logic                ack_valid,
   output logic [TXN_W-1:0]    ack_txn,
@@ -56,6 +57,7 @@ module kcd_vpipe
   logic                  inv_q_valid;
   logic [INDEX_W-1:0]    inv_q_index;
   logic                  inv_q_way;
+  logic                  inv_q_evict;
   logic [TXN_W-1:0]      inv_q_txn;
 
   logic                  room_fill;
@@ -154,6 +156,7 @@ module kcd_vpipe
   always_ff @(posedge clk_core) begin
     inv_q_index <= inv_index;
     inv_q_way <= inv_way;
+    inv_q_evict <= inv_evict;
     inv_q_txn <= inv_txn;
     ack_txn <= inv_q_txn;
   end
@@ -357,6 +360,7 @@ module kcd_vpipe
     .ret_data           (ret_data),
     .inv_valid          (inv_q_valid),
     .inv_index          (inv_q_index),
+    .inv_evict          (inv_q_evict),
     .install_valid      (install_valid),
     .install_entry      (install_entry),
     .install_set        (install_set),

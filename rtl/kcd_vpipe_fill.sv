@@ -39,6 +39,7 @@ module kcd_vpipe_fill
 
   input  logic                  inv_valid,
   input  logic [INDEX_W-1:0]    inv_index,
+  input  logic                  inv_evict,
 
   // install register, which always takes the next slot
   output logic                  install_valid,
@@ -126,7 +127,8 @@ module kcd_vpipe_fill
     assign way_vector[e] = way[e];
     assign index_match[e] = holding[e] && key[e][INDEX_W-1:0] == s1_index;
     assign set_match[e] = holding[e] && key[e][SET_W-1:0] == s1_index[SET_W-1:0];
-    assign mark_now[e] = inv_valid && issued && key[e][INDEX_W-1:0] == inv_index;
+    // an eviction changes no context, so only an update invalidation sends the fill again
+    assign mark_now[e] = inv_valid && !inv_evict && issued && key[e][INDEX_W-1:0] == inv_index;
   end
 
   // free entries

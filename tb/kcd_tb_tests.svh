@@ -982,6 +982,7 @@
 
   task automatic test_races();
     watchdog_cycles = 60000;
+    case_eviction_outstanding_fill();
     case_install_invalidation();
     case_replay_order();
     case_fill_generation();
@@ -992,6 +993,68 @@
     case_update_before_read();
     case_no_context();
     case_bank_updates();
+  endtask
+
+  // an eviction of a key meets a refill of that key at pipeline 0, which must not be issued again
+  task automatic case_eviction_outstanding_fill();
+    int evicted;
+    int shared;
+    int newcomer;
+    int first;
+    int second;
+    int directory_set;
+    int requested [3];
+    int tag;
+    counters_t baseline;
+    counters_t counts;
+
+    read_counters(baseline);
+    for (int offset = -10; offset <= 4; offset++) begin
+      directory_set = fresh_directory_set();
+      evicted = key_at(new_high(), directory_set);
+      shared = key_at(new_high(), directory_set);
+      newcomer = key_at(new_high(), directory_set);
+      first = key_at(new_high(), directory_set ^ 512);
+      second = key_at(new_high(), directory_set ^ 256);
+      make_present(evicted);
+      make_present(shared);
+      make_present(newcomer);
+      make_present(first);
+      make_present(second);
+
+      // the evicted key has one sharer, the other key two, and the cache set of pipeline 0 is full
+      tag = send(0, evicted);
+      wait_verdict(0, tag, 300);
+      tag = send(0, first);
+      tag = send(2, shared);
+      tag = send(3, shared);
+      wait_idle(400);
+
+      // the miss of the second key names the evicted key as victim, and a refill follows
+      requested[0] = dma.requests_for(evicted);
+      requested[1] = dma.requests_for(newcomer);
+      requested[2] = dma.requests_for(second);
+      if (offset < 0) begin
+        tag = send(1, newcomer);
+        wait_core(-offset);
+      end
+      // a lookup right behind the victim clear may still hit the old line, so the refill waits three cycles
+      tag = send(0, second);
+      wait_core(3);
+      tag = send(0, evicted);
+      if (offset >= 0) begin
+        wait_core(offset);
+        tag = send(1, newcomer);
+      end
+      wait_idle(600);
+
+      if (dma.requests_for(evicted) - requested[0] != 1 || dma.requests_for(newcomer) - requested[1] != 1
+          || dma.requests_for(second) - requested[2] != 1)
+        model.error($sformatf("eviction beside a refill, offset %0d: %0d, %0d and %0d fill requests, 1 each expected",
+                              offset, dma.requests_for(evicted) - requested[0], dma.requests_for(newcomer) - requested[1],
+                              dma.requests_for(second) - requested[2]));
+    end
+    expect_counters(baseline, ANY, ANY, ANY, ANY, ANY, 0, ANY, 0, "evictions beside refills", counts);
   endtask
 
   // four keys of one directory set missing on four ports at 300 cycles
