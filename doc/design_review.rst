@@ -123,12 +123,14 @@ the verification chapter.
      - serious
      - Each invalidation carries an update-or-eviction bit (``inv_evict``), and only an update invalidation marks
        fills for replay. A fill answered when its update retires keeps its pending bit until its notice.
-     - message model; bench run ``races`` (eviction beside a refill, one fill request per key)
+     - message model; bench run ``races`` (eviction beside a refill and update beside a fill, on every pipeline)
    * - M3
-     - An ECO cancellation on the set alone livelocks (message model, 54 steps).
+     - An ECO cancellation on the set alone livelocks (message model, 54 steps, and 62 steps with the eviction bit).
      - serious
-     - Open. The model cancels only on the same set and way; the ECO text says set, so this needs a decision
-       before the ECO is made.
+     - The ECO cancels a fill on its set for update invalidations only, which keeps the specification's set rule
+       for every invalidation that changes a context. An eviction changes no context, and cancelling on it
+       livelocks. This rule showed no error with one update but did not finish within five minutes at either
+       model size, so it stands unproved. The committed model still cancels on the same set and way.
      - message model
    * - M4
      - Two transactions for one key in a bank, after an update of a key with no entry keeps its transaction (bank

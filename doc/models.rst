@@ -201,7 +201,8 @@ The plan leaves the following open. The models use these rules, and the specific
    invalidation marks outstanding fills of its key for replay (finding 2).
 #. When an update retires, each fill it answers becomes a sharer with its way and pending bit set. The bit is
    cleared by that fill's notice, as for a fill at DMA (finding 2).
-#. The ECO revision cancels an install only when the invalidation names the same set and way (finding 3).
+#. The ECO revision cancels an install only when the invalidation names the same set and way (finding 3). The
+   ECO requirement names the set alone, so this rule needs a decision before the ECO is made.
 #. A fill for a new key on a full set takes the victim's way at once. The victim's key and sharers are held in the
    eviction transaction, so the entry state "evicting" is not used.
 #. Lookups in D2 compare the key against the transaction table. A fill waits while its key has an eviction in
@@ -258,20 +259,76 @@ steps, ownership invariant).
 
 In the testbench case, pipelines 0 and 1 miss keys A and C of one directory set while pipeline 2 holds a fill of key
 B of the same set at DMA (latency 300 cycles), with an update of A during the first fills. Both fills must install
-within three DMA round trips. The bench run ``races`` evicts a key from its directory set while pipeline 0
-refills it, over a sweep of 15 relative timings, and requires exactly one fill request for the refill.
+within three DMA round trips. The bench run ``races`` evicts a key from its directory set while each
+pipeline refills it, with the refill in fill table entries 1 to 6 at six relative timings, and requires exactly one
+fill request for the refill. It also updates a key while its fill is at DMA in each fill table entry, and requires
+that fill to be dropped and issued again.
 
 3. ECO cancellation by set alone livelocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the ECO comparing only the set, an eviction invalidation of one key cancels the install of another key in the
 same set. The model found a pipeline whose two fills in one set cancel each other through the evictions they cause,
-with the reissue bound hit after 54 steps (size "updates", all other changes in place). The interface chapter
-already states the meeting as the same set and way, and the ECO requirement names the set only.
+with the reissue bound hit after 54 steps (size "updates", before invalidations carried the eviction bit).
 
-The change is decision 4 above. In the testbench case, run in the ECO revision, an invalidation for way 0 in the
-cycle of an install into way 1 of the same set lets the install proceed, and one for way 1 cancels it and the fill
-is reissued. The verdicts must match the base revision in both.
+The set-alone rule was checked again with the eviction bit in the model, in two forms. In the first, every
+invalidation on the set cancels the install. In the second, only an update invalidation on the set cancels it, and an
+eviction invalidation meets the install as in the base revision. Each run used a copy of the model with the ECO rule
+changed and a limit of five minutes, on three threads at the committed sizes and on two with one update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO rule
+     - Size
+     - States
+     - Time (s)
+     - Result
+   * - Set, every invalidation
+     - "fills"
+     - 2,229,862
+     - 49
+     - Reissue bound hit after 62 steps
+   * - Set, every invalidation
+     - "updates" with one update
+     - 1,458,093
+     - 44
+     - No error
+   * - Set, update invalidations
+     - "fills"
+     - 712,032
+     - 17
+     - No cancellation without updates, cover "fill reissued" not hit
+   * - Set, update invalidations
+     - "updates" with one update
+     - 1,194,538
+     - 37
+     - No error
+   * - Set, update invalidations
+     - "fills" with one update
+     - 10,390,000
+     - 300
+     - Unfinished, no error so far
+   * - Set, update invalidations
+     - "updates"
+     - 14,800,000
+     - 300
+     - Unfinished, no error so far
+
+The first form still livelocks. In its trace of 62 steps, at the "fills" size without any update, the fills of the two
+pipelines keep evicting each other's directory entries, and each eviction invalidation cancels the install of a fill
+of another key in the same set, so that no fill installs. The eviction bit does not help, because the cancellation
+itself marks the fill for replay. The second form showed no error where the search finished, but neither committed
+size finished within five minutes, so it is not proved.
+
+The model therefore keeps decision 4. The ECO must either cancel only on the same set and way, as modelled, or cancel
+on the set for update invalidations only and let eviction invalidations meet an install as in the base revision. The
+second choice follows the requirement for updates but needs a model run that finishes at both sizes. The interface
+chapter states the meeting for any way of the set, as the requirement does, and must follow the decision.
+
+In the testbench case, run in the ECO revision, an invalidation for way 0 in the cycle of an install into way 1 of
+the same set lets the install proceed, and one for way 1 cancels it and the fill is reissued. The verdicts must match
+the base revision in both.
 
 4. Two transactions for one key
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

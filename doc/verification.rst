@@ -92,9 +92,9 @@ Checks
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
        has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
    * - Fetches
-     - In the victim choice and install sweep cases, each key is fetched exactly as often as the specification
-       predicts. A cached key makes no fill request, and an evicted or invalidated key makes one at its next lookup
-       in each sharer.
+     - In the victim choice, install sweep, eviction beside a refill and update beside a fill cases, each key is
+       fetched exactly as often as the specification predicts. A cached key makes no fill request, and an evicted
+       or invalidated key makes one at its next lookup in each sharer.
    * - Replay order
      - Requests of one port that wait on the same fill receive their verdicts in the order of their transfers.
    * - Registered outputs
@@ -137,8 +137,8 @@ Runs
        other generation, and ``COUNTER_CLEAR``.
    * - races
      - ``+test=races``
-     - Review findings R1, R3 and R5, the update, fill and replay races, the invalidation that meets an install,
-       replay order and updates in four banks, as listed below.
+     - Review findings R1, R3 and R5, the update, fill and replay races, evictions and updates beside outstanding
+       fills, the invalidation that meets an install, replay order and updates in four banks, as listed below.
    * - capacity
      - ``+test=capacity``
      - Review findings R4, R6 and R7, fill-done notices against held fills, a third miss on a set whose two
@@ -229,6 +229,25 @@ Review findings and races
      - races
      - A key without context missed three times and hit three times, and 9 keys invalidated 0 to 8 cycles before
        two misses, then written and looked up.
+   * - Eviction beside a refill
+     - races
+     - On each pipeline, a miss names a cached key with one sharer as its victim and the key is looked up again 3
+       cycles later, while another pipeline's miss evicts the key's directory entry. Held fills push the refill into
+       fill table entries 1 to 6, and the other miss is sent from 5 cycles before the first miss to the cycle of the
+       refill. The eviction must not send the refill again, so every key of the step has exactly one fill request
+       and no return is dropped.
+   * - Update beside a fill
+     - races
+     - On each pipeline, a fill is held at DMA in each of the 11 fill table entries in turn, with held fills in the
+       entries below it, while its key is written or invalidated. The old context is answered 40 cycles after the
+       transfer. It must be dropped and the fill issued again, and after 260 cycles every key must hit the new
+       context.
+   * - Replay order in every pair of queue entries
+     - races
+     - On every port, one burst fills the 11 replay queue entries with requests of one held key in up to five
+       entries and requests of held keys in the others. Entries are then freed so that the next request of the
+       key takes a lower entry than the waiting ones, for every pair of entries. The requests of the key must be
+       answered in arrival order.
    * - Invalidation meeting a fill install
      - races
      - In each pipeline a key cached in one way of a set is written while a held fill of another key of the set is
@@ -273,8 +292,8 @@ Results
 -------
 
 The runs below were made by ``make -f tb/tb.mk sim`` on the RTL in this repository. Requests are those accepted by
-the design. CPU time is Verilator's figure for the run, 3.5 s for all eleven. The sign-off bench check
-(``signoff run signoff/kcd.toml --only bench``) passed all eleven runs in 51 s of wall time, including the build.
+the design. CPU time is Verilator's figure for the run, 5.6 s for all eleven. The sign-off bench check
+(``signoff run signoff/kcd.toml --only bench``) passed all eleven runs in 136 s of wall time, including the build.
 
 .. list-table::
    :header-rows: 1
@@ -287,37 +306,37 @@ the design. CPU time is Verilator's figure for the run, 3.5 s for all eleven. Th
    * - workload
      - 4,445
      - 8,988
-     - 0.18
+     - 0.19
      - pass
    * - basic
      - 6,672
      - 144
-     - 0.23
+     - 0.24
      - pass
    * - races
-     - 23,987
-     - 1,796
-     - 0.77
+     - 79,231
+     - 4,372
+     - 2.74
      - pass
    * - capacity
      - 35,179
      - 3,218
-     - 1.26
+     - 1.31
      - pass
    * - reset_core
-     - 10,246
+     - 10,235
      - 680
-     - 0.32
+     - 0.34
      - pass
    * - reset_fab
      - 2,141
      - 382
-     - 0.09
+     - 0.08
      - pass
    * - reset_both
-     - 3,411
-     - 629
-     - 0.13
+     - 3,481
+     - 672
+     - 0.12
      - pass
    * - reset_handshake
      - 2,537
@@ -327,32 +346,38 @@ the design. CPU time is Verilator's figure for the run, 3.5 s for all eleven. Th
    * - random_seed1
      - 4,535
      - 1,778
-     - 0.16
+     - 0.17
      - pass
    * - random_seed2
-     - 4,541
-     - 2,249
-     - 0.18
+     - 4,575
+     - 2,118
+     - 0.19
      - pass
    * - random_resets_seed3
-     - 4,519
-     - 1,237
-     - 0.15
+     - 4,598
+     - 1,122
+     - 0.16
      - pass
 
 The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
 for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
 outstanding.
 
-The sign-off coverage check over the eleven runs (``signoff run signoff/kcd.toml --only coverage``) reached 99.6% of
-the RTL's lines and 99.2% of its branches.
+The eleven runs also pass on the RTL as Yosys reads it. ``read_slang`` reads the package files first, then the RTL,
+with ``--ignore-assertions`` and the SRAM and clock gate models as black boxes, and ``hierarchy``, ``proc``,
+``flatten``, ``bwmuxmap``, ``demuxmap``, ``opt_clean`` and ``write_verilog`` give one flat module, which the testbench
+drives with the models of ``tb/models``. Yosys has misread a variable indexed part-select on the left of a procedural
+assignment before, and the loop-indexed slices of the invalidation and return registers are read correctly.
+
+The sign-off coverage check over the eleven runs (``signoff run signoff/kcd.toml --only coverage``) reached 99.4% of
+the RTL's lines (1,008 of 1,014) and 98.7% of its branches (389 of 394).
 
 Mutant check
 ~~~~~~~~~~~~
 
-The mutant check (``signoff run signoff/kcd.toml --only mutants -j 4``) simulates the eleven runs on the RTL as Yosys
-reads it, with one mutant switched on at a time. With no mutant every run passes. The draw is the same as in the
-check made with the earlier bench, because the RTL has not changed.
+The mutant check (``signoff run signoff/kcd.toml --only bench,coverage,mutants -j 3``) simulates the eleven runs on
+the RTL as Yosys reads it, without assertions, with one mutant switched on at a time. With no mutant every run
+passes. The draw is that of the RTL with the eviction bit, and both rows below use it.
 
 .. list-table::
    :header-rows: 1
@@ -360,29 +385,36 @@ check made with the earlier bench, because the RTL has not changed.
    * - Bench
      - All modules (26 of 30 needed)
      - Control logic (14 of 20 needed)
-   * - Before the directed cases above
-     - 24 caught
-     - 16 caught
+   * - Before the eviction, update and replay age cases
+     - 26 caught
+     - 15 caught
    * - With them
      - 27 caught
-     - 16 caught
+     - 19 caught
 
-The install sweep catches a lost deferred valid clear in one pipeline, where one offset of one sweep no longer
-fetches the installed key again. Victim choice catches an inverted bit of the bank 1 directory word, which made a
-key with a fill at DMA from pipeline 2 look like a victim. The misses that meet an update in each bank catch a
-transaction of bank 3 that never answers its waiting fill, so one request has no verdict.
+Each mutant acts on one instance of its expression, so on one fill table entry or one pair of replay queue entries of
+one pipeline. The eviction beside a refill catches the inverted update test of entry 4 of pipeline 1. That entry is
+then marked for replay in every cycle without an update invalidation while its key is the last one invalidated, so the
+refill is issued again without end and a request has no verdict. The update beside a fill catches the update test
+stuck at false in entry 6 of pipeline 1, which takes every invalidation for an eviction. The old context was
+installed, so no return was dropped and the key was not fetched again. The replay age case catches three corruptions
+of one bit of the age matrix, for entries 4 and 8 of pipeline 3, 7 and 9 of pipeline 1 and 6 and 10 of pipeline 2. Two
+of them make two entries the oldest at once, which merges their requests into a corrupted replay, and the third
+answers the request in entry 6 before the older one in entry 10. Before these cases the eviction case drove pipeline 0
+only, with its refill in entry 1, and the replay order cases placed a request below an older one of its fill in four
+pairs of entries.
 
 Three mutants of the full draw survive. A stuck bit in the round-robin pointer of one pipeline's fill issue changes
 only the order of fill requests, which the specification leaves open. The invalidation spine without its core reset
-was not caught by the eight core resets asserted into bursts of invalidations, after which every counter read 0.
-The register follows the directory's output, which the same reset clears, so it can differ for at most one cycle at
-the start of a reset. A lost update of the wait flag of replay queue entries that wait for a free fill entry left
-every run unchanged. In every case tried a port accepted at most 11 requests, the size of its fill table, and no
-request was seen to find the table full.
+differs from the RTL only in the first cycle of a core reset, when the register still holds the directory's last
+output. Every receiver of that register is then in reset too, and a reset of the minimum 20 ns holds them for 18
+cycles, so no port can show it. A lost update of the wait flag of replay queue entries that wait for a free fill entry
+left every run unchanged. No case reached a miss that finds the fill table full. Ready falls when five or fewer
+entries are free, so this needs a replay that misses again while every fill entry is held, and no case made one.
 
-Four control mutants survive. Three corrupt the age matrix of a replay queue and one the round-robin pointer of
-fill-done notices in bank 1. The replay order cases see arrival order with all three, so the matrix decides the
-order only in states that these cases do not reach.
+One control mutant survives. It inverts the condition that moves the round-robin pointer of fill-done notices in
+bank 1, so that the notices of the four pipelines enter the bank in a fixed order. Notices take priority over every
+request but write-backs, so each still enters within a few cycles, and the order is not seen at the ports.
 
 Not checked
 -----------

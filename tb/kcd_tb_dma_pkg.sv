@@ -32,6 +32,7 @@ package kcd_tb_dma_pkg;
     bit key_hold [int];
     int pipe_count [4];
     int key_requests [int];
+    int pipe_key_requests [longint];
     longint requests;
     longint responses;
     longint injections;
@@ -106,6 +107,10 @@ package kcd_tb_dma_pkg;
         key_requests[index]++;
       else
         key_requests[index] = 1;
+      if (pipe_key_requests.exists(pipe_key(pipe, index)))
+        pipe_key_requests[pipe_key(pipe, index)]++;
+      else
+        pipe_key_requests[pipe_key(pipe, index)] = 1;
       if (pipe_count[pipe] > PIPE_FILLS)
         model.error($sformatf("cycle %0d: pipeline %0d has %0d fills outstanding", cycle, pipe, pipe_count[pipe]));
       fill.accepted = cycle;
@@ -179,6 +184,14 @@ package kcd_tb_dma_pkg;
 
     function int requests_for(int index);
       return key_requests.exists(index) ? key_requests[index] : 0;
+    endfunction
+
+    function longint pipe_key(int pipe, int index);
+      return (longint'(pipe) << 24) | longint'(index);
+    endfunction
+
+    function int requests_from(int pipe, int index);
+      return pipe_key_requests.exists(pipe_key(pipe, index)) ? pipe_key_requests[pipe_key(pipe, index)] : 0;
     endfunction
 
     function bit busy_pipe(int pipe);

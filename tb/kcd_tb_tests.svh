@@ -946,6 +946,75 @@
     end
   endtask
 
+  // a request that takes a queue entry below older requests of the same fill is answered after them
+  task automatic case_replay_age();
+    int key;
+    int blocker [11];
+    int waiting [$];
+    int freed [$];
+    int refill [$];
+    int tag;
+    int last;
+    int below;
+    int count;
+
+    for (int port = 0; port < 4; port++)
+      for (int low = 0; low < 10; low++)
+        for (int first = low + 1; first <= 10; first += 5) begin
+          last = first + 4 > 10 ? 10 : first + 4;
+          below = last - first + 1 + low - 5 > 0 ? last - first + 1 + low - 5 : 0;
+          key = fresh_key();
+          make_present(key);
+          dma.key_hold[key] = 1;
+          verdict_order[port].delete();
+          waiting.delete();
+
+          // one burst fills the queue, with the waiting key in entries first to last
+          count = 1;
+          for (int entry = 0; entry < 11; entry++) begin
+            if (entry >= first && entry <= last) begin
+              blocker[entry] = 0;
+              waiting.push_back(send(port, key));
+            end else begin
+              blocker[entry] = fresh_key();
+              make_present(blocker[entry]);
+              dma.key_hold[blocker[entry]] = 1;
+              tag = send(port, blocker[entry]);
+              count++;
+            end
+          end
+          wait_sent(200);
+          wait_fills(count, 200);
+
+          // six entries free from low - below upwards, and the entries below low are taken again at once, so
+          // that the next request of the key takes entry low
+          freed.delete();
+          for (int entry = low - below; entry < 11; entry++)
+            if (blocker[entry] != 0) begin
+              freed.push_back(blocker[entry]);
+              blocker[entry] = 0;
+            end
+          release_fills(freed);
+          while (model.port_pending[port] > 11 - freed.size())
+            wait_core(1);
+          wait_core(4);
+          hold_fills(port, below, refill);
+          waiting.push_back(send(port, key));
+          wait_sent(100);
+          wait_core(8);
+
+          dma.key_hold.delete(key);
+          dma.release_key(key, cycle + 2);
+          wait_core(40);
+          foreach (blocker[entry])
+            if (blocker[entry] != 0)
+              refill.push_back(blocker[entry]);
+          release_fills(refill);
+          wait_idle(400);
+          check_order(port, waiting, $sformatf("requests on one fill in entries %0d to %0d, then %0d", first, last, low));
+        end
+  endtask
+
   // back-to-back updates in the four banks while other pipelines fill the same keys
   task automatic case_bank_updates();
     int keys [8];
@@ -981,10 +1050,12 @@
   endtask
 
   task automatic test_races();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     case_eviction_outstanding_fill();
+    case_update_outstanding_fill();
     case_install_invalidation();
     case_replay_order();
+    case_replay_age();
     case_fill_generation();
     case_update_fill_update();
     case_install_race();
@@ -995,7 +1066,26 @@
     case_bank_updates();
   endtask
 
-  // an eviction of a key meets a refill of that key at pipeline 0, which must not be issued again
+  // held fills on one port that push the next fill of the port into a given fill table entry
+  function automatic void hold_fills(int port, int count, ref int keys [$]);
+    keys.delete();
+    for (int index = 0; index < count; index++) begin
+      keys.push_back(fresh_key());
+      make_present(keys[$]);
+      dma.key_hold[keys[$]] = 1;
+    end
+    foreach (keys[index])
+      void'(send(port, keys[index]));
+  endfunction
+
+  function automatic void release_fills(int keys [$]);
+    foreach (keys[index]) begin
+      dma.key_hold.delete(keys[index]);
+      dma.release_key(keys[index], cycle + 2 + index);
+    end
+  endfunction
+
+  // an eviction of a key meets a refill of that key, which must not be issued again
   task automatic case_eviction_outstanding_fill();
     int evicted;
     int shared;
@@ -1005,56 +1095,118 @@
     int directory_set;
     int requested [3];
     int tag;
+    int other;
+    int held [$];
+    string text;
     counters_t baseline;
     counters_t counts;
 
     read_counters(baseline);
-    for (int offset = -10; offset <= 4; offset++) begin
-      directory_set = fresh_directory_set();
-      evicted = key_at(new_high(), directory_set);
-      shared = key_at(new_high(), directory_set);
-      newcomer = key_at(new_high(), directory_set);
-      first = key_at(new_high(), directory_set ^ 512);
-      second = key_at(new_high(), directory_set ^ 256);
-      make_present(evicted);
-      make_present(shared);
-      make_present(newcomer);
-      make_present(first);
-      make_present(second);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      other = (pipe + 1) % 4;
+      for (int entry = 1; entry < 7; entry++) begin
+        text = "";
+        for (int offset = -5; offset <= 0; offset++) begin
+          directory_set = fresh_directory_set();
+          evicted = key_at(new_high(), directory_set);
+          shared = key_at(new_high(), directory_set);
+          newcomer = key_at(new_high(), directory_set);
+          first = key_at(new_high(), directory_set ^ 512);
+          second = key_at(new_high(), directory_set ^ 256);
+          make_present(evicted);
+          make_present(shared);
+          make_present(newcomer);
+          make_present(first);
+          make_present(second);
 
-      // the evicted key has one sharer, the other key two, and the cache set of pipeline 0 is full
-      tag = send(0, evicted);
-      wait_verdict(0, tag, 300);
-      tag = send(0, first);
-      tag = send(2, shared);
-      tag = send(3, shared);
-      wait_idle(400);
+          // the evicted key has one sharer, the other key two, and the cache set of the pipeline is full
+          tag = send(pipe, evicted);
+          wait_verdict(pipe, tag, 300);
+          tag = send(pipe, first);
+          tag = send((pipe + 2) % 4, shared);
+          tag = send((pipe + 3) % 4, shared);
+          wait_idle(400);
 
-      // the miss of the second key names the evicted key as victim, and a refill follows
-      requested[0] = dma.requests_for(evicted);
-      requested[1] = dma.requests_for(newcomer);
-      requested[2] = dma.requests_for(second);
-      if (offset < 0) begin
-        tag = send(1, newcomer);
-        wait_core(-offset);
+          // the miss of the second key names the evicted key as victim, and the refill takes the given entry
+          hold_fills(pipe, entry - 1, held);
+          wait_fills(entry - 1, 200);
+          requested[0] = dma.requests_from(pipe, evicted);
+          requested[1] = dma.requests_from(other, newcomer);
+          requested[2] = dma.requests_from(pipe, second);
+          if (offset < 0) begin
+            tag = send(other, newcomer);
+            wait_core(-offset);
+          end
+          // a lookup right behind the victim clear may still hit the old line, so the refill waits three cycles
+          tag = send(pipe, second);
+          wait_core(3);
+          tag = send(pipe, evicted);
+          if (offset >= 0) begin
+            wait_core(offset);
+            tag = send(other, newcomer);
+          end
+          wait_core(60);
+          release_fills(held);
+          wait_idle(600);
+
+          text = {text, $sformatf(" %0d", dma.requests_from(pipe, evicted) - requested[0])};
+          if (dma.requests_from(pipe, evicted) - requested[0] != 1 || dma.requests_from(other, newcomer) - requested[1] != 1
+              || dma.requests_from(pipe, second) - requested[2] != 1)
+            model.error($sformatf("eviction beside a refill, pipeline %0d, entry %0d, offset %0d: %0d, %0d and %0d fill requests, 1 each expected",
+                                  pipe, entry, offset, dma.requests_from(pipe, evicted) - requested[0],
+                                  dma.requests_from(other, newcomer) - requested[1], dma.requests_from(pipe, second) - requested[2]));
+        end
+        $display("eviction sweep pipeline %0d entry %0d:%s", pipe, entry, text);
       end
-      // a lookup right behind the victim clear may still hit the old line, so the refill waits three cycles
-      tag = send(0, second);
-      wait_core(3);
-      tag = send(0, evicted);
-      if (offset >= 0) begin
-        wait_core(offset);
-        tag = send(1, newcomer);
-      end
-      wait_idle(600);
-
-      if (dma.requests_for(evicted) - requested[0] != 1 || dma.requests_for(newcomer) - requested[1] != 1
-          || dma.requests_for(second) - requested[2] != 1)
-        model.error($sformatf("eviction beside a refill, offset %0d: %0d, %0d and %0d fill requests, 1 each expected",
-                              offset, dma.requests_for(evicted) - requested[0], dma.requests_for(newcomer) - requested[1],
-                              dma.requests_for(second) - requested[2]));
     end
     expect_counters(baseline, ANY, ANY, ANY, ANY, ANY, 0, ANY, 0, "evictions beside refills", counts);
+  endtask
+
+  // an update of a key while its fill is at DMA: the fill is issued again and installs the new context
+  task automatic case_update_outstanding_fill();
+    int keys [4][11];
+    int held [$];
+    int tag;
+    int fetched;
+    counters_t baseline;
+    counters_t counts;
+
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int entry = 0; entry < 11; entry++) begin
+        read_counters(baseline);
+        keys[pipe][entry] = fresh_key();
+        make_present(keys[pipe][entry]);
+        hold_fills(pipe, entry, held);
+        dma.key_hold[keys[pipe][entry]] = 1;
+        tag = send(pipe, keys[pipe][entry]);
+        if (entry < 10)
+          tag = send(pipe, keys[pipe][entry]);
+        wait_fills(entry + 1, 200);
+        post_update(keys[pipe][entry], entry % 2 == 0 ? OP_WRITE : OP_INVALIDATE);
+        while (update_queue.size() > 0 || upd_pending)
+          wait_core(1);
+
+        // the old context is answered well after the invalidation has reached the pipeline
+        wait_core(40);
+        dma.key_hold.delete(keys[pipe][entry]);
+        dma.release_key(keys[pipe][entry], cycle + 2);
+        wait_core(100);
+        release_fills(held);
+        wait_idle(600);
+        expect_counters(baseline, ANY, entry + (entry < 10 ? 2 : 1), entry + 1, ANY, 1, 1, 0, 1, "update beside a fill", counts);
+        fetched = dma.requests_from(pipe, keys[pipe][entry]);
+        if (fetched != 2)
+          model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: %0d fill requests, 2 expected", pipe, entry, fetched));
+      end
+
+    // each key now answers from its update
+    wait_until(last_update_transfer + 260);
+    foreach (keys[pipe, entry])
+      tag = send(pipe, keys[pipe][entry]);
+    wait_idle(400);
+    foreach (keys[pipe, entry])
+      if (dma.requests_from(pipe, keys[pipe][entry]) != 2)
+        model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: fetched again after the update", pipe, entry));
   endtask
 
   // four keys of one directory set missing on four ports at 300 cycles
