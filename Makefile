@@ -17,6 +17,7 @@ all: signoff
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include tb/tb.mk
 -include scripts/scripts.mk
 

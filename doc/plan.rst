@@ -197,15 +197,15 @@ taps and macros over the core area).
      - Outline (um)
      - Utilization at the start of placement
    * - ``kcd_vpipe``
-     - 3,691
+     - 3,574
      - 3,511
      - 136.512 x 103.680
-     - 52.2%
+     - 51.9%
    * - ``kcd_dir``
-     - 3,954
+     - 3,865
      - 2,809
-     - 62.208 x 216.000
-     - 52.1%
+     - 66.096 x 203.040
+     - 52.0%
    * - ``kcd``
      - 2,172
      - the five partitions
@@ -213,12 +213,15 @@ taps and macros over the core area).
      -
 
 The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
-to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand near the outer edge with their
-pins facing each other across the way-mux channel, and the tag SRAMs stand beside the compare logic. A logic band
-along the inner edge carries the pipeline from the request pins in the west half to the verdict pins in the east
-half. The tag write-enable module is fenced between the tag SRAMs' write-enable pins, with a partial placement
-blockage of 30 um2 at 50% beside it, which leaves room for the ECO's logic. The directory's four SRAMs are two
-facing pairs, one at each end of the column, with the crossbar and the transactions between them.
+to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand against the west and east
+edges with their pins facing inward, and the two tag SRAMs stand 4 um inside them in the band along the inner edge,
+also with their pins inward. The middle of the pipeline holds logic only, and the band carries the pipeline from
+the request pins in the west half to the verdict pins in the east half. The tag write-enable module is fenced
+beside the west tag SRAM's write-enable pin, with a partial placement blockage of 30 um2 at 50% above it, which
+leaves room for the ECO's logic. The directory's four SRAMs are two facing pairs, one near each end of the column,
+with the crossbar and the transactions between them. The north pair stands five rows below the partition's edge, so
+that the fill and answer pins above it have room to leave, and the column ends about 12 um short of the top's
+north and south edges.
 
 Partitions route on M1 to M5, with signal pins on M5 along horizontal edges and on M4 along vertical ones. Their
 power is M1 rails and M5 straps that cross the SRAMs' M4 supply stripes, and the straps are the partitions' supply

@@ -4,17 +4,21 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$
   $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
 STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: backend $(foreach b,$(PARTITIONS),cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-tl-$(b) signoff-$(b))
+.PHONY: backend $(foreach b,$(PARTITIONS) kcd,cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-tl-$(b) signoff-$(b))
+
+# a level with its own clock tree script uses it, the others the library's
+cts_script = $(if $(wildcard $(FLOW)/$(1)/cts.tcl),$(FLOW)/$(1)/cts.tcl,$(FLOW)/lib/cts.tcl)
+kcd_GDS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 
 define backend_rules
 $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/cts.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(call cts_script,$(1)) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(FLOW)/lib/cts.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(call cts_script,$(1))
 
 $(BUILD)/$(1)/5_1_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,)
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log $(FLOW)/lib/route.tcl
@@ -30,26 +34,28 @@ $(BUILD)/$(1)/5_2_droute.spef: $(BUILD)/$(1)/5_2_droute.odb
 
 # setup and hold mended on extracted parasitics, touched nets routed again
 $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc,BACKEND_THREADS=$(BACKEND_THREADS))
+	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
 
 $(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc,)
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log $(FLOW)/lib/finish.tcl
 
-$(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/stream.py $$(STREAM_LEFS) $$(STREAM_GDS),)
+# a top's gds takes in its partitions' own
+$(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def $$($(1)_GDS) FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/stream.py $$(STREAM_LEFS) $$(STREAM_GDS) $$($(1)_GDS) $$(filter %.lef,$$($(1)_VIEWS)),)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.hash
 	klayout -zz -r $(FLOW)/lib/stream.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS)" -rd gds_files="$$(STREAM_GDS)" \
-	  -rd gds_file=$$@ > $(BUILD)/$(1)/logs/6_final_gds.log
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	  -rd gds_files="$$(STREAM_GDS)" -rd partition_gds="$$($(1)_GDS)" -rd gds_file=$$@ > $(BUILD)/$(1)/logs/6_final_gds.log
+	cat $(BUILD)/$(1)/logs/6_final_gds.log
 
-# final views for the top, one openroad session a corner
+# final views for the top and the hand-off, one openroad session a corner
 $(BUILD)/$(1)/final_views.hash: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef FORCE
 	$$(call hash_inputs,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/views.tcl constraints/$(1).sdc,)
 
@@ -72,10 +78,11 @@ picture-$(1): $(BUILD)/$(1)/6_final.gds
 signoff-tl-$(1): final-$(1)
 	signoff run signoff/$(1).toml --only timing,layout -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1).tl
 
-signoff-$(1): final-$(1)
-	signoff run signoff/$(1).toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1)
+# the whole run goes to the default folder, where the top's levels check reads it
+signoff-$(1): backend-$(1)
+	signoff run signoff/$(1).toml -j $(BACKEND_THREADS)
 endef
 
-$(foreach b,$(PARTITIONS),$(eval $(call backend_rules,$(b))))
+$(foreach b,$(PARTITIONS) kcd,$(eval $(call backend_rules,$(b))))
 
-backend: $(foreach b,$(PARTITIONS),backend-$(b))
+backend: $(foreach b,$(PARTITIONS) kcd,backend-$(b))

@@ -10,7 +10,7 @@ export PLATFORM_DIR LIB_DIR THREADS FILLS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: FORCE floorplan ci-place $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) gplace-$(b) place-$(b) views-$(b) check-$(b))
+.PHONY: FORCE floorplan ci-place $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) gplace-$(b) place-$(b) check-$(b))
 FORCE:
 
 # a stage reruns when the hash of its inputs changes, never on dates alone
@@ -45,7 +45,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash $(LIB_DIR)/.done
 	  yosys -q -l logs/1_synth.log -c $(CURDIR)/$(FLOW)/lib/synth.tcl > /dev/null
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $$($(1)_VIEWS) FORCE
-	$$(call hash_inputs,$$< $$($(1)_VIEWS) $(addprefix $(FLOW)/lib/,common.tcl scan.tcl pdn.tcl floorplan.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl constraints/$(1).sdc,)
+	$$(call hash_inputs,$$< $$($(1)_VIEWS) $(addprefix $(FLOW)/lib/,common.tcl scan.tcl pdn.tcl floorplan.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl $$(wildcard $(FLOW)/$(1)/pdn.tcl) constraints/$(1).sdc,)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/2_floorplan.log $(FLOW)/lib/floorplan.tcl
@@ -62,25 +62,18 @@ $(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/3_1_gplace.odb FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/3_place.log $(FLOW)/lib/place.tcl
 
-# early views for the top, from the placed database, one corner a session
-$(BUILD)/$(1)/place_views.hash: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(addprefix $(FLOW)/lib/,common.tcl abstract.tcl) constraints/$(1).sdc,)
-
-$(BUILD)/$(1)/$(1)_place_slow.lib $(BUILD)/$(1)/$(1)_place_fast.lib $(BUILD)/$(1)/$(1)_place.lef &: $(BUILD)/$(1)/place_views.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=slow $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_slow.log $(FLOW)/lib/abstract.tcl
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=fast $$(OPENROAD) -log $(BUILD)/$(1)/logs/views_fast.log $(FLOW)/lib/abstract.tcl
-
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 gplace-$(1): $(BUILD)/$(1)/3_1_gplace.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
-views-$(1): $(BUILD)/$(1)/$(1)_place_slow.lib
 
 check-$(1): $(BUILD)/$(1)/3_place.odb
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_ODB=$$< $$(OPENROAD) -log $(BUILD)/$(1)/logs/check_floorplan.log scripts/check_floorplan.tcl
 endef
 
-kcd_VIEWS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/$(b)_place_slow.lib $(BUILD)/$(b)/$(b)_place_fast.lib $(BUILD)/$(b)/$(b)_place.lef)
+# The top is built on the partitions' final views. Views of a placed partition carry its unbuffered
+# clock net, about 1 ns of insertion, which no top-level tree or repair can use.
+kcd_VIEWS = $(foreach b,$(PARTITIONS),$(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(b)/$(b)$(v)))
 
 $(foreach b,$(PARTITIONS) kcd,$(eval $(call block_rules,$(b))))
 

@@ -1,23 +1,31 @@
-# tree
+# trunk and branches
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_spacing 60
+set branch_buffer BUFx12_ASAP7_75t_L
+
+# register tree below the hub
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_buffer_distance 60
 
-# gated branches within 15 ps of the mean
-set clock_gate_window 15
+# partitions and top registers within 10 ps of the latest
+set clock_balance_window 10
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set sram_clock_level 1
+set clock_balance_passes 60
 
 # repair after the tree
 set clock_setup_margin 10
 set clock_hold_margin 10
 
-# The top crosses the partitions on m6 and m7 alone, and the global router already halves m6
-# over every partition because m5 is blocked below it, so m6 and m7 get no further adjustment.
+# The top crosses the partitions on M6 and M7 alone and keeps its M5 off them, and the abstracts
+# block M5 only under the partitions' own wires, so M6 keeps its whole capacity there.
 set route_adjustment 0.25
-set route_layer_adjustments {M6 0.0 M7 0.0}
+set route_layer_adjustments {M6 0.1 M7 0.1}
+set route_iterations_global 50
 set route_setup_margin 5
 set route_hold_margin 5
 set route_iterations 40
+set partition_m5_inset 1.2
+set eco_margin 3

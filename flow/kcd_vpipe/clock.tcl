@@ -19,6 +19,8 @@ set clock_hold_margin 5
 
 # repair on global-route parasitics, and routing
 set route_adjustment 0.25
+set route_layer_adjustments {}
+set route_iterations_global 100
 set route_setup_margin 10
 set route_hold_margin 10
 set route_iterations 40

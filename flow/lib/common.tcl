@@ -24,7 +24,7 @@ proc liberty_files {view} {
     lappend files $lib_dir/$master[expr {$view eq "FF" ? "_fast" : ""}].lib
   }
   foreach partition $partitions {
-    lappend files [partition_view $partition place_[expr {$view eq "FF" ? "fast" : "slow"}].lib]
+    lappend files [partition_view $partition _[dict get {SS slow TT typical FF fast} $view].lib]
   }
   return $files
 }
@@ -43,10 +43,58 @@ proc read_libraries {{corners {}}} {
   }
 }
 
-# a hardened partition's views, written from its placed database
+# a hardened partition's views, written from its final database
 proc partition_view {partition suffix} {
   global build_dir
-  return [file dirname $build_dir]/$partition/${partition}_$suffix
+  return [file dirname $build_dir]/$partition/$partition$suffix
+}
+
+# M1 to M4 are blocked whole, M5 only by the block's own signal wires. The global router halves
+# M6 above every macro obstruction on M5 that spans two gcells each way, and the top crosses the
+# partitions on M6 and M7 alone. The top keeps its own M5 off the partitions with a blockage.
+proc write_partition_lef {file} {
+  set bloated [file rootname $file]_bloated.lef
+  set exact [file rootname $file]_exact.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  write_abstract_lef -bloat_factor 0 $exact
+
+  # the exact view repeats the supply straps as obstructions
+  set supply {}
+  set m5_rects {}
+  set section ""
+  set layer ""
+  set in [open $exact]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set section [expr {$pin in {VDD VSS} ? "supply" : "pin"}]
+    } elseif {$line eq "  OBS"} {
+      set section obstruction
+    } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+      continue
+    } elseif {[regexp {RECT [^;]*;} $line rect]} {
+      if {$section eq "supply"} {
+        dict set supply $rect 1
+      } elseif {$section eq "obstruction" && $layer eq "M5" && ![dict exists $supply $rect]} {
+        lappend m5_rects "     $rect"
+      }
+    }
+  }
+  close $in
+
+  set in [open $bloated]
+  set text [read $in]
+  close $in
+  if {![regsub {\n    LAYER M5 ;\n     RECT [^\n]*} $text "" text]} {
+    error "abstract: no M5 obstruction in $bloated"
+  }
+  if {[llength $m5_rects]} {
+    regsub {\n  END\nEND } $text "\n    LAYER M5 ;\n[join $m5_rects \n]\n  END\nEND " text
+  }
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+  file delete $bloated $exact
+  puts "abstract: M1 to M4 blocked whole, [llength $m5_rects] M5 obstructions"
 }
 
 proc read_physical {} {
@@ -59,7 +107,7 @@ proc read_physical {} {
     read_lef $platform/lef/$master.lef
   }
   foreach partition $partitions {
-    read_lef [partition_view $partition place.lef]
+    read_lef [partition_view $partition .lef]
   }
 }
 

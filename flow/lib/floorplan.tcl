@@ -57,7 +57,7 @@ source $flow_dir/$design/floorplan.tcl
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2
 
-source $flow_dir/lib/pdn.tcl
+source $flow_dir/[expr {[file exists $flow_dir/$design/pdn.tcl] ? $design : "lib"}]/pdn.tcl
 
 report_stage 2_floorplan
 save_stage 2_floorplan

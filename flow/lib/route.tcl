@@ -10,25 +10,40 @@ if {$step eq "global"} {
   set_parasitics
   set_repair_cells
 
-  # partitions route on m2 to m5 only, signal and clock
+  # M5 over a partition is its own, apart from a band along its edges for the pins
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
+    set inset [expr {int($partition_m5_inset * $dbu)}]
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+
   set_global_routing_layer_adjustment M2-M5 $route_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -verbose
+  global_route -congestion_iterations $route_iterations_global -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
+  report_stage 5_1_grt_routed
 
   # repair on global-route parasitics
-  repair_design -max_utilization 80
+  repair_design -max_utilization $repair_utilization
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
 
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization 80
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $repair_utilization
   unset_dont_use [get_lib_cells */HB*xp67*]
-  repair_timing -hold -hold_margin $route_hold_margin -max_utilization 80
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 
   # hold delay cells are weak and some drove 370 ps edges at the slow corner
-  repair_design -slew_margin 10 -max_utilization 80
+  repair_design -slew_margin 10 -max_utilization $repair_utilization
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
@@ -78,9 +93,9 @@ if {$step eq "global"} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_margin -max_utilization 85
+  repair_timing -setup -setup_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
   unset_dont_use [get_lib_cells */HB*xp67*]
-  repair_timing -hold -hold_margin $eco_margin -max_utilization 85
+  repair_timing -hold -hold_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {

@@ -22,9 +22,22 @@ stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
 
-empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name != design]
+# Each partition's gds is copied into its own cell. Its via and cell names can repeat the top's
+# with other shapes, so it is not read into the top's layout.
+merged = []
+for name in globals().get("partition_gds", "").split():
+    part = pya.Layout()
+    part.read(name)
+    source = part.top_cell()
+    target = stream.cell(source.name)
+    if target is None:
+        raise RuntimeError("stream: %s is not placed in %s" % (source.name, design))
+    target.copy_tree(source)
+    merged.append(source.name)
+
+empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name != design)
 missing = [name for name in empty if not name.startswith("fakeram")]
 if missing:
-    raise RuntimeError("stream: no layout for " + ", ".join(sorted(missing)))
-print("stream: %d cells, black boxes %s" % (stream.cells(), ", ".join(sorted(empty))))
+    raise RuntimeError("stream: no layout for " + ", ".join(missing))
+print("stream: %d cells, partitions merged: %s, srams without layout: %s" % (stream.cells(), ", ".join(merged) or "none", ", ".join(empty) or "none"))
 stream.write(gds_file)

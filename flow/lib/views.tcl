@@ -13,5 +13,5 @@ read_constraints
 
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {$corner eq "typical"} {
-  write_abstract_lef $build_dir/$design.lef
+  write_partition_lef $build_dir/$design.lef
 }
