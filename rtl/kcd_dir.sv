@@ -47,6 +47,25 @@ module kcd_dir
   output logic                        event_evict
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   import kcd_dir_pkg::*;
 
   logic                                            initializing_q;
@@ -334,9 +353,9 @@ module kcd_dir
     end
   end
 
-  eviction_count_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  eviction_count_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     5'(evictions_q) + 5'(evictions_new) <= 5'd15);
-  notice_no_overwrite: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  notice_no_overwrite: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     (done_valid & done_ready & notice_full_q) == '0);
 
 endmodule

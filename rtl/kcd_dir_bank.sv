@@ -57,6 +57,25 @@ module kcd_dir_bank
   output logic [FILL_REQ_W-1:0]                 fwd_data
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // entry, 29 bits plus the number of its update transaction in the spare bits of the half word
   typedef struct packed {
     logic [2:0]                 transaction;
@@ -569,17 +588,17 @@ module kcd_dir_bank
 
   assign fwd_valid = queue_valid_q[0];
 
-  retire_hits_updating_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  retire_hits_updating_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     retire_done |-> hit_any & (target.state == STATE_UPDATING) & (target.transaction == d2_transaction_q));
-  retire_reaches_d2: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  retire_reaches_d2: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     $past(retire_issue, 2) |-> retire_done);
-  write_back_not_displaced: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  write_back_not_displaced: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     write_q |-> !read & !initializing);
-  fill_key_in_one_place: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  fill_key_in_one_place: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     d2_valid_q & (d2_operation_q == OPERATION_FILL) & hit_any |-> !key_evicting);
-  update_finds_stable_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  update_finds_stable_entry: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     d2_valid_q & (d2_operation_q == OPERATION_UPDATE) & !key_busy & hit_any |-> target.state == STATE_STABLE);
-  forward_queue_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  forward_queue_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     push & !pop |-> !queue_valid_q[1]);
 
 endmodule

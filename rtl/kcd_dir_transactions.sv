@@ -61,6 +61,25 @@ module kcd_dir_transactions
   output logic [ANS_W-1:0]                      ans_data
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [TRANSACTIONS-1:0][PIPES-1:0]              send_q;
   logic [TRANSACTIONS-1:0][PIPES-1:0]              due_q;
   logic [TRANSACTIONS-1:0][PIPES-1:0]              ways_q;
@@ -380,25 +399,25 @@ module kcd_dir_transactions
 
   // invariants
   for (genvar t = 0; t < TRANSACTIONS; t++) begin : gen_check
-    allocate_free_only: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    allocate_free_only: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
       allocated[t] |-> free[t] & $onehot(allocated_by[t]));
-    wait_in_open_update: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    wait_in_open_update: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
       (waited[t] != '0) |-> (kind[t] == KIND_UPDATE) & !answering_q[t]);
-    retire_done_once: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    retire_done_once: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
       retire_ended[t] |-> (kind[t] == KIND_UPDATE) & retiring_q[t] & !answering_q[t]);
-    idle_is_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    idle_is_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
       (kind[t] == KIND_IDLE) |-> (send_q[t] == '0) & (due_q[t] == '0) & (waiters[t] == '0));
     for (genvar p = 0; p < PIPES; p++) begin : gen_pipe
-      one_invalidation_per_sharer: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+      one_invalidation_per_sharer: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
         inv_found[p] & (inv_choice[p] == TXN_W'(t)) |-> due_q[t][p] & (kind[t] != KIND_IDLE));
-      acknowledgment_expected: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+      acknowledgment_expected: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
         ack_valid_q[p] & (ack_txn_q[p] == TXN_W'(t)) |-> due_q[t][p] & !send_q[t][p]);
-      one_waiting_fill_per_pipeline: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+      one_waiting_fill_per_pipeline: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
         waited[t][p] |-> !waiters[t][p]);
     end
   end
 
-  grant_within_free: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  grant_within_free: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     $countones(granted) <= $countones(free));
 
 endmodule

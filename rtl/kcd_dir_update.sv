@@ -25,6 +25,25 @@ module kcd_dir_update
   output logic                event_update
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic full_q;
   logic busy_q;
   logic held_q;
@@ -84,8 +103,8 @@ module kcd_dir_update
 
   assign request_valid = full_q & !busy_q & (!held_q | wake_q);
 
-  no_overwrite: assert property (@(posedge clk_core) disable iff (!rst_core_n) accept |-> !full_q);
-  issue_when_offered: assert property (@(posedge clk_core) disable iff (!rst_core_n) issue |-> request_valid);
-  result_when_busy: assert property (@(posedge clk_core) disable iff (!rst_core_n) result_valid |-> busy_q);
+  no_overwrite: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) accept |-> !full_q);
+  issue_when_offered: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) issue |-> request_valid);
+  result_when_busy: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) result_valid |-> busy_q);
 
 endmodule

@@ -12,6 +12,25 @@ module kcd_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 1 << PTR_W;
 
   logic [WIDTH-1:0] entry [DEPTH];
@@ -60,7 +79,7 @@ module kcd_queue #(
 
   assign head_data = entry[read_ptr];
 
-  push_when_ready: assert property (@(posedge clk) disable iff (!rst_n) !push || ready);
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  push_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || ready);
+  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || head_valid);
 
 endmodule

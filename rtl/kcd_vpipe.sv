@@ -47,6 +47,25 @@ module kcd_vpipe
   output logic                event_drop
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_W = $clog2(FILLS);
 
   // ready needs six free entries in both tables: up to five requests can be inside and without
@@ -420,7 +439,7 @@ module kcd_vpipe
     .verdict_data   (verdict_data)
   );
 
-  one_ack_per_invalidation: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  one_ack_per_invalidation: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     ack_valid == $past(inv_valid, 2) && (!ack_valid || ack_txn == $past(inv_txn, 2)));
 
 

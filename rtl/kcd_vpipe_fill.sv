@@ -55,6 +55,25 @@ module kcd_vpipe_fill
   output logic                  event_drop
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] ISSUE = 3'd1;
   localparam logic [2:0] SEND = 3'd2;
@@ -387,27 +406,27 @@ module kcd_vpipe_fill
     assign way[e] = stored_way;
     assign victim_index[e] = stored_victim;
 
-    allocate_only_free: assert property (@(posedge clk) disable iff (!rst_n)
+    allocate_only_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !allocate || state[e] == FREE);
 
     // one issue at a time: a slot goes back to ISSUE only once its notice was accepted
-    reissue_after_notice: assert property (@(posedge clk) disable iff (!rst_n)
+    reissue_after_notice: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(state[e] == ISSUE && $past(state[e]) != ISSUE)
       || $past(state[e]) == FREE || ($past(state[e]) == SENT && $past(done_accept) && $past(done_entry) == ENTRY_W'(e)));
 
     for (genvar other = e + 1; other < FILLS; other++) begin : g_pair
-      one_fill_per_key: assert property (@(posedge clk) disable iff (!rst_n)
+      one_fill_per_key: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(holding[e] && holding[other] && key[e][INDEX_W-1:0] == key[other][INDEX_W-1:0]));
     end
   end
 
-  miss_from_sending_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  miss_from_sending_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !miss_accept || state[miss_entry] == SEND);
 
-  notice_from_sent_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  notice_from_sent_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !done_accept || state[done_entry] == SENT);
 
-  drops_fit_one_carry: assert property (@(posedge clk) disable iff (!rst_n)
+  drops_fit_one_carry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(drop_now && cancel_install && drop_pending));
 
 endmodule

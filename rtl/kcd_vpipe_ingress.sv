@@ -15,6 +15,25 @@ module kcd_vpipe_ingress
   output logic [REQ_W-1:0] head_data
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the skid takes the s0 request of the stalled cycle and the two that the ready flop and
   // the top's copy of it have already let in
   localparam int SKID = 3;
@@ -92,7 +111,7 @@ module kcd_vpipe_ingress
   assign head_valid = skid_valid | s0_valid;
   assign head_data = skid_valid ? skid[read_ptr] : s0_data;
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && !pop && count == 2'(SKID)));
 
 endmodule

@@ -65,6 +65,25 @@ module kcd_vpipe_lookup
   output logic                  event_replay
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int SETS = 1 << SET_W;
   localparam int TAG_LSB = REQ_KEY_LSB + SET_W;
 
@@ -237,7 +256,7 @@ module kcd_vpipe_lookup
     end
   end
 
-  never_hits_both_ways: assert property (@(posedge clk) disable iff (!rst_n)
+  never_hits_both_ways: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s1_valid && match[0] && match[1]));
 
 endmodule

@@ -40,6 +40,25 @@ module kcd_vpipe_replay
   output logic [REQ_W-1:0]   pick_data
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int COUNT_W = $clog2(FILLS + 1);
 
   logic                 entry_valid [FILLS];
@@ -152,7 +171,7 @@ module kcd_vpipe_replay
 
     assign candidate[i] = entry_valid[i] && ready[i] && !flight[i] && !(take && pick_grant[i]);
 
-    update_only_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    update_only_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(updated && !allocate) || entry_valid[i] && flight[i]);
   end
 
@@ -206,13 +225,13 @@ module kcd_vpipe_replay
     end
   end
 
-  one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+  one_oldest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(oldest) && ((|candidate) == (|oldest)));
 
-  release_only_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  release_only_flight: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !release_valid || entry_valid[release_entry] && flight[release_entry]);
 
-  take_only_picked: assert property (@(posedge clk) disable iff (!rst_n)
+  take_only_picked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !take || pick_valid);
 
 endmodule

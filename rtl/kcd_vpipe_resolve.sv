@@ -55,6 +55,25 @@ module kcd_vpipe_resolve
   output logic               event_miss
 );
 
+  // Assertions are judged only after a reset of four cycles or more, because the state before it is
+  // unknown and a start from that state can pulse the synchronized reset for two cycles. The flags
+  // drive nothing else, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+
+  initial reset_cycles = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic               hit;
   logic               miss;
   logic               settled;
@@ -125,10 +144,10 @@ module kcd_vpipe_resolve
     ahead_way <= alloc_way;
   end
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !queue_write || queue_free);
 
-  victim_not_held: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_not_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !alloc_valid || !held[alloc_way]);
 
 endmodule

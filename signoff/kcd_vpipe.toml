@@ -75,3 +75,18 @@ output_ns = [0.0, 0.6]
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x32 = 1.5
+
+[[allow]]
+what = "constant_output"
+names = ["miss_data[36]"]
+reason = "slot numbers of 11 fills need four of the five slot bits, so the top one is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["verdict_data[19]"]
+reason = "the six verdict statuses need three of the four status bits, so the top one is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same scan ports, and the pipeline has no reset synchronizer or clock mux for test mode to bypass"
