@@ -48,4 +48,5 @@ signoff: backend
 	status=0; \
 	for level in kcd_vpipe kcd_dir kcd; do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) layout-checks || status=1; \
 	exit $$status

@@ -21,14 +21,17 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fab] -to 
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
-# scan controls are held only in the sign-off modes. The flow leaves them free, so that
-# hold repair also sees the shift paths, and drops only their own setup paths, which no
-# sign-off mode times either.
+# Scan controls are held only in the sign-off modes. The flow leaves scan_en free, so that hold
+# repair also sees the shift paths, and drops only its own setup paths, which no sign-off mode
+# times either. It holds test_mode low, because the reset synchronizers' test bypass would
+# otherwise time the reset pin to every register at the core period, a path that only the
+# shift mode's 10 ns period has, and whose hold is false.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
   set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 } else {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Two partition outputs are constant: verdict status codes stop at 5, and FILLS = 11 leaves the top

@@ -8,13 +8,13 @@ the verification chapter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
-
+   :widths: 5 28 7 25 18 17
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A one-bit fill generation wraps after two updates while the first DMA response is still outstanding, and the
        stale response then installs a context two updates old.
@@ -22,6 +22,7 @@ the verification chapter.
      - Each slot has at most one issue outstanding. A fill marked for replay keeps its slot and is issued again only
        after the answer to the earlier issue has come back and been dropped.
      - message model; bench run ``races`` (300-cycle DMA latency, two updates 8 cycles apart)
+     - passes: message model, bench at commit f1b353d and on the final partition netlists
    * - R2
      - A core reset with fills at DMA lets a response from before the reset install under a new key.
      - serious
@@ -29,12 +30,14 @@ the verification chapter.
        outstanding, are dropped, and the latter are counted.
      - bench run ``reset_core`` (minimum-length reset in mid-traffic, request in the first cycle after, stray
        response dropped and counted)
+     - passes: bench at commit f1b353d and gate-level at both partitions
    * - R3
      - A second update of a key under update opens its own transaction and misses a fill that the first transaction
        then answers with the older context.
      - serious
      - An update of a key with a transaction in flight waits at the update input with ``upd_ready`` low.
      - message model (no sharer holds an older context); bench run ``races``
+     - passes: message model, bench at commit f1b353d
    * - R4
      - Three keys on one directory set evict each other's entries while their fills are at DMA, and no fill ever
        installs.
@@ -42,17 +45,20 @@ the verification chapter.
      - Pending bit per sharer, set when the fill is forwarded and cleared by the fill-done notice. An entry with a
        pending bit or a transaction is never a victim, and a fill that finds no victim waits.
      - message model (every fill installs); bench run ``capacity``
+     - passes: message model, bench at commit f1b353d
    * - R5
      - A lookup that reads the tags one slot before an install misses and fills the same key into the other way.
      - serious
      - A lookup whose set matches an install in the same or the previous slot replays as a raced request, and a miss
        never fills a key that is valid or being filled in its set.
      - pipeline assertion (no key in both ways); bench run ``races``
+     - passes: bench with assertions at commit f1b353d
    * - R6
      - Requests already inside the pipeline when ready falls overrun the replay queue and fill table.
      - serious
      - Ready falls early enough to absorb every request in flight, with a skid in front of S0.
      - pipeline assertions; bench run ``capacity`` (back-to-back misses with DMA withheld)
+     - passes: bench with assertions at commit f1b353d
    * - R7
      - Eight updates in one bank and a fill that needs an eviction deadlock the bank, since no retirement write-back
        is ever granted.
@@ -60,21 +66,25 @@ the verification chapter.
      - Write-backs take the bank port ahead of new operations, and a blocked operation leaves the bank pipeline for
        a hold register at its crossbar input.
      - bank model (no deadlock with eight transactions); bench run ``capacity``
+     - passes: bank model, bench at commit f1b353d
    * - R8
      - The west pipelines' verdicts cannot meet the 555 ps output budget from the partition's S4 register.
      - serious
      - The verdicts are registered again in the east channel of the top, for a hit latency of 6 cycles.
      - top-level setup in func mode at the slow corner; flat timing script; bench figure ``hit_latency_cycles``
+     - hit latency 6 cycles on RTL and the final partition netlists; top-level timing in the top's first full run
    * - R9
      - The planned outlines exceed the 53% starting utilization.
      - serious
      - Outlines of 132 x 100 um and 56 x 194 um, recomputed from the first synthesis.
      - floorplan check script on the placed partitions
+     - passes at both placed partitions (first full run)
    * - R10
      - The area left free beside the tag write-enable logic is too small for the ECO.
      - serious
      - A 50% partial placement blockage beside the tag write-enable module.
      - floorplan check script (free area); ECO run's count of added and moved cells
+     - free area checked at placement; the ECO has not been run
    * - S1
      - Fill-done notices queue behind held fills that wait for the pending bits those notices would clear, so the
        directory deadlocks.
@@ -82,17 +92,20 @@ the verification chapter.
      - Notices have their own path into the directory, served ahead of fills, and a notice is also sent when an
        invalidated fill's response is dropped.
      - message model; bench run ``capacity`` (four keys on one directory set)
+     - passes: message model, bench at commit f1b353d
    * - S2
      - A retirement write-back is overwritten by the write-back of an operation already in the bank pipeline.
      - serious
      - Retirement write-backs are prioritized read-modify-write operations through D1 to D3 with the same bypass.
      - bank model; bench run ``races`` (retirement racing a fill on one directory word)
+     - passes: bank model, bench at commit f1b353d
    * - S3
      - A reissued fill names its old victim again and removes a live sharer from the directory.
      - serious
      - Reissued fills carry no victim, and the directory drops a sharer only if its recorded way equals the way
        named.
      - message model; bench run ``races`` (reissued fill and victim way)
+     - passes: message model, bench at commit f1b353d
    * - S4
      - The interface did not say who writes the new context to memory, so a fill after an update could cache the
        old context.
@@ -100,23 +113,27 @@ the verification chapter.
      - The command processor makes the new context visible to DMA reads before it raises ``upd_valid``.
      - interface specification, context update port; DMA model of the bench; message model; bench run ``races``
        (update retirement before a fill reads memory)
+     - passes: message model, bench at commit f1b353d
    * - S5
      - The east pipelines' ready registers cannot meet the 445 ps output budget at the west pins.
      - serious
      - Ready is registered again in the top beside the west pins, with the skid and thresholds enlarged for the
        extra cycle.
      - top-level setup on ``req*`` at the slow corner; bench run ``capacity``
+     - bench passes at commit f1b353d; top-level setup in the top's first full run
    * - S6
      - A "no context" answer is not stored, so a replayed request passes on an invalidated key.
      - serious
      - A no-context bit in the tag SRAM word, returned by the checker as status no context.
      - bench run ``races`` (no-context entry stored and replayed)
+     - passes: bench at commit f1b353d
    * - M1
      - A stale fill-done notice clears the pending bit of a newer fill of the same key while it is at DMA (message
        model, 11 steps).
      - serious
      - A miss waits behind every pending notice of its pipeline.
      - message model; bench run ``capacity``
+     - passes: message model, bench at commit f1b353d
    * - M2
      - Replays feed each other through evictions while one directory way is held (message model, 45 steps, ECO
        ordering).
@@ -124,6 +141,7 @@ the verification chapter.
      - Each invalidation carries an update-or-eviction bit (``inv_evict``), and only an update invalidation marks
        fills for replay. A fill answered when its update retires keeps its pending bit until its notice.
      - message model; bench run ``races`` (eviction beside a refill and update beside a fill, on every pipeline)
+     - passes: message model, bench at commit f1b353d (fails on copies with the bit removed or stuck)
    * - M3
      - An ECO cancellation on the set alone livelocks (message model, 54 steps, and 62 steps with the eviction bit).
      - serious
@@ -132,9 +150,12 @@ the verification chapter.
        livelocks. This rule showed no error with one update but did not finish within five minutes at either
        model size, so it stands unproved. The committed model still cancels on the same set and way.
      - message model
+     - unproved: no error within five minutes at the reduced size
    * - M4
      - Two transactions for one key in a bank, after an update of a key with no entry keeps its transaction (bank
        model, 20 steps).
      - serious
      - An update of a key with no entry or no sharers takes no transaction, as the RTL does.
      - bank model; directory assertion on transactions
+     - passes: bank model, directory assertion in every bench run
+

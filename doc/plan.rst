@@ -214,8 +214,8 @@ taps and macros over the core area).
 
 The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
 to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand against the west and east
-edges with their pins facing inward, and the two tag SRAMs stand 4 um inside them in the band along the inner edge,
-also with their pins inward. The middle of the pipeline holds logic only, and the band carries the pipeline from
+edges with their pins facing inward, and the two tag SRAMs stand 10 um inside them in the band along the inner
+edge, also with their pins inward, which leaves 8 um open in front of every SRAM pin. The middle of the pipeline holds logic only, and the band carries the pipeline from
 the request pins in the west half to the verdict pins in the east half. The tag write-enable module is fenced
 beside the west tag SRAM's write-enable pin, with a partial placement blockage of 30 um2 at 50% above it, which
 leaves room for the ECO's logic. The directory's four SRAMs are two facing pairs, one near each end of the column,

@@ -89,3 +89,83 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      -
      -
      - Global route of the top
+   * - global route, banks at the north edge
+     - ``kcd_dir``
+     - global route
+     -
+     -
+     -
+     - 655
+     -
+     -
+     - Global route of the directory under its north banks
+   * - global route, banks five rows lower
+     - ``kcd_dir``
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Global route of the directory under its north banks
+   * - global route, context SRAMs 24 um apart
+     - ``kcd_vpipe``
+     - global route
+     -
+     -
+     -
+     - 4,349
+     -
+     -
+     - Global route of the pipeline and the context SRAM walls
+   * - global route, all SRAMs at the side edges
+     - ``kcd_vpipe``
+     - global route
+     - +75.4
+     -
+     -
+     - 0
+     -
+     -
+     - Global route of the pipeline and the context SRAM walls
+   * - global route, M5 open over the partitions
+     - ``kcd``
+     - global route
+     - -23.5
+     - -57.0
+     - +5.0
+     - 0
+     -
+     -
+     - Global route of the top over open partitions
+   * - detailed route on clock-tree views
+     - ``kcd``
+     - extraction
+     - +14.1
+     - 0
+     - -5.4
+     - 0
+     - 0
+     -
+     - Clock trunk, routing and layout of the top
+   * - first full run, commit 67895b7
+     - ``kcd_vpipe``
+     - sign-off
+     - +21.5 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 7,754
+     - First full run of the partitions
+   * - first full run, commit 67895b7
+     - ``kcd_dir``
+     - sign-off
+     - -5.0 (sign-off)
+     - -6.4
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 7,061
+     - First full run of the partitions

@@ -8,9 +8,9 @@ SRAM_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv tb/mode
 CHECK_PARTITIONS := kcd_vpipe kcd_dir
 CHECK_BLOCKS := kcd $(CHECK_PARTITIONS)
 
-# stages read: 3_place and later from the database, 1_synth and 6_final as Verilog
-SCAN_STAGE ?= 3_place
-RESET_STAGES ?= 1_synth 3_place
+# stages read: 1_synth and 6_final as Verilog, placed stages from the database
+SCAN_STAGE ?= 6_final
+RESET_STAGES ?= 1_synth 6_final
 
 .PHONY: project-checks $(foreach b,$(CHECK_BLOCKS),scan-shift-$(b) scan-shift-$(b)-broken reset-xcheck-$(b) \
 	$(foreach s,$(RESET_STAGES),reset-xcheck-$(b)-$(s) reset-xcheck-$(b)-$(s)-broken))
@@ -114,3 +114,9 @@ cell-mix: $(foreach b,$(CHECK_BLOCKS),cell-mix-$(b))
 
 layout-checks: flat-timing clock-tree cell-mix
 	@echo "PASS layout-checks"
+
+# the top's supply feed points for sign-off's IR run, a point every 40 um along each m9 strap
+POWER_SOURCE_PITCH ?= 40
+.PHONY: power-sources
+power-sources: $(BUILD)/kcd/6_final.odb
+	ODB=$< OUT=signoff/kcd.power.toml PITCH=$(POWER_SOURCE_PITCH) openroad -no_init -no_splash -exit scripts/power_sources/power_sources.tcl

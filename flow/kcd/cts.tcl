@@ -76,6 +76,15 @@ foreach pin $sinks {
 }
 set fabric [[$block findBTerm clk_fab] getNet]
 
+# The trunk is legalized and then fixed, since the tree builder otherwise moved the registers'
+# root 72 um across the directory.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clk(trunk_|hub$|branch_|root_registers$)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [list [$registers getName] [$fabric getName]] \

@@ -14,10 +14,12 @@ set context1_x [grid_down [expr {$width - $core_margin - $context_width}] $x_ste
 place_sram $context0 $context0_x $context_y MY
 place_sram $context1 $context1_x $context_y R0
 
-# tag srams in the south band, 4 um inside the context srams
+# tag srams in the south band, 10 um inside the context srams, which keeps 8 um open in front of
+# the context srams' pins
+set tag_gap 10.0
 lassign [srams fakeram7_256x32] tag0 tag1
-set tag0_x [grid_up [expr {$context0_x + $context_width + 4.0}] $x_step]
-set tag1_x [grid_down [expr {$context1_x - 4.0 - $tag_width}] $x_step]
+set tag0_x [grid_up [expr {$context0_x + $context_width + $tag_gap}] $x_step]
+set tag1_x [grid_down [expr {$context1_x - $tag_gap - $tag_width}] $x_step]
 place_sram $tag0 $tag0_x $band MY
 place_sram $tag1 $tag1_x $band R0
 
