@@ -116,7 +116,12 @@ if {$step eq "global"} {
   }
   puts "route: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  # The detailed router visits the whole block again however few nets changed, which took 20 minutes
+  # on a pipeline with none, so it runs only after a repair.
+  if {[dict size $touched]} {
+    detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
   if {![design_is_routed]} {
     error "route: unrouted nets are left after the repair"
   }
