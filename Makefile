@@ -16,6 +16,7 @@ all: signoff
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include flow/top.mk
 -include flow/handoff.mk
 -include tb/tb.mk

@@ -288,3 +288,13 @@ location after global placement. No chain ends on a synchronizer's first stage.
 
 The RTL parameter ``FILLS`` (outstanding fills per pipeline) is 11. At the planned 16 the pipeline synthesized to
 26,274 cells against its estimate of 22,000, and 11 comes nearest the estimate (21,848 cells).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 66281e3. The freeze rests on the first full run of the partitions: the pipeline
+synthesizes to 21,853 cells and routes with +21.5 ps of setup slack at SS and +4.1 ps of hold at FF, the directory
+synthesizes to 29,004 cells and routes with -5.0 ps and +3.8 ps, and the bench gives 4.000 lookups per cycle and a
+hit latency of 6 cycles on the RTL and on both partitions' final netlists. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. The ECO revision is a patch applied to a copy of the frozen RTL
+and a script on the frozen design's routed database.

@@ -1,0 +1,70 @@
+# functional eco of the pipeline on a patched copy of the rtl and bench and on the routed base
+
+ECO_DIR := $(BUILD)/kcd_vpipe_eco
+ECO_BASE ?= $(BUILD)/kcd_vpipe
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_THREADS ?= 2
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+.PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco
+
+# patched copy of the rtl and the bench
+$(ECO_DIR)/rtl.hash: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES),)
+
+$(ECO_DIR)/rtl/.done: $(ECO_DIR)/rtl.hash
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	cp tb/*.sv tb/*.svh $(ECO_DIR)/tb/
+	for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) --no-backup-if-mismatch < $$file || exit 1; done
+	touch $@
+
+# synthesis of the patched partition with the base settings
+$(ECO_DIR)/1_synth.hash: $(ECO_DIR)/rtl/.done FORCE
+	$(call hash_inputs,$(ECO_RTL) $(FLOW)/lib/synth.tcl $(FLOW)/kcd_vpipe/setup.tcl,FILLS=$(FILLS))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.hash $(LIB_DIR)/.done
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cd $(ECO_DIR) && BLOCK=kcd_vpipe FLOW_DIR=$(CURDIR)/$(FLOW) RTL_FILES="$(abspath $(ECO_RTL))" \
+	  LIB_DIR=$(abspath $(LIB_DIR)) TMPDIR=/tmp \
+	  yosys -q -l logs/1_synth.log -c $(CURDIR)/$(FLOW)/lib/synth.tcl > /dev/null
+
+# the changed cones on the routed base, rerouted, filled and extracted
+$(ECO_DIR)/6_final.hash: $(ECO_DIR)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef FORCE
+	$(call hash_inputs,$(ECO_DIR)/1_synth.v $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(FLOW)/lib/common.tcl \
+	  $(FLOW)/kcd_vpipe/eco.tcl $(FLOW)/kcd_vpipe/setup.tcl $(FLOW)/kcd_vpipe/clock.tcl constraints/kcd_vpipe.sdc,ECO_THREADS=$(ECO_THREADS))
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/6_final.hash
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) ECO_LOG=$(ECO_DIR)/logs/6_final.log \
+	  $(ECO_OPENROAD) -log $(ECO_DIR)/logs/6_final.log \
+	  $(FLOW)/kcd_vpipe/eco.tcl
+
+$(ECO_DIR)/6_final_gds.hash: $(ECO_DIR)/6_final.def FORCE
+	$(call hash_inputs,$< $(FLOW)/lib/stream.py $(STREAM_LEFS) $(STREAM_GDS),)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.hash
+	klayout -zz -r $(FLOW)/lib/stream.py -rd design=kcd_vpipe -rd def_file=$(ECO_DIR)/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+	  -rd gds_files="$(STREAM_GDS)" -rd partition_gds="" -rd gds_file=$@ > $(ECO_DIR)/logs/6_final_gds.log
+	cat $(ECO_DIR)/logs/6_final_gds.log
+
+# views for the top and the hand-off, one session a corner
+$(ECO_DIR)/final_views.hash: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef FORCE
+	$(call hash_inputs,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/views.tcl constraints/kcd_vpipe.sdc,)
+
+$(ECO_DIR)/kcd_vpipe.lef $(ECO_DIR)/kcd_vpipe_slow.lib $(ECO_DIR)/kcd_vpipe_typical.lib $(ECO_DIR)/kcd_vpipe_fast.lib &: $(ECO_DIR)/final_views.hash
+	for corner in slow typical fast; do \
+	  BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) CORNER=$$corner $(ECO_OPENROAD) -log $(ECO_DIR)/logs/views_final_$$corner.log $(FLOW)/lib/views.tcl || exit 1; \
+	done
+
+eco-rtl: $(ECO_DIR)/rtl/.done
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-views-kcd_vpipe: $(ECO_DIR)/kcd_vpipe.lef
+eco-kcd_vpipe: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds eco-views-kcd_vpipe
+eco: eco-kcd_vpipe
+
+signoff-kcd_vpipe_eco: eco-kcd_vpipe
+	signoff run signoff/kcd_vpipe_eco.toml -j $(ECO_THREADS)

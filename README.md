@@ -6,31 +6,44 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![Placed validation pipeline partition](runs/img/kcd_vpipe.png)
+![Routed validation pipeline partition](runs/img/kcd_vpipe.png)
 
-The design is **not signed off**. Every level is placed at full size with the specification's clock, and the
-functional sign-off groups (bench, coverage, mutants) pass. Clock trees, routing, GDS, the whole sign-off runs,
-the ECO revision and the hand-off are open. The protocol models find no violation but do not finish within five
-minutes ("Protocol models", Results). The top's global route does not converge yet (run record "Global route of the top").
+The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes,
+with the misses listed in `signoff/pending` (slew at a few pins, 5 ps of setup in the directory, and mutants at
+the partition level). The top is placed and its clock tree built on the partitions' final views, and it routes
+globally without overflow. On routed parasitics, though, its own registers are clocked about 350 ps after the
+partitions (hold -283 ps at FF), so it has no routed database or sign-off run yet (run record "Top on the
+partitions' final views"). The ECO revision and the hand-off are open.
+
+The RTL is frozen at commit 66281e3. The layouts of this pass rest on commit 67895b7. The two differ only in the
+reset qualification of assertions, which synthesis removes, and sign-off's rtl and equiv checks prove the
+partitions' final netlists equal to the frozen RTL. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 | bench `test=workload`, commit 363b54c |
-| Hit latency, west pins to east pins | at most 7 cycles | 6 | bench `test=workload`, commit 363b54c |
-| Cells per pipeline (FILLS = 11) | about 22,000 | 21,848 synthesized, 22,042 placed | run record "First synthesis", place at 6dc64db |
-| Cells of the directory | about 20,000 | 28,715 synthesized | run record "First synthesis" |
-| Cells of the top's own logic | about 10,000 | 11,067 synthesized, 12,923 placed | run record "First synthesis", place at 6dc64db |
-| Starting utilization | 53% | 52.2% pipeline, 52.1% directory | place at 6dc64db |
-| Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 365.04 x 226.80 um (1.61), channels 10.03 um, edge bands 4.7 to 4.9 um | top floorplan at 6dc64db |
-| Placed slow-corner setup, pipeline | WNS at least -55 ps | +10.2 ps | place at 6dc64db |
-| Placed slow-corner setup, directory | WNS at least -55 ps | +47.2 ps | place at 6dc64db |
-| Placed slow-corner setup, top | WNS at least -55 ps | +48.9 ps (placed-partition views) | place at 6dc64db |
-| SLVT share of cells | at most 32% | 14.3% pipeline, 13.7% directory, 6.3% top | place at 6dc64db |
-| RTL line and branch coverage | at least 90% | 99.6% lines, 99.2% branches | `signoff --only coverage`, commit 019b6d4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 019b6d4 |
-| Routed timing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Lookups per core cycle | at least 4.0 | 4.000 (RTL and final partition netlists) | sign-off bench and gatesim, first full run |
+| Hit latency, west pins to east pins | at most 7 cycles | 6 | sign-off bench and gatesim, first full run |
+| Cells per pipeline (FILLS = 11) | about 22,000 | 21,853 synthesized, 26,717 routed | first full run of the partitions |
+| Cells of the directory | about 20,000 | 29,004 synthesized, 32,239 routed | first full run of the partitions |
+| Cells of the top's own logic | about 10,000 | 10,979 synthesized, 13,003 placed | top on the final views, commit 0c12098 |
+| Starting utilization | 53% | 51.9% pipeline, 52.0% directory (57.1% and 55.4% routed) | first full run of the partitions |
+| Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 368.93 x 226.80 um (1.63), channels 10.03 um, directory column 11.9 um from both edges | top on the final views, commit 0c12098 |
+| Setup at SS, pipeline | met | +21.5 ps | sign-off, first full run |
+| Setup at SS, directory | met | -5.0 ps (2 endpoints) | sign-off, first full run |
+| Hold at FF | met | +4.1 ps pipeline, +3.8 ps directory | sign-off, first full run |
+| Setup and hold, top | met | placed +21.6 ps setup at SS; not routed | top on the final views, commit 0c12098 |
+| Clock skew, partitions (project's limit 60 ps) | | 58.7 ps pipeline, 34.7 ps directory at SS | clock-tree script, first full run |
+| SLVT share of cells | at most 32% | 12.5% pipeline, 13.3% directory, 4.0% top (placed) | cell-mix script, first full run |
+| Static IR drop | 3% per rail, 1% per partition | 0.24% pipeline, 0.36% directory, fed at their M5 supply pins | sign-off, first full run |
+| DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, first full run |
+| RTL line and branch coverage | at least 90% | 99.4% lines, 98.7% branches | sign-off coverage, commit f1b353d |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, commit f1b353d |
+| Mutants caught, partitions | 85% | 24 of 30 at each | sign-off, first full run |
+
+The run records in `runs/` ("First full run of the partitions" and the top's records) give the tool's lines.
 
 ## Building and testing
 
@@ -40,11 +53,12 @@ The protocol models need the `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, functional sign-off groups at every level, the pipeline partition through global placement with its floorplan checks, and early sign-off at every level |
+| `make ci` | the test command: lint, functional sign-off groups (coverage and mutants at the top) at every level, the pipeline partition through global placement with its floorplan checks, and early sign-off at every level |
 | `make sim` | every bench run in Verilator, outside sign-off |
 | `make model` | the two Murphi protocol models |
-| `make place-kcd_vpipe`, `make place-kcd_dir` | a partition from RTL to detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command (not complete yet) |
+| `make backend-kcd_vpipe`, `make backend-kcd_dir`, `make backend-kcd` | a level from RTL to GDS and its timing views; the top needs both partitions' |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level, and the project's own checks |
+| `make handoff` | the hand-off set of each level from its final database and sign-off run |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their inputs
 changes.
