@@ -47,11 +47,14 @@ directory's clock pin plus its own insertion of about 150 ps:
     652.0  652.0   clock network delay (propagated)
            -282.9   slack (VIOLATED)
 
-A latency that barely changes between the slow and the fast corner is wire delay, which one set of RC rules
-gives both corners. The register tree was built against M6 resistance, while its leaves lie in the 10 um channels
-and the edge bands, where the global router can use only M2 to M5 below the partitions' edges. The next run builds
-the top's register tree with its wires estimated on M4, balances the groups again on global-route parasitics, and
-compares the routed layers of the tree's nets with the estimate. The slow-corner setup misses of this run are the
+The same path already misses hold by 66.2 ps at the fast corner on placement parasitics: the top's register tree
+reaches 444 ps there, one leaf buffer alone taking 139.5 ps, while the directory's pin sees 151 ps and its
+clock-to-output arc 218 ps. A latency that barely changes between the slow and the fast corner is wire delay, which
+one set of RC rules gives both corners, while the partitions' trees are mostly cells and scale with the corner.
+Balancing at the slow corner alone therefore leaves the fast corner off, and global routing adds more wire delay
+to the top's tree, whose leaves lie in the 10 um channels and the edge bands. The next run builds the top's
+register tree with smaller clusters so that its delay is mostly cells, balances the groups at both corners on
+global-route parasitics, and clocks the spine registers beside each partition from that partition's branch. The slow-corner setup misses of this run are the
 same imbalance seen from the other side (partition launch against top capture, and the reverse).
 
 The earlier run on the partitions' clock-tree views did not show the imbalance, so the views may also
