@@ -92,9 +92,12 @@ Checks
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
        has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
    * - Fetches
-     - In the victim choice, install sweep, eviction beside a refill and update beside a fill cases, each key is
-       fetched exactly as often as the specification predicts. A cached key makes no fill request, and an evicted
-       or invalidated key makes one at its next lookup in each sharer.
+     - In the victim choice, install sweep, eviction beside a refill, update beside a fill, every cache set, join
+       window and victim drop cases, each key is fetched exactly as often as the specification predicts. A cached
+       key makes no fill request, and an evicted or invalidated key makes one at its next lookup in each sharer.
+   * - Fill IDs after a reset
+     - The first fill request of each pipeline after a core reset carries the same fill ID as after every earlier
+       core reset of the run.
    * - Replay order
      - Requests of one port that wait on the same fill receive their verdicts in the order of their transfers.
    * - Registered outputs
@@ -138,11 +141,13 @@ Runs
    * - races
      - ``+test=races``
      - Review findings R1, R3 and R5, the update, fill and replay races, evictions and updates beside outstanding
-       fills, the invalidation that meets an install, replay order and updates in four banks, as listed below.
+       fills, the invalidation that meets an install, replay order, replay wake-up, updates in four banks, the join
+       window and victim drops, as listed below.
    * - capacity
      - ``+test=capacity``
-     - Review findings R4, R6 and R7, fill-done notices against held fills, a third miss on a set whose two
-       ways are being filled, victim choice in every bank, transactions from several banks and a full fill table.
+     - Review findings R4, R6 and R7, an update while DMA refuses fill requests, every cache set, fill-done
+       notices against held fills, a third miss on a set whose two ways are being filled, victim choice in every
+       bank, transactions from several banks and a full fill table.
    * - reset_core
      - ``+test=reset_core``
      - Three core resets of 20 ns in mid-traffic with DMA latencies up to 300, random fill responses while in
@@ -264,8 +269,38 @@ Review findings and races
    * - Updates in four banks
      - races
      - Eight updates of keys in the four banks, offered back to back with sharers on three pipelines, and misses on
-       the same keys from the other pipelines 0 to 10 cycles later. Every port looks the keys up 260 cycles after
-       the last transfer.
+       the same keys from the other pipelines 0 to 11 cycles later. Every key is then written again, so a fill
+       answered from an update must have recorded the way it installs in. Every port looks the keys up 260 cycles
+       after the last transfer.
+   * - Replay wake-up
+     - races
+     - At the start of the run, on every port, four held fills take replay queue entries 0 to 3, two held fills
+       take both ways of one cache set in entries 4 and 5, and a third key of that set waits for the set in entry
+       6. A fill of another set is answered first, then the second way of the set, then the first. A waiting
+       request replays only when its own fill, or for the third key a fill of its set, installs, so the replay
+       counter rises by exactly 8 on each port.
+   * - Join window
+     - races
+     - On every port, held fills place a fill in entries 0 to 4 of the fill table, the entries reached while ready
+       stays high. A second request of its key follows 1 to 24 cycles after the first, which covers the cycles in
+       which the fill waits for the directory to take its miss. The second request must join the fill, so the
+       key is fetched once.
+   * - Victim drop
+     - races
+     - On every port and for each of the 11 fill table entries, two keys are cached in both ways of a set, and a
+       third key of the set misses in that entry with the least recently used key as its victim, followed by
+       five more requests of it. The victim is then written. Its pipeline no longer holds it, so the update must not
+       clear the third key's line, and the third key is fetched once.
+   * - Update while DMA refuses fill requests
+     - capacity
+     - Four keys, one in each bank, are cached on pipelines 1 and 2. DMA then refuses every fill request while 24
+       misses in all banks back up into the top's and the banks' queues, and the four keys are written. Lookups on
+       pipelines 1 and 2 260 cycles after the last transfer must return the new contexts.
+   * - Every cache set
+     - capacity
+     - Early in the run, two keys on each of the 256 cache sets are looked up on every port, the second
+       after the first has installed, and then both again. Each key is fetched once per pipeline, so both ways of
+       every set hold a key and the second fill takes the way that the first did not.
    * - Victim choice in every bank
      - capacity
      - In each bank, eight cases in which the way 0 key has a fill at DMA from each pipeline in turn, so the way 1
@@ -275,8 +310,10 @@ Review findings and races
    * - Transactions from several banks
      - capacity
      - Sixteen full directory sets spread over the banks, evicted by misses from all four ports at once, with eight
-       updates 0 to 22 cycles earlier, in 12 rounds. Then, in each bank, a miss from a pipeline that does not share
-       the key from 4 cycles before to 11 cycles after the transfer of an update of that key.
+       updates 0 to 22 cycles earlier, in 12 rounds. After each round the 32 keys that filled the sets are written
+       and looked up on both of their pipelines 260 cycles after the last transfer, so an entry replaced without
+       invalidating its sharers shows as an old context. Then, in each bank, a miss from a pipeline that does not
+       share the key from 4 cycles before to 11 cycles after the transfer of an update of that key.
    * - Full fill table
      - capacity
      - On each port, 14 held misses fill the table and 8 more wait at the port. The held fills are answered one per
@@ -292,8 +329,7 @@ Results
 -------
 
 The runs below were made by ``make -f tb/tb.mk sim`` on the RTL in this repository. Requests are those accepted by
-the design. CPU time is Verilator's figure for the run, 5.6 s for all eleven. The sign-off bench check
-(``signoff run signoff/kcd.toml --only bench``) passed all eleven runs in 136 s of wall time, including the build.
+the design. CPU time is Verilator's figure for the run, 7.3 s for all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +342,27 @@ the design. CPU time is Verilator's figure for the run, 5.6 s for all eleven. Th
    * - workload
      - 4,445
      - 8,988
-     - 0.19
+     - 0.22
      - pass
    * - basic
      - 6,672
      - 144
-     - 0.24
+     - 0.31
      - pass
    * - races
-     - 79,231
-     - 4,372
-     - 2.74
+     - 96,748
+     - 7,276
+     - 3.83
      - pass
    * - capacity
-     - 35,179
-     - 3,218
-     - 1.31
+     - 46,277
+     - 8,122
+     - 1.79
      - pass
    * - reset_core
      - 10,235
      - 680
-     - 0.34
+     - 0.33
      - pass
    * - reset_fab
      - 2,141
@@ -336,27 +372,27 @@ the design. CPU time is Verilator's figure for the run, 5.6 s for all eleven. Th
    * - reset_both
      - 3,481
      - 672
-     - 0.12
+     - 0.14
      - pass
    * - reset_handshake
      - 2,537
      - 9
-     - 0.07
+     - 0.08
      - pass
    * - random_seed1
      - 4,535
      - 1,778
-     - 0.17
+     - 0.19
      - pass
    * - random_seed2
      - 4,575
      - 2,118
-     - 0.19
+     - 0.17
      - pass
    * - random_resets_seed3
      - 4,598
      - 1,122
-     - 0.16
+     - 0.18
      - pass
 
 The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
@@ -369,8 +405,9 @@ with ``--ignore-assertions`` and the SRAM and clock gate models as black boxes, 
 drives with the models of ``tb/models``. Yosys has misread a variable indexed part-select on the left of a procedural
 assignment before, and the loop-indexed slices of the invalidation and return registers are read correctly.
 
-The sign-off coverage check over the eleven runs (``signoff run signoff/kcd.toml --only coverage``) reached 99.4% of
-the RTL's lines (1,008 of 1,014) and 98.7% of its branches (389 of 394).
+The sign-off coverage check over the eleven runs (``signoff run signoff/kcd.toml --only coverage``), made before the
+cases for the partition draws were added, reached 99.4% of the RTL's lines (1,008 of 1,014) and 98.7% of its
+branches (389 of 394).
 
 Mutant check
 ~~~~~~~~~~~~
@@ -416,10 +453,75 @@ One control mutant survives. It inverts the condition that moves the round-robin
 bank 1, so that the notices of the four pipelines enter the bank in a fixed order. Notices take priority over every
 request but write-backs, so each still enters within a few cycles, and the order is not seen at the ports.
 
+Each partition also draws its own mutants, over the partition's modules alone, and they are simulated in the same
+testbench with the partition as ``dut.u_vpipe0`` or ``dut.u_dir`` (``signoff run signoff/kcd_vpipe.toml --only
+mutants -j 3``, and the same for ``kcd_dir``). The bars are those of the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Bench
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+   * - ``kcd_vpipe``
+     - Before the partition cases
+     - 24 caught
+     - 14 caught
+   * - ``kcd_vpipe``
+     - With them
+     - 28 caught
+     - 19 caught
+   * - ``kcd_dir``
+     - Before the partition cases
+     - 24 caught
+     - 17 caught
+   * - ``kcd_dir``
+     - With them
+     - 26 caught
+     - 18 caught
+
+In the pipeline draw, the every cache set case catches two mutants on sets that no earlier case used in pipeline 0.
+One keeps the valid bit of set 158 only in the cycle after its install, so the key misses again at every lookup. The
+other reads the replacement bit of set 52 as 0, so the second key of the set takes the first key's way and evicts
+it. The join window catches a fill in entry 3 that is not found while its miss waits for the directory, because the
+second request then allocates a second fill of the key. The fill ID check of the reset runs catches the reset of the
+generation bit of entry 0 written to entry 1, after which the first fill ID after a reset depends on the fills made
+before it. The victim drop catches three mutants that clear the victim bit of entries 2, 3 and 6, so that it is 0 when
+the miss leaves. The directory then keeps the pipeline among the victim's sharers, and the victim's update clears the
+way that now holds the new key. The replay wake-up case catches two wake-up conditions, in replay queue entry 4 a
+request that waits for its fill and replays when another fill of its set installs, and in entry 6 a third miss that
+replays on an install of any set.
+
+In the directory draw, the second write of updates in four banks catches the recorded way of pipeline 3 stuck at 1
+in update transaction 3. The answered fill had installed in way 0, so the next invalidation cleared way 1 and the
+old context stayed cached. The writes after each round of transactions from several banks catch a bank 3 entry that
+is replaced without a transaction, which evicts a key and leaves its sharers with the old context. The update while
+DMA refuses fill requests catches the forward credit applied to every operation of bank 0, which kept the update out
+of its bank for longer than 256 cycles.
+
+These survivors show at no port. Two mutants of the pipeline draw corrupt the round-robin pointer of fill-done
+notices (the mask above the pointer and its wrap), which changes only the order in which one pipeline's notices go
+to the directory, and every notice is still sent. The victim bit of entry 9 that is not cleared when a fill is issued
+again sends the earlier victim a second time, and the directory then finds the pipeline already dropped or recorded
+in the other way, so nothing changes. In the directory, the invalidation data registers of pipeline 0 that load in
+every cycle differ only while ``inv_valid`` is low, when the pipeline does not read them. A write-back issued twice
+after the wrong load of the last issued transaction writes the same entry in the next cycle, because no other
+operation enters the bank between the two and the transaction's waiters are cleared only by answers after its end.
+
+Four mutants of the directory draw need more transactions open at once than any case sets out to build. Bit 71
+of the saved context of transaction 6 (bit 7 of the region length) would give a fill answered from that transaction a
+wrong length, and bit 6 of transaction 6's key index in the compare of bank 2 would let an operation pass a busy key,
+both with seven transactions open. A release of transaction 3 that wakes no held requester would leave a fill or
+update that waits for a free transaction waiting until another one ends, and needs all eight open. An acknowledgment
+of pipeline 0 that clears the due bit of transaction 7 also needs all eight open, and lets that transaction end before
+pipeline 0 has acknowledged it. Whether a port can then show it was not worked out.
+
 Not checked
 -----------
 
 The testbench does not judge ``verdict<i>_data`` while ``verdict<i>_valid`` is low, ``scan_out``, a counter clear in
 the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, counter wrap, the order of
-fill requests, or the replay counter while a request waits for a free fill entry. Counter values read during traffic
-are checked only for OKAY.
+fill requests, or the replay counter while a request waits for a free fill entry. No case sets out to open seven or
+eight transactions at once. Counter values read during traffic are checked
+only for OKAY.

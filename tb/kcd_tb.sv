@@ -185,6 +185,9 @@ module kcd_tb;
 
   bit fill_hold;
   logic [FILL_REQ_W-1:0] fill_last;
+  bit first_fill_seen [4];
+  bit first_fill_known [4];
+  logic [FILL_ID_W-1:0] first_fill_id [4];
 
   bit measure;
   longint measured_lookups;
@@ -237,6 +240,8 @@ module kcd_tb;
       if (core_low == 1) begin
         dma.clear();
         fill_hold = 0;
+        for (int pipe = 0; pipe < 4; pipe++)
+          first_fill_seen[pipe] = 0;
       end
       if (core_low == 5) begin
         model.flush();
@@ -313,6 +318,7 @@ module kcd_tb;
       model.error($sformatf("cycle %0d: fill_req_valid high while the core domain is in reset", cycle));
     else if (fill_req_valid && fill_req_ready && rst_core_n) begin
       dma.accept(fill_req_data, cycle);
+      first_fill(fill_req_data[FILL_ID_W-1:0]);
       if (verbose)
         $display("cycle %0d: fill request id %h key %h", cycle, fill_req_data[7:0], fill_req_data[39:8]);
     end
@@ -335,6 +341,22 @@ module kcd_tb;
     end
     if (strict_update_rate && upd_pending && cycle - upd_offered >= update_period)
       model.error($sformatf("cycle %0d: update offered at cycle %0d still waits", cycle, upd_offered));
+  endfunction
+
+  // fill IDs restart after a core reset, so every pipeline's first fill ID is the same after each reset
+  function automatic void first_fill(logic [FILL_ID_W-1:0] id);
+    int pipe = int'(id[7:6]);
+
+    if (first_fill_seen[pipe])
+      return;
+    first_fill_seen[pipe] = 1;
+    if (!first_fill_known[pipe]) begin
+      first_fill_known[pipe] = 1;
+      first_fill_id[pipe] = id;
+    end else if (id != first_fill_id[pipe]) begin
+      model.error($sformatf("cycle %0d: first fill ID %h of pipeline %0d after a core reset, %h after an earlier one",
+                            cycle, id, pipe, first_fill_id[pipe]));
+    end
   endfunction
 
   // requests of the bench
@@ -901,6 +923,10 @@ module kcd_tb;
     last_update_transfer = 0;
     fill_hold = 0;
     fill_last = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      first_fill_seen[pipe] = 0;
+      first_fill_known[pipe] = 0;
+    end
     measure = 0;
     measured_lookups = 0;
     measured_cycles = 0;

@@ -1021,7 +1021,7 @@
     int tag;
     longint start;
 
-    for (int offset = 0; offset < 12; offset += 2) begin
+    for (int offset = 0; offset < 12; offset++) begin
       foreach (keys[index]) begin
         keys[index] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + index % 4);
         make_present(keys[index]);
@@ -1041,6 +1041,9 @@
           tag = send(2, keys[index]);
       end
       wait_idle(1500);
+      foreach (keys[index])
+        post_update(keys[index], OP_WRITE);
+      wait_idle(600);
       wait_until(last_update_transfer + 260);
       foreach (keys[index])
         for (int port = 0; port < 4; port++)
@@ -1049,8 +1052,161 @@
     end
   endtask
 
+  // in every fill table entry, a miss names its victim, and an update of the victim must then leave the new line
+  task automatic case_victim_drop();
+    int victim [4];
+    int other [4];
+    int newcomer [4];
+    int held [$];
+    int set;
+    int tag;
+
+    for (int entry = 0; entry < 11; entry++) begin
+      for (int port = 0; port < 4; port++) begin
+        set = fresh_directory_set() & 255;
+        victim[port] = key_at(new_high(), set);
+        other[port] = key_at(new_high(), set + 256);
+        newcomer[port] = key_at(new_high(), set + 512);
+        make_present(victim[port]);
+        make_present(other[port]);
+        make_present(newcomer[port]);
+        tag = send(port, victim[port]);
+      end
+      wait_idle(400);
+      for (int port = 0; port < 4; port++)
+        tag = send(port, other[port]);
+      wait_idle(400);
+
+      // held fills push the newcomer into the entry, and its copies arrive while it is sent
+      held.delete();
+      for (int port = 0; port < 4; port++) begin
+        for (int count = 0; count < entry; count++) begin
+          held.push_back(fresh_key());
+          make_present(held[$]);
+          dma.key_hold[held[$]] = 1;
+          tag = send(port, held[$]);
+        end
+        for (int copy = 0; copy < 5; copy++)
+          tag = send(port, newcomer[port]);
+      end
+      wait_core(60);
+      release_fills(held);
+      wait_idle(800);
+
+      for (int port = 0; port < 4; port++)
+        post_update(victim[port], OP_WRITE);
+      wait_idle(400);
+      for (int port = 0; port < 4; port++)
+        tag = send(port, newcomer[port]);
+      wait_idle(400);
+      for (int port = 0; port < 4; port++)
+        if (dma.requests_from(port, newcomer[port]) != 1)
+          model.error($sformatf("victim drop, pipeline %0d, entry %0d: key %h fetched %0d times", port, entry,
+                                newcomer[port], dma.requests_from(port, newcomer[port])));
+    end
+  endtask
+
+  // waiting requests replay only when their fill or, for a third miss, a fill of their set installs
+  task automatic case_replay_wake();
+    int held [4][4];
+    int first [4];
+    int second [4];
+    int third [4];
+    int released [$];
+    int set;
+    int tag;
+    counters_t baseline;
+    counters_t counts;
+
+    wait_idle(400);
+    read_counters(baseline);
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 4; index++) begin
+        held[port][index] = fresh_key();
+        make_present(held[port][index]);
+        dma.key_hold[held[port][index]] = 1;
+        tag = send(port, held[port][index]);
+      end
+      set = fresh_directory_set() & 255;
+      first[port] = key_at(new_high(), set);
+      second[port] = key_at(new_high(), set + 256);
+      third[port] = key_at(new_high(), set + 512);
+      make_present(first[port]);
+      make_present(second[port]);
+      make_present(third[port]);
+      dma.key_hold[first[port]] = 1;
+      dma.key_hold[second[port]] = 1;
+      tag = send(port, first[port]);
+      tag = send(port, second[port]);
+      tag = send(port, third[port]);
+    end
+    wait_sent(200);
+    wait_core(60);
+
+    // another set installs, then the second way of the set, then the first
+    released.delete();
+    for (int port = 0; port < 4; port++)
+      released.push_back(held[port][0]);
+    release_fills(released);
+    wait_core(60);
+    released.delete();
+    for (int port = 0; port < 4; port++)
+      released.push_back(second[port]);
+    release_fills(released);
+    wait_core(80);
+    released.delete();
+    for (int port = 0; port < 4; port++)
+      released.push_back(first[port]);
+    release_fills(released);
+    wait_core(60);
+    released.delete();
+    for (int port = 0; port < 4; port++)
+      for (int index = 1; index < 4; index++)
+        released.push_back(held[port][index]);
+    release_fills(released);
+    wait_idle(600);
+
+    // six requests on each port replay once, and the third miss twice, for its set and then for its own fill
+    expect_counters(baseline, ANY, 28, 28, 32, 0, 0, ANY, 0, "replay wake-up", counts);
+  endtask
+
+  // a second request of a key joins its fill in every cycle of the fill's issue, in the entries reached with ready high
+  task automatic case_join_window();
+    int newcomer [4];
+    int held [$];
+    int tag;
+
+    for (int entry = 0; entry < 5; entry++)
+      for (int delay = 1; delay <= 24; delay++) begin
+        held.delete();
+        for (int port = 0; port < 4; port++) begin
+          for (int count = 0; count < entry; count++) begin
+            held.push_back(fresh_key());
+            make_present(held[$]);
+            dma.key_hold[held[$]] = 1;
+            tag = send(port, held[$]);
+          end
+          newcomer[port] = fresh_key();
+          make_present(newcomer[port]);
+          tag = send(port, newcomer[port]);
+        end
+        wait_sent(100);
+        wait_core(delay);
+        for (int port = 0; port < 4; port++)
+          tag = send(port, newcomer[port]);
+        wait_core(40);
+        release_fills(held);
+        wait_idle(600);
+        for (int port = 0; port < 4; port++)
+          if (dma.requests_from(port, newcomer[port]) != 1)
+            model.error($sformatf("join window, pipeline %0d, entry %0d, delay %0d: key %h fetched %0d times", port,
+                                  entry, delay, newcomer[port], dma.requests_from(port, newcomer[port])));
+      end
+  endtask
+
   task automatic test_races();
     watchdog_cycles = 150000;
+    case_replay_wake();
     case_eviction_outstanding_fill();
     case_update_outstanding_fill();
     case_install_invalidation();
@@ -1064,6 +1220,8 @@
     case_update_before_read();
     case_no_context();
     case_bank_updates();
+    case_join_window();
+    case_victim_drop();
   endtask
 
   // held fills on one port that push the next fill of the port into a given fill table entry
@@ -1328,8 +1486,80 @@
     wait_idle(400);
   endtask
 
+  // two keys on every cache set, filled one after the other, stay cached in both ways
+  task automatic case_every_set();
+    int first [256];
+    int second [256];
+    int tag;
+
+    for (int set = 0; set < 256; set++) begin
+      first[set] = key_at(new_high(), set);
+      second[set] = key_at(new_high(), set + 256);
+      make_present(first[set]);
+      make_present(second[set]);
+    end
+    foreach (first[set])
+      for (int port = 0; port < 4; port++)
+        tag = send(port, first[set]);
+    wait_idle(3000);
+    foreach (second[set])
+      for (int port = 0; port < 4; port++)
+        tag = send(port, second[set]);
+    wait_idle(3000);
+    for (int set = 0; set < 256; set++)
+      for (int port = 0; port < 4; port++) begin
+        tag = send(port, first[set]);
+        tag = send(port, second[set]);
+      end
+    wait_idle(3000);
+    for (int set = 0; set < 256; set++)
+      for (int port = 0; port < 4; port++)
+        if (dma.requests_from(port, first[set]) != 1 || dma.requests_from(port, second[set]) != 1)
+          model.error($sformatf("cache set %0d of pipeline %0d: keys %h and %h fetched %0d and %0d times", set, port,
+                                first[set], second[set], dma.requests_from(port, first[set]),
+                                dma.requests_from(port, second[set])));
+  endtask
+
+  // an update must take effect within its window while DMA refuses fill requests
+  task automatic case_update_refused_fills();
+    int shared [4];
+    int pending [$];
+    int tag;
+
+    foreach (shared[bank]) begin
+      shared[bank] = key_at(new_high(), 4 * (fresh_directory_set() % 256) + bank);
+      make_present(shared[bank]);
+      tag = send(1, shared[bank]);
+      tag = send(2, shared[bank]);
+    end
+    wait_idle(400);
+
+    // fills of every bank back up into the top's and the banks' queues
+    dma.ready_percent = 0;
+    for (int count = 0; count < 24; count++) begin
+      pending.push_back(key_at(new_high(), 4 * (fresh_directory_set() % 256) + count % 4));
+      make_present(pending[$]);
+      tag = send(count % 2 == 0 ? 0 : 3, pending[$]);
+    end
+    wait_core(40);
+    for (int bank = 3; bank >= 0; bank--)
+      post_update(shared[bank], OP_WRITE);
+    while (update_queue.size() > 0 || upd_pending)
+      wait_core(1);
+    wait_until(last_update_transfer + 260);
+    foreach (shared[bank]) begin
+      tag = send(1, shared[bank]);
+      tag = send(2, shared[bank]);
+    end
+    wait_core(20);
+    dma.ready_percent = 100;
+    wait_idle(1000);
+  endtask
+
   task automatic test_capacity();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
+    case_update_refused_fills();
+    case_every_set();
     case_victim_choice();
     case_bank_storm();
     case_bank_update_fill();
@@ -1492,6 +1722,19 @@
         tag = send(port, updated[4 + (port + 3) % 4]);
         tag = send(port, victims[4 * (offset % 4) + port][offset % 2]);
       end
+      wait_idle(2000);
+
+      // a victim evicted without invalidating its sharers would keep its old context
+      foreach (victims[index])
+        for (int way = 0; way < 2; way++)
+          post_update(victims[index][way], OP_WRITE);
+      wait_idle(1000);
+      wait_until(last_update_transfer + 260);
+      foreach (victims[index])
+        for (int way = 0; way < 2; way++) begin
+          tag = send((index + way) % 4, victims[index][way]);
+          tag = send((index + way + 2) % 4, victims[index][way]);
+        end
       wait_idle(2000);
     end
     wait_core(280);
