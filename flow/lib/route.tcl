@@ -86,13 +86,16 @@ if {$step eq "global"} {
   report_stage 5_2_droute
 
   # Extracted slack differed from the global-route estimate by up to 20 ps on port paths,
-  # so the last setup and hold misses are mended here and only the touched nets routed again.
+  # so the last slew, setup and hold misses are mended here and only the touched nets routed again.
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+
+  # a few pins of the routed partitions were over the 0.32 ns slew limit on extracted wires
+  repair_design -slew_margin 5 -max_utilization [expr {max(85, $repair_utilization)}]
   repair_timing -setup -setup_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_timing -hold -hold_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
