@@ -409,8 +409,10 @@ Where requests meet
      - It takes effect at once, with no invalidation.
    * - Invalidation and fill install on the same cache set in one cycle, any ways
      - Base revision: the fill installs and is invalidated in the next cycle, before any lookup reads it, and its
-       waiting requests replay and miss again. ECO revision: the install is cancelled and the fill is issued again.
-       The verdicts are the same in both revisions. The counters of installs, replays and dropped returns differ.
+       waiting requests replay and miss again. ECO revision: an invalidation from an update cancels the install and
+       the fill is issued again, and one from an eviction keeps the base behaviour, because cancelling on evictions
+       can repeat without end. The verdicts are the same in both revisions. The counters of installs, replays and
+       dropped returns differ.
    * - DMA response and directory answer for the same pipeline in one cycle
      - The DMA response goes first. The directory answer waits in a four-entry queue.
    * - Counter read and counted event in one cycle
