@@ -68,7 +68,9 @@ of the synchronizer. Each assertion now holds only after a reset of four cycles.
 so synthesis removes them, but the netlists of a new synthesis differ in their names and ABC's structure from those
 of this layout. The layout is proved equal to the new RTL by sign-off's rtl and equiv checks.
 
-The first run's mutants were 24 of 30 at each partition (85% needed), drawn over the partition's own modules. Its
+The first run's mutants were 24 of 30 at each partition (85% needed), drawn over the partition's own modules. The
+bench cases added after it (commit 81de42d) catch 28 of 30 and 19 of 20 in control at the pipeline and 26 of 30
+and 18 of 20 at the directory, on the same draw (``signoff run --only mutants``). Its
 structure check listed constant and unread ports (the top slot bit of a miss, the top status bit of a verdict and of
 an answer, the variant bits of an update's key, and ``test_mode``), which are now exceptions with their reasons.
 

@@ -9,8 +9,8 @@ directory partition `kcd_dir` and the top `kcd`.
 ![Routed validation pipeline partition](runs/img/kcd_vpipe.png)
 
 The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes,
-with the misses listed in `signoff/pending` (slew at a few pins, 5 ps of setup in the directory, and mutants at
-the partition level). The top is placed and its clock tree built on the partitions' final views, and it routes
+with the misses listed in `signoff/pending` (slew at a few pins, and 5 ps of setup and the clock slew at six
+register pins in the directory). The top is placed and its clock tree built on the partitions' final views, and it routes
 globally without overflow. On routed parasitics, though, its own registers are clocked about 350 ps after the
 partitions (hold -283 ps at FF), so it has no routed database or sign-off run yet (run record "Top on the
 partitions' final views"). The ECO revision and the hand-off are open.
@@ -41,7 +41,7 @@ review or a failing test.
 | DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, first full run |
 | RTL line and branch coverage | at least 90% | 99.4% lines, 98.7% branches | sign-off coverage, commit f1b353d |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, commit f1b353d |
-| Mutants caught, partitions | 85% | 24 of 30 at each | sign-off, first full run |
+| Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline, 26 of 30 and 18 of 20 directory | sign-off mutants, bench of commit 81de42d |
 
 The run records in `runs/` ("First full run of the partitions" and the top's records) give the tool's lines.
 
