@@ -31,8 +31,8 @@ review or a failing test.
 | Cells of the top's own logic | about 10,000 | 10,979 synthesized, 13,003 placed | top on the final views, commit 0c12098 |
 | Starting utilization | 53% | 51.9% pipeline, 52.0% directory (57.1% and 55.4% routed) | first full run of the partitions |
 | Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 368.93 x 226.80 um (1.63), channels 10.03 um, directory column 11.9 um from both edges | top on the final views, commit 0c12098 |
-| Setup at SS, pipeline | met | +21.5 ps | sign-off, first full run |
-| Setup at SS, directory | met | -5.0 ps (2 endpoints) | sign-off, first full run |
+| Setup at SS, pipeline | placed within -55 ps, routed met | +48.3 ps placed, +21.5 ps routed | flow at placement and sign-off, first full run |
+| Setup at SS, directory | placed within -55 ps, routed met | +42.8 ps placed, -5.0 ps routed (2 endpoints) | flow at placement and sign-off, first full run |
 | Hold at FF | met | +4.1 ps pipeline, +3.8 ps directory | sign-off, first full run |
 | Setup and hold, top | met | placed +21.6 ps setup at SS; not routed | top on the final views, commit 0c12098 |
 | Clock skew, partitions (project's limit 60 ps) | | 58.7 ps pipeline, 34.7 ps directory at SS | clock-tree script, first full run |
