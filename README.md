@@ -39,8 +39,8 @@ review or a failing test.
 | SLVT share of cells | at most 32% | 12.5% pipeline, 13.3% directory, 4.0% top (placed) | cell-mix script, first full run |
 | Static IR drop | 3% per rail, 1% per partition | 0.24% pipeline, 0.36% directory, fed at their M5 supply pins | sign-off, first full run |
 | DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, first full run |
-| RTL line and branch coverage | at least 90% | 99.4% lines, 98.7% branches | sign-off coverage, commit f1b353d |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, commit f1b353d |
+| RTL line and branch coverage | at least 90% | 99.6% lines, 99.3% branches | sign-off coverage in CI, commit e9c3afb |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants in CI, commit e9c3afb |
 | Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline, 26 of 30 and 18 of 20 directory | sign-off mutants, bench of commit 81de42d |
 
 The run records in `runs/` ("First full run of the partitions" and the top's records) give the tool's lines.
