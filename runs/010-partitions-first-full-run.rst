@@ -74,6 +74,41 @@ and 18 of 20 at the directory, on the same draw (``signoff run --only mutants``)
 structure check listed constant and unread ports (the top slot bit of a miss, the top status bit of a verdict and of
 an answer, the variant bits of an update's key, and ``test_mode``), which are now exceptions with their reasons.
 
+Repair round
+------------
+
+The repair on extracted parasitics then also mended slew (commit b52430c) and was run again on both partitions.
+In the pipeline it found nothing, since its own estimate uses wire-load models for the pin that sign-off reads at
+0.432 ns (EST-0027), and the database came out unchanged. In the directory it put 2 buffers on the slow nets and 8
+hold buffers, and 99 nets were routed again. The directory's third sign-off run (``signoff run --record``):
+
+.. code-block:: text
+
+   FAIL  electrical   only the pending row, under which nothing fails now
+   FAIL  slack        setup/func/SS: -0.005754 ns, d2_bypass_q to u_transactions.index[40]; 10 of 8133 endpoints
+   FAIL  clocks       slew/TT: 79.975 ps (at most 60) at 6 of 3914 register clock pins
+   PASS  gatesim, mutants, drc, lvs, ir and the other groups
+   SIGNOFF FAIL kcd_dir (not signed off): 24 passed; failed: electrical; open: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kcd_dir``
+     - Before the repair round
+     - After
+   * - slew pins over 0.32 ns (SS / FF)
+     - 1 / 14
+     - 0 / 0
+   * - setup at SS
+     - -5.0 ps, 2 endpoints
+     - -5.8 ps, 10 endpoints
+   * - hold at FF
+     - +3.8 ps
+     - +3.2 ps
+
+The pending row for the slew is removed. The setup miss sits on the bank's bypass register, whose fan-out grew
+with the added buffers, and needs a fix there rather than another round.
+
 Project checks on the final netlists
 ------------------------------------
 

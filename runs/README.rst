@@ -169,3 +169,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,061
      - First full run of the partitions
+   * - repair round with slew, commit b52430c
+     - ``kcd_dir``
+     - sign-off
+     - -5.8 (sign-off)
+     - -31.9
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 7,061
+     - First full run of the partitions

@@ -3,18 +3,18 @@ kcd_dir,bench_hit_latency_cycles,6
 kcd_dir,bench_lookups_per_cycle,4
 kcd_dir,bench_window_end_ns,4244.2
 kcd_dir,bench_window_start_ns,1966.8
-kcd_dir,cell_area_um2,4252.04
+kcd_dir,cell_area_um2,4252.43
 kcd_dir,core_area_um2,12843.5
 kcd_dir,die_area_um2,13420.1
 kcd_dir,excepted_endpoints,0
 kcd_dir,exceptions,2
-kcd_dir,hold_slack_ns,0.003807
+kcd_dir,hold_slack_ns,0.003188
 kcd_dir,period_ns,1.111
-kcd_dir,power_mw,26.1799
-kcd_dir,setup_slack_ns,-0.005048
+kcd_dir,power_mw,26.1794
+kcd_dir,setup_slack_ns,-0.005754
 kcd_dir,synth_cells,29004
 kcd_dir,timed_endpoints,17148
-kcd_dir,wire_length_um,278013
+kcd_dir,wire_length_um,278006
 kcd_vpipe,bench_hit_latency_cycles,6
 kcd_vpipe,bench_lookups_per_cycle,4
 kcd_vpipe,bench_window_end_ns,4244.2

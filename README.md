@@ -9,7 +9,7 @@ directory partition `kcd_dir` and the top `kcd`.
 ![Routed validation pipeline partition](runs/img/kcd_vpipe.png)
 
 The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes,
-with the misses listed in `signoff/pending` (slew at a few pins, and 5 ps of setup and the clock slew at six
+with the misses listed in `signoff/pending` (slew at one pipeline pin, and 6 ps of setup and the clock slew at six
 register pins in the directory). The top is placed and its clock tree built on the partitions' final views, and it routes
 globally without overflow. On routed parasitics, though, its own registers are clocked about 350 ps after the
 partitions (hold -283 ps at FF), so it has no routed database or sign-off run yet (run record "Top on the
@@ -32,8 +32,8 @@ review or a failing test.
 | Starting utilization | 53% | 51.9% pipeline, 52.0% directory (57.1% and 55.4% routed) | first full run of the partitions |
 | Die aspect ratio, channels | about 1.6 to 1, at most 12 um | 368.93 x 226.80 um (1.63), channels 10.03 um, directory column 11.9 um from both edges | top on the final views, commit 0c12098 |
 | Setup at SS, pipeline | placed within -55 ps, routed met | +48.3 ps placed, +21.5 ps routed | flow at placement and sign-off, first full run |
-| Setup at SS, directory | placed within -55 ps, routed met | +42.8 ps placed, -5.0 ps routed (2 endpoints) | flow at placement and sign-off, first full run |
-| Hold at FF | met | +4.1 ps pipeline, +3.8 ps directory | sign-off, first full run |
+| Setup at SS, directory | placed within -55 ps, routed met | +42.8 ps placed, -5.8 ps routed (10 endpoints) | flow at placement and sign-off, first full run |
+| Hold at FF | met | +4.1 ps pipeline, +3.2 ps directory | sign-off, first full run |
 | Setup and hold, top | met | placed +21.6 ps setup at SS; not routed | top on the final views, commit 0c12098 |
 | Clock skew, partitions (project's limit 60 ps) | | 58.7 ps pipeline, 34.7 ps directory at SS | clock-tree script, first full run |
 | SLVT share of cells | at most 32% | 12.5% pipeline, 13.3% directory, 4.0% top (placed) | cell-mix script, first full run |
