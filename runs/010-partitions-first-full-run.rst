@@ -106,7 +106,15 @@ hold buffers, and 99 nets were routed again. The directory's third sign-off run 
      - +3.8 ps
      - +3.2 ps
 
-The pending row for the slew is removed. The setup miss sits on the bank's bypass register, whose fan-out grew
+The pipeline's third sign-off run, on the bench of commit 81de42d, ends open with only its pending slew pin:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN kcd_vpipe (not signed off): 26 passed; open: electrical
+
+The directory's pending row for the slew is removed. The setup miss sits on the bank's bypass register, whose fan-out grew
 with the added buffers, and needs a fix there rather than another round.
 
 Project checks on the final netlists

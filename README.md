@@ -9,7 +9,7 @@ directory partition `kcd_dir` and the top `kcd`.
 ![Routed validation pipeline partition](runs/img/kcd_vpipe.png)
 
 The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes,
-with the misses listed in `signoff/pending` (slew at one pipeline pin, and 6 ps of setup and the clock slew at six
+the pipeline's ending SIGNOFF OPEN, with the misses listed in `signoff/pending` (slew at one pipeline pin, and 6 ps of setup and the clock slew at six
 register pins in the directory). The top is placed and its clock tree built on the partitions' final views, and it routes
 globally without overflow. On routed parasitics, though, its own registers are clocked about 350 ps after the
 partitions (hold -283 ps at FF), so it has no routed database or sign-off run yet (run record "Top on the
