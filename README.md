@@ -8,12 +8,12 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ![Routed validation pipeline partition](runs/img/kcd_vpipe.png)
 
-The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes,
-the pipeline's ending SIGNOFF OPEN, with the misses listed in `signoff/pending` (slew at one pipeline pin, and 6 ps of setup and the clock slew at six
-register pins in the directory). The top is placed and its clock tree built on the partitions' final views, and it routes
-globally without overflow. On routed parasitics, though, its own registers are clocked about 350 ps after the
-partitions (hold -283 ps at FF), so it has no routed database or sign-off run yet (run record "Top on the
-partitions' final views"). The ECO revision and the hand-off are open.
+The design is **not signed off**. Both partitions are routed to GDS and have whole sign-off runs in both modes, the
+pipeline's ending SIGNOFF OPEN, with the misses listed in `signoff/pending` (slew at one pipeline pin, and 6 ps of
+setup and the clock slew at six register pins in the directory). The top is placed and its clock tree built on the
+partitions' final views, and it routes globally without overflow. On routed parasitics, though, its own registers
+are clocked about 350 ps after the partitions (hold -283 ps at FF), so it has no routed database or sign-off run
+yet (run record "Top on the partitions' final views"). The ECO revision and the hand-off are open.
 
 The RTL is frozen at commit 66281e3. The layouts of this pass rest on commit 67895b7. The two differ only in the
 reset qualification of assertions, which synthesis removes, and sign-off's rtl and equiv checks prove the
