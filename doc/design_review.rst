@@ -147,10 +147,12 @@ the verification chapter.
      - serious
      - The ECO cancels a fill on its set for update invalidations only, which keeps the specification's set rule
        for every invalidation that changes a context. An eviction changes no context, and cancelling on it
-       livelocks. This rule showed no error with one update but did not finish within five minutes at either
-       model size, so it stands unproved. The committed model still cancels on the same set and way.
-     - message model
-     - unproved: no error within five minutes at the reduced size
+       livelocks. The message model has this rule.
+     - message model (``protocol_eco``); bench run ``races`` (update and eviction meeting an install, in both
+       revisions)
+     - passes: message model with two updates and two fill table entries, without the generation bit and the
+       reissue count; bench on the patched ECO copy (fails on a copy in which evictions cancel too). Unproved with
+       three fill table entries and an update, which did not finish within five minutes.
    * - M4
      - Two transactions for one key in a bank, after an update of a key with no entry keeps its transaction (bank
        model, 20 steps).

@@ -6,7 +6,7 @@ written. The message model follows the messages between one directory and two va
 message that a state does not expect stops the check. The bank model follows one directory bank cycle by cycle, with its
 single-port SRAM, its bypass, its hold register and its eight transactions. Both are checked by rumur, which turns a
 model into a C program that searches every reachable state. The models are in ``model/murphi`` and are run by
-``make model``, which takes about six and a half minutes on four threads, with no more than five minutes for any
+``make model``, which takes about eight and a half minutes on four threads, with no more than five minutes for any
 one model, and is not part of CI.
 
 Message model
@@ -44,11 +44,13 @@ notice is sent, and the fill is reissued with the other generation only when tha
 reissued fill carries no victim. A fill table entry is freed when the notice of its install is accepted. The
 generation bit is carried and compared on each return.
 
-The ECO ordering is a rule that may fire when an invalidation and a fill return for the same way meet at a pipeline.
-It cancels the install, marks the fill for replay and then applies the invalidation. The base ordering needs no rule
-of its own, because the base revision installs and clears the valid bit before any lookup can read it, which is the
-return step followed by the invalidation step. With ``ECO`` set, each meeting can go either way, so one run covers
-both revisions.
+The ECO ordering is a rule that may fire when an update invalidation and a fill return meet at a pipeline. The
+model has one cache set, so every meeting is on the set of the install and the invalidation may name either way.
+The rule cancels the install, marks the fill for replay and then applies the invalidation. An eviction invalidation
+has no rule of its own and meets a return as in the base revision. The base ordering needs no rule of its own,
+because the base revision installs and clears the valid bit before any lookup can read it, which is the return step
+followed by the invalidation step. With ``ECO`` set, each meeting can go either way, so one run covers both
+revisions.
 
 The directory follows the plan with the rule changes listed under Findings. A fill for a key that has an entry joins
 it, registers the pipeline as a sharer with its way and pending bit and is forwarded. A fill for a key under update
@@ -60,8 +62,9 @@ transaction while the new key takes the way at once.
 Sizes
 ~~~~~
 
-The model is checked at two sizes, because one size with two updates and three fill slots does not finish within
-five minutes. Each size is a short file of constants that make places in front of the model.
+The model is checked at three sizes, because one size with two updates and three fill slots does not finish within
+five minutes, and the size with two updates and the ECO rule finishes only with two fields left out. Each size is a
+short file of constants that make places in front of the model.
 
 .. list-table::
    :header-rows: 1
@@ -69,28 +72,54 @@ five minutes. Each size is a short file of constants that make places in front o
    * - Constant
      - ``kcd_protocol_updates.m``
      - ``kcd_protocol_fills.m``
+     - ``kcd_protocol_eco.m``
    * - Pipelines, keys, directory entries
+     - 2, 3, 2
      - 2, 3, 2
      - 2, 3, 2
    * - Fill table entries per pipeline
      - 2
      - 3
+     - 2
    * - Transactions
+     - 2
      - 2
      - 2
    * - Updates from reset
      - 2
      - 0
+     - 2
    * - Misses per pipeline from reset
      - 2
      - 3
+     - 2
    * - Reissues from reset (assertion bound)
      - 8
      - 8
+     - not counted
+   * - Generations of a fill table entry
+     - 2
+     - 2
+     - 1
+   * - ECO rule
+     - off
+     - on
+     - on
 
 Misses and updates are bounded from reset. When every message has drained and every transaction has retired, the
 model returns to reset, so the bounds limit how far messages overlap but not how long the model runs. Lookups that
 hit change no state and are not bounded.
+
+Only an update invalidation marks a fill for replay, so the "fills" size, which has no update, never reissues a fill
+and never fires the ECO rule. It checks the base ordering with three fill table entries, and its cover of a reissued
+fill is met by definition. The "eco" size is the "updates" size with the ECO rule, and it leaves out two fields that
+add states but no behaviour.
+
+- The generation bit. No slot ever has two issues outstanding, which is asserted at every forward and every answer,
+  so every return carries the current generation and the compare cannot fail.
+- The reissue count. An update invalidation marks at most one issued fill of its key and cancels at most one
+  install in each pipeline, so two updates on two pipelines reissue at most eight fills between resets. Every path
+  from reset is therefore finite without the count.
 
 Properties
 ~~~~~~~~~~
@@ -118,9 +147,10 @@ Properties
    * - Deadlock
      - rumur's deadlock check (no state without a successor other than itself)
    * - Every fill installs
-     - Every step except a reissue consumes a bounded budget, and reissues are bounded by an assertion. Every path
-       from reset is therefore finite, and the deadlock check requires it to end with every fill table entry free.
-       A slot is freed only after an install, so every fill installs on every path.
+     - Every step except a reissue consumes a bounded budget, and reissues are bounded by an assertion (at the "eco"
+       size by the argument under Sizes). Every path from reset is therefore finite, and the deadlock check
+       requires it to end with every fill table entry free. A slot is freed only after an install, so every fill
+       installs on every path.
 
 rumur's own ``liveness`` property was tried first. Its proof pass ran at about 4,000 states a second on one thread,
 which is too slow for models of ten million states, so the reissue bound above is used instead. The bound is also
@@ -137,6 +167,9 @@ What the message model leaves out
 - Fill table sizes beyond three, more than two updates and more than two pipelines.
 - The bank pipeline, its port and its arbitration, which the bank model covers.
 - Core reset. A restart from a drained state stands for a reset with the DMA channel idle.
+- The clear of the installed line in the cycle after an invalidation meets the install on its set, in the base
+  revision and for an eviction in the ECO revision. The invalidation step clears only the way it names. An extra
+  clear of a valid line can only make a later lookup miss.
 
 Bank model
 ----------
@@ -201,8 +234,8 @@ The plan leaves the following open. The models use these rules, and the specific
    invalidation marks outstanding fills of its key for replay (finding 2).
 #. When an update retires, each fill it answers becomes a sharer with its way and pending bit set. The bit is
    cleared by that fill's notice, as for a fill at DMA (finding 2).
-#. The ECO revision cancels an install only when the invalidation names the same set and way (finding 3). The
-   ECO requirement names the set alone, so this rule needs a decision before the ECO is made.
+#. The ECO revision cancels an install when an update invalidation names its set, in either way. An eviction
+   invalidation meets an install as in the base revision (finding 3).
 #. A fill for a new key on a full set takes the victim's way at once. The victim's key and sharers are held in the
    eviction transaction, so the entry state "evicting" is not used.
 #. Lookups in D2 compare the key against the transaction table. A fill waits while its key has an eviction in
@@ -319,16 +352,51 @@ The first form still livelocks. In its trace of 62 steps, at the "fills" size wi
 pipelines keep evicting each other's directory entries, and each eviction invalidation cancels the install of a fill
 of another key in the same set, so that no fill installs. The eviction bit does not help, because the cancellation
 itself marks the fill for replay. The second form showed no error where the search finished, but neither committed
-size finished within five minutes, so it is not proved.
+size finished within five minutes.
 
-The model therefore keeps decision 4. The ECO must either cancel only on the same set and way, as modelled, or cancel
-on the set for update invalidations only and let eviction invalidations meet an install as in the base revision. The
-second choice follows the requirement for updates but needs a model run that finishes at both sizes. The interface
-chapter states the meeting for any way of the set, as the requirement does, and must follow the decision.
+The second form is decision 4, and the committed model has it. It was run again on four threads, each run made by
+``rumur --threads 4``, ``cc -std=c11 -O2 -mcx16`` and the checker under ``timeout 300``, on copies of the model
+with the fields named left out. The last run is ``protocol_eco`` of ``make model``.
 
-In the testbench case, run in the ECO revision, an invalidation for way 0 in the cycle of an install into way 1 of
-the same set lets the install proceed, and one for way 1 cancels it and the fill is reissued. The verdicts must match
-the base revision in both.
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Left out
+     - States
+     - Time (s)
+     - Result
+   * - "updates"
+     - nothing
+     - 20,360,000
+     - 300
+     - Unfinished, no error so far
+   * - "updates"
+     - reissue count
+     - 19,570,000
+     - 300
+     - Unfinished, no error so far
+   * - "fills" with one update
+     - generation bit, reissue count
+     - 18,010,000
+     - 300
+     - Unfinished, no error so far, 3.5 million states queued
+   * - "eco" (``protocol_eco``)
+     - generation bit, reissue count
+     - 10,282,800
+     - 163
+     - No error, both covers hit
+
+The ECO rule is therefore proved at two updates, two fill table entries and two misses for each pipeline, with
+every state explored. It is not proved with three fill table entries, because no run with an update at that size
+finished within five minutes.
+
+The bench run ``races`` makes both meetings in each pipeline of both revisions. An update of a key cached in one way
+is offered while a held fill of another key of the set is answered into the other way, and in the ECO revision the
+install is cancelled, its return counted as dropped and the fill issued again with no new miss. In the eviction case
+another pipeline's miss evicts the cached key while the fill is answered. The install proceeds, no return is dropped,
+and the installed line is cleared in the next cycle, so its request misses once more. A copy of the ECO RTL that
+cancels on evictions as well fails this case at the four offsets that meet, each with a dropped return.
 
 4. Two transactions for one key
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +443,7 @@ in either model.
 Runs
 ----
 
-``make model`` builds three checkers with ``rumur --threads 4`` and ``cc -std=c11 -O2 -mcx16``, runs them in turn
+``make model`` builds four checkers with ``rumur --threads 4`` and ``cc -std=c11 -O2 -mcx16``, runs them in turn
 and keeps their output in ``build/model``. The figures are those that the checkers print.
 
 .. list-table::
@@ -387,24 +455,30 @@ and keeps their output in ``build/model``. The figures are those that the checke
      - Time (s)
      - Result
    * - ``protocol_updates``
-     - 12,829,446
-     - 69,575,378
-     - 205
+     - 10,457,140
+     - 56,476,480
+     - 176
      - no error
    * - ``protocol_fills``
-     - 1,329,069
-     - 6,898,706
-     - 23
+     - 712,032
+     - 3,664,986
+     - 13
+     - no error
+   * - ``protocol_eco``
+     - 10,282,800
+     - 57,389,635
+     - 163
      - no error
    * - ``bank``
      - 40,948,964
      - 151,995,355
-     - 119
+     - 111
      - no error, four covers hit
 
-At the "updates" size at most five reissues occurred between reset and the drained state, against the bound of
-eight. Both protocol runs hit their covers of an eviction that invalidates a sharer and of a reissued fill. The
-counterexamples and variants above were run on copies of the models with the one rule changed, as described with
+``protocol_updates`` checks the base ordering and ``protocol_eco`` both orderings at the same size. The three
+protocol runs hit their covers of an eviction that invalidates a sharer and of a reissued fill, which the "fills"
+size meets by definition. The whole ``make model`` took 8 minutes 17 seconds, with the checkers compiled in turn.
+The counterexamples and variants above were run on copies of the models with the one rule changed, as described with
 each.
 
 The bank model was checked for its power to find faults with four more variants, each of which failed as expected:

@@ -92,7 +92,7 @@ Checks
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
        has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
    * - Fetches
-     - In the victim choice, install sweep, eviction beside a refill, update beside a fill, every cache set, join
+     - In the victim choice, install sweeps, eviction beside a refill, update beside a fill, every cache set, join
        window and victim drop cases, each key is fetched exactly as often as the specification predicts. A cached
        key makes no fill request, and an evicted or invalidated key makes one at its next lookup in each sharer.
    * - Fill IDs after a reset
@@ -141,8 +141,8 @@ Runs
    * - races
      - ``+test=races``
      - Review findings R1, R3 and R5, the update, fill and replay races, evictions and updates beside outstanding
-       fills, the invalidation that meets an install, replay order, replay wake-up, updates in four banks, the join
-       window and victim drops, as listed below.
+       fills, the update and the eviction that meet an install, replay order, replay wake-up, updates in four
+       banks, the join window and victim drops, as listed below.
    * - capacity
      - ``+test=capacity``
      - Review findings R4, R6 and R7, an update while DMA refuses fill requests, every cache set, fill-done
@@ -261,6 +261,17 @@ Review findings and races
        sweep is made with the cached key in way 0 and in way 1. Exactly one offset of each sweep must fetch the
        installed key a second time, and it does so once. On the RTL it is the update offered 3 cycles before the
        pipeline's own response.
+   * - Eviction meeting a fill install
+     - races
+     - In each pipeline a key cached in one way of a set is the only sharer of its directory entry, and a held fill
+       of another key of the set is answered while the next pipeline misses a third key of the directory set,
+       which evicts the cached key. The miss is sent from 14 to 3 cycles before the response to pipeline 0, and
+       the responses to the other pipelines follow one cycle apart. In both revisions the eviction must not cancel
+       the install, so no return is dropped in any step. At exactly one offset of each pipeline the installed
+       line is cleared in the next cycle, and its request misses and fetches the key once more, which adds one
+       miss, one install and one replay to the counters of the first offset. The evicted key must then be
+       fetched once more and the installed key must hit. On the RTL the meeting is the miss sent 8 cycles before
+       the pipeline's own response.
    * - Replay order
      - races
      - On every port, five requests on one held fill, three requests on each of two fills, and six requests on one
@@ -329,7 +340,8 @@ Results
 -------
 
 The runs below were made by ``make -f tb/tb.mk sim`` on the RTL in this repository. Requests are those accepted by
-the design. CPU time is Verilator's figure for the run, 7.3 s for all eleven.
+the design. CPU time is Verilator's figure for the run, 7.5 s for all eleven, with two runs at a time on a
+loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -342,37 +354,37 @@ the design. CPU time is Verilator's figure for the run, 7.3 s for all eleven.
    * - workload
      - 4,445
      - 8,988
-     - 0.22
+     - 0.21
      - pass
    * - basic
      - 6,672
      - 144
-     - 0.31
+     - 0.25
      - pass
    * - races
-     - 96,748
-     - 7,276
-     - 3.83
+     - 102,689
+     - 7,612
+     - 3.66
      - pass
    * - capacity
      - 46,277
      - 8,122
-     - 1.79
+     - 1.78
      - pass
    * - reset_core
      - 10,235
      - 680
-     - 0.33
+     - 0.51
      - pass
    * - reset_fab
      - 2,141
      - 382
-     - 0.08
+     - 0.09
      - pass
    * - reset_both
      - 3,481
      - 672
-     - 0.14
+     - 0.18
      - pass
    * - reset_handshake
      - 2,537
@@ -382,17 +394,17 @@ the design. CPU time is Verilator's figure for the run, 7.3 s for all eleven.
    * - random_seed1
      - 4,535
      - 1,778
-     - 0.19
+     - 0.26
      - pass
    * - random_seed2
      - 4,575
      - 2,118
-     - 0.17
+     - 0.27
      - pass
    * - random_resets_seed3
      - 4,598
      - 1,122
-     - 0.18
+     - 0.20
      - pass
 
 The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same

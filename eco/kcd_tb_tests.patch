@@ -51,4 +51,4 @@
 +      end
    endtask
  
-   // requests that wait on one fill replay in arrival order
+   // an eviction of a key cached in one way while the other way of the set installs

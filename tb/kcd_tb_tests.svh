@@ -841,6 +841,121 @@
       end
   endtask
 
+  // an eviction of a key cached in one way while the other way of the set installs
+  task automatic case_install_eviction();
+    int evicted [4];
+    int shared [4];
+    int newcomer [4];
+    int installing [4];
+    int fetched [4][$];
+    int rise [$][8];
+    int quiet [8];
+    int step_rise [8];
+    int expected;
+    int hits;
+    int refetches;
+    int met;
+    int tag;
+    int directory_set;
+    int offset;
+    longint response_cycle;
+    counters_t start_counts;
+    counters_t end_counts;
+
+    for (int step = 0; step < 12; step++) begin
+      offset = step - 14;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        directory_set = fresh_directory_set();
+        evicted[pipe] = key_at(new_high(), directory_set);
+        shared[pipe] = key_at(new_high(), directory_set);
+        newcomer[pipe] = key_at(new_high(), directory_set);
+        installing[pipe] = key_at(new_high(), directory_set ^ 256);
+        make_present(evicted[pipe]);
+        make_present(shared[pipe]);
+        make_present(newcomer[pipe]);
+        make_present(installing[pipe]);
+      end
+
+      // each evicted key has one sharer and the other key of its directory set two
+      for (int pipe = 0; pipe < 4; pipe++)
+        tag = send(pipe, evicted[pipe]);
+      wait_idle(300);
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        tag = send((pipe + 2) % 4, shared[pipe]);
+        tag = send((pipe + 3) % 4, shared[pipe]);
+      end
+      wait_idle(300);
+
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        dma.key_hold[installing[pipe]] = 1;
+        tag = send(pipe, installing[pipe]);
+      end
+      wait_fills(4, 200);
+      wait_core(8);
+      read_counters(start_counts);
+
+      // the next pipeline's miss evicts the key while the held fill is answered
+      response_cycle = cycle + 48;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        dma.release_key(installing[pipe], response_cycle + pipe);
+        dma.key_hold.delete(installing[pipe]);
+      end
+      wait_until(response_cycle + offset - 1);
+      for (int pipe = 0; pipe < 4; pipe++)
+        tag = send((pipe + 1) % 4, newcomer[pipe]);
+      wait_idle(400);
+      read_counters(end_counts);
+      for (int index = 0; index < 8; index++)
+        step_rise[index] = end_counts[index] - start_counts[index];
+      rise.push_back(step_rise);
+      for (int pipe = 0; pipe < 4; pipe++)
+        fetched[pipe].push_back(dma.requests_from(pipe, installing[pipe]) - 1);
+
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        tag = send(pipe, evicted[pipe]);
+        tag = send(pipe, installing[pipe]);
+      end
+      wait_idle(300);
+      for (int pipe = 0; pipe < 4; pipe++)
+        if (dma.requests_from(pipe, evicted[pipe]) != 2 || dma.requests_from(pipe, installing[pipe]) != 1 + fetched[pipe][step])
+          model.error($sformatf("eviction beside an install, pipeline %0d, offset %0d: evicted key fetched %0d times and installed key %0d, expected 2 and %0d",
+                                pipe, offset, dma.requests_from(pipe, evicted[pipe]),
+                                dma.requests_from(pipe, installing[pipe]), 1 + fetched[pipe][step]));
+    end
+
+    // exactly one offset of each sweep clears the installed line, so its request misses and fetches once more
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      string text = "";
+      hits = 0;
+      refetches = 0;
+      foreach (fetched[pipe][step]) begin
+        text = {text, $sformatf(" %0d", fetched[pipe][step])};
+        if (fetched[pipe][step] != 0)
+          hits++;
+        refetches += fetched[pipe][step];
+      end
+      $display("eviction sweep beside an install pipeline %0d:%s", pipe, text);
+      if (hits != 1 || refetches != 1)
+        model.error($sformatf("eviction beside an install, pipeline %0d: %0d offsets of the sweep fetched the installed key %0d more times, expected one offset and one fetch",
+                              pipe, hits, refetches));
+    end
+
+    // An eviction never cancels an install, so no return is dropped. The cleared line adds one miss, one
+    // install and one replay to the counts of the first offset, where nothing meets.
+    quiet = rise[0];
+    foreach (rise[step]) begin
+      met = 0;
+      for (int pipe = 0; pipe < 4; pipe++)
+        met += fetched[pipe][step];
+      for (int index = 0; index < 8; index++) begin
+        expected = index == DROPPED ? 0 : quiet[index] + (index inside {MISSES, FILLS, REPLAYS} ? met : 0);
+        if (rise[step][index] != expected)
+          model.error($sformatf("eviction beside an install, offset %0d: counter %s rose by %0d, expected %0d",
+                                step - 14, counter_name(index), rise[step][index], expected));
+      end
+    end
+  endtask
+
   // requests that wait on one fill replay in arrival order
   function automatic void check_order(int port, int tags [$], string label);
     int previous = -1;
@@ -1210,6 +1325,7 @@
     case_eviction_outstanding_fill();
     case_update_outstanding_fill();
     case_install_invalidation();
+    case_install_eviction();
     case_replay_order();
     case_replay_age();
     case_fill_generation();

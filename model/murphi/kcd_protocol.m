@@ -1,4 +1,5 @@
--- the sizes are declared in kcd_protocol_updates.m or kcd_protocol_fills.m, which make places in front
+-- the sizes are declared in kcd_protocol_updates.m, kcd_protocol_fills.m or kcd_protocol_eco.m, which make places
+-- in front
 
 type
   pipe_t: scalarset(PIPES);
@@ -8,7 +9,7 @@ type
   entry_t: scalarset(2);
   txn_t: scalarset(TRANSACTIONS);
   version_t: 0..UPDATES;
-  gen_t: 0..1;
+  gen_t: 0..GENERATIONS - 1;
   count_t: 0..SLOTS;
 
   line_t: record
@@ -487,9 +488,12 @@ ruleset p: pipe_t do
 
     if pipe[p].fill[s].replay then
       pipe[p].fill[s].state := issued;
-      assert reissued < REISSUES "fills reissued without bound";
-      reissued := reissued + 1;
-      pipe[p].fill[s].gen := 1 - pipe[p].fill[s].gen;
+      -- a size with REISSUES 0 leaves the count out, and its bound follows from its updates
+      if REISSUES > 0 then
+        assert reissued < REISSUES "fills reissued without bound";
+        reissued := reissued + 1;
+      end;
+      pipe[p].fill[s].gen := (pipe[p].fill[s].gen + 1) % GENERATIONS;
       pipe[p].fill[s].replay := false;
       push_miss(p, s);
     else
@@ -638,10 +642,11 @@ ruleset p: pipe_t; s: slot_t do
 
   -- the eco rule is a choice, so a run with ECO set covers the base ordering as well, in which
   -- the meeting is the return rule followed by the invalidation rule
+  -- the model has one cache set, so an update invalidation of either way cancels, and an eviction never does
   ruleset t: txn_t do
-    rule "eco invalidation cancels install"
+    rule "eco update invalidation cancels install"
       ECO & fill_return[p][s].state = returning & invalidation[p][t].valid &
-      invalidation[p][t].way = pipe[p].fill[s].way & !pipe[p].fill[s].replay
+      !invalidation[p][t].evict & !pipe[p].fill[s].replay
     ==>
     begin
       assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
@@ -717,5 +722,9 @@ invariant "fill at dma keeps its pending bit"
 cover "eviction invalidates a sharer"
   exists t: txn_t do txn[t].kind = txn_evict & exists q: pipe_t do txn[t].ack_due[q] end end;
 
+-- a marked fill is issued again when this notice is accepted, and without updates no fill is marked
 cover "fill reissued"
-  reissued > 0;
+  UPDATES = 0 |
+  exists p: pipe_t do exists s: slot_t do
+    pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay
+  end end;

@@ -6,5 +6,6 @@ const
   UPDATES: 0;
   MISSES: 3;
   REISSUES: 8;
+  GENERATIONS: 2;
   ECO: true;
 

@@ -6,5 +6,6 @@ const
   UPDATES: 2;
   MISSES: 2;
   REISSUES: 8;
-  ECO: true;
+  GENERATIONS: 2;
+  ECO: false;
 

@@ -1,6 +1,6 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
-MODEL_CHECKERS := protocol_updates protocol_fills bank
+MODEL_CHECKERS := protocol_updates protocol_fills protocol_eco bank
 
 .SECONDARY: $(foreach checker,$(MODEL_CHECKERS),$(MODEL_DIR)/$(checker).m $(MODEL_DIR)/$(checker).c)
 
