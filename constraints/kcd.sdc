@@ -47,6 +47,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 8 [get_ports verdict*]
 
+# The partitions' timing views carry no transition limit on their pins, so the flow left a 470 um
+# request net to a far pipeline unbuffered (1.47 ns at the pin). The library's limit is stated here.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fab]

@@ -275,9 +275,17 @@ add. In the IR run each SRAM carries at least the specification's power (4 mW pe
 Clocks, scan and power
 ----------------------
 
-``clk_core`` and ``clk_fab`` enter at the middle of the south edge. The core trunk runs up the directory's west
-channel to the middle channel and branches to the clock pins at the middle of each partition's inner edge. The top
-balances the directory's branch against the pipelines' at flat timing. Partition trees are built with the clock
+``clk_core`` and ``clk_fab`` enter at the middle of the south edge. Two core trunks run along the south band and up
+the directory's west and east channels to a hub in each at the middle channel, and branch from there to the clock
+pins at the middle of each partition's inner edge. A single trunk up the west channel, as first planned, fed the
+east half over a net that the global router took under the directory, 290 um long and 150 ps late. The top's
+own registers lie in the channels and edge bands. They are clocked by small local trees, one for each stretch of
+about 55 um of channel or band, whose roots are fed from the nearer hub along the channels with a buffer every 60 um. A
+single tree over the die spread its lower levels across the partitions and was then mostly wire delay, which does
+not scale with the corner as the partitions' own trees do. Each partition's branch and each local root is delayed
+until its registers' mean latency is within 10 ps of the latest group's at the slow corner, counting a
+partition's insertion delay from its timing view, first on placement parasitics and again on global-route
+parasitics. Partition trees are built with the clock
 wires estimated on M5, and the SRAM clock pins are hung on the register tree. Clock gates are ICG cells with the
 test enable on ``scan_en``.
 

@@ -1,5 +1,7 @@
 BACKEND_THREADS ?= 4
-BACKEND_OPENROAD := openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
+TOP_THREADS ?= 8
+backend_threads = $(if $(filter kcd,$(1)),$(TOP_THREADS),$(BACKEND_THREADS))
+backend_openroad = openroad -no_init -no_splash -exit -threads $(call backend_threads,$(1))
 STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
 STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -15,35 +17,35 @@ $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(call cts_script,$(1)) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/4_cts.log $(call cts_script,$(1))
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/4_cts.log $(call cts_script,$(1))
 
 $(BUILD)/$(1)/5_1_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
 	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_1_grt.log $(FLOW)/lib/route.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=global $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_1_grt.log $(FLOW)/lib/route.tcl
 
 $(BUILD)/$(1)/5_2_droute.hash: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl,BACKEND_THREADS=$(call backend_threads,$(1)))
 
 $(BUILD)/$(1)/5_2_droute.odb: $(BUILD)/$(1)/5_2_droute.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=detail $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_2_droute.log $(FLOW)/lib/route.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=detail $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_2_droute.log $(FLOW)/lib/route.tcl
 
 $(BUILD)/$(1)/5_2_droute.spef: $(BUILD)/$(1)/5_2_droute.odb
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=extract $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_2_extract.log $(FLOW)/lib/route.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=extract $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_2_extract.log $(FLOW)/lib/route.tcl
 
 # setup and hold mended on extracted parasitics, touched nets routed again
 $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),BACKEND_THREADS=$(BACKEND_THREADS))
+	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),BACKEND_THREADS=$(call backend_threads,$(1)))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
 
 $(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb FORCE
 	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log $(FLOW)/lib/finish.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/6_final.log $(FLOW)/lib/finish.tcl
 
 # a top's gds takes in its partitions' own
 $(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def $$($(1)_GDS) FORCE
@@ -61,7 +63,7 @@ $(BUILD)/$(1)/final_views.hash: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: $(BUILD)/$(1)/final_views.hash
 	for corner in slow typical fast; do \
-	  BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$$$corner $(BACKEND_OPENROAD) -log $(BUILD)/$(1)/logs/views_final_$$$$corner.log $(FLOW)/lib/views.tcl || exit 1; \
+	  BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$$$corner $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/views_final_$$$$corner.log $(FLOW)/lib/views.tcl || exit 1; \
 	done
 
 cts-$(1): $(BUILD)/$(1)/4_cts.odb

@@ -4,7 +4,7 @@ ECO_DIR := $(BUILD)/kcd_vpipe_eco
 ECO_BASE ?= $(BUILD)/kcd_vpipe
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_THREADS ?= 2
+ECO_THREADS ?= 4
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
 .PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco
@@ -38,9 +38,9 @@ $(ECO_DIR)/6_final.hash: $(ECO_DIR)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/6_final.hash
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) ECO_LOG=$(ECO_DIR)/logs/6_final.log \
+	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) ECO_LOG=$(ECO_DIR)/logs/6_final.out \
 	  $(ECO_OPENROAD) -log $(ECO_DIR)/logs/6_final.log \
-	  $(FLOW)/kcd_vpipe/eco.tcl
+	  $(FLOW)/kcd_vpipe/eco.tcl > $(ECO_DIR)/logs/6_final.out
 
 $(ECO_DIR)/6_final_gds.hash: $(ECO_DIR)/6_final.def FORCE
 	$(call hash_inputs,$< $(FLOW)/lib/stream.py $(STREAM_LEFS) $(STREAM_GDS),)

@@ -179,3 +179,23 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,061
      - First full run of the partitions
+   * - one register tree on the final views
+     - ``kcd``
+     - global route
+     - -539.8
+     -
+     - -282.9
+     - 0
+     -
+     -
+     - Top on the partitions' final views
+   * - local register trees, two trunks
+     - ``kcd``
+     - global route and repair
+     - -77.8
+     - -460.6
+     - +5.1
+     - 0
+     -
+     - 72,992
+     - Top clock tree by regions and two trunks

@@ -3,7 +3,8 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_spacing 60
 set branch_buffer BUFx12_ASAP7_75t_L
 
-# register tree below the hub
+# top registers, one tree for each stretch of channel or band of this length
+set region_spacing 55
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20

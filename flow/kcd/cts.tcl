@@ -44,19 +44,24 @@ set middle [expr {($south_top + $north_bottom) / 2}]
 set root_net [[$block findBTerm clk_core] getNet]
 set sinks [$root_net getITerms]
 
-# trunk from the port across the south band and up the directory's west channel
+# Trunks run from the port along the south band and up both of the directory's channels to a hub
+# in each. A single hub in the west channel fed the east half over a net that the global router
+# took down the channel, under the directory and up again, 290 um long and 150 ps late.
 set band [expr {$south_y / 2}]
-set trunk [clock_buffer clktrunk_0 $trunk_buffer $west_channel $band $root_net]
 set steps [expr {int(ceil(($middle - $band) / $trunk_spacing))}]
-for {set step 1} {$step < $steps} {incr step} {
-  set trunk [clock_buffer clktrunk_$step $trunk_buffer $west_channel [expr {$band + $step * ($middle - $band) / $steps}] $trunk]
+foreach {side channel} [list west $west_channel east $east_channel] {
+  set trunk [clock_buffer clktrunk_${side}_0 $trunk_buffer $channel $band $root_net]
+  for {set step 1} {$step < $steps} {incr step} {
+    set trunk [clock_buffer clktrunk_${side}_$step $trunk_buffer $channel [expr {$band + $step * ($middle - $band) / $steps}] $trunk]
+  }
+  set hub_$side [clock_buffer clkhub_$side $trunk_buffer $channel $middle $trunk]
 }
-set hub [clock_buffer clkhub $trunk_buffer $west_channel $middle $trunk]
 
-# branches to the partitions' clock pins, the east pair behind one buffer across the directory
-set east [clock_buffer clkbranch_east $branch_buffer $east_channel $middle $hub]
+# branches to the partitions' clock pins, each pipeline pair behind one buffer
+set west [clock_buffer clkbranch_west $branch_buffer $west_channel $middle $hub_west]
+set east [clock_buffer clkbranch_east $branch_buffer $east_channel $middle $hub_east]
 set branches {}
-foreach {partition source} [list u_vpipe0 $hub u_vpipe2 $hub u_dir $hub u_vpipe1 $east u_vpipe3 $east] {
+foreach {partition source} [list u_vpipe0 $west u_vpipe2 $west u_dir $hub_west u_vpipe1 $east u_vpipe3 $east] {
   set pin [[$block findInst $partition] findITerm clk_core]
   lassign [$pin getAvgXY] found x y
   set x [expr {$partition eq "u_dir" ? $west_channel : double($x) / $dbu}]
@@ -67,27 +72,142 @@ foreach {partition source} [list u_vpipe0 $hub u_vpipe2 $hub u_dir $hub u_vpipe1
   dict set branches $partition [$block findInst clkbranch_$partition]
 }
 
-# top registers hang on a tree of their own below the hub
-set registers [clock_buffer clkroot_registers $clock_root_buffer $west_channel $middle $hub]
+# Top registers hang on local trees, one for each stretch of channel or edge band. A single tree
+# over the die spread its lower levels across the partitions, and its delay was then mostly wire,
+# which does not scale with the corner as the partitions' trees do.
+lassign [box_um u_vpipe1] - - east_right north_top
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set north_band [expr {($north_top + $die_top) / 2}]
+set east_band [expr {($east_right + $die_right) / 2}]
+set west_band [expr {$north_x / 2}]
+
+proc stretch {x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::region_spacing)))}]
+  set points {}
+  for {set i 0} {$i < $count} {incr i} {
+    set f [expr {($i + 0.5) / $count}]
+    lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+  }
+  return $points
+}
+set anchors [concat \
+  [stretch $west_channel $band $west_channel $north_band] \
+  [stretch $east_channel $band $east_channel $north_band] \
+  [stretch $west_band $middle $west_channel $middle] \
+  [stretch $east_channel $middle $east_band $middle] \
+  [stretch $west_band $north_band $east_band $north_band] \
+  [stretch $west_band $band $east_band $band] \
+  [stretch $east_band $band $east_band $north_band] \
+  [stretch $west_band $band $west_band $north_band]]
+
+# each register goes to its nearest anchor
+set members {}
 foreach pin $sinks {
   if {[[$pin getInst] getName] in {u_vpipe0 u_vpipe1 u_vpipe2 u_vpipe3 u_dir}} continue
-  $pin disconnect
-  $pin connect $registers
+  lassign [$pin getAvgXY] found x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set nearest 0
+  set best inf
+  set index 0
+  foreach anchor $anchors {
+    set distance [expr {abs([lindex $anchor 0] - $x) + abs([lindex $anchor 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  dict lappend members $nearest $pin
+}
+
+# Each region's root sits at its registers' centre and is fed from the nearer hub
+# along the channel and then along the band, with a buffer at each spacing outside the partitions.
+proc inside_partition {x y} {
+  foreach partition {u_vpipe0 u_vpipe1 u_vpipe2 u_vpipe3 u_dir} {
+    lassign [box_um $partition] left bottom right top
+    if {$x > $left - 1 && $x < $right + 1 && $y > $bottom - 1 && $y < $top + 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the regions' feeds have buffers of their own, apart from the partitions' branches
+set regions_west [clock_buffer clkregions_west $branch_buffer $west_channel $middle $hub_west]
+set regions_east [clock_buffer clkregions_east $branch_buffer $east_channel $middle $hub_east]
+set region_nets {}
+set region_of {}
+dict for {index pins} $members {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [lindex $anchors $index] anchor_x anchor_y
+  if {abs($anchor_x - $west_channel) < 1 || abs($anchor_x - $east_channel) < 1} {
+    set x $anchor_x
+  } else {
+    set y $anchor_y
+  }
+
+  if {abs($x - $west_channel) + abs($y - $middle) <= abs($x - $east_channel) + abs($y - $middle)} {
+    set source $regions_west
+    set channel $west_channel
+  } else {
+    set source $regions_east
+    set channel $east_channel
+  }
+  set feed 0
+  set from_x $channel
+  set from_y $middle
+  foreach {to_x to_y} [list $channel $y $x $y] {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(floor($length / $trunk_spacing))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set feed_x [expr {$from_x + $step * $trunk_spacing * ($to_x - $from_x) / $length}]
+      set feed_y [expr {$from_y + $step * $trunk_spacing * ($to_y - $from_y) / $length}]
+      if {[inside_partition $feed_x $feed_y]} continue
+      set source [clock_buffer clkfeed_${index}_$feed $trunk_buffer $feed_x $feed_y $source]
+      incr feed
+    }
+    set from_x $to_x
+    set from_y $to_y
+  }
+
+  set net [clock_buffer clkregion_$index $clock_root_buffer $x $y $source]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend region_nets [$net getName]
+  dict set branches region_$index [$block findInst clkregion_$index]
+  foreach pin $pins {
+    dict set region_of [[$pin getInst] getName] region_$index
+  }
+  puts [format "cts: region %2d %4d registers at %6.1f %6.1f, %d feed buffers" $index [llength $pins] $x $y $feed]
 }
 set fabric [[$block findBTerm clk_fab] getNet]
 
-# The trunk is legalized and then fixed, since the tree builder otherwise moved the registers'
-# root 72 um across the directory.
+# The trunk and the regions' roots are legalized and then fixed, since the tree builder otherwise
+# moved a root 72 um across the directory.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk(trunk_|hub$|branch_|root_registers$)} [$inst getName]]} {
+  if {[regexp {^clk(trunk_|hub_|branch_|regions_|feed_|region_)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
 
 estimate_parasitics -placement
 repair_clock_inverters
-clock_tree_synthesis -clk_nets [list [$registers getName] [$fabric getName]] \
+clock_tree_synthesis -clk_nets [concat $region_nets [list [$fabric getName]]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -116,16 +236,18 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# latency of each group at the slow corner: top registers, and each partition's pin plus its insertion
+# latency of each group at the slow corner: each region's registers, and each partition's pin plus its insertion
 proc group_latencies {} {
   set latencies {}
-  set registers {}
+  set arrivals {}
   foreach pin [all_registers -clock_pins -clock clk_core] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    lappend registers [get_property $pin arrival_max_rise]
+    dict lappend arrivals [dict get $::region_of [$inst getName]] [get_property $pin arrival_max_rise]
   }
-  dict set latencies registers [mean $registers]
+  dict for {region values} $arrivals {
+    dict set latencies $region [mean $values]
+  }
   foreach partition {u_vpipe0 u_vpipe1 u_vpipe2 u_vpipe3 u_dir} {
     set pin [get_pins $partition/clk_core]
     set master [[[ord::get_db_block] findInst $partition] getMaster]
@@ -135,33 +257,71 @@ proc group_latencies {} {
 }
 
 # Groups earlier than the latest by more than the window get one delay buffer a pass ahead of
-# their branch, the registers ahead of their tree's root. The target stays at the first latest
-# latency, or the groups overtake one another and climb together.
-dict set branches registers [$block findInst clkroot_registers]
-set latencies [group_latencies]
-dict for {group latency} $latencies {
-  puts [format "cts: %-9s %6.1f ps before balancing" $group $latency]
-}
-set target [tcl::mathfunc::max {*}[dict values $latencies]]
-set added 0
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-  set early 0
-  dict for {group latency} $latencies {
-    if {$latency >= $target - $clock_balance_window} continue
-    set buffer [dict get $branches $group]
-    set pin [get_pins [$buffer getName]/A]
-    lassign [$buffer getLocation] x y
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkdelay_$added -net_name clkdelay_net_$added
-    incr added
-    incr early
-  }
-  if {!$early} break
-  estimate_parasitics -placement
+# their branch or their region's root. The target stays at the first latest latency, or the
+# groups overtake one another and climb together.
+proc balance {parasitics} {
+  global branches clock_balance_passes clock_balance_window clock_delay_buffer dbu added
   set latencies [group_latencies]
+  dict for {group latency} $latencies {
+    puts [format "cts: %-10s %6.1f ps before balancing on %s parasitics" $group $latency $parasitics]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    set early {}
+    dict for {group latency} $latencies {
+      if {$latency < $target - $clock_balance_window} {
+        lappend early $group
+      }
+    }
+    if {![llength $early]} break
+    if {$parasitics eq "global"} {
+      global_route -start_incremental
+    }
+    foreach group $early {
+      set buffer [dict get $branches $group]
+      set pin [get_pins [$buffer getName]/A]
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkdelay_$added -net_name clkdelay_net_$added
+      incr added
+    }
+    if {$parasitics eq "global"} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+    set latencies [group_latencies]
+  }
+  dict for {group latency} $latencies {
+    puts [format "cts: %-10s %6.1f ps on %s parasitics" $group $latency $parasitics]
+  }
 }
-dict for {group latency} [group_latencies] {
-  puts [format "cts: %-9s %6.1f ps" $group $latency]
+
+set added 0
+balance placement
+
+# The channels' detours show only once the clock nets are routed, so the groups are balanced again
+# on global-route parasitics, with the routing stage's obstructions and adjustments.
+set m5 [[ord::get_db_tech] findLayer M5]
+set obstructions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
+  set inset [expr {int($partition_m5_inset * $dbu)}]
+  set box [$inst getBBox]
+  lappend obstructions [odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+}
+set_global_routing_layer_adjustment M2-M5 $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_iterations_global
+estimate_parasitics -global_routing
+balance global
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 puts "cts: $added delay buffers"
 report_stage 4_1_tree

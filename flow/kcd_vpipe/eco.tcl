@@ -434,29 +434,42 @@ global_route -end_incremental
 write_db $build_dir/eco_groute.odb
 
 # The router can stop with DRT-1231 on a pin of an untouched net that it ripped up, which had
-# access in the base. Those nets lose their wires too, and the route starts again.
+# access in the base. Those nets lose their wires too, and the route starts again. The console
+# copy of the log is read, since the log file is written only in blocks. Where no pin can be read,
+# every signal net loses its wires and is routed again on its guides.
 set log_file $::env(ECO_LOG)
 for {set attempt 1} {1} {incr attempt} {
   set log_start [file size $log_file]
   if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} break
   set in [open $log_file]
   seek $in $log_start
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "[read $in]\n$message"]
   close $in
   set nets {}
   foreach {match pin} $pins {
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend nets [[$iterm getNet] getName]
     }
   }
-  if {$attempt == 3 || ![llength $nets]} {
+  if {$attempt == 3} {
     error "eco: detailed route failed: $message"
   }
-  puts "eco: route attempt $attempt stopped on [llength $nets] pins without access, their nets are routed again"
+  if {![llength $nets]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "eco: route attempt $attempt stopped on pins without access, [llength $nets] nets are routed again"
   global_route -start_incremental
   destroy_wires $nets
   global_route -end_incremental
