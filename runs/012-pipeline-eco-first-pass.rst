@@ -114,17 +114,40 @@ starts the route again with that net's wires destroyed. Its outcome was not reac
      - 22.8, 3.9 (new nets without parasitics)
    * - cells added or moved
      -
-     - not reached
+     - 30 of 200 (second pass)
    * - detailed-route violations
      - 0
-     - not reached
+     - 391 (second pass)
+   * - slow WNS, fast hold on extracted parasitics (ps)
+     - 21.5, 4.1 (sign-off)
+     - 28.6, 4.7 (flow's report, second pass)
 
+
+Second pass
+-----------
+
+The script now reads the router's console copy of the log, since the log file is written in blocks and held no
+pin name when the first pass read it, and it routes every signal net again on its guides where no pin can be
+read. ``make eco-kcd_vpipe`` on four threads (commit ede01d3) stopped once on the same scan pin, routed that net
+again and finished:
+
+.. code-block:: text
+
+   eco: route attempt 1 stopped on pins without access, 1 nets are routed again
+   [INFO DRT-0199]   Number of violations = 391.      (iterations 2 to 40)
+   eco: added 30 removed 24 resized 0 moved 0, added or moved 30 of 200
+   6_final: ... slow wns 28.6 tns 0.0 hold 9.2, fast wns 175.5 tns 0.0 hold 4.7
+
+The 391 markers stayed from the second iteration to the fortieth. All but a few are metal spacing on M1 (141) and
+M2 (247) between a clock net (316 of them name one, mostly the replay queue's gated entry clocks) and a supply
+rail, in nets that the ECO did not touch. The base routed the same nets with none, so the router's second session
+on the routed database treats those clock wires differently from the first. The cause was not found in this pass,
+and the ECO database is not clean.
 
 What was not run or not checked
 -------------------------------
 
-- The routed, filled and extracted ECO database, its slack and the cell count against the limit of 200 were not
-  reached in this pass.
+- The ECO database has 391 detailed-route markers (second pass), so no sign-off run of its layout was made.
 - The ECO configuration's design file (``designs/kcd_vpipe_eco.json``) is not generated yet, so no sign-off run of
   the ECO level beyond lock, design and bench was made, and ``make signoff`` does not run the ECO level.
 - The interface specification still gives the ECO's cancellation for every invalidation, where the ECO cancels on
