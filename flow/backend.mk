@@ -53,7 +53,7 @@ $(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def $$($(1)_GDS) FORCE
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.hash
 	klayout -zz -r $(FLOW)/lib/stream.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS) $$(abspath $$(filter %.lef,$$($(1)_VIEWS)))" \
 	  -rd gds_files="$$(STREAM_GDS)" -rd partition_gds="$$($(1)_GDS)" -rd gds_file=$$@ > $(BUILD)/$(1)/logs/6_final_gds.log
 	cat $(BUILD)/$(1)/logs/6_final_gds.log
 

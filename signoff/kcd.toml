@@ -1,4 +1,4 @@
-include = "signoff/kcd.limits.toml"
+include = ["signoff/kcd.limits.toml", "signoff/kcd.power.toml"]
 design = "designs/kcd.json"
 patience = 4
 
@@ -57,3 +57,55 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
+
+[[allow]]
+what = "latch"
+names = ["u_*_lockup*"]
+reason = "lockup latches in front of each partition on the four core scan chains, opened on the low phase so that a chain crosses the partitions' clock skew"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_rsp_data[16]", "fill_rsp_data[17]", "fill_rsp_data[18]", "fill_rsp_data[19]", "fill_rsp_data[20]", "fill_rsp_data[21]", "fill_rsp_data[22]", "fill_rsp_data[23]", "fill_rsp_data[24]", "fill_rsp_data[25]", "fill_rsp_data[26]", "fill_rsp_data[27]", "fill_rsp_data[28]", "fill_rsp_data[29]", "fill_rsp_data[30]", "fill_rsp_data[31]"]
+reason = "bits 31:16 of the fill response are reserved and ignored (interface specification, fill response port)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only bit 1 of HTRANS tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and a BUSY needs no response of its own"
+
+# clock-domain crossings between clk_core and clk_fab, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset, synchronized in the core domain by its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fabric_reset_sync.stage1"]
+reason = "asynchronous fabric reset, synchronized in the fabric domain by its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_counter_bridge.acknowledge", "u_counter_bridge.core_ready", "u_counter_bridge.core_running"]
+reason = "counter request and acknowledge handshake and the core domain's status, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_number", "u_ahb_slave.request_counter", "u_ahb_slave.request_clear", "u_ahb_slave.request_write"]
+reason = "request word held by the fabric domain from the request until the acknowledge, sampled by the core domain after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_bridge.read_data"]
+reason = "read word held by the core domain from the acknowledge until the next request, sampled by the fabric domain after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_dir.ans_data[7]", "u_dir.ans_data[8]", "u_dir.ans_data[9]"]
+reason = "the directory ties the top three status bits of its answers low (an answer's status is 0 or 1), so its timing view has no arc for them"
+
+[[retimed]]
+registers = ["u_fill_return.u_answer_queue.read_ptr"]
+reason = "synthesis recodes the answer queue's read pointer as a state machine, into flops without names"
