@@ -72,7 +72,8 @@ the verification chapter.
      - serious
      - The verdicts are registered again in the east channel of the top, for a hit latency of 6 cycles.
      - top-level setup in func mode at the slow corner; flat timing script; bench figure ``hit_latency_cycles``
-     - hit latency 6 cycles on RTL and the final partition netlists; top-level timing in the top's first full run
+     - hit latency 6 cycles on RTL and the final partition netlists; verdict output setup +3.4 ps at SS at sign-off
+       (first full run of the top)
    * - R9
      - The planned outlines exceed the 53% starting utilization.
      - serious
@@ -120,7 +121,8 @@ the verification chapter.
      - Ready is registered again in the top beside the west pins, with the skid and thresholds enlarged for the
        extra cycle.
      - top-level setup on ``req*`` at the slow corner; bench run ``capacity``
-     - bench passes at commit f1b353d; top-level setup in the top's first full run
+     - bench passes at commit f1b353d; top-level setup misses by 9.7 ps at sign-off on 3 request endpoints of the
+       east pipelines (first full run of the top), listed as pending
    * - S6
      - A "no context" answer is not stored, so a replayed request passes on an invalidated key.
      - serious

@@ -199,3 +199,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      -
      - 72,992
      - Top clock tree by regions and two trunks
+   * - first full run of the top, commit ede01d3
+     - ``kcd``
+     - sign-off
+     - -9.7 (sign-off)
+     - -13.6
+     - +6.4 (sign-off)
+     - 0
+     - 657 (sign-off drc)
+     - 72,803
+     - First full run of the top

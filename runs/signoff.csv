@@ -1,4 +1,21 @@
 name,figure,value
+kcd,bench_hit_latency_cycles,6
+kcd,bench_lookups_per_cycle,4
+kcd,bench_window_end_ns,4244.2
+kcd,bench_window_start_ns,1966.8
+kcd,cell_area_um2,2768.32
+kcd,core_area_um2,82390.8
+kcd,die_area_um2,83672.9
+kcd,excepted_endpoints,1192
+kcd,exceptions,10
+kcd,hold_slack_ns,0.006361
+kcd,max_delays_ns,13.111
+kcd,period_ns,1.111
+kcd,power_mw,149.071
+kcd,setup_slack_ns,-0.009732
+kcd,synth_cells,10974
+kcd,timed_endpoints,15470
+kcd,wire_length_um,612349
 kcd_dir,bench_hit_latency_cycles,6
 kcd_dir,bench_lookups_per_cycle,4
 kcd_dir,bench_window_end_ns,4244.2
