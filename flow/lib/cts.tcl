@@ -238,6 +238,120 @@ if {[info exists clock_leaf_span]} {
   split_wide_leaves $clock_leaf_span
 }
 
+# A leaf buffer on the far side of an sram from some of its registers reached them only around the
+# sram's end, 40 um each way on M2 and M3, and their clock edges reached 150 ps at SS on global-route
+# parasitics. Registers across a macro from their leaf buffer get a buffer of their own on their
+# side, on the same input, or the buffer moves to them when they are all of its sinks. A register
+# that either way around the corner reaches without crossing the macro stays. Only leaf nets are
+# split: on a gate's own output, the added buffers slowed its edge to 300 ps.
+proc segment_crosses {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  set t0 0.0
+  set t1 1.0
+  foreach {p q} [list [expr {$x0 - $x1}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
+                      [expr {$y0 - $y1}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {double($q) / $p}]
+    if {$p < 0} {
+      set t0 [expr {max($t0, $t)}]
+    } else {
+      set t1 [expr {min($t1, $t)}]
+    }
+    if {$t0 > $t1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# both ways around the corner between two points cross the box
+proc l_route_blocked {x0 y0 x1 y1 box} {
+  return [expr {([segment_crosses $x0 $y0 $x1 $y0 $box] || [segment_crosses $x1 $y0 $x1 $y1 $box])
+             && ([segment_crosses $x0 $y0 $x0 $y1 $box] || [segment_crosses $x0 $y1 $x1 $y1 $box])}]
+}
+
+proc split_leaves_across_macros {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set halo [expr {int($macro_halo * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict set macros [$inst getName] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set split 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set feed [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL" || [string match ICG* [[[$feed getInst] getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    lassign [[$inst getFirstOutput] getAvgXY] found driver_x driver_y
+    set sinks 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr sinks
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    set across {}
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      dict for {macro box} $macros {
+        if {[l_route_blocked $driver_x $driver_y $x $y $box]} {
+          lassign $box left bottom right top
+          set side [expr {$x < $left ? "west" : $x > $right ? "east" : $y < $bottom ? "south" : "north"}]
+          dict lappend across "$macro $side" [list $iterm $x $y]
+          break
+        }
+      }
+    }
+    dict for {key entries} $across {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / double([llength $entries])}]
+      if {[llength $entries] == $sinks} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        puts [format "cts: %s moved to its %d sinks %s of %s" [$inst getName] $sinks [lindex $key 1] [lindex $key 0]]
+        incr moved
+        continue
+      }
+      set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_across_$split]
+      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+      set out [odb::dbNet_create $block [$net getName]_across_$split]
+      $out setSigType CLOCK
+      [$buffer findITerm Y] connect $out
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %s, %d of %d sinks %s of %s to %s" [$net getName] [llength $entries] $sinks \
+        [lindex $key 1] [lindex $key 0] [$buffer getName]]
+      incr split
+    }
+  }
+  puts "cts: $split leaf buffers added and $moved moved across macros"
+  if {$split || $moved} {
+    estimate_parasitics -placement
+  }
+}
+if {[info exists clock_leaf_span]} {
+  split_leaves_across_macros
+}
+
 proc latencies_by_gate {} {
   set latencies {}
   foreach pin [all_registers -clock_pins] {
