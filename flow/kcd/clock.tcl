@@ -27,6 +27,11 @@ set clock_hold_margin 10
 set route_adjustment 0.25
 set route_layer_adjustments {M6 0.1 M7 0.1}
 set route_iterations_global 50
+
+# Without a layer range of their own, the repeated buses took M2 to M5 in the channels, 120 to
+# 150 ps a stage at SS, and the requests read -428 ps at global route. Resistance-aware layer
+# assignment of the most critical tenth of the nets put them on M6 and M7 (-12 ps).
+set route_global_options {-resistance_aware -critical_nets_percentage 10}
 set route_setup_margin 5
 set route_hold_margin 5
 set route_iterations 40

@@ -58,9 +58,24 @@ foreach {side channel} [list west $west_channel east $east_channel] {
   set hub_$side [clock_buffer clkhub_$side $trunk_buffer $channel $middle $trunk]
 }
 
-# branches to the partitions' clock pins, each pipeline pair behind one buffer
+# Branches to the partitions' clock pins, each pipeline pair behind one buffer, with a buffer at
+# each trunk spacing along the middle channel. A single net of 71 um from the channel to the pair
+# came 43 to 65 ps later on global-route parasitics than on placement, against 3 ps for the
+# directory's short branch.
+proc branch_chain {name source from_x to_x y} {
+  set steps [expr {int(floor(abs($to_x - $from_x) / $::trunk_spacing))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / ($steps + 1.0)}]
+    set source [clock_buffer ${name}_$step $::trunk_buffer $x $y $source]
+  }
+  return $source
+}
 set west [clock_buffer clkbranch_west $branch_buffer $west_channel $middle $hub_west]
 set east [clock_buffer clkbranch_east $branch_buffer $east_channel $middle $hub_east]
+lassign [[[$block findInst u_vpipe0] findITerm clk_core] getAvgXY] found west_pin_x
+lassign [[[$block findInst u_vpipe1] findITerm clk_core] getAvgXY] found east_pin_x
+set west [branch_chain clkbranch_west $west $west_channel [expr {double($west_pin_x) / $dbu}] $middle]
+set east [branch_chain clkbranch_east $east $east_channel [expr {double($east_pin_x) / $dbu}] $middle]
 foreach {partition source} [list u_vpipe0 $west u_vpipe2 $west u_dir $hub_west u_vpipe1 $east u_vpipe3 $east] {
   set pin [[$block findInst $partition] findITerm clk_core]
   lassign [$pin getAvgXY] found x y
@@ -232,7 +247,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # the tree's and the delay buffers are legalized first, or pin access finds some of them off the sites
 detailed_placement
 pin_access
-global_route -congestion_iterations $route_iterations_global
+global_route -congestion_iterations $route_iterations_global {*}$route_global_options
 estimate_parasitics -global_routing
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer global \
   {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}

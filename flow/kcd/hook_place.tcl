@@ -209,5 +209,38 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+
+# Each lockup latch stands beside the scan input that it drives. From the placer's spot, its path
+# to the pin, which has half a cycle, missed by 100 ps, and hold repair at its input then stopped
+# short (RSZ-0064), since every delay there was borrowed from that path.
+set latches 0
+foreach inst [$block getInsts] {
+  if {![string match {u_*_lockup*.u_latch} [$inst getName]] || [string match u_core_* [$inst getName]]} continue
+  set pin ""
+  foreach iterm [[absorb_buffers [[$inst findITerm Q] getNet]] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    error "hook: [$inst getName] drives no partition pin"
+  }
+  lassign [$pin getAvgXY] found x y
+  set box [[$pin getInst] getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set outside [expr {int(2.0 * $dbu)}]
+  switch $side {
+    0 { set x [expr {[$box xMin] - $outside}] }
+    1 { set x [expr {[$box xMax] + $outside}] }
+    2 { set y [expr {[$box yMin] - $outside}] }
+    3 { set y [expr {[$box yMax] + $outside}] }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr latches
+}
+puts "hook: $latches lockup latches beside their partitions' scan inputs"
+
 suppress_message ODB 383
 estimate_parasitics -placement
