@@ -624,6 +624,66 @@ of lower entries, because requests are admitted only while 6 of the 11 entries a
 alone is picked whatever the pointer holds. The mutant survives, and the stream stays in the capacity run as the
 only sustained check of fill issue against the request age.
 
+The ten survivors of the last draws at the three levels were each switched on alone in a copy of the RTL outside the
+repository, the ECO revision's on the patched RTL and bench. The eleven runs were repeated, each output
+(``scan_out`` included) was recorded at each rising edge of its clock, and the records were compared with those of
+the RTL. The table gives the first output that changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Survivor
+     - Outputs in the eleven runs
+   * - ``kcd_dir``
+     - Due bit of transaction 7 cleared by any acknowledgment of pipeline 0
+     - Unchanged, although the capacity run clears the bit early 18 times
+   * - ``kcd_dir``
+     - Invalidation index of pipeline 0 loaded in every cycle
+     - Unchanged
+   * - ``kcd_dir``
+     - Write-back of bank 3 issued twice
+     - Order of fill requests in the races and capacity runs
+   * - ``kcd``
+     - Bit 2 of pipeline 1's fill-issue pointer stuck at 0
+     - Order of fill requests in seven runs
+   * - ``kcd``
+     - ``pipe_inv_valid`` of the invalidation spine without reset
+     - Unchanged, although it takes a high ``inv_valid`` in the first cycle of three core resets of the
+       reset_core run and one of the random_resets_seed3 run
+   * - ``kcd``
+     - Clock of ``u_core_lockup1`` inverted
+     - Unchanged
+   * - ``kcd``
+     - Notice pointer of bank 1 moved by refused notices
+     - Order of fill requests in seven runs
+   * - ``kcd_vpipe``, ECO revision
+     - Bit 7 of pipeline 0's notice mask stuck at 1
+     - ``req2_ready`` low for four more cycles in the capacity run
+   * - ``kcd_vpipe``, ECO revision
+     - Wrap of pipeline 0's notice pointer inverted
+     - Order of fill requests in the workload and capacity runs
+   * - ``kcd_vpipe``, ECO revision
+     - Victim bit of entry 9 kept when a marked fill is issued again
+     - Unchanged
+
+Where the order of fill requests or a ready changes, the later verdicts move by a few cycles and the runs still
+pass, because the specification leaves the order of fill requests and the latency of a miss free. Of the five that
+change no output, the early due bit is the least obvious. Pipeline 0 acknowledges each invalidation two cycles after
+it arrives, whatever it holds, so the due bit only adds a fixed delay, and whatever the early end of the transaction
+lets through reaches the pipeline after the invalidation. The spine's register is cleared in the second cycle of the
+reset, while the pipelines and the counters are still in reset. ``u_core_lockup1`` passes the constant 0 of
+``u_vpipe3``'s scan output, because the partitions' RTL has no scan chains, so no shift at the ports can reach the
+latch before the layout stitches the chains. For the victim bit, a directed case outside the repository issued a
+marked fill again with its victim from each fill table entry of pipeline 0, with the victim cached again in the
+other way of its set while the fill was held. The mutant acted in entry 9 and no output changed.
+
+With Verilator's assertions on, as in ``make sim``, two of these mutants stop the simulation. The early due bit
+fires ``acknowledgment_expected`` in the capacity run, and the write-back issued twice fires
+``retire_hits_updating_entry`` in the workload, basic, races and capacity runs. The mutant check simulates the RTL
+as Yosys reads it, without assertions, so only the ports count there. None of the ten can be caught at the ports
+without a check on an order or a latency that the specification leaves free, and they remain survivors.
+
 Not checked
 -----------
 
