@@ -247,7 +247,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # the tree's and the delay buffers are legalized first, or pin access finds some of them off the sites
 detailed_placement
 pin_access
-global_route -congestion_iterations $route_iterations_global {*}$route_global_options
+global_route -congestion_iterations $route_iterations_global
 estimate_parasitics -global_routing
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer global \
   {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}
