@@ -289,3 +289,23 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      -
      - 71,968
      - Top at the outline with the middle-channel topology
+   * - pipeline with leaf buffers across the srams, commit b417ef5
+     - ``kcd_vpipe``
+     - sign-off (SIGNOFF PASS)
+     - +18.9 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 7,791
+     - Pipeline clock leaves across the srams
+   * - ECO revision on the routed pipeline of commit b417ef5
+     - ``kcd_vpipe_eco``
+     - sign-off (SIGNOFF PASS)
+     - +19.7 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     -
+     - 0
+     - 7,791
+     - Pipeline clock leaves across the srams
