@@ -57,7 +57,8 @@ IR-drop reports and the pin order. None of these files is committed. The base an
 outline, pins and power grid. ``make handoff-<revision>-<level>`` builds one set under ``build/handoff/`` from the
 level's final database and its sign-off run, and fails when that run is missing.
 
-The sets of both partitions are built in both revisions from their sign-off runs of commit 16823e3. The ECO set of
-the directory is the base's, since the ECO leaves the directory untouched. The set of ``kcd``, the block that the
+The pipeline's sets of both revisions are built from their sign-off runs of commit b417ef5, both SIGNOFF PASS. The
+directory's set comes from its sign-off run of commit 16823e3, whose layout make rebuilt byte for byte at commit
+b417ef5. The ECO set of the directory is the base's, since the ECO leaves the directory untouched. The set of ``kcd``, the block that the
 NIC's top level receives, is not built, because the top has no sign-off run of its layout at the outline, so the
 insertion delays, port budgets at the pins, feed points and IR share of the delivered block are not given here.

@@ -8,21 +8,21 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ![Routed top of the first full run, at the earlier outline of 368.93 x 226.80 um](runs/img/kcd.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from the build of
-commits 16823e3 and 8acce16 on one machine, in which make rebuilt every stage whose inputs had changed
-(run records "Pipeline clock tree" and "Top at the outline with the middle-channel topology").
+The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
+build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
+record "Pipeline clock leaves across the srams"). The top was in its routing stage when this README was written
+(run record "Top with resistance-aware global route").
 
-- `kcd_dir` gives SIGNOFF PASS in both modes at every corner (setup +10.8 ps at SS, hold +0.1 ps at FF).
-- `kcd_vpipe` gives SIGNOFF FAIL, on six pins 2.7 ps over the 0.32 ns slew limit at FF, and is open on the clock
-  slew at 15 register clock pins of the replay entries (93.9 ps at TT against 60 ps). Both are listed in
-  `signoff/pending`. Setup is +25.7 ps and hold +3.5 ps.
-- The ECO revision of the pipeline (`kcd_vpipe_eco`) is made on that routed base with 31 of the 200 cells allowed
-  and no detailed-route marker. Its sign-off run ends SIGNOFF OPEN on the base's two misses, with the layout proved
-  equivalent to the patched RTL (setup +9.4 ps, hold +3.3 ps).
-- The top `kcd` and its ECO configuration (`signoff run signoff/kcd.toml -D revision=_eco`) are described under
-  "The top" below.
+- `kcd_vpipe` gives SIGNOFF PASS in both modes at every corner (setup +18.9 ps at SS, hold +5.1 ps at FF, clock slew
+  28.9 ps at TT).
+- `kcd_dir` gives SIGNOFF PASS (setup +10.8 ps, hold +0.1 ps). Its run is of commit 16823e3, and make rebuilt its
+  layout at commit b417ef5 byte for byte.
+- The ECO revision of the pipeline (`kcd_vpipe_eco`), made on that routed base with 31 of the 200 cells allowed and
+  no detailed-route marker, gives SIGNOFF PASS, proved equivalent to the patched RTL (setup +19.7 ps, hold +4.5 ps).
+- The top `kcd` and its ECO configuration (`signoff run signoff/kcd.toml -D revision=_eco`) have no sign-off run of
+  this build. See "The top" below.
 - The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like);
-  that of the top is not, since the top has no sign-off run.
+  that of the top is not.
 
 The RTL is frozen at commit 66281e3. After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The top's lockup latches and chain order came in for sign-off's equivalence check.
@@ -33,54 +33,58 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final partition netlists of both revisions under this build's synthesized top (`make sim-netlist SIM_NETLIST_kcd=build/kcd/1_synth.v`) | sign-off and `make sim-netlist`, commit 16823e3 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 28,635 (four copies), directory 29,741 / 29,630 / 34,814, top 11,309 / 14,732 / see "The top"; synthesized 127,674 and placed 130,534 in all | sign-off and cell-mix script, commit 16823e3 |
+| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / see "The top"; synthesized 127,674 and placed 130,534 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
-| Setup at SS, hold at FF, partitions | met | pipeline +25.7 / +3.5 ps, directory +10.8 / +0.1 ps | sign-off, commit 16823e3 |
-| Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 56.8 ps at SS, 39.9 ps at FF; directory 36.4 ps and 22.7 ps | clock-tree script, commit 16823e3 |
-| SLVT share of cells | at most 32% | 10.5% pipeline, 15.1% directory | cell-mix script, commit 16823e3 |
-| Static IR drop | 1% per partition | 0.28% pipeline, 0.53% directory, fed at their M5 supply pins | sign-off, commit 16823e3 |
-| DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, commit 16823e3 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979) | project scripts on the final netlists, commit 16823e3 |
-| RTL line and branch coverage | at least 90% | pass at every partition's run | sign-off coverage, commit 16823e3 |
+| Setup at SS, hold at FF, partitions | met | pipeline +18.9 / +5.1 ps (commit b417ef5), directory +10.8 / +0.1 ps (commit 16823e3) | sign-off |
+| Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 60.1 ps at SS (fails by 0.1 ps), 43.5 ps at FF (commit b417ef5); directory 36.4 ps and 22.7 ps (commit 16823e3) | clock-tree script |
+| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory | cell-mix script |
+| Static IR drop | 1% per partition | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, pipeline commit b417ef5, directory 16823e3 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3 |
+| RTL line and branch coverage | at least 90% | pass at every partition's run (pipeline 375 of 375 lines, 153 of 153 branches) | sign-off coverage, pipeline commit b417ef5, directory 16823e3 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, bench of commit a7d073b |
-| Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline, 29 of 30 and 18 of 20 directory | sign-off mutants, bench of commit a7d073b |
+| Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline (commit b417ef5), 29 of 30 and 18 of 20 directory | sign-off mutants, bench of commit a7d073b |
 
-The routed cells of a pipeline are 19,931 of logic and registers, 4,485 hold buffers, 1,230 timing and port
-buffers, 1,017 clock buffers and gates, and 1,972 taps and end caps; those of the directory 27,163, 1,905, 3,184,
-519 and 2,043. The synthesized count is about 8% over the estimate, mainly because the directory needs about
+In the pipeline of commit 16823e3 (28,635 routed cells) the routed cells were 19,931 of logic and registers, 4,485
+hold buffers, 1,230 timing and port buffers, 1,017 clock buffers and gates, and 1,972 taps and end caps; those of
+the directory 27,163, 1,905, 3,184, 519 and 2,043. The pipeline of commit b417ef5 has 26,751 routed cells, not
+broken down by kind. The synthesized count is about 8% over the estimate, mainly because the directory needs about
 29,000 cells (design specification, partitions) where 20,000 were planned.
 
 ### The top
 
 The top is built at 363.312 x 226.800 um (82,399 um2) with the buses along the middle channel, the RTL's chain
-order and lockup latches, and the grid with split M6 cuts. Three runs reached global route without overflow, and
-none reached detailed routing (run record "Top at the outline with the middle-channel topology"). The first two
-stopped in the repair after global route, where it met the dont_touch repeaters (RSZ-3006) and then their
-dont_touch nets (ODB-0372). The third, with only the nets between repeaters held, passed it (setup -240.8 ps at SS,
-hold -27.2 ps at FF) and was in detailed routing when this README was written. Before repair the requests to the east pipelines are about 430 ps short at global route,
-mostly wire delay between the repeaters, since the flow gives these buses no layer range of their own. The clock
-groups balance within 25.2 ps at SS and 28.8 ps at FF on placement parasitics but read up to 129 ps later on
-global-route parasitics, for a cause not traced, and the balancing then raises the insertion to about 650 ps.
-The top has no sign-off run of this layout, so the top's figures of the earlier README (first full run of the top)
-are superseded and no top figure is claimed. The bench on the final partition netlists under this build's
-synthesized top passes workload, basic and races in both revisions (4.000 lookups a cycle, hit latency 6), but
-the top's own final netlist does not exist yet.
+order and lockup latches, and the grid with split M6 cuts. The third run of the previous build left the requests
+to the east pipelines about 430 ps short at global route, on wire delay between the repeaters. A resistance-aware
+global route of that run's tree, which puts the most critical tenth of the nets on the upper layers, took this to
+-11.9 ps with no overflow, and the routing stage now routes so (run record "Top with resistance-aware global
+route"). The pipelines' clock branches now have a buffer every 24 um and stay within 1 ps of each other on
+global-route parasitics. One region of seven registers at the east edge still comes 140 ps late there, and the
+balancing raised every clock group to it (702 to 725 ps at SS, 23.0 ps apart; 40.4 ps apart at FF). The lockup
+latches stand at the scan inputs that they drive.
+
+The run of this build, on the signed-off partition views, placed with setup and hold met and built its tree, and
+its global route was still removing overflow in its extra iterations when this README was written. The top has no
+sign-off run of this layout, so no top figure is claimed. The bench on the final partition netlists under this
+build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit latency 6); the
+top's own final netlist does not exist yet.
 
 ## Open items
 
-- `kcd_vpipe`: the six slew pins at FF and the clock slew of the replay entries' leaf nets (`signoff/pending`).
-  The clock spread of 56.8 ps meets the partition's 60 ps but not the 35 ps planned for four copies.
 - `kcd`: the layout at the outline, its sign-off run, flat timing, the clock-tree check across the levels, the IR
-  map of this grid and the layout picture. The stale rows of the first full run of the top stay in
-  `signoff/pending` until a run judges them.
+  map of its grid and its layout picture. The rows of the first full run of the top stay in `signoff/pending` until
+  a run judges them. The clock groups' jump at the east edge region is not traced.
+- `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
+  behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
+  planned for four copies is not met, so the check across the levels cannot pass with this tree.
 - The ECO revision at the top (`kcd_eco`) and the top's hand-off set: not run.
 - Requirement 7 names any invalidation on the set, but the ECO cancels an install only for update invalidations,
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
   beyond.
-- Surviving mutants: 3 of 30 and 1 of 20 at the top, 2 and 1 in the pipeline, 1 and 2 in the directory. The
-  verification chapter argues each. A fresh miss stream now checks the fill-issue pointer of the top's draw
-  against the request age, and that mutant still survives.
+- Surviving mutants: 3 of 30 and 1 of 20 at the top, 2 and 1 in the pipeline (the same three in the ECO revision's
+  draw), 1 and 2 in the directory. The verification chapter shows for each that no output changes, or only an order or a
+  latency that the specification leaves free, so no test at the ports catches it.
 
 ## Building and testing
 
