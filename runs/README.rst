@@ -309,3 +309,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,791
      - Pipeline clock leaves across the srams
+   * - top on resistance-aware global route, commits 44ffa7a and 804386e
+     - ``kcd``
+     - global route and repair (then in detailed route)
+     - -483.2
+     - -4,341
+     - +2.8
+     - 0
+     -
+     - 71,748
+     - Top with resistance-aware global route
