@@ -171,6 +171,23 @@ proc move_stray_registers {window} {
 }
 move_stray_registers $clock_stray_window
 
+# a buffer of the same size on the same input, driving the given sinks from a net of its own
+proc sibling_buffer {inst net suffix sinks x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  set out [odb::dbNet_create $block [$net getName]$suffix]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # The global router takes leaf clock nets as signals. In the pipeline's dense replay and fill
 # entries, leaf nets 35 to 50 um across ran twice their length on M2 and M3 and reached 110 ps
 # edges. Where a level sets a span, each wider leaf net is split: a second buffer of the same size,
@@ -215,18 +232,8 @@ proc split_wide_leaves {span} {
       incr sum_x [lindex $entry 2]
       incr sum_y [lindex $entry 3]
     }
-    set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    set out [odb::dbNet_create $block [$net getName]_split]
-    $out setSigType CLOCK
-    [$buffer findITerm Y] connect $out
-    foreach entry $far {
-      set iterm [lindex $entry 1]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
+    set buffer [sibling_buffer $inst $net _split [lmap entry $far {lindex $entry 1}] \
+      [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
     puts [format "cts: %s %.1f um across, %d of %d sinks to %s" [$net getName] $width [llength $far] [llength $sinks] [$buffer getName]]
     incr split
   }
@@ -326,18 +333,8 @@ proc split_leaves_across_macros {} {
         incr moved
         continue
       }
-      set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_across_$split]
-      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-      set out [odb::dbNet_create $block [$net getName]_across_$split]
-      $out setSigType CLOCK
-      [$buffer findITerm Y] connect $out
-      foreach entry $entries {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $out
-      }
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
+      set buffer [sibling_buffer $inst $net _across_$split [lmap entry $entries {lindex $entry 0}] \
+        [expr {int($x)}] [expr {int($y)}]]
       puts [format "cts: %s, %d of %d sinks %s of %s to %s" [$net getName] [llength $entries] $sinks \
         [lindex $key 1] [lindex $key 0] [$buffer getName]]
       incr split
