@@ -115,8 +115,18 @@ The incremental routes are plain, so the nets that the repairs split are routed 
 of the first route. Whether that, or a detour around the buses' tracks, made these nets some 500 um long was not
 read.
 
-The run was in detailed routing when this record was written (5,282 violations at half of the first iteration). No
-sign-off run of this layout exists yet.
+Detailed routing ended with no violation after about an hour on 8 threads (2,139 after the first iteration). On
+the extracted wires setup read -343.5 ps at SS and hold -4.4 ps at FF. The repair stage on those wires balanced the
+clock groups once more (38 delay buffers, 24.3 ps apart at SS and 38.4 ps at FF) and found 62 pins over the slew
+limit, and then stopped where the slew repair sized up a repeater:
+
+.. code-block:: text
+
+   [ERROR ODB-0368] Attempt to change master of dont_touch instance repeat_net185_0
+
+The repeaters and their nets are held only against the repairs, so the hook now releases them before its own slew
+repair, and the stage was run again from the routed database. No sign-off run of this layout existed when this
+record was written.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +149,6 @@ sign-off run of this layout exists yet.
    * - cells after global route
      - 18,353
      - 17,635
+   * - setup at SS / hold at FF after detailed route, extracted (ps)
+     - not reached
+     - -343.5 / -4.4
