@@ -125,8 +125,10 @@ limit, and then stopped where the slew repair sized up a repeater:
    [ERROR ODB-0368] Attempt to change master of dont_touch instance repeat_net185_0
 
 The repeaters and their nets are held only against the repairs, so the hook now releases them before its own slew
-repair, and the stage was run again from the routed database. No sign-off run of this layout existed when this
-record was written.
+repair, and the stage was run again from the routed database. In that run the slew repair on the extracted wires
+sized up 60 drivers and added 23 buffers over three passes, which left 20 pins over the limit, and 736 nets were
+routed again. The detailed router, which visits the whole top again, was at 71 violations after its sixth
+iteration when this record was written, and no sign-off run of this layout existed.
 
 .. list-table::
    :header-rows: 1
