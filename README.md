@@ -63,11 +63,13 @@ global-route parasitics. One region of seven registers at the east edge still co
 balancing raised every clock group to it (702 to 725 ps at SS, 23.0 ps apart; 40.4 ps apart at FF). The lockup
 latches stand at the scan inputs that they drive.
 
-The run of this build, on the signed-off partition views, placed with setup and hold met and built its tree, and
-its global route was still removing overflow in its extra iterations when this README was written. The top has no
-sign-off run of this layout, so no top figure is claimed. The bench on the final partition netlists under this
-build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit latency 6); the
-top's own final netlist does not exist yet.
+The run of this build, on the signed-off partition views, placed with setup and hold met, built its tree, routed
+globally without overflow and in detail without violation. On its extracted wires setup was -343.5 ps at SS and hold
+-4.4 ps at FF, led by fill-return registers whose placement buffers drive about 100 fF after the repairs that follow
+global route. Its repair stage on the extracted wires was in detailed routing again when this README was written.
+The top has no sign-off run of this layout, so no top figure is claimed. The bench on the final partition netlists
+under this build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit
+latency 6); the top's own final netlist does not exist yet.
 
 ## Open items
 
