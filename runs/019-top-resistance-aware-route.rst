@@ -127,8 +127,29 @@ limit, and then stopped where the slew repair sized up a repeater:
 The repeaters and their nets are held only against the repairs, so the hook now releases them before its own slew
 repair, and the stage was run again from the routed database. In that run the slew repair on the extracted wires
 sized up 60 drivers and added 23 buffers over three passes, which left 20 pins over the limit, and 736 nets were
-routed again. The detailed router, which visits the whole top again, was at 71 violations after its sixth
-iteration when this record was written, and no sign-off run of this layout existed.
+routed again. The detailed router, which visits the whole top again, ended with no violation. The flow's final
+report reads setup -250.7 ps at SS (TNS -1,940.8 ps) and hold -11.1 ps at SS and -14.4 ps at FF. A partial sign-off
+run of this layout (``--only`` the design, structure, equivalence, RTL, placement, grid, routing, parasitics,
+slack, clocks, electrical, corners, IR, levels and goals groups, so without DRC, LVS and the benches) gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   OPEN  slack        21 of 30 items passed
+         setup/func/SS -0.2507 ns, _18727_/QN to u_fill_return.ret_data[360]$_DFF_P_/D; 22 of 7299 endpoints miss
+         hold/func/FF -0.014437 ns, u_fill_return.ret_data[369]$_DFF_P_/QN to ...ret_data[384]$_DFF_P_/SI
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS 242 pins over; worst _11519_/A2 1.311 ns (at most 0.32)
+   OPEN  clocks       15 of 16 items passed
+         port_skew/func/SS 0.11129 ns (at most 0.05555), u_vpipe2_lockup3.u_latch/CLK at 0.7812, mean 0.67
+   FAIL  ir           2 of 3 items passed
+         drop/VDD 1.4253 % (at most 2); drop/VSS 1.35 %; pending row kcd:ir no longer fails
+   PASS  levels       2 of 2 items passed
+
+The equivalence and RTL checks now pass in full at the top, so their ``tool:`` rows were removed, as was the IR
+row: the top drops 1.43% against its 2%. The rows of the slack, slew and port skew misses were rewritten with these
+figures. DRC, LVS, the benches and the power run were not run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +175,6 @@ iteration when this record was written, and no sign-off run of this layout exist
    * - setup at SS / hold at FF after detailed route, extracted (ps)
      - not reached
      - -343.5 / -4.4
+   * - setup at SS / hold at FF, final database (ps, flow)
+     - not reached
+     - -250.7 / -14.4

@@ -63,19 +63,20 @@ global-route parasitics. One region of seven registers at the east edge still co
 balancing raised every clock group to it (702 to 725 ps at SS, 23.0 ps apart; 40.4 ps apart at FF). The lockup
 latches stand at the scan inputs that they drive.
 
-The run of this build, on the signed-off partition views, placed with setup and hold met, built its tree, routed
-globally without overflow and in detail without violation. On its extracted wires setup was -343.5 ps at SS and hold
--4.4 ps at FF, led by fill-return registers whose placement buffers drive about 100 fF after the repairs that follow
-global route. Its repair stage on the extracted wires was in detailed routing again when this README was written.
-The top has no sign-off run of this layout, so no top figure is claimed. The bench on the final partition netlists
-under this build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit
-latency 6); the top's own final netlist does not exist yet.
+The run of this build (commit a38742d), on the signed-off partition views, placed, built its tree, and routed
+globally without overflow and in detail without violation. A partial sign-off run of its layout (without DRC, LVS
+and the benches) passes equivalence and the RTL check in full, and the top's IR drop is 1.43% against 2%. It misses
+setup by 250.7 ps at SS on 22 fill-return endpoints behind placement buffers that drive about 100 fF after the
+repairs that follow global route, hold by 14.4 ps at FF on 4 scan paths, the 0.32 ns slew limit at 242 pins, and
+port skew at the lockup latches (111 ps against 55.5 ps). These rows are in `signoff/pending`, and the top is not
+signed off (run record "Top with resistance-aware global route"). The bench on the final partition netlists under
+this build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit latency 6).
 
 ## Open items
 
-- `kcd`: the layout at the outline, its sign-off run, flat timing, the clock-tree check across the levels, the IR
-  map of its grid and its layout picture. The rows of the first full run of the top stay in `signoff/pending` until
-  a run judges them. The clock groups' jump at the east edge region is not traced.
+- `kcd`: setup, hold, slew and port skew of the layout of commit a38742d (rows in `signoff/pending`), its full
+  sign-off run with DRC, LVS and the benches, flat timing, the clock-tree check across the levels, the IR map and the
+  layout picture. The clock groups' jump at the east edge region is not traced.
 - `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
   behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
   planned for four copies is not met, so the check across the levels cannot pass with this tree.
