@@ -6,7 +6,7 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![Routed top of the first full run, at the earlier outline of 368.93 x 226.80 um](runs/img/kcd.png)
+![Routed top of commit a38742d at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
 build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
