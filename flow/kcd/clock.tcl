@@ -36,4 +36,6 @@ set route_setup_margin 5
 set route_hold_margin 5
 set route_iterations 40
 set partition_m5_inset 1.2
-set eco_margin 3
+# Sign-off read hold 11 to 14 ps worse than the flow on extracted wires at four scan inputs, and an
+# output and an input path 4 to 17 ps short, so the last repair keeps a wider margin.
+set eco_margin 15

@@ -150,6 +150,20 @@ proc inside_partition {x y} {
   return 0
 }
 
+# length of a path of straight legs that lies over the partitions, in 1 um steps
+proc unbuffered_length {x y corners} {
+  set inside 0
+  foreach {to_x to_y} $corners {
+    set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    for {set step 0.5} {$step < $length} {set step [expr {$step + 1.0}]} {
+      incr inside [inside_partition [expr {$x + $step * ($to_x - $x) / $length}] [expr {$y + $step * ($to_y - $y) / $length}]]
+    }
+    set x $to_x
+    set y $to_y
+  }
+  return $inside
+}
+
 # the regions' feeds have buffers of their own, apart from the partitions' branches
 set regions_west [clock_buffer clkregions_west $branch_buffer $west_channel $middle $hub_west]
 set regions_east [clock_buffer clkregions_east $branch_buffer $east_channel $middle $hub_east]
@@ -178,10 +192,17 @@ dict for {index pins} $members {
     set source $regions_east
     set channel $east_channel
   }
+  # The feed runs along the channel and then along the band, or along the middle channel and then
+  # along the band, whichever crosses less of the partitions, where no feed buffer can stand. A
+  # region on the east band fed across a pipeline came 140 ps late on global-route parasitics.
+  set corners [list $channel $y $x $y]
+  if {[unbuffered_length $channel $middle [list $x $middle $x $y]] < [unbuffered_length $channel $middle $corners]} {
+    set corners [list $x $middle $x $y]
+  }
   set feed 0
   set from_x $channel
   set from_y $middle
-  foreach {to_x to_y} [list $channel $y $x $y] {
+  foreach {to_x to_y} $corners {
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set steps [expr {int(floor($length / $trunk_spacing))}]
     for {set step 1} {$step <= $steps} {incr step} {

@@ -5,6 +5,89 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # to 85 ps off on extracted ones. Delay buffers are added here on the extracted wires.
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer extracted
 
+# A lockup latch opens on the falling edge, which comes about 100 ps later through the top's tree
+# at SS than the rising edge that times the flops, so the latches behind the scan input ports stood
+# 111 ps over the port registers' mean at sign-off (55.5 allowed). They are clocked from an earlier
+# point of their region's tree, so that their falling edge meets the flops' mean.
+proc port_lockups {} {
+  set latches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_lockup*.u_latch [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        lappend latches $inst
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $latches
+}
+
+proc tap_port_lockups {} {
+  set block [ord::get_db_block]
+  set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+  set rises {}
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match *_lockup* [$inst getName]]} continue
+    lappend rises [get_property $pin arrival_max_rise]
+  }
+  set mean [mean $rises]
+  set groups {}
+  foreach inst [port_lockups] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set index 0
+  dict for {name latches} $groups {
+    set pin [get_pins [[lindex $latches 0] getName]/CLK]
+    set fall [expr {[get_property $pin arrival_max_fall] - $half}]
+    puts [format "cts: port lockups on %s fall %.1f ps against the flops' mean rise %.1f ps at SS" $name $fall $mean]
+    if {$fall < $mean + 20} continue
+    # up the tree to the first buffer whose falling output, through one more buffer, meets the mean
+    set net [$block findNet $name]
+    set tap ""
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {[get_property $output arrival_max_fall] - $half + 30 <= $mean + 10} {
+        set tap $net
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$tap eq ""} {
+      error "cts: no tap early enough for the lockups on $name"
+    }
+    set xs {}
+    set ys {}
+    foreach latch $latches {
+      lassign [$latch getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] clklockup_$index]
+    [$buffer findITerm A] connect $tap
+    set out [odb::dbNet_create $block clklockup_${index}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    foreach latch $latches {
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect $out
+    }
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %d port lockups on %s now from %s through clklockup_%d, fall %.1f ps" [llength $latches] $name \
+      [$tap getName] $index [expr {[get_property $pin arrival_max_fall] - $half}]]
+    incr index
+  }
+}
+tap_port_lockups
+
 # The repeaters and the nets between them were held only against the repairs, which are done. The
 # slew repair may size a repeater up, which a held cell refuses (ODB-0368).
 unset_dont_touch [get_cells repeat_*]
