@@ -319,3 +319,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      -
      - 71,748
      - Top with resistance-aware global route
+   * - top routed again in full after the repairs, commit 3295b78
+     - ``kcd``
+     - repair on extracted wires (stopped in detailed route, DRT-1231)
+     - -239.0 (extracted, before that repair)
+     - -1,641
+     - -8.4
+     - 0
+     - 0 (before that repair)
+     - 71,775
+     - Top routed again in full after the repairs

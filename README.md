@@ -10,8 +10,10 @@ directory partition `kcd_dir` and the top `kcd`.
 
 The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
 build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
-record "Pipeline clock leaves across the srams"). The top was in its routing stage when this README was written
-(run record "Top with resistance-aware global route").
+record "Pipeline clock leaves across the srams"). The top's last sign-off figures are those of commit a38742d (partial run, run record "Top with
+resistance-aware global route"). Its run of commit 3295b78, which routes the whole top again after the repairs,
+stopped in the repair stage on extracted wires (run record "Top routed again in full after the repairs") and has no
+final database.
 
 - `kcd_vpipe` gives SIGNOFF PASS in both modes at every corner (setup +18.9 ps at SS, hold +5.1 ps at FF, clock slew
   28.9 ps at TT).
