@@ -94,3 +94,42 @@ unset_dont_touch [get_cells repeat_*]
 unset_dont_touch [get_nets repeat_*]
 source $flow_dir/lib/slew.tcl
 repair_extracted_slew
+
+# A pin of an untouched cell beside a moved or new one can lose its access point, and the detailed
+# router then stopped (DRT-1231 at u_fill_return.response_ret[16] SE, after 460 hold buffers). The
+# cells are legalized here, and the nets of the cells that abut a moved or new cell in its row lose
+# their wires too, so that the router gives their pins access again with the rest.
+detailed_placement
+proc abutting_nets {before} {
+  set block [ord::get_db_block]
+  set rows {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend moved $inst
+    }
+  }
+  set nets {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other eq $inst || $x1 < [$box xMin] || $x0 > [$box xMax]} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route: [llength $moved] cells moved or new, [dict size $nets] nets of their neighbours to be routed again"
+}
+abutting_nets $before
