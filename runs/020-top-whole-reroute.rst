@@ -131,3 +131,21 @@ so this run has no final database. What was learnt:
 Not done in this run: any sign-off check, the project's scripts, the picture. Next: repair slew before the whole
 reroute with a wider slew margin so that no incremental route follows it, route the repair stage's new nets with
 their neighbours' wires destroyed, and narrow the hold margin to the scan inputs.
+
+Second try of the repair stage (commit c664f1b)
+-----------------------------------------------
+
+The repair stage was run again on the same routed database with the hook's change: the hook legalizes the cells
+itself and destroys the wires of the cells that abut a moved or new cell in its row. The repairs repeated those of
+the first try (460 hold buffers, the lockup tap, 20 slew pins left), and the hook reported:
+
+.. code-block:: text
+
+   route: 1375 cells moved or new, 2212 nets of their neighbours to be routed again
+   route: 2595 nets routed again
+
+The incremental global route of those nets was still running after 45 minutes on 8 threads, taking the clock nets'
+non-default rules off to relieve congestion (``GRT-0273``), and the run was stopped there, before the detailed
+route, at the end of the working session. Whether the neighbours' nets mend ``DRT-1231`` was therefore not seen.
+The number of nets touched, which follows from the 15 ps hold margin on every endpoint, is what the next run has to
+cut first.
