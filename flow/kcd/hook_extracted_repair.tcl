@@ -95,41 +95,21 @@ unset_dont_touch [get_nets repeat_*]
 source $flow_dir/lib/slew.tcl
 repair_extracted_slew
 
-# A pin of an untouched cell beside a moved or new one can lose its access point, and the detailed
-# router then stopped (DRT-1231 at u_fill_return.response_ret[16] SE, after 460 hold buffers). The
-# cells are legalized here, and the nets of the cells that abut a moved or new cell in its row lose
-# their wires too, so that the router gives their pins access again with the rest.
-detailed_placement
-proc abutting_nets {before} {
-  set block [ord::get_db_block]
-  set rows {}
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend moved $inst
-    }
-  }
-  set nets {}
-  foreach inst $moved {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$other eq $inst || $x1 < [$box xMin] || $x0 > [$box xMax]} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $nets {
+# A pin of an untouched cell beside a moved or new one can lose its access point: the detailed route
+# after 460 hold buffers stopped on DRT-1231 at u_fill_return.response_ret[16] SE. Routing the nets
+# of the cells that abut a moved one incrementally as well took 4,800 nets into the global route,
+# which had not ended after 45 minutes. Once the changed nets have their guides, every signal wire
+# is destroyed instead and the guides kept, so that the detailed router gives every pin its access
+# again from the placement alone, as in the first detailed route.
+rename global_route global_route_before_wires
+proc global_route {args} {
+  global_route_before_wires {*}$args
+  if {"-end_incremental" ni $args} return
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    incr count
   }
-  puts "route: [llength $moved] cells moved or new, [dict size $nets] nets of their neighbours to be routed again"
+  puts "route: wires of $count nets destroyed, their guides kept"
 }
-abutting_nets $before
