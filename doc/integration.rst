@@ -48,6 +48,43 @@ Clocks
 block contains its own clock trees. The timing views give the clock insertion delay of each port's registers, and
 the parent's clock tree balances against it.
 
+Revisions
+---------
+
+Both revisions ship. They differ only inside the four pipeline copies: the ECO revision cancels the install of a
+fill when an invalidation from an update arrives for the same cache set in the same cycle, and the base revision
+installs it and clears its valid bit a cycle later (interface specification, "Deviation of the ECO revision").
+The outline, pins, pin order, power grid, clock trees, port budgets and the directory are the same in both. The ECO
+revision's pipeline is the base's routed pipeline changed by script, and its top is the base top's own layout with
+the ECO pipeline's views in all four places.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and each is asserted for at least 20 ns (18 core
+cycles, 10 fabric cycles). Each is synchronized by two flops in its own domain and acts as a synchronous reset from
+the second rising edge of its clock after assertion to the second after release. They may be asserted together or
+alone, in any order. After a core reset the directory clears its banks in 256 core cycles with ``upd_ready`` low,
+and the fill channel must have been idle or reset with ``rst_core_n`` (interface specification, "Clocks and
+resets").
+
+Scan
+----
+
+Core chain ``c`` (``scan_in[c]`` to ``scan_out[c]``, ``c`` from 0 to 3) runs through chain ``c`` of ``u_vpipe2``,
+``u_vpipe0``, ``u_dir``, ``u_vpipe1`` and ``u_vpipe3`` and then through a quarter of the top's own core flops, with a
+lockup latch in front of each partition and after the last. A chain holds 4 x 1,346 pipeline flops, 978 or 979
+directory flops, six latches and 643 or 644 of the top's flops (the stitch list of the top's placement stage in the
+run of commit 3295b78). The fabric chain (``scan_in[4]`` to ``scan_out[4]``) holds the 86 fabric flops. Shift
+runs at 100 MHz with ``scan_en`` high and ``test_mode`` high; both are held low in functional operation.
+
+Estimates
+---------
+
+The SRAM macros have a typical-corner timing view only. Every level's timing at SS and FF uses it with a 10% derate
+(design specification, pipeline stages), and their power in the IR run is the specification's figure for each
+macro. Timing through the SRAMs and the IR share of the SRAMs are therefore estimates, not characterized figures.
+
 Hand-off views
 --------------
 
