@@ -101,10 +101,24 @@ repair_extracted_slew
 # which had not ended after 45 minutes. Once the changed nets have their guides, every signal wire
 # is destroyed instead and the guides kept, so that the detailed router gives every pin its access
 # again from the placement alone, as in the first detailed route.
+# The incremental route of the 2,595 changed nets itself took 45 minutes in the run of commit
+# a915a23 and took the clock nets' rules off in region 7 (GRT-0273). A plain global route routes only
+# the nets without wires, around the wires of the rest, and keeps every other net's guides: in a
+# trial on the same database it routed them in 2 minutes 22 seconds without overflow.
 rename global_route global_route_before_wires
 proc global_route {args} {
-  global_route_before_wires {*}$args
-  if {"-end_incremental" ni $args} return
+  if {"-end_incremental" ni $args} {
+    global_route_before_wires {*}$args
+    return
+  }
+  set_global_routing_layer_adjustment M2-M5 $::route_adjustment
+  foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route_before_wires -congestion_iterations $::route_iterations_global -verbose {*}$::route_global_options
+  grt::set_critical_nets_percentage 0
+  grt::set_resistance_aware 0
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
