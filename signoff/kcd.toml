@@ -92,6 +92,14 @@ from = ["rst_fab_n"]
 to = ["u_fabric_reset_sync.stage1"]
 reason = "asynchronous fabric reset, synchronized in the fabric domain by its two-stage reset synchronizer"
 
+# In the shift mode test_mode selects the reset synchronizers' test bypass, so the raw resets reach
+# the registers and the tester drives them directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "scan test: test_mode bypasses both reset synchronizers so that the tester controls the resets; the resets are held inactive while shifting and capturing, and the path is timed by set_max_delay"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.request", "u_counter_bridge.acknowledge", "u_counter_bridge.core_ready", "u_counter_bridge.core_running"]
