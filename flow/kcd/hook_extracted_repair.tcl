@@ -102,9 +102,12 @@ repair_extracted_slew
 # is destroyed instead and the guides kept, so that the detailed router gives every pin its access
 # again from the placement alone, as in the first detailed route.
 # The incremental route of the 2,595 changed nets itself took 45 minutes in the run of commit
-# a915a23 and took the clock nets' rules off in region 7 (GRT-0273). A plain global route routes only
-# the nets without wires, around the wires of the rest, and keeps every other net's guides: in a
-# trial on the same database it routed them in 2 minutes 22 seconds without overflow.
+# a915a23, took the clock nets' rules off in region 7 (GRT-0273), and sent the repaired crossing
+# nets round the directory: sign-off read setup -783.2 ps at SS behind a buffer that drives 117 fF
+# (wire7541 to verdict_data[2][22], slew 3.2 ns) and 142 pins over the slew limit. Routing a changed
+# net around the other nets' wires does the same. Every signal net is therefore routed again in full,
+# as the routing stage's last route does (setup -402.1 -> -2.0 ps in its trial), around the clock
+# nets, whose wires stay until then so that the groups keep the balance made on extracted wires.
 rename global_route global_route_before_wires
 proc global_route {args} {
   if {"-end_incremental" ni $args} {
@@ -115,6 +118,13 @@ proc global_route {args} {
   foreach {layer adjustment} $::route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "route: wires of $count signal nets destroyed for the global route"
   pin_access
   global_route_before_wires -congestion_iterations $::route_iterations_global -verbose {*}$::route_global_options
   grt::set_critical_nets_percentage 0
