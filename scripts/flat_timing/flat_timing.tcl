@@ -89,7 +89,11 @@ foreach {side label} {max setup min hold} {
   puts "\n== worst $label paths, three per group"
   puts [format "%9s  %-10s %s" slack clock "startpoint, endpoint"]
   foreach end $ends {
-    puts [format "%9.1f  %-10s %s, %s" [get_property $end slack] [get_name [get_property $end endpoint_clock]] \
+    # a set_max_delay path to an internal pin (the reset port into a synchronizer's bypass) has no
+    # capturing clock
+    set clock [get_property $end endpoint_clock]
+    set clock [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
+    puts [format "%9.1f  %-10s %s, %s" [get_property $end slack] $clock \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
   puts "\n== worst $label path"
