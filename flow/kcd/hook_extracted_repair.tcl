@@ -93,6 +93,16 @@ tap_port_lockups
 unset_dont_touch [get_cells repeat_*]
 unset_dont_touch [get_nets repeat_*]
 source $flow_dir/lib/slew.tcl
+# The repair looks each violating net up by the name that OpenSTA prints, in which the top's flattened
+# names carry escaped brackets (u_fill_return.ret_data\[3\]) that the database does not find, and
+# the repair stopped on such a net (invalid command name "NULL"). Here the net is taken from OpenSTA
+# itself; the partitions' names have no such brackets, and their repair is left as it is.
+set body [info body repair_extracted_slew]
+set lookup {set net [$block findNet $name]}
+if {[string first $lookup $body] < 0} {
+  error "route: the slew repair no longer looks its nets up by name"
+}
+proc repair_extracted_slew {} [string map [list $lookup {set net [sta::sta_to_db_net [get_nets $name]]}] $body]
 repair_extracted_slew
 
 # A pin of an untouched cell beside a moved or new one can lose its access point: the detailed route
