@@ -47,8 +47,7 @@ ci: ci-function ci-early
 # every level of both revisions to gds, then the whole sign-off run of each and the project's own checks
 signoff: backend eco
 	status=0; \
-	for level in kcd_vpipe kcd_dir kcd kcd_vpipe_eco; do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
-	signoff run signoff/kcd.toml -D revision=_eco -j $(SIGNOFF_CORES) || status=1; \
+	for level in kcd_vpipe kcd_dir kcd kcd_vpipe_eco kcd_eco; do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_THREADS ?= 4
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
-.PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco
+.PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco eco-kcd signoff-kcd_eco
 
 # patched copy of the rtl and the bench
 $(ECO_DIR)/rtl.hash: FORCE
@@ -68,3 +68,33 @@ eco: eco-kcd_vpipe
 
 signoff-kcd_vpipe_eco: eco-kcd_vpipe
 	signoff run signoff/kcd_vpipe_eco.toml -j $(ECO_THREADS)
+
+# The eco revision of the top: its own layout is the base's, read again with the eco pipeline's
+# abstract, and streamed with the eco pipeline's layout.
+ECO_TOP_DIR := $(BUILD)/kcd_eco
+ECO_TOP_LEFS = $(STREAM_LEFS) $(abspath $(ECO_DIR)/kcd_vpipe.lef $(BUILD)/kcd_dir/kcd_dir.lef)
+
+$(ECO_TOP_DIR)/6_final.hash: $(BUILD)/kcd/6_final.def $(ECO_DIR)/kcd_vpipe.lef $(BUILD)/kcd_dir/kcd_dir.lef FORCE
+	$(call hash_inputs,$(BUILD)/kcd/6_final.def $(ECO_TOP_LEFS) $(FLOW)/kcd/eco.tcl,)
+
+$(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/6_final.hash
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	BUILD_DIR=$(ECO_TOP_DIR) BASE_DIR=$(BUILD)/kcd ECO_TOP_LEFS="$(ECO_TOP_LEFS)" \
+	  $(ECO_OPENROAD) -log $(ECO_TOP_DIR)/logs/6_final.log $(FLOW)/kcd/eco.tcl
+	cp $(BUILD)/kcd/6_final.def $(BUILD)/kcd/6_final.v $(BUILD)/kcd/6_final.spef $(ECO_TOP_DIR)/
+
+$(ECO_TOP_DIR)/6_final_gds.hash: $(ECO_TOP_DIR)/6_final.odb $(ECO_DIR)/6_final.gds FORCE
+	$(call hash_inputs,$(BUILD)/kcd/6_final.def $(FLOW)/lib/stream.py $(ECO_TOP_LEFS) $(STREAM_GDS) $(ECO_DIR)/6_final.gds $(BUILD)/kcd_dir/6_final.gds,)
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final_gds.hash
+	klayout -zz -r $(FLOW)/lib/stream.py -rd design=kcd -rd def_file=$(BUILD)/kcd/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(ECO_TOP_LEFS)" \
+	  -rd gds_files="$(STREAM_GDS)" -rd partition_gds="$(ECO_DIR)/6_final.gds $(BUILD)/kcd_dir/6_final.gds" \
+	  -rd gds_file=$@ > $(ECO_TOP_DIR)/logs/6_final_gds.log
+	cat $(ECO_TOP_DIR)/logs/6_final_gds.log
+
+eco-kcd: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.gds
+eco: eco-kcd
+
+signoff-kcd_eco: eco-kcd
+	signoff run signoff/kcd_eco.toml -j $(ECO_THREADS)

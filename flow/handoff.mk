@@ -4,8 +4,9 @@ HANDOFF_LEVELS := kcd_vpipe kcd_dir kcd
 HANDOFF_REVISIONS := base eco
 HANDOFF_MODES := func shift
 
-# the eco revision changes the pipeline alone; the directory and the top's own layout are the base's
-handoff_layout = $(BUILD)/$(if $(and $(filter eco,$(2)),$(filter kcd_vpipe,$(1))),kcd_vpipe_eco,$(1))
+# the eco revision changes the pipeline alone; the directory is the base's, and the top's own layout is
+# the base's read with the eco pipeline's abstract
+handoff_layout = $(BUILD)/$(if $(filter eco,$(2)),$(if $(filter kcd_vpipe,$(1)),kcd_vpipe_eco,$(if $(filter kcd,$(1)),kcd_eco,$(1))),$(1))
 handoff_signoff = $(BUILD)/signoff/$(1)$(if $(and $(filter eco,$(2)),$(filter-out kcd_dir,$(1))),_eco)
 # macros outlined on the IR map: the partitions at the top, the srams in a partition
 handoff_lefs = $(if $(filter kcd,$(1)),--lef $(BUILD)/kcd_vpipe/kcd_vpipe.lef --lef $(BUILD)/kcd_dir/kcd_dir.lef,$(foreach f,$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef),--lef $(f)))
