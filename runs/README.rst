@@ -329,3 +329,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0 (before that repair)
      - 71,775
      - Top routed again in full after the repairs
+   * - top repair stage with only the changed nets routed again, commit a915a23
+     - ``kcd``
+     - GDS, whole sign-off run (FAIL)
+     - -783.2 (sign-off)
+     - -12,390 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 71,638
+     - Top repair stage routed again, and a last whole route

@@ -6,14 +6,13 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![Routed top of commit a38742d at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
+![Routed top of commit a915a23 at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
 build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
-record "Pipeline clock leaves across the srams"). The top's last sign-off figures are those of commit a38742d (partial run, run record "Top with
-resistance-aware global route"). Its run of commit 3295b78, which routes the whole top again after the repairs,
-stopped in the repair stage on extracted wires (run record "Top routed again in full after the repairs") and has no
-final database.
+record "Pipeline clock leaves across the srams"). The top's figures come from its run of commit a915a23, made by
+make from the routed database of commit 3295b78 (whose stages before the repair stage have the same inputs), with a
+whole sign-off run and the project's checks (run record "Top repair stage routed again, and a last whole route").
 
 - `kcd_vpipe` gives SIGNOFF PASS in both modes at every corner (setup +18.9 ps at SS, hold +5.1 ps at FF, clock slew
   28.9 ps at TT).
@@ -21,8 +20,11 @@ final database.
   layout at commit b417ef5 byte for byte.
 - The ECO revision of the pipeline (`kcd_vpipe_eco`), made on that routed base with 31 of the 200 cells allowed and
   no detailed-route marker, gives SIGNOFF PASS, proved equivalent to the patched RTL (setup +19.7 ps, hold +4.5 ps).
-- The top `kcd` and its ECO configuration (`signoff run signoff/kcd.toml -D revision=_eco`) have no sign-off run of
-  this build. See "The top" below.
+- The top `kcd` (commit a915a23) gives SIGNOFF FAIL: setup -783.2 ps at SS and 142 pins over the slew limit are
+  open (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.58%), port skew and hold (+2.2 ps at FF) pass. See
+  "The top" below.
+- The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout with the ECO pipeline's abstract and
+  layout) has its own stage and configuration; its sign-off run is described under "The top".
 - The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like);
   that of the top is not.
 
@@ -35,14 +37,16 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final partition netlists of both revisions under this build's synthesized top (`make sim-netlist SIM_NETLIST_kcd=build/kcd/1_synth.v`) | sign-off and `make sim-netlist`, commit 16823e3 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / see "The top"; synthesized 127,674 and placed 130,534 in all | sign-off and cell-mix script, commit 16823e3 |
+| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,064 (commit a915a23); synthesized 127,674, placed 130,534 and routed 159,882 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
 | Setup at SS, hold at FF, partitions | met | pipeline +18.9 / +5.1 ps (commit b417ef5), directory +10.8 / +0.1 ps (commit 16823e3) | sign-off |
+| Setup at SS, hold at FF, top | met | -783.2 / +2.2 ps (59 setup endpoints miss) | sign-off, commit a915a23 |
 | Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 60.1 ps at SS (fails by 0.1 ps), 43.5 ps at FF (commit b417ef5); directory 36.4 ps and 22.7 ps (commit 16823e3) | clock-tree script |
-| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory | cell-mix script |
-| Static IR drop | 1% per partition | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both partitions | sign-off, pipeline commit b417ef5, directory 16823e3 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3 |
+| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 90.6 ps at SS, 65.2 ps at FF (fails) | clock-tree script, commit a915a23 |
+| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.3% top (commit a915a23) | cell-mix script |
+| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.58% (commit a915a23) | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top a915a23 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top a915a23 |
 | RTL line and branch coverage | at least 90% | pass at every partition's run (pipeline 375 of 375 lines, 153 of 153 branches) | sign-off coverage, pipeline commit b417ef5, directory 16823e3 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, bench of commit a7d073b |
 | Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline (commit b417ef5), 29 of 30 and 18 of 20 directory | sign-off mutants, bench of commit a7d073b |
@@ -56,33 +60,42 @@ broken down by kind. The synthesized count is about 8% over the estimate, mainly
 ### The top
 
 The top is built at 363.312 x 226.800 um (82,399 um2) with the buses along the middle channel, the RTL's chain
-order and lockup latches, and the grid with split M6 cuts. The third run of the previous build left the requests
-to the east pipelines about 430 ps short at global route, on wire delay between the repeaters. A resistance-aware
-global route of that run's tree, which puts the most critical tenth of the nets on the upper layers, took this to
--11.9 ps with no overflow, and the routing stage now routes so (run record "Top with resistance-aware global
-route"). The pipelines' clock branches now have a buffer every 24 um and stay within 1 ps of each other on
-global-route parasitics. One region of seven registers at the east edge still comes 140 ps late there, and the
-balancing raised every clock group to it (702 to 725 ps at SS, 23.0 ps apart; 40.4 ps apart at FF). The lockup
-latches stand at the scan inputs that they drive.
+order and lockup latches, and the grid with split M6 cuts. About 1,200 nets cross the directory on M6 in the
+middle of the die, where M6 is 80 to 92% used, and a net that the router routes alone into that map (an
+incremental route after a repair) can come out several times its span. Routing the whole top again after the
+repairs spreads the crossings anew: in trials setup went from -483.2 to 0.0 ps and from -402.1 to -2.0 ps at SS on
+global-route parasitics (run records "Top routed again in full after the repairs" and "Top repair stage routed
+again, and a last whole route").
 
-The run of this build (commit a38742d), on the signed-off partition views, placed, built its tree, and routed
-globally without overflow and in detail without violation. A partial sign-off run of its layout (without DRC, LVS
-and the benches) passes equivalence and the RTL check in full, and the top's IR drop is 1.43% against 2%. It misses
-setup by 250.7 ps at SS on 22 fill-return endpoints behind placement buffers that drive about 100 fF after the
-repairs that follow global route, hold by 14.4 ps at FF on 4 scan paths, the 0.32 ns slew limit at 242 pins, and
-port skew at the lockup latches (111 ps against 55.5 ps). These rows are in `signoff/pending`, and the top is not
-signed off (run record "Top with resistance-aware global route"). The bench on the final partition netlists under
-this build's synthesized top passed in both revisions in the previous build (4.000 lookups a cycle, hit latency 6).
+The run of commit a915a23 repaired the routed database of commit 3295b78 on extracted wires and routed only the
+changed nets again. Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop
+(1.58% against 2%, map below), port skew (24.4 ps against 55.5 ps), hold (+2.2 ps at FF), the level and goal checks,
+the benches, coverage and mutants (27 of 30 and 19 of 20). It misses setup by 783.2 ps at SS on 59 endpoints and
+the slew limit at 142 pins, behind the repaired crossing nets that the incremental route sent round the directory
+(worst `wire7541` to `verdict_data[2][22]`, 117 fF, slew 3.2 ns). These rows are in `signoff/pending`. The
+project's checks on its final netlists: scan shift passes through all five chains (7,005 to 7,007 flops in the core
+chains, 86 in the fabric chain, 28,111 in all), the four-state reset passes on the synthesized and final netlists,
+flat timing passes in the shift mode and fails in the functional mode on the same setup paths (-776.5 ps at SS,
+hold +1.4 ps at FF), the clock-tree check across the levels fails (90.6 ps at SS, 65.2 ps at FF, against 60; each
+pipeline's own tree spans 60.2 ps), and the cell mix passes (18,064 cells, SLVT 3.3%).
+
+The next run routes the whole top once more at the end of the routing stage and routes every signal net again
+in the repair stage; its routing stage ended at -2.8 ps (SS) and +3.7 ps (FF), and its detailed route read -16.4
+ps and -3.2 ps on extracted wires (run record "Top repair stage routed again, and a last whole route").
+
+![Static IR drop of the top's VDD grid, sign-off run of commit a915a23](runs/img/kcd_ir.png)
 
 ## Open items
 
-- `kcd`: setup, hold, slew and port skew of the layout of commit a38742d (rows in `signoff/pending`), its full
-  sign-off run with DRC, LVS and the benches, flat timing, the clock-tree check across the levels, the IR map and the
-  layout picture. The clock groups' jump at the east edge region is not traced.
+- `kcd`: setup (-783.2 ps at SS) and slew (142 pins) of the layout of commit a915a23, rows in `signoff/pending`,
+  with flat timing in the functional mode on the same paths; the cause is the incremental route of the repaired
+  crossing nets, and the next run routes every signal net again instead. The clock-tree check across the levels
+  fails (90.6 ps at SS, 65.2 at FF); the top's own groups end 44.8 ps apart at SS after balancing on extracted wires, and
+  each pipeline's tree spans 60.2 ps, so the 60 ps across the levels needs both rebuilt.
 - `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
   behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
   planned for four copies is not met, so the check across the levels cannot pass with this tree.
-- The ECO revision at the top (`kcd_eco`) and the top's hand-off set: not run.
+- The top's hand-off set in both revisions: not built, since the top has no signed-off layout.
 - Requirement 7 names any invalidation on the set, but the ECO cancels an install only for update invalidations,
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
