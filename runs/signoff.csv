@@ -3,19 +3,19 @@ kcd,bench_hit_latency_cycles,6
 kcd,bench_lookups_per_cycle,4
 kcd,bench_window_end_ns,4244.2
 kcd,bench_window_start_ns,1966.8
-kcd,cell_area_um2,2768.32
-kcd,core_area_um2,82390.8
-kcd,die_area_um2,83672.9
-kcd,excepted_endpoints,1192
+kcd,cell_area_um2,2908.14
+kcd,core_area_um2,81129.2
+kcd,die_area_um2,82399.2
+kcd,excepted_endpoints,1364
 kcd,exceptions,10
-kcd,hold_slack_ns,0.006361
+kcd,hold_slack_ns,0.002166
 kcd,max_delays_ns,13.111
 kcd,period_ns,1.111
-kcd,power_mw,149.071
-kcd,setup_slack_ns,-0.009732
-kcd,synth_cells,10974
-kcd,timed_endpoints,15470
-kcd,wire_length_um,612349
+kcd,power_mw,149.819
+kcd,setup_slack_ns,-0.783215
+kcd,synth_cells,11304
+kcd,timed_endpoints,18139
+kcd,wire_length_um,619108
 kcd_dir,bench_hit_latency_cycles,6
 kcd_dir,bench_lookups_per_cycle,4
 kcd_dir,bench_window_end_ns,4244.2
@@ -32,6 +32,23 @@ kcd_dir,setup_slack_ns,0.010845
 kcd_dir,synth_cells,29741
 kcd_dir,timed_endpoints,21071
 kcd_dir,wire_length_um,278710
+kcd_eco,bench_hit_latency_cycles,6
+kcd_eco,bench_lookups_per_cycle,4
+kcd_eco,bench_window_end_ns,4244.2
+kcd_eco,bench_window_start_ns,1966.8
+kcd_eco,cell_area_um2,2908.14
+kcd_eco,core_area_um2,81129.2
+kcd_eco,die_area_um2,82399.2
+kcd_eco,excepted_endpoints,1364
+kcd_eco,exceptions,10
+kcd_eco,hold_slack_ns,0.002166
+kcd_eco,max_delays_ns,13.111
+kcd_eco,period_ns,1.111
+kcd_eco,power_mw,149.821
+kcd_eco,setup_slack_ns,-0.783208
+kcd_eco,synth_cells,11304
+kcd_eco,timed_endpoints,18139
+kcd_eco,wire_length_um,619108
 kcd_vpipe,bench_hit_latency_cycles,6
 kcd_vpipe,bench_lookups_per_cycle,4
 kcd_vpipe,bench_window_end_ns,4244.2
