@@ -335,3 +335,12 @@ replaced by models from ``$PLATFORM_DIR/verilog/stdcell/dff.v``, ``scripts/sim_n
 ``tb/models/``, and a cell with only the kit's sequential model fails the target. A run passes on the bench's own
 ``BENCH PASS`` and prints its ``FIGURE`` lines. ``make sim-netlist-<run>-broken`` inverts ``verdict0_data[16]`` in a
 copy of the top's netlist and must fail.
+
+Sign-off record
+---------------
+
+Sign-off's record check compares a run's main figures with ``runs/signoff.csv``. ``python3
+scripts/record/record.py LEVEL REPORT_JSON [CSV]`` writes the rows of one level (for example ``kcd_eco``) from the
+``report.json`` of a whole sign-off run of that level and keeps the other levels' rows. It fails when the report is
+of another level or lacks one of the seventeen figures, and it was seen to fail on a report of ``kcd`` given as
+``kcd_dir``.
