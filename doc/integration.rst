@@ -48,6 +48,38 @@ Clocks
 block contains its own clock trees. The timing views give the clock insertion delay of each port's registers, and
 the parent's clock tree balances against it.
 
+Mean clock arrival at the top's port registers, from the clock pin, in the sign-off run of the top's layout of
+commit a915a23 (the same in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 640.8 ps
+     - 472.9 ps
+     - 376.8 ps
+   * - ``clk_fab``
+     - 85.4 ps
+     - 63.2 ps
+     - 51.2 ps
+
+The port budgets count from these arrivals. In that run the port registers' arrivals spread 24.4 ps at SS around
+the mean (55.5 ps allowed). That layout is not signed off: it misses setup by 783.2 ps on 59 internal endpoints
+and the slew limit at 142 pins, so the figures of the delivered block may still move.
+
+Power
+-----
+
+The parent connects VDD and VSS to the block's M9 straps, which run north to south every 20 um. Sign-off's IR run
+feeds each strap every 40 um (108 points a net, listed in ``signoff/kcd.power.toml``, written by
+``scripts/power_sources/power_sources.tcl``). In the run of commit a915a23 the static drop was 1.58% (11.1 mV) at the
+top against its 2%, with 0.28% in the pipeline and 0.53% in the directory from their own runs against 1% each,
+which sums to at most 2.11% against the specification's 3%.
+
 Revisions
 ---------
 
@@ -97,5 +129,5 @@ level's final database and its sign-off run, and fails when that run is missing.
 The pipeline's sets of both revisions are built from their sign-off runs of commit b417ef5, both SIGNOFF PASS. The
 directory's set comes from its sign-off run of commit 16823e3, whose layout make rebuilt byte for byte at commit
 b417ef5. The ECO set of the directory is the base's, since the ECO leaves the directory untouched. The set of ``kcd``, the block that the
-NIC's top level receives, is not built, because the top has no sign-off run of its layout at the outline, so the
-insertion delays, port budgets at the pins, feed points and IR share of the delivered block are not given here.
+NIC's top level receives, is not built, because the top's layout is not signed off; the figures above come from
+its last sign-off run.
