@@ -35,7 +35,7 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final partition netlists of both revisions under this build's synthesized top (`make sim-netlist SIM_NETLIST_kcd=build/kcd/1_synth.v`) | sign-off and `make sim-netlist`, commit 16823e3 |
+| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit a915a23 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit a915a23 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
 | Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,064 (commit a915a23); synthesized 127,674, placed 130,534 and routed 159,882 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
