@@ -23,8 +23,9 @@ whole sign-off run and the project's checks (run record "Top repair stage routed
 - The top `kcd` (commit a915a23) gives SIGNOFF FAIL: setup -783.2 ps at SS and 142 pins over the slew limit are
   open (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.58%), port skew and hold (+2.2 ps at FF) pass. See
   "The top" below.
-- The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout with the ECO pipeline's abstract and
-  layout) has its own stage and configuration; its sign-off run is described under "The top".
+- The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout read with the ECO pipeline's abstract
+  and streamed with its layout) passes frozen (nothing of the top's own changed), macros, DRC, LVS and equivalence
+  in its run of commit 351d9bf, and fails on the base top's setup and slew misses, which are pending rows of its own.
 - The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like);
   that of the top is not.
 
