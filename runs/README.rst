@@ -339,3 +339,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 71,638
      - Top repair stage routed again, and a last whole route
+   * - top with whole routes after every repair, commit ce74a24
+     - ``kcd``
+     - GDS, whole sign-off run (FAIL on its record only before it was written; slack and slew open)
+     - -11.0 (sign-off, one output)
+     - -11.0 (sign-off)
+     - -1.05 (sign-off)
+     - 0
+     - 0
+     - 71,637
+     - Top with whole routes after every repair

@@ -6,13 +6,14 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![Routed top of commit a915a23 at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
+![Routed top of commit ce74a24 at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
 build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
-record "Pipeline clock leaves across the srams"). The top's figures come from its run of commit a915a23, made by
-make from the routed database of commit 3295b78 (whose stages before the repair stage have the same inputs), with a
-whole sign-off run and the project's checks (run record "Top repair stage routed again, and a last whole route").
+record "Pipeline clock leaves across the srams"). The top's figures come from its run of commit ce74a24, made by
+make from the tree step on in a build folder of its own (the stages before it have the same inputs as in the run of
+commit 3295b78), with whole sign-off runs of both revisions and the project's checks (run record "Top with whole
+routes after every repair").
 
 - `kcd_vpipe` gives SIGNOFF PASS in both modes at every corner (setup +18.9 ps at SS, hold +5.1 ps at FF, clock slew
   28.9 ps at TT).
@@ -20,12 +21,13 @@ whole sign-off run and the project's checks (run record "Top repair stage routed
   layout at commit b417ef5 byte for byte.
 - The ECO revision of the pipeline (`kcd_vpipe_eco`), made on that routed base with 31 of the 200 cells allowed and
   no detailed-route marker, gives SIGNOFF PASS, proved equivalent to the patched RTL (setup +19.7 ps, hold +4.5 ps).
-- The top `kcd` (commit a915a23) gives SIGNOFF FAIL: setup -783.2 ps at SS and 142 pins over the slew limit are
-  open (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.58%), port skew and hold (+2.2 ps at FF) pass. See
+- The top `kcd` (commit ce74a24) is not signed off: one output 11.0 ps short of its budget at SS, hold 1.05 ps
+  short at FF on two counter registers and 48 pins over the slew limit at SS (worst 0.406 ns) are open
+  (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.58%), port skew, the levels and the benches pass. See
   "The top" below.
 - The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout read with the ECO pipeline's abstract
   and streamed with its layout) passes frozen (nothing of the top's own changed), macros, DRC, LVS and equivalence
-  in its run of commit 351d9bf, and fails on the base top's setup and slew misses, which are pending rows of its own.
+  on the layout of commit ce74a24, and has the base top's misses, which are pending rows of its own.
 - The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like);
   that of the top is not.
 
@@ -38,16 +40,16 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit a915a23 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit a915a23 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,064 (commit a915a23); synthesized 127,674, placed 130,534 and routed 159,882 in all | sign-off and cell-mix script, commit 16823e3 |
+| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,059 (commit ce74a24); synthesized 127,674, placed 130,534 and routed 159,877 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
 | Setup at SS, hold at FF, partitions | met | pipeline +18.9 / +5.1 ps (commit b417ef5), directory +10.8 / +0.1 ps (commit 16823e3) | sign-off |
-| Setup at SS, hold at FF, top | met | -783.2 / +2.2 ps (59 setup endpoints miss) | sign-off, commit a915a23 |
+| Setup at SS, hold at FF, top | met | internal paths met, one output -11.0 ps at SS; hold -1.05 ps at FF on 2 endpoints | sign-off, commit ce74a24 |
 | Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 60.1 ps at SS (fails by 0.1 ps), 43.5 ps at FF (commit b417ef5); directory 36.4 ps and 22.7 ps (commit 16823e3) | clock-tree script |
-| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 90.6 ps at SS, 65.2 ps at FF (fails) | clock-tree script, commit a915a23 |
-| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.3% top (commit a915a23) | cell-mix script |
-| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.58% (commit a915a23) | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top a915a23 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top a915a23 |
+| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 110.3 ps at SS, 75.3 ps at FF (fails) | clock-tree script, commit ce74a24 |
+| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.1% top (commit ce74a24) | cell-mix script |
+| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.58% (commit ce74a24) | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
 | RTL line and branch coverage | at least 90% | pass at every partition's run (pipeline 375 of 375 lines, 153 of 153 branches) | sign-off coverage, pipeline commit b417ef5, directory 16823e3 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, bench of commit a7d073b |
 | Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline (commit b417ef5), 29 of 30 and 18 of 20 directory | sign-off mutants, bench of commit a7d073b |
@@ -68,31 +70,35 @@ repairs spreads the crossings anew: in trials setup went from -483.2 to 0.0 ps a
 global-route parasitics (run records "Top routed again in full after the repairs" and "Top repair stage routed
 again, and a last whole route").
 
-The run of commit a915a23 repaired the routed database of commit 3295b78 on extracted wires and routed only the
-changed nets again. Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop
-(1.58% against 2%, map below), port skew (24.4 ps against 55.5 ps), hold (+2.2 ps at FF), the level and goal checks,
-the benches, coverage and mutants (27 of 30 and 19 of 20). It misses setup by 783.2 ps at SS on 59 endpoints and
-the slew limit at 142 pins, behind the repaired crossing nets that the incremental route sent round the directory
-(worst `wire7541` to `verdict_data[2][22]`, 117 fF, slew 3.2 ns). These rows are in `signoff/pending`. The
-project's checks on its final netlists: scan shift passes through all five chains (7,005 to 7,007 flops in the core
-chains, 86 in the fabric chain, 28,111 in all), the four-state reset passes on the synthesized and final netlists,
-flat timing passes in the shift mode and fails in the functional mode on the same setup paths (-776.5 ps at SS,
-hold +1.4 ps at FF), the clock-tree check across the levels fails (90.6 ps at SS, 65.2 ps at FF, against 60; each
-pipeline's own tree spans 60.2 ps), and the cell mix passes (18,064 cells, SLVT 3.3%).
+The run of commit ce74a24 routes the whole top again after the last repair of the routing stage (-2.8 ps at SS and
++3.7 ps at FF on global-route parasitics, -16.4 and -3.2 ps once detailed-routed and extracted) and, after the
+repairs on extracted wires, routes every signal net again around the clock nets before the last detailed route.
+Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop (1.58% against 2%, map
+below), port skew, the levels and goals, the benches, coverage and mutants. Every internal path meets setup. It
+misses the budget of one output (`verdict2_data[56]`, -11.0 ps at SS), hold at FF by 1.05 ps on two counter
+registers in clock regions 35 ps apart, and the 0.32 ns slew limit at 48 pins (worst 0.406 ns), where the flow's
+own extraction left two pins over. These rows are in `signoff/pending`; they are for a scripted ECO stage on the
+routed database, which does not exist yet. The project's checks on its final netlists: scan shift passes through
+all five chains (7,005 to 7,007 flops in the core chains, 86 in the fabric chain, 28,111 in all), the four-state
+reset passes on the synthesized and final netlists, flat timing passes in the shift mode at SS and fails by the
+same small margins elsewhere (functional setup -18.7 ps at SS, hold -1.1 ps at FF in both modes), the clock-tree
+check across the levels fails (110.3 ps at SS, 75.3 ps at FF, against 60; each pipeline's own tree spans 60.2 ps,
+and the top's earliest pins are probably the four lockup latches clocked early for their falling edge), and the
+cell mix passes (18,059 cells, SLVT 3.1%).
 
-The next run routes the whole top once more at the end of the routing stage and routes every signal net again
-in the repair stage; its routing stage ended at -2.8 ps (SS) and +3.7 ps (FF), and its detailed route read -16.4
-ps and -3.2 ps on extracted wires (run record "Top repair stage routed again, and a last whole route").
+The run of commit a915a23 before it routed only the changed nets after the repairs on extracted wires, and
+sign-off read setup -783.2 ps at SS on 59 endpoints and 142 slew pins behind the crossing nets that the
+incremental route sent round the directory (run record "Top repair stage routed again, and a last whole route").
 
-![Static IR drop of the top's VDD grid, sign-off run of commit a915a23](runs/img/kcd_ir.png)
+![Static IR drop of the top's VDD grid, sign-off run of commit ce74a24](runs/img/kcd_ir.png)
 
 ## Open items
 
-- `kcd`: setup (-783.2 ps at SS) and slew (142 pins) of the layout of commit a915a23, rows in `signoff/pending`,
-  with flat timing in the functional mode on the same paths; the cause is the incremental route of the repaired
-  crossing nets, and the next run routes every signal net again instead. The clock-tree check across the levels
-  fails (90.6 ps at SS, 65.2 at FF); the top's own groups end 44.8 ps apart at SS after balancing on extracted wires, and
-  each pipeline's tree spans 60.2 ps, so the 60 ps across the levels needs both rebuilt.
+- `kcd` (commit ce74a24): one output 11.0 ps short at SS, hold 1.05 ps short at FF on two counter registers, 48
+  pins over the slew limit (rows in `signoff/pending`), and flat timing by the same margins; a scripted ECO stage on
+  the routed database is the planned fix and is not written. The clock-tree check across the levels fails (110.3 ps
+  at SS, 75.3 at FF): the top's own groups end 43.7 ps apart at SS after balancing on extracted wires, and each
+  pipeline's tree spans 60.2 ps, so the 60 ps across the levels needs both rebuilt.
 - `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
   behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
   planned for four copies is not met, so the check across the levels cannot pass with this tree.
