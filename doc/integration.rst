@@ -49,7 +49,7 @@ block contains its own clock trees. The timing views give the clock insertion de
 the parent's clock tree balances against it.
 
 Mean clock arrival at the top's port registers, from the clock pin, in the sign-off run of the top's layout of
-commit a915a23 (the same in both modes):
+commit ce74a24 (the same in both modes):
 
 .. list-table::
    :header-rows: 1
@@ -59,26 +59,27 @@ commit a915a23 (the same in both modes):
      - TT
      - FF
    * - ``clk_core``
-     - 640.8 ps
-     - 472.9 ps
-     - 376.8 ps
+     - 624.2 ps
+     - 462.3 ps
+     - 368.8 ps
    * - ``clk_fab``
-     - 85.4 ps
-     - 63.2 ps
-     - 51.2 ps
+     - 87.2 ps
+     - 64.3 ps
+     - 52.0 ps
 
-The port budgets count from these arrivals. In that run the port registers' arrivals spread 24.4 ps at SS around
-the mean (55.5 ps allowed). That layout is not signed off: it misses setup by 783.2 ps on 59 internal endpoints
-and the slew limit at 142 pins, so the figures of the delivered block may still move.
+The port budgets count from these arrivals. In that run the port registers' arrivals spread 35.0 ps at SS (55.5 ps
+allowed), every port budget is met but that of ``verdict2_data[56]`` (11.0 ps short at SS), and the layout is not
+signed off (hold 1.05 ps short on two internal endpoints, 48 pins over the slew limit), so the figures of the
+delivered block may still move.
 
 Power
 -----
 
 The parent connects VDD and VSS to the block's M9 straps, which run north to south every 20 um. Sign-off's IR run
 feeds each strap every 40 um (108 points a net, listed in ``signoff/kcd.power.toml``, written by
-``scripts/power_sources/power_sources.tcl``). In the run of commit a915a23 the static drop was 1.58% (11.1 mV) at the
+``scripts/power_sources/power_sources.tcl``). In the run of commit ce74a24 the static drop was 1.59% (11.1 mV) at the
 top against its 2%, with 0.28% in the pipeline and 0.53% in the directory from their own runs against 1% each,
-which sums to at most 2.11% against the specification's 3%.
+which sums to at most 2.12% against the specification's 3%.
 
 Revisions
 ---------
