@@ -46,6 +46,12 @@ partition runs beside it: the levels check failed on both partitions ("no run of
 power counted the top alone (14.4 mW, so its IR drop was too low); the folder was given the partitions' runs of
 this build and sign-off run again, and only that run is reported here.
 
+The ECO revision's configuration (``signoff run signoff/kcd_eco.toml -j 6``) on this layout, read again with the ECO
+pipeline's abstract and streamed with its layout by ``make eco-kcd``, gave 28 checks passed, among them frozen (25
+items: nothing of the top's own changed), macros, LVS, DRC, equivalence and the levels; slack and electrical open on
+the same misses as the base, and the record failed on the older run's setup and wire length until it was written
+from this run. With the records written, every check that fails in either revision is on a pending row.
+
 The project's checks on this layout, against those of the run of commit a915a23:
 
 .. list-table::
