@@ -130,5 +130,6 @@ level's final database and its sign-off run, and fails when that run is missing.
 The pipeline's sets of both revisions are built from their sign-off runs of commit b417ef5, both SIGNOFF PASS. The
 directory's set comes from its sign-off run of commit 16823e3, whose layout make rebuilt byte for byte at commit
 b417ef5. The ECO set of the directory is the base's, since the ECO leaves the directory untouched. The set of ``kcd``, the block that the
-NIC's top level receives, is not built, because the top's layout is not signed off; the figures above come from
-its last sign-off run.
+NIC's top level receives, is built in the base revision from the run of commit ce74a24, which is not signed off;
+the figures above come from that run. The ECO revision's set of ``kcd`` is not built: its layout is the base top's
+read with the ECO pipeline's abstract, and no timing views of that top with the ECO pipeline's views are written.

@@ -28,8 +28,9 @@ routes after every repair").
 - The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout read with the ECO pipeline's abstract
   and streamed with its layout) passes frozen (nothing of the top's own changed), macros, DRC, LVS and equivalence
   on the layout of commit ce74a24, and has the base top's misses, which are pending rows of its own.
-- The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like);
-  that of the top is not.
+- The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like).
+  The top's base set (`make handoff-base-kcd`) was built from its run of commit ce74a24, which is not signed off; its
+  ECO set is not built, since the ECO top has no timing views of its own.
 
 The RTL is frozen at commit 66281e3. After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The top's lockup latches and chain order came in for sign-off's equivalence check.
@@ -38,7 +39,7 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit a915a23 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit a915a23 |
+| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit ce74a24 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit ce74a24 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
 | Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,059 (commit ce74a24); synthesized 127,674, placed 130,534 and routed 159,877 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
@@ -102,7 +103,8 @@ incremental route sent round the directory (run record "Top repair stage routed 
 - `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
   behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
   planned for four copies is not met, so the check across the levels cannot pass with this tree.
-- The top's hand-off set in both revisions: not built, since the top has no signed-off layout.
+- The top's hand-off sets: the base set comes from a layout that is not signed off, and the ECO revision's top has
+  no timing views of its own (the views of the top would take the ECO pipeline's), so its set is not built.
 - Requirement 7 names any invalidation on the set, but the ECO cancels an install only for update invalidations,
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
