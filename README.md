@@ -23,7 +23,7 @@ routes after every repair").
   no detailed-route marker, gives SIGNOFF PASS, proved equivalent to the patched RTL (setup +19.7 ps, hold +4.5 ps).
 - The top `kcd` (commit ce74a24) is not signed off: one output 11.0 ps short of its budget at SS, hold 1.05 ps
   short at FF on two counter registers and 48 pins over the slew limit at SS (worst 0.406 ns) are open
-  (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.58%), port skew, the levels and the benches pass. See
+  (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.59%), port skew, the levels and the benches pass. See
   "The top" below.
 - The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout read with the ECO pipeline's abstract
   and streamed with its layout) passes frozen (nothing of the top's own changed), macros, DRC, LVS and equivalence
@@ -48,7 +48,7 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 | Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 60.1 ps at SS (fails by 0.1 ps), 43.5 ps at FF (commit b417ef5); directory 36.4 ps and 22.7 ps (commit 16823e3) | clock-tree script |
 | Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 110.3 ps at SS, 75.3 ps at FF (fails) | clock-tree script, commit ce74a24 |
 | SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.1% top (commit ce74a24) | cell-mix script |
-| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.58% (commit ce74a24) | sign-off |
+| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.59% (commit ce74a24) | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
 | Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
 | RTL line and branch coverage | at least 90% | pass at every partition's run (pipeline 375 of 375 lines, 153 of 153 branches) | sign-off coverage, pipeline commit b417ef5, directory 16823e3 |
@@ -74,7 +74,7 @@ again, and a last whole route").
 The run of commit ce74a24 routes the whole top again after the last repair of the routing stage (-2.8 ps at SS and
 +3.7 ps at FF on global-route parasitics, -16.4 and -3.2 ps once detailed-routed and extracted) and, after the
 repairs on extracted wires, routes every signal net again around the clock nets before the last detailed route.
-Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop (1.58% against 2%, map
+Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop (1.59% against 2%, map
 below), port skew, the levels and goals, the benches, coverage and mutants. Every internal path meets setup. It
 misses the budget of one output (`verdict2_data[56]`, -11.0 ps at SS), hold at FF by 1.05 ps on two counter
 registers in clock regions 35 ps apart, and the 0.32 ns slew limit at 48 pins (worst 0.406 ns), where the flow's
