@@ -50,4 +50,6 @@ signoff: backend eco
 	for level in kcd_vpipe kcd_dir kcd kcd_vpipe_eco kcd_eco; do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) sim-netlist || status=1; \
+	$(MAKE) sim-netlist REVISION=eco || status=1; \
 	exit $$status

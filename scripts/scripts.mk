@@ -61,9 +61,13 @@ SKEW_LIMIT ?= 60
 CHECK_THREADS ?= 2
 STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: layout-checks flat-timing clock-tree cell-mix $(foreach b,$(CHECK_BLOCKS),flat-timing-$(b) clock-tree-$(b) cell-mix-$(b) \
-	$(foreach c,$(LAYOUT_CORNERS),flat-timing-$(b)-$(c) flat-timing-$(b)-$(c)-broken clock-tree-$(b)-$(c) clock-tree-$(b)-$(c)-broken \
-	$(foreach m,$(LAYOUT_MODES),flat-timing-$(b)-$(c)-$(m) flat-timing-$(b)-$(c)-$(m)-broken)) \
+# the eco revision is timed flat as its own level, the base top with the eco pipeline
+FLAT_TIMING_LEVELS := $(CHECK_BLOCKS) kcd_eco
+
+.PHONY: layout-checks flat-timing clock-tree cell-mix $(foreach b,$(FLAT_TIMING_LEVELS),flat-timing-$(b) \
+	$(foreach c,$(LAYOUT_CORNERS),flat-timing-$(b)-$(c) flat-timing-$(b)-$(c)-broken \
+	$(foreach m,$(LAYOUT_MODES),flat-timing-$(b)-$(c)-$(m) flat-timing-$(b)-$(c)-$(m)-broken))) \
+	$(foreach b,$(CHECK_BLOCKS),clock-tree-$(b) cell-mix-$(b) $(foreach c,$(LAYOUT_CORNERS),clock-tree-$(b)-$(c) clock-tree-$(b)-$(c)-broken) \
 	$(foreach s,$(CELL_MIX_STAGES),cell-mix-$(b)-$(s) cell-mix-$(b)-$(s)-broken))
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LIB_DIR=$(LIB_DIR) REPORT_DIR=$(CHECKS_DIR)/$(1)$(if $(2),/broken $(2)=1)
@@ -73,21 +77,26 @@ cell_mix = $(call layout_env,$(1),$(if $(3),BREAK)) STAGE=$(2) SLVT_LIMIT=$(SLVT
 	openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $(CHECKS_DIR)/$(1)/cell_mix_$(2)$(if $(3),_broken).log scripts/cell_mix/cell_mix.tcl
 
 define layout_level_rules
-flat-timing-$(1): $(foreach c,$(LAYOUT_CORNERS),flat-timing-$(1)-$(c))
 clock-tree-$(1): $(foreach c,$(LAYOUT_CORNERS),clock-tree-$(1)-$(c))
 cell-mix-$(1): $(foreach s,$(CELL_MIX_STAGES),cell-mix-$(1)-$(s))
 endef
 
 define layout_corner_rules
-flat-timing-$(1)-$(2): $(foreach m,$(LAYOUT_MODES),flat-timing-$(1)-$(2)-$(m))
-flat-timing-$(1)-$(2)-broken: flat-timing-$(1)-$(2)-func-broken
-
 clock-tree-$(1)-$(2): $(LIB_DIR)/.done
 	$$(call clock_tree,$(1),$(2))
 
 # a copy with one sram's clock 150 ps late
 clock-tree-$(1)-$(2)-broken: $(LIB_DIR)/.done
 	$$(call clock_tree,$(1),$(2),broken)
+endef
+
+define flat_timing_level_rules
+flat-timing-$(1): $(foreach c,$(LAYOUT_CORNERS),flat-timing-$(1)-$(c))
+endef
+
+define flat_timing_corner_rules
+flat-timing-$(1)-$(2): $(foreach m,$(LAYOUT_MODES),flat-timing-$(1)-$(2)-$(m))
+flat-timing-$(1)-$(2)-broken: flat-timing-$(1)-$(2)-func-broken
 endef
 
 define flat_timing_rules
@@ -112,15 +121,17 @@ endef
 
 $(foreach b,$(CHECK_BLOCKS),$(eval $(call layout_level_rules,$(b))))
 $(foreach b,$(CHECK_BLOCKS),$(foreach c,$(LAYOUT_CORNERS),$(eval $(call layout_corner_rules,$(b),$(c)))))
-$(foreach b,$(CHECK_BLOCKS),$(foreach c,$(LAYOUT_CORNERS),$(foreach m,$(LAYOUT_MODES),$(eval $(call flat_timing_rules,$(b),$(c),$(m))))))
+$(foreach b,$(FLAT_TIMING_LEVELS),$(eval $(call flat_timing_level_rules,$(b))))
+$(foreach b,$(FLAT_TIMING_LEVELS),$(foreach c,$(LAYOUT_CORNERS),$(eval $(call flat_timing_corner_rules,$(b),$(c)))))
+$(foreach b,$(FLAT_TIMING_LEVELS),$(foreach c,$(LAYOUT_CORNERS),$(foreach m,$(LAYOUT_MODES),$(eval $(call flat_timing_rules,$(b),$(c),$(m))))))
 $(foreach b,$(CHECK_BLOCKS),$(foreach s,$(CELL_MIX_STAGES),$(eval $(call cell_mix_rules,$(b),$(s)))))
 
-# the partitions are timed alone by sign-off, so only the top is timed flat here
-flat-timing: flat-timing-kcd
+# the partitions are timed alone by sign-off, so only the top of each revision is timed flat here
+flat-timing: flat-timing-kcd flat-timing-kcd_eco
 clock-tree: $(foreach b,$(CHECK_BLOCKS),clock-tree-$(b))
 cell-mix: $(foreach b,$(CHECK_BLOCKS),cell-mix-$(b))
 
-layout-checks: flat-timing clock-tree cell-mix
+layout-checks: flat-timing clock-tree cell-mix power-grid-kcd_vpipe
 	@echo "PASS layout-checks"
 
 # the top's supply feed points for sign-off's IR run, a point every 40 um along each m9 strap
@@ -128,3 +139,19 @@ POWER_SOURCE_PITCH ?= 40
 .PHONY: power-sources
 power-sources: $(BUILD)/kcd/6_final.odb
 	ODB=$< OUT=signoff/kcd.power.toml PITCH=$(POWER_SOURCE_PITCH) openroad -no_init -no_splash -exit scripts/power_sources/power_sources.tcl
+
+# the eco pipeline's supply wiring against its base, shape by shape, with the eco's cells added or moved
+.PHONY: power-grid-kcd_vpipe power-grid-kcd_vpipe-broken
+
+power_grid = BASE_ODB=$(BUILD)/kcd_vpipe/6_final.odb ECO_ODB=$(BUILD)/kcd_vpipe_eco/6_final.odb $(if $(1),BREAK=1) \
+	openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	-log $(CHECKS_DIR)/kcd_vpipe/power_grid$(if $(1),_broken).log scripts/power_grid/power_grid.tcl
+
+power-grid-kcd_vpipe:
+	@mkdir -p $(CHECKS_DIR)/kcd_vpipe
+	$(call power_grid)
+
+# a copy with one vdd strap moved a track, which must fail
+power-grid-kcd_vpipe-broken:
+	@mkdir -p $(CHECKS_DIR)/kcd_vpipe
+	$(call power_grid,broken)

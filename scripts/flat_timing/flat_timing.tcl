@@ -74,7 +74,15 @@ if {$breaking} {
 set mode $::SIGNOFF_MODE
 set report $report_dir/flat_timing_${mode}_$corner.rpt
 sta::redirect_file_begin $report
-puts "== port reference ($level, $mode, $corner), midway between early and late"
+puts "== files read ($level)"
+foreach netlist $netlists {
+  puts "netlist     $netlist"
+}
+foreach {path spef} $parasitics {
+  puts [format "parasitics  %-10s %s" [expr {$path eq "" ? $design : $path}] $spef]
+}
+
+puts "\n== port reference ($level, $mode, $corner), midway between early and late"
 puts [format "%-10s %-56s %9s %9s %9s" clock "reference pin" arrival mean registers]
 dict for {clock values} $reference {
   lassign $values pin arrival mean count

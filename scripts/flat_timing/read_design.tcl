@@ -44,6 +44,21 @@ proc quietly {step script} {
   }
 }
 
+# The eco revision is the base top's layout with the eco pipeline in all four places, so it reads the
+# base top's netlist and parasitics and the pipeline's from the eco build folder.
+set design $level
+set folders {}
+if {$level eq "kcd_eco"} {
+  set design kcd
+  set folders {kcd_vpipe kcd_vpipe_eco}
+}
+proc folder {block} {
+  if {[dict exists $::folders $block]} {
+    return $::build_dir/[dict get $::folders $block]
+  }
+  return $::build_dir/$block
+}
+
 # srams and partitions of this level, from the flow's own settings
 proc setting {block name} {
   set reader [interp create]
@@ -52,8 +67,8 @@ proc setting {block name} {
   interp delete $reader
   return $value
 }
-set partitions [setting $level partitions]
-set srams [setting $level macro_masters]
+set partitions [setting $design partitions]
+set srams [setting $design macro_masters]
 foreach partition $partitions {
   lappend srams {*}[setting $partition macro_masters]
 }
@@ -74,27 +89,27 @@ foreach sram $srams {
 }
 
 # netlists of every level, linked at this one
-set netlists [list [input $build_dir/$level/6_final.v]]
-set parasitics [list {} [input $build_dir/$level/6_final.spef]]
+set netlists [list [input [folder $design]/6_final.v]]
+set parasitics [list {} [input [folder $design]/6_final.spef]]
 foreach partition $partitions {
-  lappend netlists [input $build_dir/$partition/6_final.v]
+  lappend netlists [input [folder $partition]/6_final.v]
 }
 quietly link {
   foreach netlist $netlists {
     read_verilog $netlist
   }
-  link_design $level
+  link_design $design
 }
 
 # parasitics of every level, each partition's copy under its instance path
 set copies {}
 foreach partition $partitions {
   if {![llength [get_cells -quiet -filter "ref_name == $partition" *]]} {
-    fail "no instance of $partition in $level"
+    fail "no instance of $partition in $design"
   }
   foreach instance [get_cells -quiet -filter "ref_name == $partition" *] {
     lappend copies [get_full_name $instance]
-    lappend parasitics [get_full_name $instance] [input $build_dir/$partition/6_final.spef]
+    lappend parasitics [get_full_name $instance] [input [folder $partition]/6_final.spef]
   }
 }
 quietly parasitics {
@@ -107,10 +122,13 @@ quietly parasitics {
   }
 }
 puts "read: [llength $netlists] netlists, [expr {[llength $parasitics] / 2}] parasitics files at $corner"
+foreach netlist $netlists {
+  puts "read: $netlist"
+}
 
 # one sign-off mode with the tree built
 set ::clock_tree_built 1
-set constraints [input $root/constraints/$level.sdc]
+set constraints [input $root/constraints/$design.sdc]
 quietly constraints {
   source $constraints
 }
