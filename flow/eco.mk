@@ -7,7 +7,7 @@ ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_THREADS ?= 4
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
-.PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco eco-kcd signoff-kcd_eco
+.PHONY: eco eco-rtl eco-synth eco-kcd_vpipe eco-views-kcd_vpipe signoff-kcd_vpipe_eco eco-kcd eco-views-kcd signoff-kcd_eco
 
 # patched copy of the rtl and the bench
 $(ECO_DIR)/rtl.hash: FORCE
@@ -77,7 +77,7 @@ ECO_TOP_LEFS = $(STREAM_LEFS) $(abspath $(ECO_DIR)/kcd_vpipe.lef $(BUILD)/kcd_di
 $(ECO_TOP_DIR)/6_final.hash: $(BUILD)/kcd/6_final.def $(ECO_DIR)/kcd_vpipe.lef $(BUILD)/kcd_dir/kcd_dir.lef FORCE
 	$(call hash_inputs,$(BUILD)/kcd/6_final.def $(ECO_TOP_LEFS) $(FLOW)/kcd/eco.tcl,)
 
-$(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/6_final.hash
+$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef &: $(ECO_TOP_DIR)/6_final.hash
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	BUILD_DIR=$(ECO_TOP_DIR) BASE_DIR=$(BUILD)/kcd ECO_TOP_LEFS="$(ECO_TOP_LEFS)" \
 	  $(ECO_OPENROAD) -log $(ECO_TOP_DIR)/logs/6_final.log $(FLOW)/kcd/eco.tcl
@@ -93,7 +93,20 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final_gds.hash
 	  -rd gds_file=$@ > $(ECO_TOP_DIR)/logs/6_final_gds.log
 	cat $(ECO_TOP_DIR)/logs/6_final_gds.log
 
-eco-kcd: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.gds
+# views of the eco top with the eco pipeline's views in place of the base's, one session a corner
+ECO_TOP_VIEWS = $(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(ECO_DIR)/kcd_vpipe$(v) $(BUILD)/kcd_dir/kcd_dir$(v))
+
+$(ECO_TOP_DIR)/final_views.hash: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_TOP_VIEWS) FORCE
+	$(call hash_inputs,$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/views.tcl \
+	  $(FLOW)/kcd/views_eco.tcl constraints/kcd.sdc $(ECO_TOP_VIEWS),)
+
+$(ECO_TOP_DIR)/kcd.lef $(ECO_TOP_DIR)/kcd_slow.lib $(ECO_TOP_DIR)/kcd_typical.lib $(ECO_TOP_DIR)/kcd_fast.lib &: $(ECO_TOP_DIR)/final_views.hash
+	for corner in slow typical fast; do \
+	  BLOCK=kcd BUILD_DIR=$(ECO_TOP_DIR) CORNER=$$corner $(ECO_OPENROAD) -log $(ECO_TOP_DIR)/logs/views_final_$$corner.log $(FLOW)/kcd/views_eco.tcl || exit 1; \
+	done
+
+eco-views-kcd: $(ECO_TOP_DIR)/kcd.lef
+eco-kcd: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.gds eco-views-kcd
 eco: eco-kcd
 
 signoff-kcd_eco: eco-kcd

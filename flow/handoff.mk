@@ -11,13 +11,23 @@ handoff_signoff = $(BUILD)/signoff/$(1)$(if $(and $(filter eco,$(2)),$(filter-ou
 # macros outlined on the IR map: the partitions at the top, the srams in a partition
 handoff_lefs = $(if $(filter kcd,$(1)),--lef $(BUILD)/kcd_vpipe/kcd_vpipe.lef --lef $(BUILD)/kcd_dir/kcd_dir.lef,$(foreach f,$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef),--lef $(f)))
 
-.PHONY: handoff $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) $(foreach l,$(HANDOFF_LEVELS),handoff-$(r)-$(l)))
+# the constraints of each mode as plain sdc, written by openroad on the level's final database and
+# read back by plain OpenSTA with the set's netlist and parasitics
+HANDOFF_STA := sta -no_init -no_splash -exit -threads $(THREADS)
+handoff_partition_views = $(foreach p,$(if $(filter kcd,$(1)),$(PARTITIONS)),$(foreach c,_slow.lib _typical.lib _fast.lib,$(call handoff_layout,$(p),$(2))/$(p)$(c)))
+handoff_sdc_env = BLOCK=$(1) BUILD_DIR=$(call handoff_layout,$(1),$(2)) \
+  PARTITION_DIRS="$(foreach p,$(PARTITIONS),$(p) $(call handoff_layout,$(p),$(2)))"
+
+.PHONY: handoff $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) $(foreach l,$(HANDOFF_LEVELS),handoff-$(r)-$(l) handoff-$(r)-$(l)-broken))
 
 define handoff_rules
 handoff-$(2)-$(1):
 	@test -f $(call handoff_signoff,$(1),$(2))/report.json || { echo "FAIL handoff $(2) $(1): no sign-off run in $(call handoff_signoff,$(1),$(2))"; exit 1; }
-	@for file in 6_final.gds 6_final.v $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib; do \
+	@for file in 6_final.gds 6_final.v 6_final.odb $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib; do \
 	  test -f $(call handoff_layout,$(1),$(2))/$$$$file || { echo "FAIL handoff $(2) $(1): no $(call handoff_layout,$(1),$(2))/$$$$file"; exit 1; }; \
+	done
+	@for file in $(call handoff_partition_views,$(1),$(2)) $(foreach c,SS TT FF,$(call handoff_signoff,$(1),$(2))/parasitics/$(c).spef); do \
+	  test -f $$$$file || { echo "FAIL handoff $(2) $(1): no $$$$file"; exit 1; }; \
 	done
 	rm -rf $(BUILD)/handoff/$(2)/$(1)
 	mkdir -p $(BUILD)/handoff/$(2)/$(1)/reports
@@ -25,8 +35,15 @@ handoff-$(2)-$(1):
 	cp $(call handoff_layout,$(1),$(2))/6_final.v $(BUILD)/handoff/$(2)/$(1)/$(1).v
 	cp $(foreach c,.lef _slow.lib _typical.lib _fast.lib,$(call handoff_layout,$(1),$(2))/$(1)$(c)) $(BUILD)/handoff/$(2)/$(1)/
 	cp $(call handoff_signoff,$(1),$(2))/parasitics/*.spef $(BUILD)/handoff/$(2)/$(1)/
+	mkdir -p $(BUILD)/handoff/logs
 	for mode in $(HANDOFF_MODES); do \
-	  { echo "set ::SIGNOFF_MODE $$$$mode"; cat constraints/$(1).sdc; } > $(BUILD)/handoff/$(2)/$(1)/$(1)_$$$$mode.sdc; \
+	  log=$(BUILD)/handoff/logs/$(2)_$(1)_$$$$mode; \
+	  $(call handoff_sdc_env,$(1),$(2)) SPEF_DIR=$(BUILD)/handoff/$(2)/$(1) MODE=$$$$mode OUT=$(BUILD)/handoff/$(2)/$(1)/$(1)_$$$$mode.sdc \
+	    $(OPENROAD) scripts/handoff/write_sdc.tcl > $$$$log.write_sdc.log 2>&1 || { tail -n 3 $$$$log.write_sdc.log; exit 1; }; \
+	  grep '^sdc:' $$$$log.write_sdc.log; \
+	  $(call handoff_sdc_env,$(1),$(2)) SET_DIR=$(BUILD)/handoff/$(2)/$(1) SDC=$(BUILD)/handoff/$(2)/$(1)/$(1)_$$$$mode.sdc \
+	    $(HANDOFF_STA) scripts/handoff/read_sdc.tcl > $$$$log.read_sdc.log 2>&1; \
+	  status=$$$$?; tail -n 1 $$$$log.read_sdc.log; test $$$$status = 0 || exit 1; \
 	done
 	cp -r $(call handoff_signoff,$(1),$(2))/timing $(call handoff_signoff,$(1),$(2))/ir $(call handoff_signoff,$(1),$(2))/report.json \
 	  $(BUILD)/handoff/$(2)/$(1)/reports/
@@ -34,6 +51,13 @@ handoff-$(2)-$(1):
 	ODB=$(call handoff_layout,$(1),$(2))/6_final.odb OUT=$(BUILD)/handoff/$(2)/$(1)/$(1)_pins.csv $(OPENROAD) scripts/pin_order/pin_order.tcl
 	$(PYTHON_EXE) scripts/ir_map/ir_map.py $(call handoff_signoff,$(1),$(2))/ir/VDD.voltage.csv \
 	  $(call handoff_layout,$(1),$(2))/6_final.def $(BUILD)/handoff/$(2)/$(1)/reports/ir_vdd.png $(call handoff_lefs,$(1))
+
+# the read-back check on a copy of the written func sdc with one input port renamed, which must fail
+handoff-$(2)-$(1)-broken:
+	@mkdir -p $(BUILD)/handoff/logs
+	$(call handoff_sdc_env,$(1),$(2)) SET_DIR=$(BUILD)/handoff/$(2)/$(1) SDC=$(BUILD)/handoff/$(2)/$(1)/$(1)_func.sdc BREAK=1 \
+	  $(HANDOFF_STA) scripts/handoff/read_sdc.tcl > $(BUILD)/handoff/logs/$(2)_$(1)_broken.read_sdc.log 2>&1; \
+	  status=$$$$?; tail -n 1 $(BUILD)/handoff/logs/$(2)_$(1)_broken.read_sdc.log; exit $$$$status
 endef
 
 $(foreach r,$(HANDOFF_REVISIONS),$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(l),$(r)))))
