@@ -257,6 +257,10 @@ differ by at most 0.4 ps. For ``clk_fab`` both give 90.7 ps at SS and 53.5 ps at
 sourced ``at_mean_arrival`` picks flat and 583.7 ps at the pin used, so the input budgets gain 42 ps and the output
 budgets lose as much.
 
+``LEVEL=kcd_eco`` (``make flat-timing-kcd_eco``) times the ECO revision: the top's own netlist and parasitics,
+the ECO pipeline's netlist and parasitics in all four pipeline places, and the directory's. ``make flat-timing``
+runs both revisions. The report begins with every netlist and parasitics file read, each with its instance.
+
 ``flat_timing_<mode>_<corner>.rpt`` lists the reference pin and the mean of each clock, a summary of the worst three
 setup and hold paths of each path group, and the worst setup and the worst hold path in full with the clock paths
 expanded, followed by the verdict line.
@@ -283,6 +287,14 @@ figures for the level's own registers, for each partition instance, for the SRAM
 
 The specification states no skew or insertion budget, so the 60 ps limit is the project's own. Insertion delay is
 reported and not judged.
+
+The four lockup latches behind the scan input ports are left out of the spread and listed apart by name. They are
+clocked from an earlier point of the top's tree on purpose, so that their falling (opening) edge meets the mean
+arrival of the top's flops, and their rising edge is therefore the top's earliest. The report gives each one's
+rising arrival, its falling arrival less half a period and the top's mean. They are found as the flow finds them,
+by a ``D`` that traces back through buffers to an input port, and a latch found without a clock arrival fails the
+check. The summary line gives the spread across the levels and the top's, the pipeline's and the directory's own
+spreads (a partition's is the widest of its copies).
 
 ``BREAK`` assigns 150 ps to the clock wire into the first SRAM's ``clk`` pin.
 
@@ -322,6 +334,16 @@ typical views with the derate above. The skew figure is global over all pins and
 pairs, so a tree can fail it while every path meets hold. Channel widths do not include the gaps between the
 partitions and the die edge, which the top's floorplan check measures.
 
+Power grid of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-grid-kcd_vpipe`` reads the pipeline's base and ECO databases side by side and compares the special
+wiring of every supply net shape by shape: layer, rectangle, shape and wire type, and for a via its name, place
+and boxes. Any shape in one database and not the other, a supply net missing from either, or a net without shapes
+fails. The run also lists the ECO's added, moved, resized and removed cells (fillers aside) and fails when more
+than 200 are added or moved. ``BREAK`` moves one VDD strap of the ECO copy a track east in memory.
+``make layout-checks`` runs it.
+
 Bench on the netlists of the whole engine
 -----------------------------------------
 
@@ -344,3 +366,14 @@ scripts/record/record.py LEVEL REPORT_JSON [CSV]`` writes the rows of one level 
 ``report.json`` of a whole sign-off run of that level and keeps the other levels' rows. It fails when the report is
 of another level or lacks one of the seventeen figures, and it was seen to fail on a report of ``kcd`` given as
 ``kcd_dir``.
+
+Hand-off constraints
+--------------------
+
+``make handoff-<revision>-<level>`` writes the constraints of each mode with ``scripts/handoff/write_sdc.tcl``:
+OpenROAD reads the level's final database, sign-off's parasitics of each corner and ``constraints/<level>.sdc``,
+and ``write_sdc`` writes them out as plain SDC, in which every port delay names its reference pin. The read-back
+check ``scripts/handoff/read_sdc.tcl`` then reads each written file into a plain OpenSTA session with the set's
+netlist, Liberty views and parasitics, and fails on any error or warning, a name that matches nothing among them.
+``make handoff-<revision>-<level>-broken`` renames one input port in a copy of the ``func`` file and must fail.
+

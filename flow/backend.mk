@@ -10,10 +10,14 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$
   $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
 STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: backend $(foreach b,$(PARTITIONS) kcd,cts-$(b) groute-$(b) droute-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-tl-$(b) signoff-$(b))
+.PHONY: backend $(foreach b,$(PARTITIONS) kcd,cts-$(b) groute-$(b) droute-$(b) fix-$(b) final-$(b) final-views-$(b) backend-$(b) picture-$(b) signoff-tl-$(b) signoff-$(b))
 
 # a level with its own clock tree script uses it, the others the library's
 cts_script = $(if $(wildcard $(FLOW)/$(1)/cts.tcl),$(FLOW)/$(1)/cts.tcl,$(FLOW)/lib/cts.tcl)
+# a level with an ECO stage after its route stage (fix.tcl) finishes from that stage's database
+# with a finish script of its own, which runs the library's
+final_input = $(if $(wildcard $(FLOW)/$(1)/fix.tcl),$(BUILD)/$(1)/5_3_fix.odb,$(BUILD)/$(1)/5_route.odb)
+finish_script = $(if $(wildcard $(FLOW)/$(1)/finish.tcl),$(FLOW)/$(1)/finish.tcl,$(FLOW)/lib/finish.tcl)
 kcd_GDS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 
 define backend_rules
@@ -45,11 +49,11 @@ $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_drout
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl
 
-$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
+$(BUILD)/$(1)/6_final.hash: $(call final_input,$(1)) FORCE
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/finish.tcl $$(wildcard $(FLOW)/$(1)/finish.tcl $(FLOW)/$(1)/cuts.tcl) constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/6_final.log $(FLOW)/lib/finish.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/6_final.log $(call finish_script,$(1))
 
 # a top's gds takes in its partitions' own
 $(BUILD)/$(1)/6_final_gds.hash: $(BUILD)/$(1)/6_final.def $$($(1)_GDS) FORCE
@@ -73,6 +77,7 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.li
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 groute-$(1): $(BUILD)/$(1)/5_1_grt.odb
 droute-$(1): $(BUILD)/$(1)/5_route.odb
+fix-$(1): $(call final_input,$(1))
 final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 final-views-$(1): $(BUILD)/$(1)/$(1).lef
 backend-$(1): final-$(1) final-views-$(1)

@@ -9,3 +9,18 @@ early-kcd: $(BUILD)/kcd/3_place.odb
 	signoff run signoff/kcd.toml --early $<
 
 top-kcd: check-kcd check-top-kcd early-kcd
+
+# The top's ECO stage between its route and finish stages: extraction, a check with the base and
+# the eco pipeline's views, and a repair of the listed misses with only the touched nets routed
+# again, for at most FIX_ROUNDS rounds (flow/kcd/fix.sh).
+FIX_ROUNDS ?= 3
+FIX_THREADS ?= 12
+kcd_ECO_VIEWS = $(foreach v,_slow.lib _typical.lib _fast.lib,$(ECO_DIR)/kcd_vpipe$(v))
+
+$(BUILD)/kcd/5_3_fix.hash: $(BUILD)/kcd/5_route.odb $(kcd_VIEWS) $(kcd_ECO_VIEWS) FORCE
+	$(call hash_inputs,$< $(FLOW)/lib/common.tcl $(FLOW)/lib/slew.tcl $(addprefix $(FLOW)/kcd/,fix.sh fix.tcl cuts.tcl setup.tcl clock.tcl) \
+	  constraints/kcd.sdc $(kcd_VIEWS) $(kcd_ECO_VIEWS),FIX_ROUNDS=$(FIX_ROUNDS) FIX_THREADS=$(FIX_THREADS))
+
+$(BUILD)/kcd/5_3_fix.odb: $(BUILD)/kcd/5_3_fix.hash
+	set -o pipefail; BLOCK=kcd BUILD_DIR=$(BUILD)/kcd FIX_ROUNDS=$(FIX_ROUNDS) FIX_THREADS=$(FIX_THREADS) \
+	  $(FLOW)/kcd/fix.sh 2>&1 | tee $(BUILD)/kcd/logs/5_3_fix.log
