@@ -47,7 +47,7 @@ for ((round = 0; ; round++)); do
     break
   fi
 done
-cat "$dir"/changes_*.txt 2>/dev/null | grep '^cells added' | awk '{a += $3; r += $5; m += $7; d += $9; n += $13}
+for changes in "$dir"/changes_*.txt; do if [[ -e $changes ]]; then cat "$changes"; fi; done | awk '/^cells added/ {a += $3; r += $5; m += $7; d += $9; n += $13}
   END {printf "fix: in all rounds, cells added %d resized %d moved %d removed %d, nets routed again %d\n", a, r, m, d, n}'
 if ((misses)); then
   echo "fix: $misses misses remain:"
