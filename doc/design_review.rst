@@ -176,8 +176,9 @@ the verification chapter.
        partition, behind a lockup latch of their own. The layout stitches only the top's own flops and scan ports,
        which ``[[inserted]]`` covers.
      - sign-off equiv and rtl at the top; scan shift check on the final netlists
-     - not judged yet: the top's layout of this RTL has no sign-off run (run record "Top at the outline with the
-       middle-channel topology")
+     - passes: sign-off's equivalence and RTL checks at the top in both revisions, and the scan shift check through
+       every chain (run records "Top with whole routes after every repair" and "Top ECO stage on the routed
+       database")
    * - L2
      - The pipeline's minimum input budget of 0 ps ignored the top's shortest wiring to its pins, and hold repair put
        three delay cells on every request input (318 ps at SS on the first).
@@ -196,9 +197,9 @@ the verification chapter.
      - The 60 ps are split: about 35 ps inside a partition at both corners, the groups' means (partitions and the
        top's regions) within 10 ps, and the rest for the top's own registers.
      - clock-tree script at each level and across the levels, at SS and FF
-     - open. The pipeline spans 56.8 ps at SS and 39.9 ps at FF and the directory 36.4 and 22.7 ps (run record
-       "Pipeline clock tree"). The top's group means span 37.6 ps at SS and 47.7 ps at FF on global-route
-       parasitics (run record "Top at the outline with the middle-channel topology").
+     - open. Across the levels 77.1 ps at SS (fails) and 52.7 ps at FF, with the four port lockups listed apart;
+       each pipeline copy spans 60.2 ps at SS on its own, the directory 36.7 ps and the top's own registers
+       35.2 ps (run record "Top ECO stage on the routed database").
    * - L4
      - The far pipelines' pins sat farthest from the middle channel, so their request and verdict nets crossed the
        near pipeline diagonally and the global router took some of them twice their length.
@@ -206,6 +207,24 @@ the verification chapter.
      - The buses follow the middle channel with repeaters at scripted points, and the west and east pin order puts
        the far pipelines' pins next to the middle channel.
      - top's global route and sign-off setup and slew on the requests
-     - open. Global route ends without overflow in three runs, but the requests to the east pipelines stay about
-       430 ps short before repair, on the wire between the repeaters, and no top run reached sign-off (run record
-       "Top at the outline with the middle-channel topology")
+     - passes at sign-off: every request and verdict path meets its budget, and no pin is over the slew limit, once
+       the ECO stage has buffered 41 crossing nets beyond the directory's ends (run record "Top ECO stage on the
+       routed database")
+   * - L5
+     - The last misses of the routed top (one output, two hold endpoints, 48 slew pins) were left to the routing
+       stage's repairs, each of which routes the whole top again and moves every crossing of the directory anew.
+     - moderate
+     - An ECO stage between the route and finish stages mends the listed misses on the routed database, with only
+       the touched nets routed again, and the finish stage, the views, the hand-off and the checks follow its
+       database through their input hashes. It extracts with the kit's via resistances, as sign-off does.
+     - ``make build/kcd/5_3_fix.odb`` (fails on a miss left after its rounds), sign-off of ``kcd``
+     - passes: no miss after three repairs, and the sign-off run of the top of commit 78ca268 passes slack and
+       electrical (run record "Top ECO stage on the routed database")
+   * - L6
+     - The ECO revision's top is the base top's layout with the ECO pipeline's views, and its ``[frozen]`` table
+       allows no repair of its own, so a miss that only the ECO views show could not be mended.
+     - moderate
+     - Each round of the ECO stage checks the layout with both pipelines' views and repairs what either lists.
+     - the stage's checks; sign-off of ``kcd_eco``
+     - passes: both checks agree in every round, and the sign-off run of ``kcd_eco`` on that layout passes slack
+       and electrical (run record "Top ECO stage on the routed database")

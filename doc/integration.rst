@@ -49,7 +49,7 @@ block contains its own clock trees. The timing views give the clock insertion de
 the parent's clock tree balances against it.
 
 Mean clock arrival at the top's port registers, from the clock pin, in the sign-off run of the top's layout of
-commit ce74a24 (the same in both modes):
+commit 78ca268 (the same in both modes and both revisions):
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +59,23 @@ commit ce74a24 (the same in both modes):
      - TT
      - FF
    * - ``clk_core``
-     - 624.2 ps
-     - 462.3 ps
-     - 368.8 ps
+     - 624.5 ps
+     - 462.4 ps
+     - 369.0 ps
    * - ``clk_fab``
      - 87.2 ps
-     - 64.3 ps
+     - 64.2 ps
      - 52.0 ps
 
-The port budgets count from these arrivals. In that run the port registers' arrivals spread 35.0 ps at SS (55.5 ps
-allowed), every port budget is met but that of ``verdict2_data[56]`` (11.0 ps short at SS), and the layout is not
-signed off (hold 1.05 ps short on two internal endpoints, 48 pins over the slew limit), so the figures of the
-delivered block may still move.
+The port budgets count from these arrivals. In that run the port registers' arrivals spread 35.1 ps at SS (55.5 ps
+allowed) and every port budget is met at every corner in both modes.
 
 Power
 -----
 
 The parent connects VDD and VSS to the block's M9 straps, which run north to south every 20 um. Sign-off's IR run
 feeds each strap every 40 um (108 points a net, listed in ``signoff/kcd.power.toml``, written by
-``scripts/power_sources/power_sources.tcl``). In the run of commit ce74a24 the static drop was 1.59% (11.1 mV) at the
+``scripts/power_sources/power_sources.tcl``). In the run of commit 78ca268 the static drop was 1.59% (11.1 mV) at the
 top against its 2%, with 0.28% in the pipeline and 0.53% in the directory from their own runs against 1% each,
 which sums to at most 2.12% against the specification's 3%.
 
@@ -125,11 +123,50 @@ The hand-off set of each revision is GDS, LEF abstract, Liberty timing views at 
 (each written in its own session), the final netlist, SPEF for each corner, the SDC of each mode, the timing and
 IR-drop reports and the pin order. None of these files is committed. The base and ECO revisions have the same
 outline, pins and power grid. ``make handoff-<revision>-<level>`` builds one set under ``build/handoff/`` from the
-level's final database and its sign-off run, and fails when that run is missing.
+level's final database and its sign-off run, and fails when that run or any part of the set is missing.
+
+Each mode's SDC is written by the timing tool on the level's final database and is plain SDC. Every port delay
+names a reference pin, the clock pin of the register whose arrival is nearest the mean clock arrival at the block's
+registers, and a plain OpenSTA session reads each file back with the set's netlist, views and parasitics without a
+warning. The reference pins and their arrivals against the mean, on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock and reference pin
+     - SS
+     - TT
+     - FF
+   * - ``kcd``
+     - ``clk_core``, ``u_fill_return.response_ret[120]$_DFF_P_/CLK``
+     - 626.6 ps (mean 624.5)
+     - 464.0 ps (462.4)
+     - 369.6 ps (369.0)
+   * - ``kcd``
+     - ``clk_fab``, ``u_ahb_slave.ahb_hrdata[13]$_SDFFE_PN0P_/CLK``
+     - 87.2 ps (87.2)
+     - 64.2 ps (64.2)
+     - 51.9 ps (52.0)
+   * - ``kcd_dir``
+     - ``clk_core``, ``gen_bank[1].u_bank.d1_index_q[15]$_DFFE_PP_/CLK``
+     - 273.6 ps (273.6)
+     - 203.0 ps (202.9)
+     - 163.3 ps (163.3)
+   * - ``kcd_vpipe``
+     - ``clk_core``, ``u_replay.g_entry[5].stored[12]$_DFF_P_/CLK``
+     - 268.0 ps (268.0)
+     - 197.3 ps (197.4)
+     - 158.3 ps (158.3)
+
+One pin serves every corner, so at the top the written budgets count from an arrival up to 2.1 ps later than the
+mean at SS, which shortens the input budgets and lengthens the output budgets by as much. The figures are from the
+base sets. The ECO pipeline's set takes ``u_ingress.g_skid[1].stored[165]$_DFF_P_/CLK`` at 268.4, 197.5 and
+158.5 ps, and the ECO sets of the top and the directory take the base's pins.
 
 The pipeline's sets of both revisions are built from their sign-off runs of commit b417ef5, both SIGNOFF PASS. The
 directory's set comes from its sign-off run of commit 16823e3, whose layout make rebuilt byte for byte at commit
-b417ef5. The ECO set of the directory is the base's, since the ECO leaves the directory untouched. The set of ``kcd``, the block that the
-NIC's top level receives, is built in the base revision from the run of commit ce74a24, which is not signed off;
-the figures above come from that run. The ECO revision's set of ``kcd`` is not built: its layout is the base top's
-read with the ECO pipeline's abstract, and no timing views of that top with the ECO pipeline's views are written.
+b417ef5. The ECO set of the directory is the base's, since the ECO leaves the directory untouched. The sets of
+``kcd``, the block that the NIC's top level receives, are built in both revisions from the runs of the layout of
+commit 78ca268, both SIGNOFF PASS. The ECO revision's top has timing views of its own, written from the same layout
+and parasitics with the ECO pipeline's views in the four pipeline places.

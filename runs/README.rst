@@ -349,3 +349,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 71,637
      - Top with whole routes after every repair
+   * - top ECO stage on the routed database, commit 78ca268
+     - ``kcd``
+     - ECO stage (three repairs), GDS, whole sign-off runs of both revisions
+     - 0.0 (sign-off; the lockup latches borrow)
+     - 0
+     - +3.45 (sign-off)
+     -
+     - 0
+     - 71,647
+     - Top ECO stage on the routed database

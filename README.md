@@ -6,14 +6,15 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![Routed top of commit ce74a24 at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
+![Routed top of commit 78ca268 at the outline of 363.312 x 226.800 um](runs/img/kcd.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition figures below come from the
-build of commits b417ef5 to 804386e on one machine, in which make rebuilt every stage whose inputs had changed (run
-record "Pipeline clock leaves across the srams"). The top's figures come from its run of commit ce74a24, made by
-make from the tree step on in a build folder of its own (the stages before it have the same inputs as in the run of
-commit 3295b78), with whole sign-off runs of both revisions and the project's checks (run record "Top with whole
-routes after every repair").
+Every level gives SIGNOFF PASS in both revisions, but the design is **not signed off**: the project's flat timing
+and clock-spread checks fail at the top, and no single build of every level at one commit has been made, so release
+1.0 has not been made. The partition figures below come from the build of commits b417ef5 to 804386e on one
+machine, in which make rebuilt every stage whose inputs had changed (run record "Pipeline clock leaves across the
+srams"). The top's figures come from its run of commit 78ca268, made by make in a build folder of its own: the
+stages up to routing are those of the run of commit ce74a24, whose inputs are unchanged, and the ECO stage, the
+finish and both revisions' sign-off runs are new (run record "Top ECO stage on the routed database").
 
 - `kcd_vpipe` gives SIGNOFF PASS in both modes at every corner (setup +18.9 ps at SS, hold +5.1 ps at FF, clock slew
   28.9 ps at TT).
@@ -21,16 +22,17 @@ routes after every repair").
   layout at commit b417ef5 byte for byte.
 - The ECO revision of the pipeline (`kcd_vpipe_eco`), made on that routed base with 31 of the 200 cells allowed and
   no detailed-route marker, gives SIGNOFF PASS, proved equivalent to the patched RTL (setup +19.7 ps, hold +4.5 ps).
-- The top `kcd` (commit ce74a24) is not signed off: one output 11.0 ps short of its budget at SS, hold 1.05 ps
-  short at FF on two counter registers and 48 pins over the slew limit at SS (worst 0.406 ns) are open
-  (`signoff/pending`); DRC, LVS, equivalence, IR drop (1.59%), port skew, the levels and the benches pass. See
-  "The top" below.
-- The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout read with the ECO pipeline's abstract
-  and streamed with its layout) passes frozen (nothing of the top's own changed), macros, DRC, LVS and equivalence
-  on the layout of commit ce74a24, and has the base top's misses, which are pending rows of its own.
-- The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like).
-  The top's base set (`make handoff-base-kcd`) was built from its run of commit ce74a24, which is not signed off; its
-  ECO set is not built, since the ECO top has no timing views of its own.
+  Its power grid equals the base's shape by shape (`make power-grid-kcd_vpipe`).
+- The top `kcd` gives SIGNOFF PASS on the layout of commit 78ca268 (every path met at SS, hold +3.45 ps at FF, worst
+  slew 0.299 ns against 0.32), after the ECO stage between route and finish mended the last output, hold and slew
+  misses of the routed top.
+- The ECO revision of the top (`signoff/kcd_eco.toml`, the base top's layout with the ECO pipeline's abstract,
+  views and layout) gives SIGNOFF PASS on the same layout, with nothing of the top's own changed (`[frozen]`).
+- Flat timing across the levels fails at the top by 7.2 ps of setup at SS and 0.7 ps of hold at FF (6.3 and 0.7 ps
+  in the ECO revision), and the clock spread across the levels is 77.1 ps at SS against 60 (see "Open items").
+- The hand-off sets of both partitions are built in both revisions (`make handoff-base-kcd_vpipe` and the like),
+  with plain SDC written by the timing tool and read back by OpenSTA. The top's sets of both revisions are built
+  from the signed-off runs of the layout of commit 78ca268, the ECO revision's with timing views of its own.
 
 The RTL is frozen at commit 66281e3. After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The top's lockup latches and chain order came in for sign-off's equivalence check.
@@ -39,18 +41,18 @@ failing test. The top's lockup latches and chain order came in for sign-off's eq
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit ce74a24 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit ce74a24 |
+| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on the final partition netlists (sign-off gate simulation), and on the final netlists of the whole engine in both revisions, the top's of commit 78ca268 (`make sim-netlist`, `make sim-netlist REVISION=eco`: workload, basic and races pass, the ECO's meeting cases among them) | sign-off, commit 16823e3; `make sim-netlist`, commit 78ca268 |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,059 (commit ce74a24); synthesized 127,674, placed 130,534 and routed 159,877 in all | sign-off and cell-mix script, commit 16823e3 |
+| Cells, synthesized / placed with taps / routed with taps, before fill | about 118,000 in all | pipeline 21,656 / 21,543 / 26,751 (four copies), directory 29,741 / 29,630 / 34,814, top 11,304 / 14,742 / 18,119 (commit 78ca268); synthesized 127,674, placed 130,534 and routed 159,937 in all | sign-off and cell-mix script, commit 16823e3 |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline (13,884.8 um2), 53.8% directory (13,190.6 um2), top 363.312 x 226.800 um | cell-mix script and sign-off, commit 16823e3 |
 | Setup at SS, hold at FF, partitions | met | pipeline +18.9 / +5.1 ps (commit b417ef5), directory +10.8 / +0.1 ps (commit 16823e3) | sign-off |
-| Setup at SS, hold at FF, top | met | internal paths met, one output -11.0 ps at SS; hold -1.05 ps at FF on 2 endpoints | sign-off, commit ce74a24 |
+| Setup at SS, hold at FF, top | met | met / +3.45 ps in both revisions (the lockup latches borrow, so the worst setup slack reads 0.0 ps); flat across the levels -7.2 ps at SS and -0.7 ps at FF (fails) | sign-off and flat-timing script, commit 78ca268 |
 | Clock spread of a partition (project's limit 60 ps, 35 ps planned) | | pipeline 60.1 ps at SS (fails by 0.1 ps), 43.5 ps at FF (commit b417ef5); directory 36.4 ps and 22.7 ps (commit 16823e3) | clock-tree script |
-| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 110.3 ps at SS, 75.3 ps at FF (fails) | clock-tree script, commit ce74a24 |
-| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.1% top (commit ce74a24) | cell-mix script |
-| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.59% (commit ce74a24) | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top ce74a24 |
+| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps at SS and at FF | 77.1 ps at SS (fails), 52.7 ps at FF, the four port lockups listed apart | clock-tree script, commit 78ca268 |
+| SLVT share of cells | at most 32% | 10.6% pipeline (commit b417ef5), 15.1% directory, 3.1% top (commit 78ca268) | cell-mix script |
+| Static IR drop | 1% per partition, 2% at the top | 0.28% pipeline (commit b417ef5), 0.53% directory, fed at their M5 supply pins; top 1.59% (commit 78ca268) | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both partitions and at the top | sign-off, pipeline commit b417ef5, directory 16823e3, top 78ca268 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both partitions (pipeline 4 chains of 1,346 flops, directory 978 and 979), and at the top (core chains of 7,005 to 7,007 flops through every level, fabric chain of 86) | project scripts on the final netlists, pipeline commit b417ef5, directory 16823e3, top 78ca268 |
 | RTL line and branch coverage | at least 90% | pass at every partition's run (pipeline 375 of 375 lines, 153 of 153 branches) | sign-off coverage, pipeline commit b417ef5, directory 16823e3 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, bench of commit a7d073b |
 | Mutants caught, partitions | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 pipeline (commit b417ef5), 29 of 30 and 18 of 20 directory | sign-off mutants, bench of commit a7d073b |
@@ -71,40 +73,42 @@ repairs spreads the crossings anew: in trials setup went from -483.2 to 0.0 ps a
 global-route parasitics (run records "Top routed again in full after the repairs" and "Top repair stage routed
 again, and a last whole route").
 
-The run of commit ce74a24 routes the whole top again after the last repair of the routing stage (-2.8 ps at SS and
-+3.7 ps at FF on global-route parasitics, -16.4 and -3.2 ps once detailed-routed and extracted) and, after the
-repairs on extracted wires, routes every signal net again around the clock nets before the last detailed route.
-Its whole sign-off run passes equivalence and the RTL check in full, DRC, LVS, the IR drop (1.59% against 2%, map
-below), port skew, the levels and goals, the benches, coverage and mutants. Every internal path meets setup. It
-misses the budget of one output (`verdict2_data[56]`, -11.0 ps at SS), hold at FF by 1.05 ps on two counter
-registers in clock regions 35 ps apart, and the 0.32 ns slew limit at 48 pins (worst 0.406 ns), where the flow's
-own extraction left two pins over. These rows are in `signoff/pending`; they are for a scripted ECO stage on the
-routed database, which does not exist yet. The project's checks on its final netlists: scan shift passes through
-all five chains (7,005 to 7,007 flops in the core chains, 86 in the fabric chain, 28,111 in all), the four-state
-reset passes on the synthesized and final netlists, flat timing passes in the shift mode at SS and fails by the
-same small margins elsewhere (functional setup -18.7 ps at SS, hold -1.1 ps at FF in both modes), the clock-tree
-check across the levels fails (110.3 ps at SS, 75.3 ps at FF, against 60; each pipeline's own tree spans 60.2 ps,
-and the top's earliest pins are probably the four lockup latches clocked early for their falling edge), and the
-cell mix passes (18,059 cells, SLVT 3.1%).
+The run of commit ce74a24 routes the whole top again after the last repair of the routing stage and, after the
+repairs on extracted wires, every signal net once more before the last detailed route. Every internal path met
+setup there, and sign-off left one output 11.0 ps short at SS, hold 1.05 ps short on two endpoints at FF and 48
+pins over the slew limit (run record "Top with whole routes after every repair").
 
-The run of commit a915a23 before it routed only the changed nets after the repairs on extracted wires, and
-sign-off read setup -783.2 ps at SS on 59 endpoints and 142 slew pins behind the crossing nets that the
-incremental route sent round the directory (run record "Top repair stage routed again, and a last whole route").
+The ECO stage of commit 78ca268 (`5_3_fix`, between route and finish) mends such misses on the routed database. Each
+round extracts the layout with the kit's via resistances, which the flow's own extraction had left at 0 ohm (it then
+read 2 slew pins where sign-off read 48), checks it with the base and the ECO pipeline's views, and repairs what
+either lists: sizing in place, a delay cell at each hold endpoint, and a buffer in the channel beyond the
+directory's nearer end for each net that crosses the directory, since a crossing routed alone rises on M7 to a free
+M6 track far up or down. Only the touched nets are routed again. On the layout of commit ce74a24 it ended after three
+repairs with no miss in either revision: 60 cells added, 10 resized and 143 nets routed again in 57 minutes on 12
+threads. Both revisions' whole sign-off runs then give SIGNOFF PASS: DRC, LVS, equivalence, IR drop (1.59%, 11.1 mV,
+map below), port skew (35.1 ps against 55.5), power (149.7 mW), the levels, benches, coverage and mutants among
+them. The project's checks on its final netlists: scan shift passes through all five chains (7,005 to 7,007 flops
+in the core chains, 86 in the fabric chain), the four-state reset and the cell mix (18,119 cells, SLVT 3.1%) pass,
+and the bench on the whole engine's final netlists passes in both revisions. Flat timing passes in the shift mode at
+SS and fails by 7.2 ps of setup at SS on two request inputs into `u_vpipe1` and by 0.7 ps of hold at FF on one
+verdict register, where sign-off with the partitions' views passes. The clock spread across the levels is 77.1 ps
+at SS and 52.7 ps at FF, with the four port lockups listed apart.
 
-![Static IR drop of the top's VDD grid, sign-off run of commit ce74a24](runs/img/kcd_ir.png)
+![Static IR drop of the top's VDD grid, sign-off run of commit 78ca268](runs/img/kcd_ir.png)
 
 ## Open items
 
-- `kcd` (commit ce74a24): one output 11.0 ps short at SS, hold 1.05 ps short at FF on two counter registers, 48
-  pins over the slew limit (rows in `signoff/pending`), and flat timing by the same margins; a scripted ECO stage on
-  the routed database is the planned fix and is not written. The clock-tree check across the levels fails (110.3 ps
-  at SS, 75.3 at FF): the top's own groups end 43.7 ps apart at SS after balancing on extracted wires, and each
-  pipeline's tree spans 60.2 ps, so the 60 ps across the levels needs both rebuilt.
+- `kcd` (commit 78ca268): flat timing across the levels fails by 7.2 ps of setup at SS (`req1_data[100]` into
+  `u_vpipe1`) and 0.7 ps of hold at FF (`u_vpipe1` to the top's `verdict_data[1][87]`), in the ECO revision by 6.3
+  and 0.7 ps, while sign-off, which times the partitions by their views, passes; the gap is not traced. The clock
+  spread across the levels is 77.1 ps at SS against 60: each pipeline copy spans 60.2 ps on its own and the top's own
+  registers 35.2 ps, so meeting it needs the pipeline's tree rebuilt. Both are rows in `signoff/pending`.
+- No build of every level at one commit has been made. The top's layout was made by make from the tree step on,
+  with the partitions held from their own runs, and commit 941136c changes an input of the ECO stage after the run,
+  so the next build runs the stage again.
 - `kcd_vpipe`: the project's clock-tree check fails at SS by 0.1 ps (60.1 ps against 60), since the registers
   behind the leaf buffers added across the srams are reached around the srams and set the late end. The 35 ps
   planned for four copies is not met, so the check across the levels cannot pass with this tree.
-- The top's hand-off sets: the base set comes from a layout that is not signed off, and the ECO revision's top has
-  no timing views of its own (the views of the top would take the ECO pipeline's), so its set is not built.
 - Requirement 7 names any invalidation on the set, but the ECO cancels an install only for update invalidations,
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
@@ -125,9 +129,10 @@ The protocol models need the `rumur` package.
 | `make sim` | every bench run in Verilator, outside sign-off |
 | `make model` | the two Murphi protocol models |
 | `make backend-kcd_vpipe`, `make backend-kcd_dir`, `make backend-kcd` | a level from RTL to GDS and its timing views; the top needs both partitions' |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at every level and for the ECO revision, and the project's own checks |
+| `make fix-kcd` | the top's ECO stage on its routed database (`FIX_ROUNDS`, default 3), which the top's finish stage reads |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at every level and for the ECO revision, the project's own checks and the netlist bench in both revisions |
 | `make sim-netlist` | the bench on the gate-level netlists of the whole engine (`REVISION=eco` for the ECO revision) |
-| `make handoff` | the hand-off set of each level and revision from its final database and sign-off run |
+| `make handoff` | the hand-off set of each level and revision from its final database and sign-off run, with each mode's constraints written as plain SDC and read back by OpenSTA |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their inputs
 changes.
