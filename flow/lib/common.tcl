@@ -135,8 +135,18 @@ proc set_parasitics {} {
   set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 }
 
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFL* ASYNC_* DHL* DLL* *DC_ASAP7*}
 proc set_repair_cells {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFL* ASYNC_* DHL* DLL* *DC_ASAP7*}
+  set_dont_use $::repair_dont_use
+}
+
+proc dont_use {name} {
+  foreach pattern $::repair_dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # a level's own steps at a named point of a stage, from hook_NAME.tcl beside its setup

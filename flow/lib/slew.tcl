@@ -15,6 +15,8 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# the next size of a driver's own family, never one of the repairs' dont-use cells: this repair
+# sized the top's lockup latches from DLLx1 to DLLx2 in release 1.0
 proc larger_master {master} {
   if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> family size suffix vt]} {
     return ""
@@ -24,7 +26,7 @@ proc larger_master {master} {
   foreach lib [[ord::get_db] getLibs] {
     foreach candidate [$lib getMasters] {
       if {[regexp "^${family}x(\\d+)${suffix}_ASAP7_75t_${vt}\$" [$candidate getName] -> other]
-          && $other > $size && $other < $best_size} {
+          && $other > $size && $other < $best_size && ![dont_use [$candidate getName]]} {
         set best $candidate
         set best_size $other
       }
