@@ -63,6 +63,8 @@ CHECK_SETTINGS := $(foreach b,$(CHECK_BLOCKS),flow/$(b)/setup.tcl) $(wildcard co
 SIM_SOURCES = $(SIM_MODELS) $(SIM_BENCH) tb/kcd_tb_tests.svh $(wildcard rtl/*.sv eco/*.patch scripts/sim_netlist/*)
 
 $(foreach b,$(CHECK_BLOCKS),$(eval $(call check_stamp_rules,scan-shift-$(b),$(call final_netlists,$(b)),$(wildcard scripts/scan_shift/*) $(SRAM_MODELS),)))
+$(foreach b,$(CHECK_BLOCKS),$(eval $(call check_stamp_rules,scan-shift-$(b)-4_cts,$(foreach n,$(b) $(if $(filter kcd,$(b)),$(CHECK_PARTITIONS)),$(BUILD)/$(n)/4_cts.odb),$(wildcard scripts/scan_shift/*) $(SRAM_MODELS),SCAN_STAGE=4_cts,scan-shift-$(b))))
+$(foreach b,$(CHECK_BLOCKS),$(foreach s,$(CHAIN_STAGES),$(eval $(call check_stamp_rules,check-chains-$(b)-$(s),$(BUILD)/$(b)/$(s).odb,scripts/check_chains.tcl flow/lib/scan.tcl flow/$(b)/setup.tcl,))))
 $(foreach b,$(CHECK_BLOCKS),$(foreach s,$(RESET_STAGES),$(eval $(call check_stamp_rules,reset-xcheck-$(b)-$(s),$(foreach n,$(b) $(if $(filter kcd,$(b)),$(CHECK_PARTITIONS)),$(BUILD)/$(n)/$(s).v),$(wildcard scripts/reset_xcheck/*) $(SRAM_MODELS),))))
 $(foreach b,kcd kcd_eco,$(foreach c,$(LAYOUT_CORNERS),$(foreach m,$(LAYOUT_MODES),$(eval $(call check_stamp_rules,flat-timing-$(b)-$(c)-$(m),$(call flat_files,$(b)) $(LIB_DIR)/.done,$(wildcard scripts/flat_timing/*) $(CHECK_SETTINGS),)))))
 $(foreach b,$(CHECK_BLOCKS),$(foreach c,$(LAYOUT_CORNERS),$(eval $(call check_stamp_rules,clock-tree-$(b)-$(c),$(call flat_files,$(b)) $(LIB_DIR)/.done,$(wildcard scripts/clock_tree/* scripts/flat_timing/*) $(CHECK_SETTINGS),))))
@@ -71,7 +73,7 @@ $(eval $(call check_stamp_rules,power-grid-kcd_vpipe,$(BUILD)/kcd_vpipe/6_final.
 $(eval $(call check_stamp_rules,sim-netlist-base,$(call final_netlists,kcd),$(SIM_SOURCES),REVISION=base,sim-netlist))
 $(eval $(call check_stamp_rules,sim-netlist-eco,$(BUILD)/kcd/6_final.v $(ECO_DIR)/6_final.v $(BUILD)/kcd_dir/6_final.v $(ECO_DIR)/rtl/.done,$(SIM_SOURCES),REVISION=eco,sim-netlist))
 
-RELEASE_CHECKS := $(foreach b,$(CHECK_BLOCKS),scan-shift-$(b) $(foreach s,$(RESET_STAGES),reset-xcheck-$(b)-$(s)) \
+RELEASE_CHECKS := $(foreach b,$(CHECK_BLOCKS),scan-shift-$(b) scan-shift-$(b)-4_cts $(foreach s,$(CHAIN_STAGES),check-chains-$(b)-$(s)) $(foreach s,$(RESET_STAGES),reset-xcheck-$(b)-$(s)) \
   $(foreach c,$(LAYOUT_CORNERS),clock-tree-$(b)-$(c)) $(foreach s,$(CELL_MIX_STAGES),cell-mix-$(b)-$(s))) \
   $(foreach b,kcd kcd_eco,$(foreach c,$(LAYOUT_CORNERS),$(foreach m,$(LAYOUT_MODES),flat-timing-$(b)-$(c)-$(m)))) \
   power-grid-kcd_vpipe sim-netlist-base sim-netlist-eco

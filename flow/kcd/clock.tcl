@@ -18,6 +18,9 @@ set clock_balance_window 10
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_passes 60
 
+# own leaves further than this from the partitions' mean are trimmed by flavour
+set clock_trim_window 4
+
 # repair after the tree
 set clock_setup_margin 10
 set clock_hold_margin 10

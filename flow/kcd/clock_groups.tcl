@@ -111,3 +111,60 @@ proc balance_groups {passes window delay_cell label {before {}} {after {}}} {
   return $added
 }
 set ::delay_index 0
+
+# mean late arrival under each leaf buffer of the top's own registers
+proc own_leaf_latencies {} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [group_head $inst] eq ""} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    dict lappend latencies [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {leaf values} $latencies {mean $values}]
+}
+
+# one flavour slower (1) or faster (-1); the flavours share one layout, so the routes stand
+proc flavour_step {inst step} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour]} {
+    return 0
+  }
+  set flavours {SL L R}
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return 0
+  }
+  replace_cell [$inst getName] ${cell}_ASAP7_75t_[lindex $flavours $index]
+  return 1
+}
+
+# The group means are balanced with delay buffers of some 30 ps at SS, and a region's leaves spread
+# round its mean, so each leaf further than the window from the partitions' mean is trimmed a
+# flavour at a time, some 5 ps a step.
+proc trim_leaves {window passes} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set partitions {}
+    dict for {group latency} [group_latencies] {
+      if {[string match clkbranch_* $group]} {
+        lappend partitions [lindex $latency 0]
+      }
+    }
+    set target [mean $partitions]
+    set leaves [own_leaf_latencies]
+    set offsets [lmap value [dict values $leaves] {expr {$value - $target}}]
+    set trimmed 0
+    dict for {leaf value} $leaves {
+      set offset [expr {$value - $target}]
+      if {abs($offset) > $window} {
+        incr trimmed [flavour_step [$block findInst $leaf] [expr {$offset > 0 ? -1 : 1}]]
+      }
+    }
+    puts [format "cts: trim pass %d, partitions' mean %.1f ps, %d leaves from %.1f to %+.1f ps, %d moved a flavour" \
+      $pass $target [dict size $leaves] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $trimmed]
+    if {!$trimmed} break
+    estimate_parasitics -global_routing
+  }
+}
+

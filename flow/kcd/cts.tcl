@@ -272,9 +272,38 @@ global_route -congestion_iterations $route_iterations_global
 estimate_parasitics -global_routing
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer global \
   {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}
+trim_leaves $clock_trim_window 3
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
+
+# The top's own flops of each core chain are stitched again by clock leaf and then by place,
+# between the chain's last lockup latch and its scan_out port, and the fabric chain from its
+# scan_in port. The partitions' links and latches stay as they are.
+source $flow_dir/lib/scan.tcl
+global_route -start_incremental
+set in [open $build_dir/reports/scan_chains.txt]
+set stitched [split [read -nonewline $in] \n]
+close $in
+set out [open $build_dir/reports/scan_chains_4_cts.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach line $stitched {
+    lassign [split $line " "] number name
+    if {$number == $chain && $name in $scan_partition_order} {
+      puts $out $line
+    }
+  }
+  if {$chain == $scan_chains - 1} {
+    set start [port_net "scan_in\[$chain\]"]
+  } else {
+    set start [[[$block findInst u_core_lockup$chain.u_latch] findITerm Q] getNet]
+  }
+  relink_by_leaf $start "scan_out\[$chain\]" $sync_first_stage $out $chain
+}
+close $out
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 report_stage 4_1_tree
 report_clock_skew -setup
 report_clock_skew -hold

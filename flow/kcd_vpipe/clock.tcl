@@ -5,15 +5,21 @@ set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_buffer_distance 20
 
-# Gated branches within 5 ps of the mean. At 15 ps the gated branches and the srams spread the
-# tree over 58.7 ps, and the top's four copies of it over more than the 60 ps allowed across levels.
-set clock_gate_window 5
+# Gated branches further than half a delay buffer (about 30 ps at SS) from the free tree's mean get
+# one. With 5 ps, branches 6 to 12 ps early ended 15 to 25 ps late once routed.
+set clock_gate_window 15
 
 # registers this far ahead of their gate's mean move to a leaf net
 set clock_stray_window 25
 
 # leaf buffers this far ahead of the free tree's mean are delayed
-set clock_leaf_window 10
+set clock_leaf_window 15
+
+# leaves and sram clocks further than this from the registers' mean are trimmed by flavour
+set clock_trim_window 4
+
+# gated branches and leaves balanced on global-route parasitics
+set clock_balance_routed 1
 
 # leaf clock nets wider than this are split
 set clock_leaf_span 30

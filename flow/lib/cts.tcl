@@ -61,18 +61,63 @@ proc leaf_buffers {} {
   return $leaves
 }
 
+proc segment_crosses {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  set t0 0.0
+  set t1 1.0
+  foreach {p q} [list [expr {$x0 - $x1}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
+                      [expr {$y0 - $y1}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {double($q) / $p}]
+    if {$p < 0} {
+      set t0 [expr {max($t0, $t)}]
+    } else {
+      set t1 [expr {min($t1, $t)}]
+    }
+    if {$t0 > $t1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# both ways around the corner between two points cross the box
+proc l_route_blocked {x0 y0 x1 y1 box} {
+  return [expr {([segment_crosses $x0 $y0 $x1 $y0 $box] || [segment_crosses $x1 $y0 $x1 $y1 $box])
+             && ([segment_crosses $x0 $y0 $x0 $y1 $box] || [segment_crosses $x0 $y1 $x1 $y1 $box])}]
+}
+
 # Each sram clock pin gets a buffer of its own, driven from the net that feeds the leaf
-# buffer nearest to it, or from a level above that to clock the sram early.
+# buffer nearest to it, or from a level above that to clock the sram early. A leaf across another
+# sram is passed over: with the tag srams against the north edge, a leaf 45 um away across them
+# clocked a context sram 40 ps after the registers.
 proc hang_on_tree {pin leaves level} {
+  global macro_halo
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set halo [expr {int($macro_halo * $dbu)}]
   lassign [$pin getAvgXY] found x y
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || $inst eq [$pin getInst]} continue
+    set box [$inst getBBox]
+    lappend others [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
   set nearest ""
   set distance inf
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
     set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$span < $distance} {
+    set blocked 0
+    foreach box $others {
+      set blocked [expr {$blocked || [l_route_blocked $leaf_x $leaf_y $x $y $box]}]
+    }
+    if {$span < $distance && !$blocked} {
       set distance $span
       set nearest $leaf
     }
@@ -251,37 +296,6 @@ if {[info exists clock_leaf_span]} {
 # side, on the same input, or the buffer moves to them when they are all of its sinks. A register
 # that either way around the corner reaches without crossing the macro stays. Only leaf nets are
 # split: on a gate's own output, the added buffers slowed its edge to 300 ps.
-proc segment_crosses {x0 y0 x1 y1 box} {
-  lassign $box left bottom right top
-  set t0 0.0
-  set t1 1.0
-  foreach {p q} [list [expr {$x0 - $x1}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
-                      [expr {$y0 - $y1}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
-    if {$p == 0} {
-      if {$q < 0} {
-        return 0
-      }
-      continue
-    }
-    set t [expr {double($q) / $p}]
-    if {$p < 0} {
-      set t0 [expr {max($t0, $t)}]
-    } else {
-      set t1 [expr {min($t1, $t)}]
-    }
-    if {$t0 > $t1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# both ways around the corner between two points cross the box
-proc l_route_blocked {x0 y0 x1 y1 box} {
-  return [expr {([segment_crosses $x0 $y0 $x1 $y0 $box] || [segment_crosses $x1 $y0 $x1 $y1 $box])
-             && ([segment_crosses $x0 $y0 $x0 $y1 $box] || [segment_crosses $x0 $y1 $x1 $y1 $box])}]
-}
-
 proc split_leaves_across_macros {} {
   global macro_halo
   set block [ord::get_db_block]
@@ -349,6 +363,33 @@ if {[info exists clock_leaf_span]} {
   split_leaves_across_macros
 }
 
+# The gated branches read 15 to 25 ps faster on placement estimates than once routed, and the delay
+# buffers that they got on those estimates made them the tree's late end at global route. Where a
+# level asks for it, the branches and leaves are balanced on global-route parasitics, each pass's
+# delay buffers routed incrementally.
+if {[info exists clock_balance_routed]} {
+  detailed_placement
+  set_global_routing_layer_adjustment M2-M5 $route_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations $route_iterations_global
+  estimate_parasitics -global_routing
+  proc before_delays {} {
+    global_route -start_incremental
+  }
+  proc after_delays {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+} else {
+  proc before_delays {} {}
+  proc after_delays {} {
+    estimate_parasitics -placement
+  }
+}
+
 proc latencies_by_gate {} {
   set latencies {}
   foreach pin [all_registers -clock_pins] {
@@ -375,18 +416,20 @@ set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set latencies [latencies_by_gate]
   set target [mean [dict get $latencies ""]]
-  set early 0
+  set early {}
   dict for {gate values} $latencies {
     if {$gate eq "" || [mean $values] > $target - $clock_gate_window} continue
-    set pin [get_pins -of_objects [dict get $gates $gate] -filter "lib_pin_name == CLK"]
     puts [format "cts: %s at %.1f ps, free tree at %.1f ps" $gate [mean $values] $target]
+    lappend early [get_pins -of_objects [dict get $gates $gate] -filter "lib_pin_name == CLK"]
+  }
+  if {![llength $early]} break
+  before_delays
+  foreach pin $early {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
       -buffer_name clkdelay_$added -net_name clkdelay_net_$added
     incr added
-    incr early
   }
-  if {!$early} break
-  estimate_parasitics -placement
+  after_delays
 }
 
 # The builder's leaves spread over some 30 ps. Where a level sets a window, each leaf buffer
@@ -406,19 +449,81 @@ proc latencies_by_leaf {} {
 if {[info exists clock_leaf_window]} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set target [mean [dict get [latencies_by_gate] ""]]
-    set early 0
+    set early {}
     dict for {leaf values} [latencies_by_leaf] {
       if {[mean $values] > $target - $clock_leaf_window} continue
       puts [format "cts: leaf %s at %.1f ps, free tree at %.1f ps" $leaf [mean $values] $target]
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $leaf/A] \
+      lappend early [get_pins $leaf/A]
+    }
+    if {![llength $early]} break
+    before_delays
+    foreach pin $early {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
         -buffer_name clkdelay_$added -net_name clkdelay_net_$added
       incr added
-      incr early
     }
-    if {!$early} break
-    estimate_parasitics -placement
+    after_delays
   }
 }
+# A delay buffer adds some 30 ps at SS, more than the spread of most branches' means, so what is
+# left is trimmed by threshold voltage: each leaf buffer, and each sram's clock buffer, whose sinks
+# lie further than the window from the registers' mean is moved a flavour slower or faster (SLVT,
+# LVT, RVT), some 5 ps a step. The flavours share one layout, so the routes stand.
+proc flavour_step {inst step} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> cell flavour]} {
+    return 0
+  }
+  set flavours {SL L R}
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return 0
+  }
+  replace_cell [$inst getName] ${cell}_ASAP7_75t_[lindex $flavours $index]
+  return 1
+}
+
+proc sram_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set arrivals [[$driver getInst] getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+if {[info exists clock_trim_window]} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set target [mean [concat {*}[dict values [latencies_by_gate]]]]
+    set trimmed 0
+    set means [dict map {leaf values} [latencies_by_leaf] {mean $values}]
+    foreach {leaf value} [concat $means [sram_arrivals]] {
+      set offset [expr {$value - $target}]
+      if {abs($offset) <= $clock_trim_window} continue
+      incr trimmed [flavour_step [$block findInst $leaf] [expr {$offset > 0 ? -1 : 1}]]
+    }
+    puts [format "cts: trim pass %d, register mean %.1f ps, %d buffers moved a flavour" $pass $target $trimmed]
+    if {!$trimmed} break
+    before_delays
+    after_delays
+  }
+}
+
+# The chains were stitched along bands before the tree, so most hops joined flops on different
+# leaves, and on the gated and free trees, whose means lie 9 to 15 ps apart: 3,195 of the
+# pipeline's 4,504 hold buffers in release 1.0 sat on scan hops. Each chain keeps its flops and is
+# stitched again by clock leaf and then by place.
+source $flow_dir/lib/scan.tcl
+set out [open $build_dir/reports/scan_chains_4_cts.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  relink_by_leaf [port_net "scan_in\[$chain\]"] "scan_out\[$chain\]" $sync_first_stage $out $chain
+}
+close $out
+estimate_parasitics -placement
+
 report_stage 4_1_tree
 report_clock_skew -setup
 report_clock_skew -hold

@@ -207,3 +207,168 @@ proc link_flops {members previous sync_pattern out chain} {
   }
   return $previous
 }
+
+# the cell behind a scan_out port's buffers, and the first buffer's input or else the port
+proc scan_out_feed {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set load $port
+  set net [$port getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list $inst $load]
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+  error "scan: no driver found for $name"
+}
+
+# pins that a net reaches through buffers, which timing-driven placement may have added
+proc loads_through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# the flops of a chain segment in order, from the net that feeds the first one's scan input
+proc chain_flops {head} {
+  set flops {}
+  set net $head
+  while {1} {
+    set next {}
+    foreach iterm [loads_through_buffers $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {![llength $next]} break
+    if {[llength $next] > 1 || [lsearch -exact $flops [lindex $next 0]] >= 0} {
+      error "scan: [$net getName] feeds [llength $next] scan inputs"
+    }
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Flops regrouped by clock leaf net. The groups follow one another as each first appears along the
+# chain's old order, a serpentine of placement bands, so that the chain keeps to its own part of the
+# block; inside a group each flop is the nearest to the one before. Every hop but one a group then
+# joins two flops on one leaf.
+proc order_by_leaf {members x y} {
+  set groups {}
+  foreach inst $members {
+    lassign [$inst getLocation] flop_x flop_y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $flop_x $flop_y]
+  }
+  set ordered {}
+  dict for {leaf entries} $groups {
+    while {[llength $entries]} {
+      set best inf
+      set index 0
+      foreach entry $entries {
+        set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set pick $index
+        }
+        incr index
+      }
+      lassign [lindex $entries $pick] inst x y
+      lappend ordered $inst
+      set entries [lreplace $entries $pick $pick]
+    }
+  }
+  return $ordered
+}
+
+# buffers whose output drives nothing, from the given nets back towards their sources
+proc remove_dead_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+# Once the tree is built, a chain segment is stitched again in leaf order: from the net that fed its
+# first flop, reached from the start net, to the pin that its last flop fed, which is the input of
+# the buffer at the scan_out port. Returns the segment's flops and the hops that stay on one leaf.
+proc relink_by_leaf {start port sync_pattern out chain} {
+  set block [ord::get_db_block]
+  set members [chain_flops $start]
+  if {![llength $members]} {
+    error "scan: no flop on chain $chain from [$start getName]"
+  }
+  set head [[[lindex $members 0] findITerm SI] getNet]
+  set driver [$head getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[$block findBTerm [[lindex [$head getBTerms] 0] getName]] getFirstPinLocation] found x y
+  }
+  set ordered [order_by_leaf $members $x $y]
+
+  set tail [[$block findBTerm $port] getNet]
+  set feed [$tail getFirstOutput]
+  if {$feed ne "NULL" && [regexp {^(BUF|HB)} [[[$feed getInst] getMaster] getName]]} {
+    set tail [[$feed getInst] findITerm A]
+  } else {
+    set tail [$block findBTerm $port]
+  }
+  set freed [list [[$tail getNet] getName]]
+  $tail disconnect
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend freed [[$si getNet] getName]
+      $si disconnect
+    }
+  }
+  set last [link_flops $ordered $head $sync_pattern $out $chain]
+  $tail connect $last
+  remove_dead_buffers $freed
+
+  set same 0
+  foreach a [lrange $ordered 0 end-1] b [lrange $ordered 1 end] {
+    if {[[$a findITerm CLK] getNet] eq [[$b findITerm CLK] getNet]} {
+      incr same
+    }
+  }
+  puts [format "scan: chain %d, %d flops, %d of %d hops on one clock leaf" $chain [llength $ordered] $same [expr {[llength $ordered] - 1}]]
+  return [list [llength $ordered] $same]
+}
