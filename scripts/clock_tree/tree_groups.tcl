@@ -18,7 +18,7 @@ set_parasitics
 if {$stage eq "6_final"} {
   read_spef $build_dir/6_final.spef
 } elseif {$stage eq "4_cts"} {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer [expr {$level eq "kcd" ? "M6" : "M5"}]
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
@@ -36,6 +36,22 @@ proc gate_above {net} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
+}
+
+# the root of the top's region above a clock net
+proc region_above {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkregion_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return none
 }
 
 # a register whose outputs feed only scan inputs and scan out ports
@@ -106,10 +122,13 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set leaves $name $leaf
   dict lappend groups all $name
   if {[[$inst getMaster] isBlock]} {
-    dict lappend groups srams $name
+    dict lappend groups [expr {[string match fakeram* [[$inst getMaster] getName]] ? "srams" : "partition pins"}] $name
     continue
   }
   dict lappend groups registers $name
+  if {$level eq "kcd"} {
+    dict lappend groups "region [region_above $net]" $name
+  }
   if {$gate eq ""} {
     dict lappend groups free $name
   } else {
@@ -181,7 +200,8 @@ close $out
 set out [open $report_dir/tree_groups_${stage}_$corner.rpt w]
 puts $out "== $clock arrival by group, $level $stage at $corner, no derate"
 puts $out [format "%-40s %6s %8s %8s %8s %8s  %s" group pins "min ps" "mean ps" "max ps" "spread" "early end / late end"]
-set order [list all registers srams free gated {*}[lsort [lsearch -all -inline [dict keys $groups] "gate *"]] across "not across" "branch across" "branch beside" scan-only]
+set order [list all registers srams "partition pins" free gated {*}[lsort [lsearch -all -inline [dict keys $groups] "gate *"]] \
+  {*}[lsort -dictionary [lsearch -all -inline [dict keys $groups] "region *"]] across "not across" "branch across" "branch beside" scan-only]
 foreach group $order {
   if {![dict exists $groups $group]} {
     puts $out [format "%-40s %6d" $group 0]

@@ -61,8 +61,21 @@ set hold [sta::worst_slack -min]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   fail "no constrained path"
 }
-set summary [format "setup %.1f ps (tns %.1f ps), hold %.1f ps, in %s" \
-  $setup [sta::total_negative_slack -max] $hold $report]
+# Lockup latches that borrow read 0 ps of setup, which hides every other endpoint, so the worst
+# flop, sram or port endpoint is given beside.
+set other ""
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [get_property $end endpoint]
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {$cell ne "" && [string match D?L* [get_property $cell ref_name]]} continue
+  set other [format "%.1f ps at %s" [get_property $end slack] [get_full_name $endpoint]]
+  break
+}
+if {$other eq ""} {
+  fail "no setup endpoint but latches among the worst 500"
+}
+set summary [format "setup %.1f ps (tns %.1f ps; worst endpoint but the lockup latches %s), hold %.1f ps, in %s" \
+  $setup [sta::total_negative_slack -max] $other $hold $report]
 set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
 set out [open $report a]
 puts $out "$verdict: $summary"

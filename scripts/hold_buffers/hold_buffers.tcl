@@ -10,7 +10,8 @@ proc buffer {inst} {
 }
 
 # The loads a hold cell's edge ends at, through any buffers after it: scan when all are scan inputs
-# or scan out ports, sram when one is an sram pin, functional otherwise.
+# or scan out ports, sram when one is an sram pin, partition when one is a partition's functional
+# input at the top, functional otherwise.
 proc kind {inst} {
   set kind scan
   set nets [list [[$inst findITerm Y] getNet]]
@@ -27,8 +28,14 @@ proc kind {inst} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set cell [$load getInst]
-      if {[[$cell getMaster] isBlock]} {
+      if {[[$cell getMaster] isBlock] && [string match fakeram* [[$cell getMaster] getName]]} {
         return sram
+      }
+      if {[[$cell getMaster] isBlock]} {
+        if {![string match scan_in* [[$load getMTerm] getName]]} {
+          return partition
+        }
+        continue
       }
       if {[buffer $cell]} {
         lappend nets [[$cell findITerm Y] getNet]
@@ -40,14 +47,14 @@ proc kind {inst} {
   return $kind
 }
 
-set counts {scan 0 sram 0 functional 0}
+set counts {scan 0 sram 0 partition 0 functional 0}
 set masters {}
 set cells 0
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type in {CORE_SPACER CORE_WELLTAP} || [[$inst getMaster] isBlock]} continue
   incr cells
-  if {![string match hold* [$inst getName]] || ![buffer $inst]} continue
+  if {![regexp {^(hold|fixhold)} [lindex [split [$inst getName] /] end]] || ![buffer $inst]} continue
   dict incr counts [kind $inst]
   dict incr masters [[$inst getMaster] getName]
 }

@@ -24,19 +24,23 @@ def main():
     if run.get("name") != level:
         sys.exit(f"record: {report} is a run of {run.get('name')}, not {level}")
     figures = run["figures"]
-    missing = [name for name in FIGURES if name not in figures]
-    if missing:
-        sys.exit(f"record: {report} has no {', '.join(missing)}")
     with open(path) as handle:
         rows = [row for row in csv.reader(handle)]
+    # a level without a figure (the partitions have no max delay) keeps none, but one that the level
+    # had recorded must be in the run
+    recorded = {row[1] for row in rows[1:] if row[0] == level}
+    names = [name for name in FIGURES if name in figures or name in recorded]
+    missing = [name for name in names if name not in figures]
+    if missing or not names:
+        sys.exit(f"record: {report} has no {', '.join(missing) or 'figures'}")
     header, rows = rows[0], [row for row in rows[1:] if row[0] != level]
-    rows += [[level, name, f"{figures[name]:.6g}"] for name in FIGURES]
+    rows += [[level, name, f"{figures[name]:.6g}"] for name in names]
     rows.sort(key=lambda row: (row[0], row[1]))
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(header)
         writer.writerows(rows)
-    print(f"record: {len(FIGURES)} figures of {level} written to {path}")
+    print(f"record: {len(names)} figures of {level} written to {path}")
 
 
 if __name__ == "__main__":
