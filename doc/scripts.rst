@@ -70,7 +70,10 @@ at x, so a chain's output first becomes known after exactly as many cycles as th
 it must repeat its own ``scan_in`` delayed by that count, inverted when the count is odd, because ``SDFHx*``
 drives only ``QN``. The lockup latches at the top are open while the clock is low and add no cycle.
 
-The expected length of each chain comes from ``build/<level>/reports/scan_chains.txt``. At the top a partition
+The expected length of each chain comes from the placement's list ``build/<level>/reports/scan_chains.txt``, or
+for the tree stage and later from the tree step's ``scan_chains_4_cts.txt``, since the tree step stitches the chains
+again. ``SCAN_STAGE`` picks the stage (``6_final`` by default). ``make signoff`` runs the check on ``4_cts`` and
+``6_final``. At the top a partition
 named in a chain adds that partition's chain of the same number. The top's report lists each core chain's
 partitions in chain order ahead of the top's own flops, and does not list the lockup latches. Before the run the
 check also counts the scan flops in the netlist, partitions included, and requires that every one of them is on a
@@ -147,6 +150,17 @@ The scan shift does not test capture cycles, the clock gates with ``scan_en`` lo
 clock of its own phase. The reset check covers one sequence only: both resets together from power-up with idle
 inputs. It does not judge the values of the control outputs, which the testbench does, nor a reset asserted during
 traffic or a reset of one domain alone. The SRAMs are the behavioural models of ``tb/models/``, not the kit's.
+
+Chain check
+~~~~~~~~~~~
+
+``scripts/check_chains.tcl`` is the chain walk of the floorplan check, which sources it on the placed database.
+``make check-chains-<level>-<stage>`` runs it alone on ``4_cts`` or ``6_final``, where the chains have been
+stitched again. From each ``scan_in`` it follows buffers, lockup latches and, at the top, each partition's chain to
+the next scan flop, and fails unless every chain reaches its own ``scan_out`` through exactly one successor at each
+step, ends on no synchronizer's first stage, and every scan flop lies on exactly one chain. The broken copy
+(``-broken``) feeds chain 0's first own flop from ``scan_in[1]`` and fails. It was seen to fail on the directory's
+tree stage with three findings.
 
 Layout checks
 -------------
@@ -263,7 +277,9 @@ runs both revisions. The report begins with every netlist and parasitics file re
 
 ``flat_timing_<mode>_<corner>.rpt`` lists the reference pin and the mean of each clock, a summary of the worst three
 setup and hold paths of each path group, and the worst setup and the worst hold path in full with the clock paths
-expanded, followed by the verdict line.
+expanded, followed by the verdict line. The scan lockup latches at the top borrow time and read 0.0 ps of setup,
+which hides every other endpoint, so the verdict line also gives the worst setup slack of any endpoint but a latch
+(a flop, an SRAM pin or a port) with its name. The run fails when none is found among the worst 500 endpoints.
 
 ``BREAK`` picks the endpoint of the worst setup path and assigns one period of its capture clock (1,111 ps in
 ``func``, 10,000 ps in ``shift``) to the wire into its data pin.
@@ -291,11 +307,13 @@ on reading and tables with no boundary path were each seen to fail it.
 Tree groups and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make tree-groups-kcd_vpipe`` reports the clock arrival of a partition's stage (``TREE_STAGE``, ``6_final`` by
-default, on its parasitics; a placed or tree stage on the estimates) by group: the free tree, each clock gate, the
-SRAMs' clock pins and the leaves split across the SRAMs, with the clock paths of the earliest and latest pins buffer
-by buffer. ``make hold-buffers-kcd_vpipe`` counts the hold cells by where their edge ends: scan inputs only, an
-SRAM pin, or a functional pin.
+``make tree-groups-<level>`` reports the clock arrival of a level's stage (``TREE_STAGE``, ``6_final`` by default,
+on its parasitics; a placed or tree stage on the estimates, with the clock on M5 in a partition and M6 at the top)
+by group: the free tree, each clock gate, the SRAMs' clock pins, the leaves split across the SRAMs and, at the top,
+each region of the top's own registers and the partitions' clock pins, with the clock paths of the earliest and
+latest pins buffer by buffer. ``make hold-buffers-<level>`` counts the hold cells (``hold*`` and the ECO stage's
+``fixhold*``) by where their edge ends: scan inputs only, an SRAM pin, a partition's functional input at the top,
+or a functional pin.
 
 Clock tree
 ~~~~~~~~~~
@@ -393,8 +411,8 @@ Sign-off record
 Sign-off's record check compares a run's main figures with ``runs/signoff.csv``. ``python3
 scripts/record/record.py LEVEL REPORT_JSON [CSV]`` writes the rows of one level (for example ``kcd_eco``) from the
 ``report.json`` of a whole sign-off run of that level and keeps the other levels' rows. It fails when the report is
-of another level or lacks one of the seventeen figures, and it was seen to fail on a report of ``kcd`` given as
-``kcd_dir``.
+of another level or lacks one of the seventeen figures that the level has recorded (the partitions record no
+``max_delays_ns``), and it was seen to fail on a report of ``kcd`` given as ``kcd_dir``.
 
 Hand-off constraints
 --------------------
@@ -444,6 +462,72 @@ cells and its signal routing on M1 to M7, without the M8 and M9 straps or fill; 
 alone over the middle channel and the directory; ``kcd_cells.png`` shows the top's cells with M1 where the west
 channel between ``u_vpipe0`` and ``u_vpipe2`` meets the middle channel. The viewer exits 0 after an error too, so
 the target checks that each picture was written.
+
+Partition pictures
+------------------
+
+``make layout-view-kcd_vpipe`` and ``make layout-view-kcd_dir`` draw a partition's database with OpenROAD's viewer
+off screen (``scripts/layout_picture/partition_view.tcl``) into ``runs/img/<partition>.png``, 1,200 pixels wide.
+The die and each SRAM are outlined by rulers labelled with their lengths in um, and the viewer writes each SRAM's
+instance name along it. Routing is left out. Every logic cell is coloured by its unit, and the clock leaves are
+drawn as yellow flight lines from each leaf buffer, outlined in yellow, to the registers it clocks. A legend under
+the die names the unit of each colour, and the script prints each unit's colour and cell count. For ``kcd_vpipe``
+a second picture, ``kcd_vpipe_srams.png``, shows the tag SRAMs close up with only the leaves that clock a register
+within 5 um of either SRAM, and the SRAMs' own clock nets.
+
+``PARTITION_STAGE`` (default ``6_final``) and ``BUILD`` select the database, and ``PICTURE_DIR`` (default
+``runs/img``) the folder the pictures go to. ``make picture-<partition>`` brings the final database up to date and
+runs the same target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - ``kcd_vpipe``
+     - ``kcd_dir``
+   * - green
+     - ``u_lookup``
+     - ``gen_bank[0]``
+   * - yellow
+     - The pipeline's own registers
+     - The directory's own registers
+   * - cyan
+     - ``u_replay``
+     - ``u_transactions``
+   * - magenta
+     - ``u_fill``
+     - ``gen_bank[1]``
+   * - red
+     - ``u_ingress``
+     - ``gen_miss[0]`` to ``gen_miss[3]``
+   * - dark green
+     - ``u_tag_we``
+     - ``u_update``
+   * - dark magenta
+     - ``u_resolve``
+     - ``gen_bank[2]``
+   * - blue
+     - ``u_check``
+     - ``gen_bank[3]``
+
+A register belongs to the unit that begins its name, and any other register to the partition's own logic. Each
+bank of the directory is a unit of its own, since it stands beside its own SRAM, and the miss registers of the four
+pipelines are one. Synthesis flattened the logic, so a combinational cell, buffer or clock buffer takes the unit
+that is most common among the cells it drives: first the registers, then, a level at a time, the cells that have
+already taken one. The nearest registers ahead of a cell therefore decide. A cell that reaches no register takes
+its unit in the same way from the cells that drive it, and any cell still left belongs to the partition's own
+logic. A tie goes to the unit higher in the table. The pipeline's ``u_tag_we`` is kept whole by synthesis, so its
+cells carry its name.
+
+A leaf net is any net that reaches the clock pin of a flop or latch; clock gates are not counted as registers. The
+viewer draws a selected net by its wires, or from global routing on by its guides, so the script sets the viewer's
+``Flywires only`` control, and a routed database shows the same stars as a placed one. Before the clock tree is
+built, the leaf nets are the clock gates' outputs and the clock port's net, each with hundreds of registers.
+
+The viewer's highlight groups give eight colours, so a partition can show at most eight units. The leaves use the
+selection colour, yellow, which the viewer draws under the cells' fill, so a yellow line across coloured cells takes
+on a blend of both colours. The viewer exits 0 after an error too, so the target checks that each picture was
+written.
 
 Cells by kind
 -------------

@@ -22,7 +22,7 @@ kcd_GDS = $(foreach b,$(PARTITIONS),$(BUILD)/$(b)/6_final.gds)
 
 define backend_rules
 $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(call cts_script,$(1)) $$(wildcard $(FLOW)/$(1)/clock_groups.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
+	$$(call hash_inputs,$$< $(FLOW)/lib/common.tcl $(FLOW)/lib/scan.tcl $(call cts_script,$(1)) $$(wildcard $(FLOW)/$(1)/clock_groups.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/4_cts.log $(call cts_script,$(1))
@@ -85,9 +85,15 @@ final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 final-views-$(1): $(BUILD)/$(1)/$(1).lef
 backend-$(1): final-$(1) final-views-$(1)
 
+ifeq ($(1),kcd)
 picture-$(1): $(BUILD)/$(1)/6_final.gds
 	mkdir -p runs/img
 	python3 scripts/layout_picture.py $$< runs/img/$(1).png 900
+else
+# a partition is drawn by unit from its database (scripts/scripts.mk)
+picture-$(1): $(BUILD)/$(1)/6_final.odb
+	$$(MAKE) --no-print-directory layout-view-$(1)
+endif
 
 signoff-tl-$(1): final-$(1)
 	signoff run signoff/$(1).toml --only timing,layout -j $(BACKEND_THREADS) --out $(BUILD)/signoff-run/$(1).tl

@@ -17,7 +17,9 @@ RESET_STAGES ?= 1_synth 6_final
 
 stage_file = $(BUILD)/$(1)/$(2)$(if $(filter 1_synth 6_final,$(2)),.v,.odb)
 level_netlists = $(foreach b,$(1) $(if $(filter kcd,$(1)),$(CHECK_PARTITIONS)),--netlist $(call stage_file,$(b),$(2)))
-level_chains = $(foreach b,$(1) $(if $(filter kcd,$(1)),$(CHECK_PARTITIONS)),--chains $(b)=$(BUILD)/$(b)/reports/scan_chains.txt)
+# the tree step stitches the chains again, and its report holds their order from then on
+chain_report = $(BUILD)/$(1)/reports/scan_chains$(if $(filter 4_% 5_% 6_%,$(2)),_4_cts).txt
+level_chains = $(foreach b,$(1) $(if $(filter kcd,$(1)),$(CHECK_PARTITIONS)),--chains $(b)=$(call chain_report,$(b),$(SCAN_STAGE)))
 
 scan_shift = python3 scripts/scan_shift/scan_shift.py --top $(1) $(call level_netlists,$(1),$(SCAN_STAGE)) \
 	$(call level_chains,$(1)) --kit $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$(1)/scan_shift_$(SCAN_STAGE)$(if $(2),_broken) $(2)
@@ -45,6 +47,23 @@ reset-xcheck-$(1)-$(2)-broken:
 endef
 
 $(foreach b,$(CHECK_BLOCKS),$(eval $(call check_rules,$(b))))
+
+# the floorplan check's chain walk on the stages after the tree, where the chains are stitched again
+CHAIN_STAGES := 4_cts 6_final
+check_chains = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_ODB=$(BUILD)/$(1)/$(2).odb $(if $(3),BREAK=1) \
+	openroad -no_init -no_splash -exit -threads 1 -log $(CHECKS_DIR)/$(1)/check_chains_$(2)$(if $(3),_broken).log scripts/check_chains.tcl
+define chain_check_rules
+.PHONY: check-chains-$(1)-$(2) check-chains-$(1)-$(2)-broken
+check-chains-$(1)-$(2):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call check_chains,$(1),$(2))
+
+# a copy with one flop of chain 0 fed from chain 1's input
+check-chains-$(1)-$(2)-broken:
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call check_chains,$(1),$(2),broken)
+endef
+$(foreach b,$(CHECK_BLOCKS),$(foreach s,$(CHAIN_STAGES),$(eval $(call chain_check_rules,$(b),$(s)))))
 $(foreach b,$(CHECK_BLOCKS),$(foreach s,$(RESET_STAGES),$(eval $(call stage_rules,$(b),$(s)))))
 
 # the top's scan shift is the longest run, so it starts first under -j
@@ -78,7 +97,7 @@ cell_mix = $(call layout_env,$(1),$(if $(3),BREAK)) STAGE=$(2) SLVT_LIMIT=$(SLVT
 
 # clock arrival by tree group and hold buffers by kind, on one stage's database
 TREE_STAGE ?= 6_final
-.PHONY: $(foreach b,$(CHECK_PARTITIONS),tree-groups-$(b) hold-buffers-$(b))
+.PHONY: $(foreach b,$(CHECK_BLOCKS),tree-groups-$(b) hold-buffers-$(b))
 tree_groups = LEVEL=$(1) BUILD_DIR=$(BUILD) LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(CHECKS_DIR)/$(1) STAGE=$(TREE_STAGE) \
 	CORNER=$(2) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_tree/tree_groups.tcl
 hold_buffers = LEVEL=$(1) BUILD_DIR=$(BUILD) REPORT_DIR=$(CHECKS_DIR)/$(1) STAGE=$(TREE_STAGE) \
@@ -88,11 +107,14 @@ define tree_group_rules
 tree-groups-$(1): $(LIB_DIR)/.done
 	$$(call tree_groups,$(1),slow)
 	$$(call tree_groups,$(1),fast)
+endef
+$(foreach b,$(CHECK_BLOCKS),$(eval $(call tree_group_rules,$(b))))
 
+define hold_buffer_rules
 hold-buffers-$(1):
 	$$(call hold_buffers,$(1))
 endef
-$(foreach b,$(CHECK_PARTITIONS),$(eval $(call tree_group_rules,$(b))))
+$(foreach b,$(CHECK_BLOCKS),$(eval $(call hold_buffer_rules,$(b))))
 
 define layout_level_rules
 clock-tree-$(1): $(foreach c,$(LAYOUT_CORNERS),clock-tree-$(1)-$(c))
@@ -195,6 +217,21 @@ layout-view-kcd:
 	ODB=$(BUILD)/kcd/6_final.odb $(join PICTURE= CHANNEL_PICTURE= CELLS_PICTURE=,$(LAYOUT_PICTURES)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 1 scripts/layout_picture/layout_view.tcl
 	for picture in $(LAYOUT_PICTURES); do test -s $$picture || exit 1; done
+
+# A partition's picture: its outline and srams as rulers, its cells coloured by unit, and its clock leaves
+# as flight lines from each leaf buffer to its registers, with the unit colours in a legend under it. The
+# pipeline's tag srams are drawn close up as well. PARTITION_STAGE and BUILD pick the database and
+# PICTURE_DIR the folder.
+PARTITION_STAGE ?= 6_final
+PICTURE_DIR ?= runs/img
+partition_pictures = $(PICTURE_DIR)/$(1).png $(if $(filter kcd_vpipe,$(1)),$(PICTURE_DIR)/$(1)_srams.png)
+.PHONY: $(foreach b,$(CHECK_PARTITIONS),layout-view-$(b))
+$(foreach b,$(CHECK_PARTITIONS),layout-view-$(b)): layout-view-%:
+	@mkdir -p $(PICTURE_DIR)
+	rm -f $(call partition_pictures,$*)
+	ODB=$(BUILD)/$*/$(PARTITION_STAGE).odb PICTURE=$(PICTURE_DIR)/$*.png $(if $(filter kcd_vpipe,$*),SRAM_PICTURE=$(PICTURE_DIR)/$*_srams.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 1 scripts/layout_picture/partition_view.tcl
+	for picture in $(call partition_pictures,$*); do test -s $$picture || exit 1; done
 
 # A partition built again against an earlier build of it (TRIAL_BUILD, a build folder): the netlist,
 # DEF and parasitics (without the SPEF's date line) must be the same bytes, and the GDS, which carries
