@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone, and again later by a second
-reading of the plan. Each failing case below was worked through by hand. The plan was changed as stated, and the
+reading of the plan. Rows L10 and L11 come from a reading of the two plan changes of release 1.1 against the
+requirements before their trial, independent of their design. Each failing case below was worked through by hand. The plan was changed as stated, and the
 last column names the test or run that covers the case. Bench runs are those of ``designs/kcd.json``, listed in
 the verification chapter.
 
@@ -259,3 +260,28 @@ the verification chapter.
        needed, so the tree was kept.
      - clock-tree script across the levels; ``make tree-groups-kcd_vpipe``
      - fails: 77.1 ps at SS across the levels (52.7 ps at FF passes), a listed miss after three attempts
+   * - L10
+     - The tag SRAMs stood in the south band with standard cells all round them. Registers in the strip behind each
+       tag SRAM were clocked from its other side around its end, which set the late end of the pipeline's tree.
+       Moved back to back against the north edge, the pair could instead cut the lookup logic in two, delay the tag
+       read to the way mux, put its S2 gate's branch around the pair, and crowd horizontal routes under it.
+     - moderate
+     - The pair stands against the north edge 10 um inside the east context SRAM, the west one facing the lookup
+       logic and the east one the context SRAM's pins, read pins at the south end. In the middle of the north edge
+       it cut the lookup logic in two and read -251 ps at global route. The write-enable fence and the ECO room sit
+       in front of the west tag SRAM's write-enable pin.
+     - floorplan check on the placed pipeline; tree groups and hold buffers at the tree step and at global route;
+       the ECO revision's cell count
+     - open: see run record "Tag SRAM islands and scan order after the tree"
+   * - L11
+     - Chains stitched along placement bands before the tree join flops on different clock leaves, so most scan hops
+       need a hold buffer. Stitched again after the tree, a chain could lose or double a flop, end on a
+       synchronizer's first stage, leave dead buffers, carry stale global routes at the top, or disagree with the
+       report that the scan shift simulation reads.
+     - moderate
+     - Each chain keeps its flops and is stitched again by clock leaf in the tree step, in the order that each leaf
+       first appears along the old serpentine. Dead buffers are removed, the top's relink runs inside an incremental
+       global route, and the order is written to its own report. The chain check runs alone on the tree and final
+       databases, and its broken copy feeds chain 0's first flop from chain 1's input.
+     - chain check and scan shift simulation on ``4_cts`` and ``6_final`` at every level; equivalence in sign-off
+     - open: see run record "Tag SRAM islands and scan order after the tree"

@@ -220,11 +220,16 @@ top follows from them with 10 um channels and 4.7 um edge bands.
 
 The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
 to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand against the west and east
-edges with their pins facing inward, and the two tag SRAMs stand 10 um inside them in the band along the inner
-edge, also with their pins inward, which leaves 8 um open in front of every SRAM pin. The middle of the pipeline holds logic only, and the band carries the pipeline from
-the request pins in the west half to the verdict pins in the east half. The tag write-enable module is fenced
-beside the west tag SRAM's write-enable pin, with a partial placement blockage of 30 um2 at 50% above it, which
-leaves room for the ECO's logic. The directory's four SRAMs are two facing pairs, one near each end of the column,
+edges with their pins facing inward. The two tag SRAMs stand back to back against the north edge, 10 um inside the
+east context SRAM and 4.2 um apart, so that nothing stands behind either of them. The east one faces the east
+context SRAM's pins across the channel, and the west one faces the lookup logic. Their read data leaves at their
+south end, towards the context SRAMs' read pins and the way mux, and their address and control pins line up at the
+north end with the context SRAMs' own. The pair with its halos is 24.7 um wide, wider than a clock leaf cluster
+(20 um), so no leaf net spans it, and 8 um stays open in front of every SRAM's pins. The middle of the pipeline
+holds logic only, and the band along the inner edge carries the pipeline from the request pins in the west half to
+the verdict pins in the east half. The tag write-enable module is fenced beside the west tag SRAM's write-enable
+pin, in front of its pins, with a partial placement blockage of 27 um2 at 50% right below it, which leaves room for
+the ECO's logic. The directory's four SRAMs are two facing pairs, one near each end of the column,
 with the crossbar and the transactions between them. The north pair stands five rows below the partition's edge, so
 that the fill and answer pins above it have room to leave, and the column ends about 12 um short of the top's
 north and south edges.
@@ -355,10 +360,15 @@ are named as follows.
      - ``u_core_lockup<c>.u_latch``
 
 The fabric chain holds the fabric flops alone, from ``scan_in[4]`` to ``scan_out[4]``. Flops are swapped to scan
-flops by an odb script after floorplan, because scan replacement fails on ASAP7. After global placement the top's
-own flops are ordered along a serpentine of 5.4 um bands and cut into four equal shares, and each share is stitched
-between ``u_core_lockup<c>`` and ``scan_out[c]``, starting at its end nearer the latch. No chain ends on a
-synchronizer's first stage.
+flops by an odb script after floorplan, because scan replacement fails on ASAP7. After global placement each
+partition's flops, and the top's own, are ordered along a serpentine of 5.4 um bands and cut into four equal shares.
+In a partition each share makes a chain, and at the top each share is stitched between ``u_core_lockup<c>`` and
+``scan_out[c]``, starting at its end nearer the latch. Once the clock tree is built, each chain, or at the top each
+chain's own segment, keeps its flops and is stitched again by clock leaf. The leaves follow one another as each
+first appears along the serpentine, and inside a leaf each flop is the nearest to the one before. Most hops then
+join two flops on one leaf, whose clock pins are within a few picoseconds of each other, so they need no hold
+buffer. The new order is written to ``reports/scan_chains_4_cts.txt`` beside the placement's own list. No chain ends
+on a synchronizer's first stage.
 
 Each latch is placed at the scan input pin of the partition that it feeds, and ``u_core_lockup<c>`` at the scan
 output pin of ``u_vpipe3``. The first latch is the exception and is placed a quarter of the way from ``scan_in[c]``

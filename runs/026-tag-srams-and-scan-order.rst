@@ -1,0 +1,104 @@
+Tag SRAM islands and scan order after the tree
+==============================================
+
+Release 1.0 left each pipeline copy with a clock spread of 60.2 ps at SS and 4,504 hold buffers among its 28,723
+cells, 3,195 of them on scan hops. Two causes upstream of the tree were worked on: the tag SRAMs' place, which made
+the tree reach registers round an SRAM's end, and a scan order stitched before the tree, which joined flops on
+different leaves. The baseline below is the partitions of release 1.0 rebuilt at commit 3ae76ad, which repeat the
+release byte for byte (``6_final.v`` d8b2008f14fe for the pipeline and 2df79abf3a57 for the directory).
+
+Tag SRAMs
+---------
+
+In release 1.0 the tag SRAMs stood in the south band 10 um inside the context SRAMs, with standard cells all round
+them. Replay entries filled the 10 um strip behind the west one, and their leaf and branch nets ran round its
+north end, 40 um each way on M2 and M3, which set the tree's late end (``u_replay.g_entry[8].stored[57]`` at
+329.4 ps at SS on global-route parasitics, 56.4 ps of spread).
+
+The pair now stands back to back against the north edge, so that nothing stands behind either SRAM and no leaf
+cluster (20 um across) can span the pair (24.7 um with its halos). Two places were tried at the tree step and the
+global route:
+
+- In the middle of the north edge the pair cut the lookup logic in two. The valid bits' reset tree and the way
+  mux's select ran round it, and global routing read -251.5 ps at SS (TNS -77,103 ps) against -29.0 ps in the
+  baseline, with 10% more wire. The S2 gate's branch then spanned the pair and set the late end at 320.2 ps.
+- 10 um inside the east context SRAM the lookup logic keeps its place, and global routing read +7.2 ps with 3% less
+  wire than the baseline (263,585 um against 272,996 um).
+
+The second place was kept. The tag SRAMs' read pins are at their south end (orientations R0 and MY), near the
+context SRAMs' read pins and the way mux, and their address and control pins line up at the north end with the
+context SRAMs' own. The write-enable fence and the ECO room sit in front of the west tag SRAM's write-enable pin.
+
+Scan order
+----------
+
+The chains are stitched along a serpentine of placement bands after global placement, as before, and stitched
+again in the tree step by clock leaf. In the pipeline 4,675 of the 5,380 hops now join two flops on one leaf, and
+in the directory 3,542 of 3,910:
+
+.. code-block:: text
+
+   scan: chain 0, 1346 flops, 1176 of 1345 hops on one clock leaf
+   scan: chain 1, 1346 flops, 1142 of 1345 hops on one clock leaf
+   scan: chain 2, 1346 flops, 1138 of 1345 hops on one clock leaf
+   scan: chain 3, 1346 flops, 1219 of 1345 hops on one clock leaf
+
+Clock balance
+-------------
+
+With the leaves no longer split across an SRAM, the gated branches set the spread. The tree step brought every
+gated branch within 5 ps of the free tree's mean with a delay buffer, judged on placement estimates. Once routed
+the gated branches read 15 to 25 ps slower than on those estimates, and a delay buffer adds some 30 ps at SS, so
+branches that were 6 to 12 ps early ended 15 to 25 ps late. The pipeline's tree step now routes globally before
+balancing, gives a branch or a leaf a delay buffer only when it is more than half a buffer early, and trims what is
+left by moving each leaf buffer and SRAM clock buffer a threshold-voltage flavour slower or faster (about 5 ps a
+step) until its sinks lie within 4 ps of the registers' mean. An SRAM's clock now hangs on the nearest leaf that
+reaches it without crossing another SRAM. The directory's tree is built as before.
+
+Trials
+------
+
+Each trial ran the pipeline from its floorplan to the end of global routing on 8 threads (``make tree-groups`` and
+``make hold-buffers`` on ``5_1_grt``, global-route parasitics, no derate). Slack is the flow's own at SS before and
+after the global-route repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline trial
+     - Setup before / after repair (ps)
+     - Spread SS / FF, all pins (ps)
+     - Registers only, SS (ps)
+     - Hold buffers: scan / sram / functional / all
+   * - release 1.0 rebuilt
+     - -29.0 / +12.0
+     - 56.4 / 38.8
+     - 56.4
+     - 3,194 / 37 / 1,272 / 4,503
+   * - A: pair in the middle, scan order
+     - -251.5 / -0.7
+     - 48.7 / 30.9
+     - 48.7
+     - 456 / 66 / 1,398 / 1,920
+   * - B: pair in the east, scan order
+     - +7.2 / +16.5
+     - 60.0 / 45.1
+     - 44.8
+     - 483 / 34 / 1,437 / 1,954
+   * - C: B, balanced on global route, 5 ps windows
+     - +16.7 / +16.7
+     - 46.7 / 33.1
+     - 46.7
+     - 512 / 35 / 1,283 / 1,830
+   * - D: C, 15 ps windows and the flavour trim
+     - -24.0 / +14.6
+     - 30.3 / 31.8
+     - 27.2
+     - 524 / 35 / 1,289 / 1,848
+
+In trial B a context SRAM's clock hung on a leaf 45 um away across the tag SRAMs and came 356.3 ps, 40 ps after the
+registers. Trial D was kept. Its late end is the east context SRAM's clock (329.9 ps at SS), 21 ps after the
+registers' mean, and its registers span 299.6 to 326.8 ps.
+
+The directory with the new scan order alone, at global route: 819 hold buffers (216 on scan hops, 26 at SRAM inputs,
+577 functional) against 1,902 (1,298, 26, 578), and a spread of 36.6 ps at SS against 35.7.

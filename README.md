@@ -8,6 +8,30 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ![The top of release 1.0: partition outlines labelled in um, srams hatched, the top's cells and its routing on M1 to M7](runs/img/kcd.png)
 
+## Release 1.1 (under way)
+
+Release 1.1 works on the two causes of the clock spread that release 1.0 left, upstream of the tree, and is the
+block's first area and power recovery (run record "Tag SRAM islands and scan order after the tree"). The pipeline's
+tag SRAMs stand back to back against its north edge, so that no register group is clocked round an SRAM. Every
+level stitches its scan chains again by clock leaf once its tree is built, so that most scan hops need no hold
+buffer. The pipeline balances its gated branches on global-route parasitics and trims its leaves by threshold-voltage
+flavour, and the top trims its own leaves toward the partitions' mean. The slew repair on extracted wires keeps the
+dont-use list. Its release build has not started; the figures below are from trial builds of the partitions at
+the commits of this branch, and the top has not been built with them yet.
+
+| Figure (pipeline) | Release 1.0 | Release 1.1 trial |
+|---|---|---|
+| Clock spread at SS / FF, global route, all register and SRAM pins | 56.4 / 38.8 ps | 30.3 / 31.8 ps |
+| Hold buffers at global route: scan hops / SRAM inputs / functional / all | 3,194 / 37 / 1,272 / 4,503 | 524 / 35 / 1,289 / 1,848 |
+| Cells at global route | 26,750 | 24,034 |
+
+The directory, with the new scan order alone, has 820 hold buffers in its final database against 1,905 and passes
+sign-off in its trial run but for its record of release 1.0's figures (cell area 4,190.8 against 4,300.3 um2),
+which is now written from that run.
+
+Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
+3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
+
 ## Release 1.0
 
 Release 1.0 is the build of commit 0ca914a: `make signoff` in a fresh clone with an empty build folder, which made
@@ -109,6 +133,7 @@ The protocol models need the `rumur` package.
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at every level and for the ECO revision, the project's own checks and the netlist bench in both revisions; each run and check leaves a stamp in `build/stamps/` when it passes, so a stopped build goes on where it stood (`make signoff-status` lists what has not passed) |
 | `make view-accuracy` | view-based against flat slack at every boundary pin of the pipelines and the directory, by port group |
 | `make layout-view-kcd` | the top's pictures in `runs/img/`: the whole die with the partitions' outlines and srams, the top's cells and its routing on M1 to M7; M6 and M7 over the middle channel and the directory; the cells where the west channel meets the middle channel |
+| `make layout-view-kcd_vpipe`, `make layout-view-kcd_dir` | a partition's picture in `runs/img/`: its outline and srams, its cells coloured by unit with a legend, and its clock leaves as flight lines from each leaf buffer to its registers; the pipeline's tag srams close up as well |
 | `make cell-kinds` | the cells of every level's final database by kind |
 | `make repeat-kcd_vpipe TRIAL_BUILD=<folder>` | a partition (or `kcd_dir`, `kcd_vpipe_eco`) against an earlier build of it: netlist, DEF and parasitics by bytes, GDS by a layer-wise XOR |
 | `make tree-groups-kcd_vpipe`, `make hold-buffers-kcd_vpipe` | a partition's clock arrival by tree group, and its hold buffers by the loads they serve |
