@@ -102,3 +102,34 @@ registers' mean, and its registers span 299.6 to 326.8 ps.
 
 The directory with the new scan order alone, at global route: 819 hold buffers (216 on scan hops, 26 at SRAM inputs,
 577 functional) against 1,902 (1,298, 26, 578), and a spread of 36.6 ps at SS against 35.7.
+
+Dont-use cells in release 1.0
+-----------------------------
+
+The route stage's slew repair on extracted wires sized a driver up to the next size of its family whatever the
+repairs' dont-use list said, and in release 1.0 it made the top's two core lockup latches DLLx2 (run record
+"Release build"). It now skips a size on the list and buffers the net instead. ``make cell-kinds`` lists the cells
+of the list in each final database, apart from fillers. On the partitions of release 1.0, rebuilt byte for byte,
+only cells placed on purpose are on it: the clock gates that synthesis inserts and the hold repair's delay cells,
+for which the repair lifts the list.
+
+.. code-block:: text
+
+   cell_kinds:   dont-use list ICGx1_ASAP7_75t_R          31 on purpose     (kcd_vpipe)
+   cell_kinds:   dont-use list HB4xp67_ASAP7_75t_R      3896 on purpose
+   cell_kinds:   dont-use list ICGx1_ASAP7_75t_R           9 on purpose     (kcd_dir)
+   cell_kinds:   dont-use list HB4xp67_ASAP7_75t_R      1667 on purpose
+
+The top of release 1.0 was not rebuilt here. Its record names the two DLLx2 latches, ``u_core_lockup0`` and
+``u_core_lockup1``, which the route stage made and no later stage changed, so its final database holds them.
+
+Pictures
+--------
+
+The pipeline of release 1.0 and the directory's trial build, drawn by ``make layout-view-<partition>``: cells
+coloured by unit, clock leaves in yellow from each leaf buffer to its registers. The replay entries (cyan) fill the
+strip behind the west tag SRAM of release 1.0.
+
+.. image:: img/kcd_vpipe_1_0.png
+
+.. image:: img/kcd_dir.png

@@ -37,10 +37,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   dict incr kinds $kind
 }
+# Cells of the repairs' dont-use list, read from the flow's own setting. Synthesis places the clock
+# gates, hold repair lifts the list for its delay cells, and fill is placed last, so these are listed
+# apart and any other master is a repair's mistake.
+set in [open [file join [file dirname [info script]] .. .. flow lib common.tcl]]
+if {![regexp {set repair_dont_use \{([^\}]*)\}} [read $in] -> dont_use]} {
+  puts "cell_kinds: FAIL no repair_dont_use in the flow's common.tcl"
+  exit 1
+}
+close $in
+set listed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match FILLER* $master]} continue
+  foreach pattern $dont_use {
+    if {[string match $pattern $master]} {
+      dict incr listed $master
+      break
+    }
+  }
+}
+set intended {ICGx* HB*xp67* DLLx1_*}
+
 set total [tcl::mathop::+ {*}[dict values $kinds]]
 puts [format "cell_kinds: %s %s, %d cells and %d macros" $level $::env(ODB) $total $macros]
 dict for {kind count} $kinds {
   puts [format "cell_kinds:   %-24s %6d" $kind $count]
+}
+dict for {master count} $listed {
+  set placed [expr {[lsearch -glob -inline [lmap pattern $intended {string match $pattern $master}] 1] eq "" ? "by a repair" : "on purpose"}]
+  puts [format "cell_kinds:   dont-use list %-22s %6d %s" $master $count $placed]
 }
 if {[llength $unknown]} {
   foreach cell [lrange $unknown 0 19] {
