@@ -103,6 +103,50 @@ registers' mean, and its registers span 299.6 to 326.8 ps.
 The directory with the new scan order alone, at global route: 819 hold buffers (216 on scan hops, 26 at SRAM inputs,
 577 functional) against 1,902 (1,298, 26, 578), and a spread of 36.6 ps at SS against 35.7.
 
+The top's own tree
+------------------
+
+The top was built to its tree step on the partitions' trial views (trial D's pipeline and the directory's trial
+build), in a folder of its own, with its own flops stitched again by leaf (2,312 of 2,571 core hops and 78 of 85
+fabric hops on one leaf) and a trim of its leaves toward the partitions' mean. The tree step's own lines trace the
+spread of the top's registers to the balance of its regions against the partitions' clock pins:
+
+.. code-block:: text
+
+   cts: 171 delay buffers on placement, group means span 23.8 ps at SS and 31.8 ps at FF
+   cts: 45 delay buffers on global, group means span 45.5 ps at SS and 25.6 ps at FF
+   cts: trim pass 0, partitions' mean 622.3 ps, 223 leaves from 11.5 to +38.7 ps, 223 moved a flavour
+   cts: trim pass 1, partitions' mean 622.3 ps, 223 leaves from 7.0 to +33.9 ps, 0 moved a flavour
+
+Before any balance the top's 35 regions reach their registers at 339 to 536 ps at SS, and the partitions' registers
+at 474 ps (directory) and 576 to 578 ps (pipelines), so every region is brought to the partitions' level by a chain
+of delay buffers of some 30 ps each. The chains chosen on placement estimates left the regions at 587 to 637 ps once
+routed globally. The balance on global-route parasitics can only add buffers, and its target is the latest group,
+so it delayed the partitions' branches and the early regions, and the regions overshot to 635 to 660 ps against the
+partitions' 614 to 631 ps. Every leaf of the top's registers then lay 7 to 39 ps after the partitions' mean, and the
+trim could move each only one flavour faster. The cause is the coarse step and the one-way target of the balance,
+the same as in the pipeline's tree: the next step is to balance the regions on global-route parasitics only, aiming
+at the partitions' mean with a window of half a delay buffer, and to let the trim work in both directions. The top
+was not routed in this session.
+
+Route stage
+-----------
+
+The pipeline of trial D routed clean in its detailed route stage. Its route stage, which mends the last misses on
+extracted wires and routes the touched nets again, stopped ten minutes into the detailed route:
+
+.. code-block:: text
+
+   route: 11 nets routed again
+   [ERROR DRT-1231] Pin u_replay.g_entry\[1\].stored\[38\]$_DFF_P_/SE does not have access point
+
+The router names the pin only in its messages, so the stage now keeps them while it routes and, on this error,
+takes up that pin's net and routes again (``route: 1 nets without pin access routed again: net360``, the net of
+the scan enable). The second route then ended after its 40 iterations with 377 violations, 376 of them M1 and M2
+spacing between the nets of clock buffers and the rails, which sign-off would fail. The repair's legalization had
+moved clock buffers to make room, and their nets, which carry double spacing, routed again beside the rails. The
+stage now locks every cell that the repair left as it was while it legalizes, so only new and resized cells move.
+
 Dont-use cells in release 1.0
 -----------------------------
 

@@ -96,7 +96,23 @@ if {$step eq "global"} {
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_timing -hold -hold_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
   run_hook extracted_repair
+
+  # Only new and resized cells are legalized. With every cell free, the pipeline's legalization moved
+  # clock buffers, whose nets with their double spacing then routed again beside the rails with 377
+  # spacing violations left after 40 iterations.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

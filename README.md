@@ -16,8 +16,11 @@ tag SRAMs stand back to back against its north edge, so that no register group i
 level stitches its scan chains again by clock leaf once its tree is built, so that most scan hops need no hold
 buffer. The pipeline balances its gated branches on global-route parasitics and trims its leaves by threshold-voltage
 flavour, and the top trims its own leaves toward the partitions' mean. The slew repair on extracted wires keeps the
-dont-use list. Its release build has not started; the figures below are from trial builds of the partitions at
-the commits of this branch, and the top has not been built with them yet.
+dont-use list. Its release build has not started. The figures below are from trial builds of the partitions, and
+the top was built only to its tree step, where the balance of its regions against the partitions' clock pins was
+traced as the cause of its own spread (run record, "The top's own tree"); that balance is the next change. The
+pipeline's trial stopped in its route stage on a pin without access and then left spacing violations, which the
+route stage now handles, and its whole sign-off run has not been made.
 
 | Figure (pipeline) | Release 1.0 | Release 1.1 trial |
 |---|---|---|
