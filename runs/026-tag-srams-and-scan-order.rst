@@ -125,9 +125,10 @@ routed globally. The balance on global-route parasitics can only add buffers, an
 so it delayed the partitions' branches and the early regions, and the regions overshot to 635 to 660 ps against the
 partitions' 614 to 631 ps. Every leaf of the top's registers then lay 7 to 39 ps after the partitions' mean, and the
 trim could move each only one flavour faster. The cause is the coarse step and the one-way target of the balance,
-the same as in the pipeline's tree: the next step is to balance the regions on global-route parasitics only, aiming
-at the partitions' mean with a window of half a delay buffer, and to let the trim work in both directions. The top
-was not routed in this session.
+the same as in the pipeline's tree. A second tree step, which aims both balances at the latest partition with a
+window of half a delay buffer and stops the balance on placement estimates 20 ps short, had reached its balance on
+global-route parasitics when the session ended (placement: 142 delay buffers, group means 33.2 ps apart at SS and
+45.1 ps at FF); it was not judged and is not part of the flow. The top was not routed.
 
 Route stage
 -----------
