@@ -125,10 +125,19 @@ routed globally. The balance on global-route parasitics can only add buffers, an
 so it delayed the partitions' branches and the early regions, and the regions overshot to 635 to 660 ps against the
 partitions' 614 to 631 ps. Every leaf of the top's registers then lay 7 to 39 ps after the partitions' mean, and the
 trim could move each only one flavour faster. The cause is the coarse step and the one-way target of the balance,
-the same as in the pipeline's tree. A second tree step, which aims both balances at the latest partition with a
-window of half a delay buffer and stops the balance on placement estimates 20 ps short, had reached its balance on
-global-route parasitics when the session ended (placement: 142 delay buffers, group means 33.2 ps apart at SS and
-45.1 ps at FF); it was not judged and is not part of the flow. The top was not routed.
+the same as in the pipeline's tree. A second tree step aimed both balances at the latest partition with a window
+of half a delay buffer, and stopped the balance on placement estimates 20 ps short. It was worse, and it is not
+part of the flow:
+
+.. code-block:: text
+
+   cts: 142 delay buffers on placement, group means span 33.2 ps at SS and 45.1 ps at FF
+   cts: 12 delay buffers on global, group means span 56.0 ps at SS and 42.1 ps at FF
+   cts: trim pass 2, partitions' mean 588.1 ps, 223 leaves from -6.9 to +23.2 ps, 21 moved a flavour
+
+Stopped short on placement estimates, regions landed on both sides of the partitions once routed, and a window of
+half a buffer left them there. A finer step than a whole delay buffer is needed for the last 30 ps. The top was not
+routed.
 
 Route stage
 -----------
