@@ -38,7 +38,7 @@ $(ECO_DIR)/6_final.hash: $(ECO_DIR)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/6_final.hash
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) ECO_LOG=$(ECO_DIR)/logs/6_final.out \
+	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) \
 	  $(ECO_OPENROAD) -log $(ECO_DIR)/logs/6_final.log \
 	  $(FLOW)/kcd_vpipe/eco.tcl > $(ECO_DIR)/logs/6_final.out
 

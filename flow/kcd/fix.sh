@@ -69,7 +69,7 @@ for ((round = 0; ; round++)); do
   console=$logs/5_3_fix_${round}_repair.out
   FIX_STEP=repair FIX_IN=$input FIX_SPEF=$dir/round_$round.spef FIX_OUT=$dir/round_$((round + 1)).odb \
     FIX_REPORTS="${checks[*]}" FIX_CHANGES=$dir/changes_$round.txt \
-    FIX_DRC=$dir/drc_$round.rpt FIX_CONSOLE=$console session "$FIX_THREADS" "$logs/5_3_fix_${round}_repair.log" > "$console"
+    FIX_DRC=$dir/drc_$round.rpt session "$FIX_THREADS" "$logs/5_3_fix_${round}_repair.log" > "$console"
   grep -h '^fix:' "$console"
   echo "fix: round $round repaired in $(( $(date +%s) - start )) s"
   input=$dir/round_$((round + 1)).odb

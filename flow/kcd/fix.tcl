@@ -564,59 +564,7 @@ if {$step eq "extract"} {
   if {[dict size $touched]} {
     global_route -end_incremental
 
-    # The router reads wires back without their taper, so it holds the pin vias of the clock root
-    # nets, which keep to default spacing there, to the nets' double spacing and flags them against
-    # the rails. Nets that keep their wires lose their non-default rule for the route and get it back.
-    proc hold_rules {} {
-      set held {}
-      foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-          dict set held $net $rule
-          $net setNonDefaultRule NULL
-        }
-      }
-      return $held
-    }
-
-    # The router can stop with DRT-1231 on a pin of an untouched net that it ripped up; those nets lose
-    # their wires too and the route starts again. The console copy of the log is read, as the log file
-    # is written in blocks.
-    set log_file $::env(FIX_CONSOLE)
-    for {set attempt 1} {1} {incr attempt} {
-      set log_start [file size $log_file]
-      set held [hold_rules]
-      set failed [catch {detailed_route -output_drc $::env(FIX_DRC) -droute_end_iter $route_iterations -verbose 1} message]
-      dict for {net rule} $held {
-        $net setNonDefaultRule $rule
-      }
-      if {!$failed} break
-      set in [open $log_file]
-      seek $in $log_start
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} "[read $in]\n$message"]
-      close $in
-      set nets {}
-      foreach {match name} $pins {
-        set split [string last / $name]
-        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$split - 1}]]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-      if {$attempt == 3 || ![llength $nets]} {
-        error "fix: detailed route failed: $message"
-      }
-      puts "fix: route attempt $attempt stopped on pins without access, [llength $nets] nets are routed again"
-      global_route -start_incremental
-      foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      global_route -end_incremental
-    }
+    route_edited $::env(FIX_DRC) fix
     if {![design_is_routed]} {
       error "fix: unrouted nets are left"
     }

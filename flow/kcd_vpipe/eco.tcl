@@ -434,28 +434,6 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 write_db $build_dir/eco_groute.odb
 
-# The router reads wires back from the database without their taper, so it holds the pin vias of
-# the clock tree's root nets, which keep to default spacing there, to the nets' double spacing, and
-# flags them against the rails. Nets that keep their wires therefore lose their non-default rule
-# for the route and get it back after it.
-proc hold_rules {} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set held $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  return $held
-}
-
-proc restore_rules {held} {
-  dict for {net rule} $held {
-    $net setNonDefaultRule $rule
-  }
-}
-
 # Points, vias and layers of every wire, in no order. The router writes back the wires of nets it
 # did not change with other path order and taper marks, so the encoding itself can't be compared.
 proc wire_shapes {} {
@@ -489,45 +467,8 @@ proc wire_shapes {} {
 
 set kept_wires [wire_shapes]
 
-# The router can stop with DRT-1231 on a pin of an untouched net that it ripped up, which had
-# access in the base. Those nets lose their wires too, and the route starts again. The console
-# copy of the log is read, since the log file is written only in blocks.
-set log_file $::env(ECO_LOG)
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [file size $log_file]
-  set held [hold_rules]
-  puts "eco: [dict size $held] routed nets keep default rules for the route"
-  set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-  restore_rules $held
-  if {!$failed} break
-  set in [open $log_file]
-  seek $in $log_start
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "[read $in]\n$message"]
-  close $in
-  set nets {}
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-
-  # a full reroute would move the clock tree, so an unread stop ends the eco
-  if {$attempt == 3 || ![llength $nets]} {
-    error "eco: detailed route failed: $message"
-  }
-  puts "eco: route attempt $attempt stopped on pins without access, [llength $nets] nets are routed again"
-  global_route -start_incremental
-  destroy_wires $nets
-  global_route -end_incremental
-}
+# a full reroute would move the clock tree, so a stop that names no pin ends the eco
+route_edited $build_dir/reports/eco_drc.rpt eco
 if {![design_is_routed]} {
   error "eco: unrouted nets are left"
 }

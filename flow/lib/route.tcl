@@ -97,9 +97,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
   run_hook extracted_repair
 
-  # Only new and resized cells are legalized. With every cell free, the pipeline's legalization moved
-  # clock buffers, whose nets with their double spacing then routed again beside the rails with 377
-  # spacing violations left after 40 iterations.
+  # only new and resized cells are legalized
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -135,39 +133,11 @@ if {$step eq "global"} {
 
   # The detailed router visits the whole block again however few nets changed, which took 20 minutes
   # on a pipeline with none, so it runs only after a repair.
-  #
-  # A pin that a moved neighbour left without an access point stops the router (DRT-1231), on a net
-  # that the repair did not touch. The router names the pin only in its messages, so they are kept,
-  # that net's wires are taken up too, and the route runs again.
-  for {set attempt 0} {[dict size $touched]} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    set lines {}
-    if {[string match *DRT-1231* $message] && $attempt < 3} {
-      set lines [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    }
-    set nets {}
-    foreach {line pin} $lines {
-      foreach name [list $pin [string map {\\ {}} $pin]] {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL"} break
-      }
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-    set nets [dict values $nets]
-    if {![llength $nets]} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    puts "route: [llength $nets] nets without pin access routed again: [lmap net $nets {$net getName}]"
+  if {[dict size $touched]} {
+    route_edited $build_dir/reports/5_route_drc.rpt route
+    set in [open $build_dir/reports/5_route_drc.rpt]
+    puts "route: [regexp -all {violation type:} [read $in]] detailed-route markers"
+    close $in
   }
   if {![design_is_routed]} {
     error "route: unrouted nets are left after the repair"
