@@ -153,9 +153,27 @@ extracted wires and routes the touched nets again, stopped ten minutes into the 
 The router names the pin only in its messages, so the stage now keeps them while it routes and, on this error,
 takes up that pin's net and routes again (``route: 1 nets without pin access routed again: net360``, the net of
 the scan enable). The second route then ended after its 40 iterations with 377 violations, 376 of them M1 and M2
-spacing between the nets of clock buffers and the rails, which sign-off would fail. The repair's legalization had
-moved clock buffers to make room, and their nets, which carry double spacing, routed again beside the rails. The
-stage now locks every cell that the repair left as it was while it legalizes, so only new and resized cells move.
+spacing between the clock tree's root nets and the rails, which sign-off would fail. A third try locked every cell
+that the repair left as it was while it legalized, so that only new and resized cells moved. Its first iteration
+already showed 483 violations, 118 M1 and 260 M2 spacing among them, and it stopped on the same pin in its second
+iteration, so neither the moved cells nor a moved neighbour were the cause: the three new buffers of that run had
+moved 0.6 um in all, and the flop's neighbours were the same as after the detailed route.
+
+The router reads wires back from the database without their taper, so it holds the pin vias of the root nets, whose
+non-default rule doubles their spacing, to that spacing against the rails. The top's repair rounds and the ECO
+already took the rule off the nets that keep their wires for the route and put it back after it; the route stage
+did not. The three now share one procedure. With it the same repair (three buffers on six slew nets) routed clean:
+
+.. code-block:: text
+
+   route: 100 routed nets keep default rules for the route
+   [INFO DRT-0199]   Number of violations = 98.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 detailed-route markers
+
+The pin-access stop did not come again, as the router no longer rips up nets to mend the false markers.
 
 Dont-use cells in release 1.0
 -----------------------------

@@ -18,6 +18,11 @@ set clock_balance_window 10
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_passes 60
 
+# group means tuned toward the partitions' mean a flavour step at a time
+set clock_tune_window 5
+set clock_tune_fast_guard 25
+set clock_tune_passes 12
+
 # own leaves further than this from the partitions' mean are trimmed by flavour
 set clock_trim_window 4
 

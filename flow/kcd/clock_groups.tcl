@@ -139,6 +139,70 @@ proc flavour_step {inst step} {
   return 1
 }
 
+# cells of a group's own branch: its head, the feed buffers of a region and the delay buffers ahead
+# of the head, the latter first
+proc group_cells {group} {
+  set block [ord::get_db_block]
+  set head [$block findInst $group]
+  set cells {}
+  set net [[$head findITerm A] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"
+         && [string match clkdelay_* [[$driver getInst] getName]]} {
+    lappend cells [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[regexp {^clkregion_(\d+)$} $group -> index]} {
+    foreach inst [$block getInsts] {
+      if {[string match clkfeed_${index}_* [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+  }
+  lappend cells $head
+  return $cells
+}
+
+# The delay buffers step by some 30 ps at SS, so the group means are then tuned toward the
+# partitions' mean by a flavour step of one cell of their own branch a pass, 6 to 12 ps at SS and
+# 3 to 5 at FF, either way. A step that would move a group's FF mean past the guard is not taken.
+proc tune_groups {window fast_guard passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set latencies [group_latencies]
+    set partitions [dict filter $latencies key clkbranch_*]
+    set target_slow [mean [lmap value [dict values $partitions] {lindex $value 0}]]
+    set target_fast [mean [lmap value [dict values $partitions] {lindex $value 1}]]
+    set stepped 0
+    dict for {group latency} $latencies {
+      lassign $latency slow fast
+      set offset_slow [expr {$slow - $target_slow}]
+      set offset_fast [expr {$fast - $target_fast}]
+      if {$offset_slow > $window && $offset_fast > -$fast_guard} {
+        set step -1
+      } elseif {$offset_slow < -$window && $offset_fast < $fast_guard} {
+        set step 1
+      } else {
+        continue
+      }
+      foreach cell [group_cells $group] {
+        if {[flavour_step $cell $step]} {
+          incr stepped
+          break
+        }
+      }
+    }
+    set slow [lmap value [dict values $latencies] {lindex $value 0}]
+    set fast [lmap value [dict values $latencies] {lindex $value 1}]
+    puts [format "cts: tune pass %d, partitions' mean %.1f ps SS %.1f ps FF, group means span %.1f ps SS %.1f ps FF, %d cells stepped a flavour" \
+      $pass $target_slow $target_fast [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+      [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}] $stepped]
+    if {!$stepped} break
+    estimate_parasitics -global_routing
+  }
+  dict for {group latency} [group_latencies] {
+    puts [format "cts: %-22s %6.1f ps SS %6.1f ps FF tuned" $group {*}$latency]
+  }
+}
+
 # The group means are balanced with delay buffers of some 30 ps at SS, and a region's leaves spread
 # round its mean, so each leaf further than the window from the partitions' mean is trimmed a
 # flavour at a time, some 5 ps a step.

@@ -272,6 +272,7 @@ global_route -congestion_iterations $route_iterations_global
 estimate_parasitics -global_routing
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer global \
   {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}
+tune_groups $clock_tune_window $clock_tune_fast_guard $clock_tune_passes
 trim_leaves $clock_trim_window 3
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
