@@ -136,8 +136,29 @@ part of the flow:
    cts: trim pass 2, partitions' mean 588.1 ps, 223 leaves from -6.9 to +23.2 ps, 21 moved a flavour
 
 Stopped short on placement estimates, regions landed on both sides of the partitions once routed, and a window of
-half a buffer left them there. A finer step than a whole delay buffer is needed for the last 30 ps. The top was not
-routed.
+half a buffer left them there. A finer step than a whole delay buffer is needed for the last 30 ps.
+
+The finer step is a flavour: the cells of a group's own branch (its head, a region's feed buffers and the delay
+buffers ahead of the head) share one layout across SLVT, LVT and RVT, so a swap keeps the routes, and one step moves
+a group 6 to 12 ps at SS and 3 to 5 ps at FF. After the balance on global-route parasitics the tree step now tunes
+every group toward the partitions' mean, one cell a pass, in either direction, and leaves a group whose FF mean
+would pass a guard. With a guard of 15 ps the group means spanned 23.1 ps at SS: five central regions (0, 2, 7, 12
+and 18) lay 11 to 20 ps late at SS and as early at FF, since their delay is mostly cells, which scale more with the
+corner than the partitions' trees. SS binds the spread across the levels (80.2 ps at SS, 54.8 at FF in release
+1.0), so the guard is 25 ps, and the third tree step, on the same placement and views, gave:
+
+.. code-block:: text
+
+   cts: 45 delay buffers on global, group means span 45.5 ps at SS and 25.6 ps at FF
+   cts: tune pass 0, partitions' mean 622.3 ps SS 351.6 ps FF, group means span 45.5 ps SS 25.6 ps FF, 31 cells stepped a flavour
+   cts: tune pass 4, partitions' mean 624.9 ps SS 352.5 ps FF, group means span 20.8 ps SS 28.3 ps FF, 15 cells stepped a flavour
+   cts: tune pass 8, partitions' mean 624.9 ps SS 352.5 ps FF, group means span 7.3 ps SS 28.3 ps FF, 0 cells stepped a flavour
+   cts: trim pass 0, partitions' mean 624.9 ps, 223 leaves from -3.6 to +7.8 ps, 42 moved a flavour
+   cts: trim pass 2, partitions' mean 624.9 ps, 223 leaves from -3.6 to +4.0 ps, 1 moved a flavour
+
+The own leaves' means now lie within 7.6 ps of each other at SS, against 7 to 39 ps after the partitions' mean
+before, and the trim moves 43 leaves where it moved all 223. The spread of the top's own registers and across the
+levels on the final databases is in "Trial sign-off" below.
 
 Route stage
 -----------

@@ -25,13 +25,13 @@ kcd_dir,core_area_um2,12619.5
 kcd_dir,die_area_um2,13190.6
 kcd_dir,excepted_endpoints,0
 kcd_dir,exceptions,2
-kcd_dir,hold_slack_ns,0.000941
+kcd_dir,hold_slack_ns,0.000985
 kcd_dir,period_ns,1.111
-kcd_dir,power_mw,26.3256
-kcd_dir,setup_slack_ns,0.012403
+kcd_dir,power_mw,26.3282
+kcd_dir,setup_slack_ns,0.012342
 kcd_dir,synth_cells,29741
 kcd_dir,timed_endpoints,21071
-kcd_dir,wire_length_um,280468
+kcd_dir,wire_length_um,280480
 kcd_eco,bench_hit_latency_cycles,6
 kcd_eco,bench_lookups_per_cycle,4
 kcd_eco,bench_window_end_ns,4244.2
@@ -53,18 +53,18 @@ kcd_vpipe,bench_hit_latency_cycles,6
 kcd_vpipe,bench_lookups_per_cycle,4
 kcd_vpipe,bench_window_end_ns,4244.2
 kcd_vpipe,bench_window_start_ns,1966.8
-kcd_vpipe,cell_area_um2,4279.75
+kcd_vpipe,cell_area_um2,4014.97
 kcd_vpipe,core_area_um2,13376.3
 kcd_vpipe,die_area_um2,13884.8
 kcd_vpipe,excepted_endpoints,0
 kcd_vpipe,exceptions,2
-kcd_vpipe,hold_slack_ns,0.005123
+kcd_vpipe,hold_slack_ns,0.004975
 kcd_vpipe,period_ns,1.111
-kcd_vpipe,power_mw,27.232
-kcd_vpipe,setup_slack_ns,0.018914
+kcd_vpipe,power_mw,27.2162
+kcd_vpipe,setup_slack_ns,0.026178
 kcd_vpipe,synth_cells,21656
 kcd_vpipe,timed_endpoints,28071
-kcd_vpipe,wire_length_um,221886
+kcd_vpipe,wire_length_um,213262
 kcd_vpipe_eco,bench_hit_latency_cycles,6
 kcd_vpipe_eco,bench_lookups_per_cycle,4
 kcd_vpipe_eco,bench_window_end_ns,4244.2
