@@ -333,7 +333,12 @@ corner. A single tree over the die spread its lower levels across the partitions
 which does not. Each partition's branch and each local root is delayed until its group's mean latency is within 10
 ps of the latest group's at SS, unless the group is already within 4 ps of the latest at FF, counting a partition's
 insertion delay from its timing view at each corner. The groups are balanced on placement parasitics, again on
-global-route parasitics, and a last time on extracted parasitics after detailed routing.
+global-route parasitics, and a last time on extracted parasitics after detailed routing. A delay buffer moves a
+group by some 30 ps at SS, so on global-route parasitics each group's mean is then tuned toward the partitions'
+mean, within 5 ps at SS, by a threshold-voltage flavour step of one cell of its own branch at a time (its root or
+branch buffer, a region's feed buffers, its delay buffers), either way, unless the step would take its FF mean
+more than 25 ps from the partitions'. The flavours share one layout, so the routes stand. The top's own leaves
+are then trimmed the same way toward that mean.
 
 The skew allowed across the levels is 60 ps over every register and SRAM clock pin at SS and at FF. It is split
 into about 35 ps inside each partition, 10 ps between the groups' means, and the rest for the top's own local trees

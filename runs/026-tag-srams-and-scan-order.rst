@@ -216,6 +216,216 @@ for which the repair lifts the list.
 The top of release 1.0 was not rebuilt here. Its record names the two DLLx2 latches, ``u_core_lockup0`` and
 ``u_core_lockup1``, which the route stage made and no later stage changed, so its final database holds them.
 
+Trial sign-off
+--------------
+
+Each level was then built through a whole sign-off run in a trial folder, at commit 159b7fe for the flow
+(``signoff run`` with 3 jobs on 3 cores). The partitions' earlier stages came from the trial builds above, whose
+inputs the later commits change only by adding the shared route procedure, which is first used in the route stage;
+both partitions ran their route stage again with it. The pipeline's route stage added three buffers on six slew
+nets and routed them clean; the directory's added one buffer and one hold buffer and routed 42 nets clean.
+
+The pipeline and the directory pass every check of sign-off but the record of release 1.0's figures, which
+``scripts/record/record.py`` then wrote into ``runs/signoff.csv`` (commit 0738922); the directory's second run
+passed the record too. Figures from those runs and from the project's scripts on their final databases
+(``make tree-groups-<level>``, ``make hold-buffers-<level>``, ``make cell-kinds``), against release 1.0 rebuilt at
+commit 3ae76ad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pipeline 1.0
+     - Pipeline trial
+     - Directory 1.0
+     - Directory trial
+   * - Clock spread of the registers, SS / FF (all pins with SRAMs)
+     - 60.2 ps at SS
+     - 28.3 / 17.1 ps (33.1 / 17.9)
+     - 36.7 ps at SS
+     - 37.8 / 23.6 ps (37.8 / 23.6)
+   * - Hold buffers: scan hops / SRAM inputs / functional / all
+     - 3,195 / 37 / 1,272 / 4,504
+     - 524 / 35 / 1,289 / 1,848
+     - 1,298 / 26 / 581 / 1,905
+     - 216 / 26 / 578 / 820
+   * - Cells: logic and registers / hold / timing and port buffers / clock tree / taps / all
+     - 19,711 / 4,504 / 1,452 / 1,084 / 1,972 / 28,723
+     - 19,711 / 1,848 / 1,503 / 975 / 1,622 / 25,659
+     - 26,997 / 1,905 / 3,350 / 519 / 2,043 / 34,814
+     - 26,997 / 820 / 3,356 / 519 / 2,043 / 33,735
+   * - Cell area (sign-off)
+     - 4,279.8 um2
+     - 4,015.0 um2
+     - 4,300.3 um2
+     - 4,190.8 um2
+   * - Power (sign-off)
+     - 27.23 mW
+     - 27.22 mW
+     - 26.32 mW
+     - 26.33 mW
+   * - Wire (sign-off)
+     - 221,886 um
+     - 213,262 um
+     - 278,710 um
+     - 280,480 um
+   * - Setup at SS / hold (sign-off)
+     - +18.9 / +5.1 ps
+     - +26.2 / +5.0 ps
+     - +10.8 / +0.1 ps
+     - +12.3 / +1.0 ps
+
+Power fell by 0.06% in the pipeline for 2,656 fewer hold buffers: the delay cells that left are the smallest of the
+kit, and the clock tree, the SRAMs and the registers carry the power. The pipeline's functional hold buffers rose by
+17 rather than fell. The hold slack of the pipeline is 0.15 ps lower (at ``scan_in[3]``, a port budget path), and
+some port slacks moved by a few picoseconds either way with the clock arrival of the port registers: the pipeline's
+``verdict_data`` output hold at FF fell from 40.9 to 36.8 ps and its ``req_ready`` output setup at SS from 191.2
+to 187.7 ps. No constraint, budget or repair margin was changed. Slacks of the ``func`` mode, from the slack check
+of the trial runs and of ``signoff run --only slack`` on release 1.0 rebuilt (``scripts/record/slack_table.py``):
+
+Pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (ps)
+     - After (ps)
+     - Change (ps)
+     - Worst path after
+   * - setup SS
+     - +18.9
+     - +26.2
+     - +7.3
+     - ``done_ready to u_fill.victim_valid[5]$_SDFFCE_PP0P_/D``
+   * - setup TT
+     - +119.2
+     - +131.5
+     - +12.3
+     - ``req_data[140] to u_ingress.s0_data[140]$_DFF_P_/D``
+   * - setup FF
+     - +169.7
+     - +177.4
+     - +7.7
+     - ``req_data[140] to u_ingress.s0_data[140]$_DFF_P_/D``
+   * - output_setup SS
+     - +191.2
+     - +187.7
+     - -3.4
+     - ``u_ingress.req_ready$_SDFF_PN0_/QN to req_ready``
+   * - output_setup TT
+     - +245.1
+     - +244.8
+     - -0.3
+     - ``u_ingress.req_ready$_SDFF_PN0_/QN to req_ready``
+   * - output_setup FF
+     - +275.3
+     - +279.9
+     - +4.6
+     - ``u_ingress.req_ready$_SDFF_PN0_/QN to req_ready``
+   * - hold SS
+     - +8.6
+     - +5.0
+     - -3.6
+     - ``scan_in[3] to u_check.s3_limit[31]$_DFF_P_/SI``
+   * - hold TT
+     - +9.6
+     - +7.4
+     - -2.2
+     - ``u_ingress.s0_data[75]$_DFF_P_/QN to u_ingress.g_skid[2].stored[65]$_DFF_P_/SI``
+   * - hold FF
+     - +5.1
+     - +5.0
+     - -0.1
+     - ``u_lookup.s2_request[167]$_DFF_P_/QN to u_replay.g_entry[8].stored[168]$_DFF_P_/SI``
+   * - output_hold SS
+     - +89.6
+     - +87.8
+     - -1.9
+     - ``u_check.verdict_data[50]$_DFF_P_/QN to verdict_data[50]``
+   * - output_hold TT
+     - +59.4
+     - +55.1
+     - -4.3
+     - ``u_check.verdict_data[50]$_DFF_P_/QN to verdict_data[50]``
+   * - output_hold FF
+     - +40.9
+     - +36.8
+     - -4.1
+     - ``u_check.verdict_data[50]$_DFF_P_/QN to verdict_data[50]``
+
+Directory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (ps)
+     - After (ps)
+     - Change (ps)
+     - Worst path after
+   * - setup SS
+     - +10.8
+     - +12.3
+     - +1.5
+     - ``gen_miss[0].u_miss.key[1]$_DFFE_PP_/QN to gen_bank[3].u_bank.d1_index_q[10]$_DFFE_PP_/D``
+   * - setup TT
+     - +154.1
+     - +139.3
+     - -14.8
+     - ``rst_core_n to u_transactions.inv_pointer_q[9]$_SDFFE_PN0P_/D``
+   * - setup FF
+     - +221.1
+     - +206.2
+     - -14.9
+     - ``rst_core_n to u_transactions.inv_pointer_q[9]$_SDFFE_PN0P_/D``
+   * - output_setup SS
+     - +162.6
+     - +172.9
+     - +10.3
+     - ``u_transactions.inv_way[0]$_DFFE_PP_/QN to inv_way[0]``
+   * - output_setup TT
+     - +249.7
+     - +255.7
+     - +6.0
+     - ``u_transactions.inv_way[0]$_DFFE_PP_/QN to inv_way[0]``
+   * - output_setup FF
+     - +294.4
+     - +299.6
+     - +5.2
+     - ``u_transactions.inv_way[0]$_DFFE_PP_/QN to inv_way[0]``
+   * - hold SS
+     - +3.8
+     - +1.0
+     - -2.8
+     - ``upd_data[135] to u_update.update_context[95]$_DFF_P_/D``
+   * - hold TT
+     - +2.7
+     - +4.3
+     - +1.6
+     - ``upd_data[135] to u_update.update_context[95]$_DFF_P_/D``
+   * - hold FF
+     - +0.1
+     - +3.1
+     - +3.0
+     - ``upd_data[135] to u_update.update_context[95]$_DFF_P_/D``
+   * - output_hold SS
+     - +90.3
+     - +93.9
+     - +3.5
+     - ``u_transactions.inv_valid[3]$_SDFF_PN0_/QN to inv_valid[3]``
+   * - output_hold TT
+     - +62.5
+     - +63.2
+     - +0.7
+     - ``u_transactions.inv_valid[3]$_SDFF_PN0_/QN to inv_valid[3]``
+   * - output_hold FF
+     - +43.8
+     - +43.6
+     - -0.2
+     - ``u_transactions.inv_valid[3]$_SDFF_PN0_/QN to inv_valid[3]``
+
+
 Pictures
 --------
 

@@ -165,7 +165,9 @@ proc group_cells {group} {
 # The delay buffers step by some 30 ps at SS, so the group means are then tuned toward the
 # partitions' mean by a flavour step of one cell of their own branch a pass, 6 to 12 ps at SS and
 # 3 to 5 at FF, either way. A step that would move a group's FF mean past the guard is not taken.
-proc tune_groups {window fast_guard passes} {
+# The flavours share one layout, so the wires and their parasitics stand; after each pass the
+# estimates are made again by the given command, if any.
+proc tune_groups {window fast_guard passes {label global} {after {estimate_parasitics -global_routing}}} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     set latencies [group_latencies]
     set partitions [dict filter $latencies key clkbranch_*]
@@ -192,14 +194,16 @@ proc tune_groups {window fast_guard passes} {
     }
     set slow [lmap value [dict values $latencies] {lindex $value 0}]
     set fast [lmap value [dict values $latencies] {lindex $value 1}]
-    puts [format "cts: tune pass %d, partitions' mean %.1f ps SS %.1f ps FF, group means span %.1f ps SS %.1f ps FF, %d cells stepped a flavour" \
-      $pass $target_slow $target_fast [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+    puts [format "cts: tune pass %d on %s, partitions' mean %.1f ps SS %.1f ps FF, group means span %.1f ps SS %.1f ps FF, %d cells stepped a flavour" \
+      $pass $label $target_slow $target_fast [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
       [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}] $stepped]
     if {!$stepped} break
-    estimate_parasitics -global_routing
+    if {$after ne ""} {
+      uplevel #0 $after
+    }
   }
   dict for {group latency} [group_latencies] {
-    puts [format "cts: %-22s %6.1f ps SS %6.1f ps FF tuned" $group {*}$latency]
+    puts [format "cts: %-22s %6.1f ps SS %6.1f ps FF tuned on %s" $group {*}$latency $label]
   }
 }
 

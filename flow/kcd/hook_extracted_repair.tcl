@@ -4,6 +4,7 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # The groups were balanced on global-route parasitics, and single-register regions then came up
 # to 85 ps off on extracted ones. Delay buffers are added here on the extracted wires.
 balance_groups $clock_balance_passes $clock_balance_window $clock_delay_buffer extracted
+tune_groups $clock_tune_window $clock_tune_fast_guard $clock_tune_passes extracted {}
 
 # A lockup latch opens on the falling edge, which comes about 100 ps later through the top's tree
 # at SS than the rising edge that times the flops, so the latches behind the scan input ports stood
