@@ -272,7 +272,9 @@ the verification chapter.
        in front of the west tag SRAM's write-enable pin.
      - floorplan check on the placed pipeline; tree groups and hold buffers at the tree step and at global route;
        the ECO revision's cell count
-     - open: see run record "Tag SRAM islands and scan order after the tree"
+     - passes in the trial build at commit 159b7fe: floorplan check, register spread 28.3 ps at SS on the final
+       database, whole sign-off run of the pipeline, ECO revision with 31 of its 200 cells; the release build is
+       not yet made (run record "Tag SRAM islands and scan order after the tree")
    * - L11
      - Chains stitched along placement bands before the tree join flops on different clock leaves, so most scan hops
        need a hold buffer. Stitched again after the tree, a chain could lose or double a flop, end on a
@@ -284,4 +286,5 @@ the verification chapter.
        global route, and the order is written to its own report. The chain check runs alone on the tree and final
        databases, and its broken copy feeds chain 0's first flop from chain 1's input.
      - chain check and scan shift simulation on ``4_cts`` and ``6_final`` at every level; equivalence in sign-off
-     - open: see run record "Tag SRAM islands and scan order after the tree"
+     - passes for both partitions in the trial build at commit 159b7fe (chain check and scan shift on both stages,
+       equivalence in their whole sign-off runs); the top's trial and the release build are not yet made

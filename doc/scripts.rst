@@ -414,6 +414,12 @@ scripts/record/record.py LEVEL REPORT_JSON [CSV]`` writes the rows of one level 
 of another level or lacks one of the seventeen figures that the level has recorded (the partitions record no
 ``max_delays_ns``), and it was seen to fail on a report of ``kcd`` given as ``kcd_dir``.
 
+``python3 scripts/record/slack_table.py BEFORE AFTER [MODE]`` prints the setup, hold and output items of the slack
+check of two sign-off runs of one level (whole runs, or ``--only slack``) side by side as an RST table, for the
+run records' before-and-after slacks. It fails when a run has no slack check, when the runs are of two levels or
+list other items, or when an item's text does not start with a slack; it was seen to fail on the pipeline's report
+given against the directory's.
+
 Hand-off constraints
 --------------------
 

@@ -429,10 +429,16 @@ Directory:
 Pictures
 --------
 
-The pipeline of release 1.0 and the directory's trial build, drawn by ``make layout-view-<partition>``: cells
-coloured by unit, clock leaves in yellow from each leaf buffer to its registers. The replay entries (cyan) fill the
-strip behind the west tag SRAM of release 1.0.
+The pipeline of release 1.0, the pipeline and the directory of their trial builds, drawn by ``make
+layout-view-<partition>``: cells coloured by unit, clock leaves in yellow from each leaf buffer to its registers.
+The replay entries (cyan) fill the strip behind the west tag SRAM of release 1.0. In the trial the tag SRAMs stand
+against the north edge with the lookup logic (green) to their west; the close-up draws the 21 leaves whose registers
+lie beside them, most of them the fill unit's (magenta) in the channels on either side.
 
 .. image:: img/kcd_vpipe_1_0.png
+
+.. image:: img/kcd_vpipe.png
+
+.. image:: img/kcd_vpipe_srams.png
 
 .. image:: img/kcd_dir.png

@@ -15,22 +15,29 @@ block's first area and power recovery (run record "Tag SRAM islands and scan ord
 tag SRAMs stand back to back against its north edge, so that no register group is clocked round an SRAM. Every
 level stitches its scan chains again by clock leaf once its tree is built, so that most scan hops need no hold
 buffer. The pipeline balances its gated branches on global-route parasitics and trims its leaves by threshold-voltage
-flavour, and the top trims its own leaves toward the partitions' mean. The slew repair on extracted wires keeps the
-dont-use list. Its release build has not started. The figures below are from trial builds of the partitions, and
-the top was built only to its tree step, where the balance of its regions against the partitions' clock pins was
-traced as the cause of its own spread (run record, "The top's own tree"); that balance is the next change. The
-pipeline's trial stopped in its route stage on a pin without access and then left spacing violations, which the
-route stage now handles, and its whole sign-off run has not been made.
+flavour. The top tunes each group of its tree toward the partitions' mean by flavour steps of its own branch cells,
+either way, after its delay-buffer balance, and then trims its own leaves. The route stage holds the clock root nets
+to default rules while it routes a repaired block, as the ECO did; without that its router flagged 377 false
+spacing markers. The slew repair on extracted wires keeps the dont-use list.
 
-| Figure (pipeline) | Release 1.0 | Release 1.1 trial |
+Its release build has not started. Each level is being built through a whole sign-off run in a trial folder, so
+that the record of figures that the release's runs compare with is written first. Trial figures (commit 159b7fe for
+the flow, run record "Trial sign-off"):
+
+| Figure | Release 1.0 | Release 1.1 trial |
 |---|---|---|
-| Clock spread at SS / FF, global route, all register and SRAM pins | 56.4 / 38.8 ps | 30.3 / 31.8 ps |
-| Hold buffers at global route: scan hops / SRAM inputs / functional / all | 3,194 / 37 / 1,272 / 4,503 | 524 / 35 / 1,289 / 1,848 |
-| Cells at global route | 26,750 | 24,034 |
+| Pipeline: sign-off | SIGNOFF PASS | all checks pass but the record of 1.0's figures, since rewritten |
+| Pipeline: register clock spread at SS / FF, final | 60.2 ps at SS | 28.3 / 17.1 ps |
+| Pipeline: hold buffers, scan hops / SRAM inputs / functional / all | 3,195 / 37 / 1,272 / 4,504 | 524 / 35 / 1,289 / 1,848 |
+| Pipeline: cells, cell area, power, wire | 28,723, 4,279.8 um2, 27.23 mW, 221,886 um | 25,659, 4,015.0 um2, 27.22 mW, 213,262 um |
+| Pipeline: setup at SS / hold | +18.9 / +5.1 ps | +26.2 / +5.0 ps |
+| Directory: sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Directory: hold buffers, scan hops / SRAM inputs / functional / all | 1,298 / 26 / 581 / 1,905 | 216 / 26 / 578 / 820 |
+| Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
+| Top: span of its tree groups' means at SS after the tree step | 45.5 ps in a trial without the tune (1.0 not measured) | 7.3 ps |
 
-The directory, with the new scan order alone, has 820 hold buffers in its final database against 1,905 and passes
-sign-off in its trial run but for its record of release 1.0's figures (cell area 4,190.8 against 4,300.3 um2),
-which is now written from that run.
+The top's trial build, the ECO revision's sign-off, the spread across the levels and the top's own on final
+databases are not yet measured.
 
 Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
 3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
