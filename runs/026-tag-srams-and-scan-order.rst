@@ -240,9 +240,9 @@ commit 3ae76ad:
      - Directory 1.0
      - Directory trial
    * - Clock spread of the registers, SS / FF (all pins with SRAMs)
-     - 60.2 ps at SS
+     - 60.1 / 43.5 ps (60.1 / 43.5)
      - 28.3 / 17.1 ps (33.1 / 17.9)
-     - 36.7 ps at SS
+     - 36.4 / 22.7 ps (36.4 / 22.7)
      - 37.8 / 23.6 ps (37.8 / 23.6)
    * - Hold buffers: scan hops / SRAM inputs / functional / all
      - 3,195 / 37 / 1,272 / 4,504

@@ -12,8 +12,8 @@ gds = "build/kcd_vpipe_eco/6_final.gds"
 [frozen]
 start = "build/kcd_vpipe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_tag_we/*"]
-reason = "the eco replaces the gates of the tag write-enable module and adds the cells of its cone inside it under eco_ names, in the room kept free for it, so that no filler moves"
+except = ["u_tag_we/*", "wire2147"]
+reason = "the eco replaces the gates of the tag write-enable module and adds the cells of its cone inside it under eco_ names, in the room kept free for it, so that no filler moves; the base's repair buffer wire2147 fed only the replaced gates and is swept with them"
 
 [[goal]]
 figure = "eco_cells"
