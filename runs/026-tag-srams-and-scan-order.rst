@@ -275,6 +275,22 @@ commit 3ae76ad:
      - +10.8 / +0.1 ps
      - +12.3 / +1.0 ps
 
+The ECO revision, the same script and patch on the trial's base database, added 31 cells (of 200) and removed 26,
+routed 55 nets again with no marker and moved no net outside the ECO. Its whole sign-off run passed every check but
+two. The record failed on release 1.0's figures and was rewritten from the run. The frozen placement failed on one
+cell:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 97 s
+           fail placement: 1 changes: wire2147 (removed)
+
+The new base has a repair buffer, ``wire2147`` (BUFx16f), outside the write-enable module, which drove only the
+module's repair buffer ``u_tag_we/load_slew2146`` in front of the gates that the ECO replaces. The ECO's sweep of
+gates left without loads took both. The frozen check's exceptions now name that cell with the reason, and the
+frozen check alone then passed (``signoff run --only frozen``). The ECO revision keeps setup at +27.0 ps and hold at
++5.1 ps.
+
 Power fell by 0.06% in the pipeline for 2,656 fewer hold buffers: the delay cells that left are the smallest of the
 kit, and the clock tree, the SRAMs and the registers carry the power. The pipeline's functional hold buffers rose by
 17 rather than fell. The hold slack of the pipeline is 0.15 ps lower (at ``scan_in[3]``, a port budget path), and
