@@ -241,7 +241,7 @@ commit 3ae76ad:
      - Directory trial
    * - Clock spread of the registers, SS / FF (all pins with SRAMs)
      - 60.1 / 43.5 ps (60.1 / 43.5)
-     - 28.3 / 17.1 ps (33.1 / 17.9)
+     - 28.3 / 17.1 ps (33.1 / 27.3)
      - 36.4 / 22.7 ps (36.4 / 22.7)
      - 37.8 / 23.6 ps (37.8 / 23.6)
    * - Hold buffers: scan hops / SRAM inputs / functional / all
@@ -290,6 +290,20 @@ module's repair buffer ``u_tag_we/load_slew2146`` in front of the gates that the
 gates left without loads took both. The frozen check's exceptions now name that cell with the reason, and the
 frozen check alone then passed (``signoff run --only frozen``). The ECO revision keeps setup at +27.0 ps and hold at
 +5.1 ps.
+
+The project's own checks of the release pass on the partitions' trial databases: chain check and scan shift on
+``4_cts`` and ``6_final``, the four-state reset simulation on ``1_synth`` and ``6_final``, the floorplan check on
+the placed databases, cell mix on ``3_place`` and ``6_final``, the ECO's power grid, and the clock-tree check:
+
+.. code-block:: text
+
+   PASS clock_tree kcd_vpipe slow: clk_core insertion 278.4 to 311.4 ps, mean 291.7 ps, spread 33.1 ps across the levels at 5388 pins, limit 60 ps; kcd_vpipe own 33.1 ps; 0 port lockups left out
+   PASS clock_tree kcd_vpipe fast: clk_core insertion 164.5 to 191.8 ps, mean 172.0 ps, spread 27.3 ps across the levels at 5388 pins, limit 60 ps; kcd_vpipe own 27.3 ps; 0 port lockups left out
+   PASS clock_tree kcd_dir slow: clk_core insertion 261.6 to 299.4 ps, mean 278.4 ps, spread 37.8 ps across the levels at 3918 pins, limit 60 ps; kcd_dir own 37.8 ps; 0 port lockups left out
+   PASS clock_tree kcd_dir fast: clk_core insertion 155.5 to 179.1 ps, mean 165.5 ps, spread 23.6 ps across the levels at 3918 pins, limit 60 ps; kcd_dir own 23.6 ps; 0 port lockups left out
+
+The pipeline's SRAM clock pins come last at FF (the east tag SRAM at 191.8 ps, 10 ps after the latest register),
+so its spread over all pins is 27.3 ps there against 17.1 ps over the registers.
 
 Power fell by 0.06% in the pipeline for 2,656 fewer hold buffers: the delay cells that left are the smallest of the
 kit, and the clock tree, the SRAMs and the registers carry the power. The pipeline's functional hold buffers rose by

@@ -27,7 +27,7 @@ the flow, run record "Trial sign-off"):
 | Figure | Release 1.0 | Release 1.1 trial |
 |---|---|---|
 | Pipeline: sign-off | SIGNOFF PASS | all checks pass but the record of 1.0's figures, since rewritten |
-| Pipeline: register clock spread at SS / FF, final | 60.1 / 43.5 ps | 28.3 / 17.1 ps |
+| Pipeline: clock spread at SS / FF over registers and SRAMs, final (registers alone) | 60.1 / 43.5 ps | 33.1 / 27.3 ps (28.3 / 17.1) |
 | Pipeline: hold buffers, scan hops / SRAM inputs / functional / all | 3,195 / 37 / 1,272 / 4,504 | 524 / 35 / 1,289 / 1,848 |
 | Pipeline: cells, cell area, power, wire | 28,723, 4,279.8 um2, 27.23 mW, 221,886 um | 25,659, 4,015.0 um2, 27.22 mW, 213,262 um |
 | Pipeline: setup at SS / hold | +18.9 / +5.1 ps | +26.2 / +5.0 ps |
