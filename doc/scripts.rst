@@ -313,7 +313,8 @@ by group: the free tree, each clock gate, the SRAMs' clock pins, the leaves spli
 each region of the top's own registers and the partitions' clock pins, with the clock paths of the earliest and
 latest pins buffer by buffer. ``make hold-buffers-<level>`` counts the hold cells (``hold*`` and the ECO stage's
 ``fixhold*``) by where their edge ends: scan inputs only, an SRAM pin, a partition's functional input at the top,
-or a functional pin.
+or a functional pin, and splits the functional ones by where their edge starts, through any buffers ahead: an
+input port or a cell.
 
 Clock tree
 ~~~~~~~~~~

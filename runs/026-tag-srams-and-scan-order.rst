@@ -307,7 +307,11 @@ so its spread over all pins is 27.3 ps there against 17.1 ps over the registers.
 
 Power fell by 0.06% in the pipeline for 2,656 fewer hold buffers: the delay cells that left are the smallest of the
 kit, and the clock tree, the SRAMs and the registers carry the power. The pipeline's functional hold buffers rose by
-17 rather than fell. The hold slack of the pipeline is 0.15 ps lower (at ``scan_in[3]``, a port budget path), and
+17 rather than fell. ``make hold-buffers-<level>`` now splits them by where their edge starts: 847 of the
+pipeline's 1,289 (843 of 1,272 in release 1.0) start at an input port, mostly ``req_data`` and ``ret_data``, whose
+minimum input delays of 5 and 15 ps are the specification's port budgets and do not follow the tree; 442 start at
+a cell (429 in release 1.0). The directory's are 221 and 357 (222 and 359). The register-to-register ones did not
+fall with the spread, so they are set by short paths between registers at FF rather than by the skew. The hold slack of the pipeline is 0.15 ps lower (at ``scan_in[3]``, a port budget path), and
 some port slacks moved by a few picoseconds either way with the clock arrival of the port registers: the pipeline's
 ``verdict_data`` output hold at FF fell from 40.9 to 36.8 ps and its ``req_ready`` output setup at SS from 191.2
 to 187.7 ps. No constraint, budget or repair margin was changed. Slacks of the ``func`` mode, from the slack check

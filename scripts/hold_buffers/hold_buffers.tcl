@@ -47,7 +47,22 @@ proc kind {inst} {
   return $kind
 }
 
+# where a hold cell's edge starts, through any buffers ahead of it: an input port, or a cell
+proc source {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return cell
+}
+
 set counts {scan 0 sram 0 partition 0 functional 0}
+set functional {port 0 cell 0}
 set masters {}
 set cells 0
 foreach inst [$block getInsts] {
@@ -55,7 +70,11 @@ foreach inst [$block getInsts] {
   if {$type in {CORE_SPACER CORE_WELLTAP} || [[$inst getMaster] isBlock]} continue
   incr cells
   if {![regexp {^(hold|fixhold)} [lindex [split [$inst getName] /] end]] || ![buffer $inst]} continue
-  dict incr counts [kind $inst]
+  set kind [kind $inst]
+  dict incr counts $kind
+  if {$kind eq "functional"} {
+    dict incr functional [source $inst]
+  }
   dict incr masters [[$inst getMaster] getName]
 }
 
@@ -65,6 +84,7 @@ puts $out [format "%s %s: %d hold buffers of %d cells (%.1f%%)" $level $stage $t
 dict for {kind count} $counts {
   puts $out [format "  %-11s %5d" $kind $count]
 }
+puts $out [format "  functional from input ports %d, from cells %d" [dict get $functional port] [dict get $functional cell]]
 dict for {master count} $masters {
   puts $out [format "  %-20s %5d" $master $count]
 }
