@@ -460,6 +460,34 @@ Directory:
      - ``u_transactions.inv_valid[3]$_SDFF_PN0_/QN to inv_valid[3]``
 
 
+The top's trial build
+---------------------
+
+The top was built from its synthesis on the partitions' trial views, with the flow of commit bdd7b98 (the tune on
+extracted parasitics in its route stage included), on 8 threads and its ECO stage on 12. Its tree step and its
+route stage tuned the groups as on the trial tree step:
+
+.. code-block:: text
+
+   cts: 31 delay buffers on global, group means span 47.1 ps at SS and 25.5 ps at FF
+   cts: tune pass 9, partitions' mean 610.2 ps SS 345.1 ps FF, group means span 6.7 ps SS 27.1 ps FF, 0 cells stepped a flavour
+   cts: trim pass 2, partitions' mean 610.2 ps, 224 leaves from -4.6 to +4.0 ps, 2 moved a flavour
+   cts: 27 delay buffers on extracted, group means span 25.6 ps at SS and 31.4 ps at FF
+   cts: tune pass 4 on extracted, partitions' mean 607.0 ps SS 342.1 ps FF, group means span 8.3 ps SS 26.4 ps FF, 0 cells stepped a flavour
+
+On extracted wires the single-register regions came up to 25.6 ps apart again after the delay buffers, and the tune
+brought them to 8.3 ps. The flow's figures at the end of each stage (slack in ps, setup at SS and hold at FF):
+
+.. code-block:: text
+
+   4_cts:      cells 17565 slow wns -10.3 tns -10.3 hold 11.5, fast wns 0.0 hold 9.4
+   5_1_grt:    cells 18277 slow wns -16.3 tns -16.3 hold 16.5, fast wns 0.0 hold 7.0
+   5_2_droute: cells 18277 slow wns -35.6 tns -60.5 hold 12.5, fast wns 0.0 hold -2.4
+
+Global routing had no overflow and took 83 minutes, against 127 in release 1.0, whose top read -196.4 ps at the end
+of it. The route stage mended 45 slew misses and routed clean. The first check of the ECO stage found 4 setup misses
+(worst -75.0 ps), 1 hold miss (-0.15 ps) and 35 slew misses, through the views and flat alike.
+
 Pictures
 --------
 
