@@ -486,7 +486,16 @@ brought them to 8.3 ps. The flow's figures at the end of each stage (slack in ps
 
 Global routing had no overflow and took 83 minutes, against 127 in release 1.0, whose top read -196.4 ps at the end
 of it. The route stage mended 45 slew misses and routed clean. The first check of the ECO stage found 4 setup misses
-(worst -75.0 ps), 1 hold miss (-0.15 ps) and 35 slew misses, through the views and flat alike.
+(worst -75.0 ps), 1 hold miss (-0.15 ps) and 35 slew misses, through the views and flat alike, on the paths that
+bound release 1.0's top too (``u_fill_return.ret_data`` registers and the ``verdict2_data`` outputs). Its first
+repair round took 24 minutes, and the second check left none:
+
+.. code-block:: text
+
+   fix: base views: worst setup 0.00 ps, hold 5.33 ps; {near slew} 2
+   fix: flat kcd func fast: worst setup 0.00 ps, hold 4.41 ps; no miss or near miss
+   fix: flat kcd func slow: worst setup 0.00 ps, hold 11.56 ps; no miss or near miss
+   fix: round 1: 0 misses, 4 misses and near misses in all checks (132 s)
 
 Pictures
 --------

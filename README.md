@@ -36,8 +36,13 @@ the flow, run record "Trial sign-off"):
 | Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
 | Top: span of its tree groups' means at SS after the tree step | 45.5 ps in a trial without the tune (1.0 not measured) | 7.3 ps |
 
-The top's trial build, the ECO revision's sign-off, the spread across the levels and the top's own on final
-databases are not yet measured.
+The ECO pipeline's trial run passed every check but its record, since rewritten, and one frozen-placement item: a
+repair buffer of the new base that fed only the replaced gates is swept with them, and the frozen check's
+exceptions now name it (the frozen check alone then passed). The top's trial build, on the partitions' trial
+views, routed clean with no global-route overflow; its tree's group means were 6.7 ps apart at SS on global-route
+parasitics and 8.3 ps on extracted ones, and the first round of its ECO stage left no miss in flat timing at either
+corner in either mode (run record "The top's trial build"). Its final database, both tops' whole sign-off runs and
+the spread across the levels and of the top's own registers on final databases are not yet measured.
 
 Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
 3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
