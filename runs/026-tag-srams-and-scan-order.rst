@@ -291,10 +291,12 @@ gates left without loads took both. The frozen check's exceptions now name that 
 frozen check alone then passed (``signoff run --only frozen``). The ECO revision keeps setup at +27.0 ps and hold at
 +5.1 ps.
 
-In the trial folder, two make runs given too few ``-o`` files (one for the ECO, one for the top's checks) later
-rebuilt the partitions' floorplan, placement and tree databases, since their stages' hashes include the shared
-procedure file; both were stopped before any later stage. The partitions' route, final and view files, the sign-off
-runs and the checks on ``4_cts`` below come from the first build.
+In the trial folder, two make runs given too few ``-o`` files rebuilt earlier stages of the partitions, since their
+hashes include the shared procedure file, and each was stopped before a route stage: the ECO's run rebuilt the
+pipeline's floorplan and placement, before the floorplan check and the cell mix below read them, and the run for
+the top's checks rebuilt the directory's floorplan to tree step and the pipeline's tree step, after the checks
+below. The partitions' tree, route, final and view files that the later stages, the sign-off runs and the checks
+on ``4_cts`` read come from the first build.
 
 The project's own checks of the release pass on the partitions' trial databases: chain check and scan shift on
 ``4_cts`` and ``6_final``, the four-state reset simulation on ``1_synth`` and ``6_final``, the floorplan check on
