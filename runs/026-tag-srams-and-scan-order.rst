@@ -504,6 +504,29 @@ repair round took 24 minutes, and the second check left none:
    fix: flat kcd func slow: worst setup 0.00 ps, hold 11.56 ps; no miss or near miss
    fix: round 1: 0 misses, 4 misses and near misses in all checks (132 s)
 
+The ECO stage's second round left no miss or near miss in any check, and the final database and views followed
+(``6_final`` 45 minutes after the route stage). The project's checks on the top's final database:
+
+.. code-block:: text
+
+   PASS clock_tree kcd slow: clk_core insertion 572.2 to 621.8 ps, mean 598.5 ps, spread 49.6 ps across the levels at 28065 pins, limit 60 ps; kcd own 15.9 ps, kcd_vpipe own 33.1 ps, kcd_dir own 38.1 ps; 4 port lockups left out
+   PASS clock_tree kcd fast: clk_core insertion 340.8 to 380.0 ps, mean 356.7 ps, spread 39.2 ps across the levels at 28065 pins, limit 60 ps; kcd own 23.1 ps, kcd_vpipe own 27.2 ps, kcd_dir own 23.7 ps; 4 port lockups left out
+   PASS flat_timing kcd slow func: setup 0.0 ps (tns 0.0 ps; worst endpoint but the lockup latches 12.3 ps at u_dir/gen_bank[3].u_bank.d1_index_q[10]$_DFFE_PP_/D), hold 11.6 ps
+   PASS flat_timing kcd slow shift: setup 4235.0 ps (tns 0.0 ps; worst endpoint but the lockup latches 4515.5 ps at u_fill_return.ret_data[39]$_DFF_P_/SI), hold 11.6 ps
+   PASS scan-shift kcd: 28111 flops in 5 chains, lengths 7005, 7007, 7006, 7007, 86      (6_final, and the same on 4_cts)
+   PASS check_chains kcd: 2661 flops in 5 chains on 4_cts.odb                             (and on 6_final.odb)
+   PASS reset-xcheck kcd 6_final: 12 control bits known from edge 6                        (and on 1_synth)
+   PASS cell_mix kcd 6_final: 18488 cells, slvt 4.2%, utilization 88.6%, 6 channels
+
+The spread across the levels is 49.6 ps at SS and 39.2 ps at FF, against 80.2 and 54.8 ps in release 1.0 and the
+project's limit of 60 ps; the top's own registers span 15.9 ps at SS against 46.6 ps.
+
+The top's whole sign-off run passed every check but two. Its record failed on release 1.0's figures, power among
+them (14.8 mW against 150.0). The levels check failed because the partitions' trial runs, written to folders of
+their own and failing their record of release 1.0, were no run under ``build/signoff`` that says PASS; without
+them the top's power counts only its own cells. The partitions' runs were made again where the top looks for them,
+with their new record rows.
+
 Pictures
 --------
 
