@@ -34,15 +34,20 @@ the flow, run record "Trial sign-off"):
 | Directory: sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Directory: hold buffers, scan hops / SRAM inputs / functional / all | 1,298 / 26 / 581 / 1,905 | 216 / 26 / 578 / 820 |
 | Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
-| Top: span of its tree groups' means at SS after the tree step | 45.5 ps in a trial without the tune (1.0 not measured) | 7.3 ps |
+| Clock spread across the levels at SS / FF, final (project's limit 60 ps) | 80.2 / 54.8 ps | 49.6 / 39.2 ps |
+| Top's own registers' spread at SS / FF, final | 46.6 ps at SS | 15.9 / 23.1 ps |
+| Top: flat timing at SS, func, worst endpoint but the lockup latches / hold | not reported | +12.3 ps (directory, `d1_index_q[10]`) / +11.6 ps |
 
 The ECO pipeline's trial run passed every check but its record, since rewritten, and one frozen-placement item: a
 repair buffer of the new base that fed only the replaced gates is swept with them, and the frozen check's
 exceptions now name it (the frozen check alone then passed). The top's trial build, on the partitions' trial
 views, routed clean with no global-route overflow; its tree's group means were 6.7 ps apart at SS on global-route
 parasitics and 8.3 ps on extracted ones, and the first round of its ECO stage left no miss in flat timing at either
-corner in either mode (run record "The top's trial build"). Its final database, both tops' whole sign-off runs and
-the spread across the levels and of the top's own registers on final databases are not yet measured.
+corner in either mode (run record "The top's trial build"). On its final database the clock-tree check passes at
+both corners for the first time, and flat timing, chains, scan shift, reset and cell mix pass. Its whole sign-off
+run failed only its record of 1.0's figures and the levels check, which needs each partition's own run under the
+build's sign-off folder to pass; the partitions' runs are being made again there, and then the tops' runs, the top's
+ECO revision and the record rows of both tops.
 
 Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
 3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
