@@ -518,6 +518,12 @@ The ECO stage's second round left no miss or near miss in any check, and the fin
    PASS reset-xcheck kcd 6_final: 12 control bits known from edge 6                        (and on 1_synth)
    PASS cell_mix kcd 6_final: 18488 cells, slvt 4.2%, utilization 88.6%, 6 channels
 
+The top's final database holds 25,200 cells against 25,714 in release 1.0: 10,583 logic and registers, 2,305 hold
+buffers (2,489), 4,801 timing and port buffers (5,074), 799 clock tree (855) and 6,712 taps and end caps. Its hold
+buffers by kind: 103 on scan hops, 97 at partition inputs, 2,105 functional (547 from input ports, 1,558 from
+cells). Of the dont-use list it holds only cells placed on purpose: 24 DLLx1 lockup latches and 474 hold delay
+cells; the two DLLx2 of release 1.0 are gone.
+
 The spread across the levels is 49.6 ps at SS and 39.2 ps at FF, against 80.2 and 54.8 ps in release 1.0 and the
 project's limit of 60 ps; the top's own registers span 15.9 ps at SS against 46.6 ps.
 

@@ -36,6 +36,8 @@ the flow, run record "Trial sign-off"):
 | Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
 | Clock spread across the levels at SS / FF, final (project's limit 60 ps) | 80.2 / 54.8 ps | 49.6 / 39.2 ps |
 | Top's own registers' spread at SS / FF, final | 46.6 ps at SS | 15.9 / 23.1 ps |
+| Top: hold buffers, scan hops / partition inputs / functional / all | 2,489 (not counted by kind) | 103 / 97 / 2,105 / 2,305 |
+| Top: own cells | 25,714 | 25,200 |
 | Top: flat timing at SS, func, worst endpoint but the lockup latches / hold | not reported | +12.3 ps (directory, `d1_index_q[10]`) / +11.6 ps |
 
 The ECO pipeline's trial run passed every check but its record, since rewritten, and one frozen-placement item: a
