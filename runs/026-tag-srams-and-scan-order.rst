@@ -531,7 +531,12 @@ The top's whole sign-off run passed every check but two. Its record failed on re
 them (14.8 mW against 150.0). The levels check failed because the partitions' trial runs, written to folders of
 their own and failing their record of release 1.0, were no run under ``build/signoff`` that says PASS; without
 them the top's power counts only its own cells. The partitions' runs were made again where the top looks for them,
-with their new record rows.
+with their new record rows, and both gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS kcd_vpipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kcd_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Pictures
 --------
