@@ -411,7 +411,8 @@ Sign-off record
 
 Sign-off's record check compares a run's main figures with ``runs/signoff.csv``. ``python3
 scripts/record/record.py LEVEL REPORT_JSON [CSV]`` writes the rows of one level (for example ``kcd_eco``) from the
-``report.json`` of a whole sign-off run of that level and keeps the other levels' rows. It fails when the report is
+``report.json`` of a whole sign-off run of that level and keeps the other levels' rows, and a figure that the level
+records of its own, such as the ECO's ``eco_cells``, as well. It fails when the report is
 of another level or lacks one of the seventeen figures that the level has recorded (the partitions record no
 ``max_delays_ns``), and it was seen to fail on a report of ``kcd`` given as ``kcd_dir``.
 

@@ -538,6 +538,10 @@ with their new record rows, and both gave SIGNOFF PASS:
    SIGNOFF PASS kcd_vpipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS kcd_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The ECO pipeline's second run failed only its record: ``record.py`` had written only its list of common figures,
+so the ECO's own ``eco_cells`` row was dropped (``fail listed: 1 figures are not in runs/signoff.csv``). It now
+keeps a level's own figures too, and the row is back.
+
 Pictures
 --------
 

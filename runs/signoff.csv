@@ -72,6 +72,7 @@ kcd_vpipe_eco,bench_window_start_ns,1966.8
 kcd_vpipe_eco,cell_area_um2,4014.88
 kcd_vpipe_eco,core_area_um2,13376.3
 kcd_vpipe_eco,die_area_um2,13884.8
+kcd_vpipe_eco,eco_cells,31
 kcd_vpipe_eco,excepted_endpoints,0
 kcd_vpipe_eco,exceptions,2
 kcd_vpipe_eco,hold_slack_ns,0.005064

@@ -30,6 +30,8 @@ def main():
     # had recorded must be in the run
     recorded = {row[1] for row in rows[1:] if row[0] == level}
     names = [name for name in FIGURES if name in figures or name in recorded]
+    # figures that a level records of its own, such as the ECO's cell count, are kept too
+    names += sorted(recorded - set(FIGURES))
     missing = [name for name in names if name not in figures]
     if missing or not names:
         sys.exit(f"record: {report} has no {', '.join(missing) or 'figures'}")
