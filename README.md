@@ -46,10 +46,12 @@ exceptions now name it (the frozen check alone then passed). The top's trial bui
 views, routed clean with no global-route overflow; its tree's group means were 6.7 ps apart at SS on global-route
 parasitics and 8.3 ps on extracted ones, and the first round of its ECO stage left no miss in flat timing at either
 corner in either mode (run record "The top's trial build"). On its final database the clock-tree check passes at
-both corners for the first time, and flat timing, chains, scan shift, reset and cell mix pass. Its whole sign-off
-run failed only its record of 1.0's figures and the levels check, which needs each partition's own run under the
-build's sign-off folder to pass; the partitions' runs are being made again there, and then the tops' runs, the top's
-ECO revision and the record rows of both tops.
+both corners for the first time, and flat timing, chains, scan shift, reset and cell mix pass. With the
+partitions' passing runs in place (both SIGNOFF PASS with their new rows), the top's whole sign-off run passed every
+check but its record of 1.0's figures, whose rows are now written from it (power 150.02 mW against 149.96, cell
+area 2,920.8 um2 against 3,026.6, hold +5.3 ps against +6.1). The ECO pipeline's run failed only its record, whose
+`eco_cells` row the record script had dropped and now keeps; its run again, the top's ECO revision's run and its
+rows come next, then the release build from the commit that holds every row.
 
 Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
 3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
