@@ -545,8 +545,9 @@ keeps a level's own figures too, and the row is back.
 The top's second run, with the partitions' passing runs in place, passed every check but its record of release
 1.0's figures, which ``record.py`` then wrote: cell area 2,920.8 um2 (3,026.6), wire 578,819 um (606,857), power
 150.02 mW (149.96), setup 0.0 ps with the lockup latches borrowing (the flat worst endpoint but the latches +12.3
-ps), hold +5.3 ps (+6.1). The top's ECO revision and its run wait for the ECO pipeline's run to pass with its
-restored row.
+ps), hold +5.3 ps (+6.1). The ECO pipeline's third run, with its restored row, gave SIGNOFF PASS (30 checks). The
+top's ECO revision's run, made before that, passed every check but the levels check and its record; it is to be
+run again.
 
 Pictures
 --------
