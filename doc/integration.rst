@@ -68,7 +68,7 @@ Obligations of the neighbours
   together with ``rst_core_n``, because fill IDs restart after a core reset.
 - The command processor makes a new context, or its removal, visible to DMA reads before it raises ``upd_valid``.
 - ``scan_en`` and ``test_mode`` are held low in functional operation.
-- ``rst_core_n`` and ``rst_fab_n`` are each asserted for at least 20 ns.
+- ``rst_core_n`` and ``rst_fab_n`` are each asserted for at least 20 ns, 18 core cycles and 10 fabric cycles.
 
 Clocks
 ------
@@ -118,12 +118,12 @@ per strap with the outline of its pieces.
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and each is asserted for at least 20 ns (18 core
-cycles, 10 fabric cycles). Each is synchronized by two flops in its own domain and acts as a synchronous reset from
-the second rising edge of its clock after assertion to the second after release. They may be asserted together or
-alone, in any order. After a core reset the directory clears its banks in 256 core cycles with ``upd_ready`` low,
-and the fill channel must have been idle or reset with ``rst_core_n`` (interface specification, "Clocks and
-resets").
+``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and each is asserted for at least 20 ns, 18 core
+cycles and 10 fabric cycles. Each is synchronized by two flops in its own domain and acts as a synchronous reset.
+With A+1 and D+1 the first rising edges of its clock after the pin's assertion and deassertion, it acts on the
+registers from edge A+3 to edge D+2. They may be asserted together or alone, in any order. After a core reset the
+directory clears its banks in 256 core cycles, and ``upd_ready`` is first high at edge D+260. The fill channel must
+have been idle or reset with ``rst_core_n`` (interface specification, "Clocks and resets").
 
 Scan
 ----

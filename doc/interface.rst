@@ -30,30 +30,33 @@ Clocks and resets
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - Four core scan chains and one fabric chain.
 
-Each reset is synchronized in its own domain by two flip-flops and then acts as a synchronous reset. It takes
-effect at the second rising edge of its clock after assertion and is released at the second rising edge after
-deassertion. The minimum assertion time of either reset is 20 ns, which covers 18 core cycles and 10 fabric
-cycles. That length clears the synchronizers, the core pipelines and the four-phase handshake between the domains.
-The two resets may be asserted together or alone, in any order, and at any time.
+Each reset is synchronized in its own domain by two flip-flops and then acts as a synchronous reset. With A+1 and
+D+1 the first rising edges of its clock after the pin's assertion and deassertion, the reset acts on the registers
+from edge A+3 to edge D+2. The minimum assertion time of either reset is 20 ns, which covers 18 core cycles and
+10 fabric cycles. That length clears the synchronizers, the core pipelines and the four-phase handshake between the
+domains. The two resets may be asserted together or alone, in any order, and at any time.
+
+Either clock may run slower than its rated frequency, at any ratio to the other. Each reset then lasts at least
+18 core and 10 fabric cycles as well as 20 ns, and the wait-state bounds apply at 900 and 500 MHz only.
 
 A core-domain reset alone clears the four pipelines, the directory, the top's fill, invalidation and verdict paths
-and the event counters. While it is in effect ``req<i>_ready``, ``upd_ready``, ``fill_req_valid`` and
-``verdict<i>_valid`` are low, and every fill response is dropped without being counted. After the release the
-directory clears its four banks in 256 core cycles and holds ``upd_ready`` low until then. The ready and valid
-outputs of the core domain are low from the fifth rising edge of ``clk_core`` after the assertion until the third
-rising edge after the release. A request held valid through the reset is accepted within eight core cycles of the
-release, and its miss waits until the directory is ready. The fabric domain
-keeps its registers. An AHB-Lite access to a core-domain register that is in progress, or that starts while the
-core domain is in reset, ends with an ERROR response.
+and the event counters. Counted in ``clk_core`` edges, ``req<i>_ready`` and ``upd_ready`` are low at edges A+3 to
+D+4, and ``verdict<i>_valid`` and ``fill_req_valid`` at edges A+4 to D+4. A fill response sampled at edges A+3 to
+D+2 is dropped without being counted. The directory then clears its four banks in 256 core cycles, and
+``upd_ready`` is first high at edge D+260. A request held valid through the reset is accepted at edge D+5, and its
+miss waits until the directory is ready. The fabric domain keeps its registers. An AHB-Lite access to a
+core-domain register that is in progress, or that starts while the core domain is in reset, ends with an ERROR
+response.
 
 A fabric-domain reset alone clears the AHB-Lite slave and the ``SCRATCH`` register. The core domain is not
 disturbed, and a counter read that was in progress is abandoned without effect (see the AHB-Lite section for a
 clear in progress). While the fabric domain is in
-reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The first transfer after the release is served normally.
+reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase ends at ``clk_fab`` edge
+D+3 or later is served normally.
 
 Fill IDs restart after a core reset. The DMA engine's fill channel must therefore be idle or reset together with
-``rst_core_n``. A response that arrives after the release for a fill issued before the reset is dropped and counted
-as a dropped return, but it can match a new fill with the same ID, which the system must prevent.
+``rst_core_n``. A response that arrives after the reset for a fill issued before it is dropped and counted as a
+dropped return, but it can match a new fill with the same ID, which the system must prevent.
 
 Port summary
 ------------
@@ -99,8 +102,8 @@ Port summary
      - south
 
 A valid/ready transfer takes place at a rising edge of ``clk_core`` at which both valid and ready are high. A sender
-must hold valid and data until the transfer. Every ready output is driven from a register, and no output depends
-combinationally on an input.
+must hold valid and data until the transfer. ``req<i>_ready`` and ``upd_ready`` are each a register gated by the
+synchronized core reset, and no output depends combinationally on an input.
 
 Keys and contexts
 -----------------
@@ -133,7 +136,7 @@ Request port
    * - 15:0
      - Tag, returned in the verdict
    * - 47:16
-     - Key of the lookup that allocated the fill, variant included (index 39:16, variant 47:40)
+     - Key (index 39:16, variant 47:40)
    * - 111:48
      - Virtual address
    * - 143:112
@@ -148,9 +151,10 @@ interpreted and need not be unique. The data buses of valid-only outputs (``verd
 ``fill_req_data`` while ``fill_req_valid`` is low, ``ahb_hrdata`` outside a read data phase) carry no defined value
 when not valid.
 
-``req<i>_ready`` is driven by a register beside the west pins. It is low while the pipeline's skid, replay queue
-or fill table is close to full, and it may be low for a few cycles after a fill install or replay takes the
-pipeline's access slot. A sender may keep ``req<i>_valid`` high at any time.
+``req<i>_ready`` is driven by a register beside the west pins. It is low, two cycles late, while the pipeline's skid
+holds a request or fewer than six entries of its fill table or of its replay queue are free. A fill install or a
+replay takes the pipeline's access slot ahead of a new request, which then waits in the skid. A sender may keep
+``req<i>_valid`` high at any time.
 
 Verdict port
 ------------
@@ -268,7 +272,7 @@ Context update port
    * - 7:4
      - Access
    * - 39:8
-     - Key of the lookup that allocated the fill, variant included (the variant bits 39:32 are not used)
+     - Key (the variant bits 39:32 are not used)
    * - 167:40
      - Context
 
@@ -277,8 +281,10 @@ The command processor must make the new context, or its removal, visible to DMA 
 therefore returns the new context.
 
 An update takes effect at every request port within 256 core cycles of its transfer. A lookup of the same key index
-that is transferred inside that window may be answered from the old or the new context. A lookup transferred later
-is answered from the new context. An "invalidate key" update makes later lookups of the key return no context until
+that is transferred before the update, or inside the window (up to edge U+256 for an update transferred at edge U),
+may be answered from the old or the new context. A lookup transferred later is answered from the new context. At
+each port, a lookup is never answered from an older context of its key index than a lookup of that key index whose
+verdict came before its transfer. An "invalidate key" update makes later lookups of the key return no context until
 a later "write context" update of that key. Updates of one key take effect in the order of their transfers.
 
 ``upd_ready`` is low while the update input register is occupied, during and after a core reset until the
@@ -289,21 +295,21 @@ AHB-Lite slave
 
 The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` is high. Whenever no transfer to the slave is in its data
 phase, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A read of ``SCRATCH`` right behind a write returns the
-written value without a wait state. It accepts only 32-bit transfers at word-aligned
-addresses. A transfer of another size, to an unmapped address or a write to a read-only register ends with the
+written value without a wait state. It accepts only 32-bit transfers at word-aligned addresses. A transfer of
+another size, to an unmapped address, or a write to a read-only register in either domain ends at once with the
 two-cycle ERROR response. ``BUSY`` transfers are answered with a zero-wait OKAY response. Registers in the fabric
-domain answer without wait states. Registers in the core domain are reached by a four-phase request and
-acknowledge handshake with a held data word, and ``ahb_hreadyout`` stays low until the acknowledgment returns.
-Such an access takes 5 to 11 wait states at 900 and 500 MHz, and 5 to 7 when no core-domain access ended in the
-four fabric cycles before its address phase.
+domain answer without wait states. Registers in the core domain are reached by a four-phase request and acknowledge
+handshake with a held data word, and ``ahb_hreadyout`` stays low until the acknowledgment returns. Such an access
+takes 5 to 11 wait states at 900 and 500 MHz, and 5 to 7 when no core-domain access ended in its address phase or in
+the four fabric cycles before it.
 
 A core-domain access whose address phase sees the core domain in reset ends with ERROR. The fabric domain sees the
-core reset two to three fabric cycles late, so an access that starts up to three fabric cycles after the release
-can also end with ERROR. Core-domain registers are served while the directory clears its banks. An access in
-progress when the core reset takes effect ends with ERROR, unless its acknowledgment was already crossing, in which
-case it ends OKAY with the value read before the reset. A fabric reset in mid-access drops the access. A
-``COUNTER_CLEAR`` write whose request had already been raised (its first data-phase cycle was complete) may still
-clear the counters.
+core reset two to three fabric cycles late, so an access whose address phase ends up to three fabric cycles after
+``clk_core`` edge D+3 can also end with ERROR. Core-domain registers are served while the directory clears its
+banks. An access in progress when the core reset takes effect ends with ERROR, unless its acknowledgment was already
+crossing, in which case it ends OKAY with the value read before the reset. A fabric reset in mid-access drops the
+access. A ``COUNTER_CLEAR`` write whose request had already been raised (its first data-phase cycle was complete)
+may still clear the counters.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +328,9 @@ clear the counters.
      - ``STATUS``
      - RO
      - fabric
-     - Bit 0 is high when the core domain is out of reset and the directory has cleared its banks. Other bits read 0.
+     - Bit 0 is high when the core domain is out of reset and the directory has cleared its banks. It passes
+       through a two-flop synchronizer into the fabric domain and follows the core domain within one core cycle and
+       three fabric cycles. Other bits read 0.
    * - 0x008
      - ``SCRATCH``
      - RW
@@ -332,7 +340,8 @@ clear the counters.
      - ``COUNTER_CLEAR``
      - WO
      - core
-     - Writing 1 to bit 0 clears every event counter. Reads return 0 without error.
+     - Writing 1 to bit 0 clears every event counter. Other bits, and 0 in bit 0, have no effect. Reads pass
+       through the core-domain handshake and return 0, or end with ERROR while the core domain is in reset.
    * - 0x010 to 0x02C
      - ``COUNTER0`` to ``COUNTER7``
      - RO
@@ -371,7 +380,8 @@ clear the counters.
      - fill returns dropped (not outstanding, other generation, or answering a fill marked for replay)
 
 Every counter sums the four pipelines. A counter read returns the value of some cycle between the start of the
-access and its end. A clear and an event in the same cycle leave the counter at zero.
+access and its end. An update is counted from the third core edge after its transfer, and a lookup by the edge at
+which its verdict is sampled. A clear and an event in the same cycle leave the counter at zero.
 
 Where requests meet
 -------------------
@@ -384,17 +394,23 @@ Where requests meet
    * - Two requests of one port, same key
      - Both are answered. A request that arrives while a fill of its key is outstanding joins that fill.
    * - Requests of one port waiting on one fill
-     - They are answered in the order of their transfers when the fill installs.
+     - They are answered in the order of their transfers when the fill installs. The lookup of the key that takes
+       the pipeline's access slot right after the install reads the new entry and can be answered before them. For
+       a fill response sampled at edge R, that is a request transferred at edge R+3 or R+4, or an earlier one that
+       waited in the skid or in the replay queue, such as a raced request.
    * - Requests of different ports, same key
      - Each pipeline fills and caches the key on its own.
    * - Lookup and update of the same key index
-     - Old or new context inside the 256-cycle window, new context after it.
+     - Old or new context up to edge U+256 of an update transferred at edge U, new context after it.
    * - Two updates of the same key
      - They take effect in transfer order. The second waits in the update input with ``upd_ready`` low until the
        first has retired.
    * - Update and fill of the same key
      - A fill that meets the update in the directory waits and is answered from the update (status no context for
        an invalidate). A fill issued before the update is invalidated and issued again.
+   * - Miss on a cache set (key index bits 7:0)
+     - A miss takes the way of its set that was not hit or allocated last, unless a fill holds it. An invalid way
+       is not preferred.
    * - Third miss on a cache set whose two ways are both being filled
      - It waits in the replay queue until one of the fills installs.
    * - Many keys on one directory set
@@ -442,8 +458,8 @@ Minimum lengths and tests of reset
      - Minimum assertion
      - Clears
    * - ``rst_core_n``
-     - 20 ns
+     - 20 ns, 18 core cycles and 10 fabric cycles
      - pipelines, directory, top core logic, counters, core side of the clock-crossing handshake
    * - ``rst_fab_n``
-     - 20 ns
+     - 20 ns, 18 core cycles and 10 fabric cycles
      - AHB-Lite slave, ``SCRATCH``, fabric side of the clock-crossing handshake
