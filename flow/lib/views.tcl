@@ -25,15 +25,11 @@ write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $de
 # then takes too. At the fast corner they are timed again with min analysis at each load of their
 # tables, all outputs at once, before the check margins below set input delays that would reach
 # the outputs. The top derates the arc by its own early 0.95 again, so each arrival is written
-# divided by it and the partition's derates count once.
+# divided by it and the block's derates count once.
 set early_arc_corners {fast}
 set top_early_derate 0.95
 
-# The arrival at an output is read from all clocks at once, so a block with more than one clock (the top,
-# with clk_fab) keeps the model's late arcs.
-if {$corner in $early_arc_corners && [llength [all_clocks]] != 1} {
-  puts "views: $design has [llength [all_clocks]] clocks and keeps the late clock-to-output arcs"
-} elseif {$corner in $early_arc_corners} {
+if {$corner in $early_arc_corners} {
   set in [open $model]
   set lines [split [read $in] \n]
   close $in
@@ -52,17 +48,29 @@ if {$corner in $early_arc_corners && [llength [all_clocks]] != 1} {
 
   # The parasitics are read again at each load: a reduced output net keeps the port load it was
   # first reduced with, so set_load alone leaves the driver's delay at the constraints' 4 fF.
+  # Each output keeps the earliest path of every clock that reaches it, under the clock port the
+  # path starts from, which is the related pin of that clock's arcs (the top has clk_core and clk_fab).
   set early {}
   foreach load $loads {
     set_load $load [all_outputs]
     read_spef $build_dir/6_final.spef
+
+    # a vertex's paths are read as they stand, so the arrivals are found first
+    sta::find_timing
     foreach port [all_outputs] {
-      set pin [sta::get_port_pin $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
       foreach rf {rise fall} {
-        set arrival [get_property $pin arrival_min_$rf]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-        dict set early [list [get_full_name $port] $rf] [format %.5f $load] \
-          [format %.5f [expr {$arrival / $top_early_derate}]]
+        set paths [$vertex path_iterator $rf min]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set arrival [get_property $path arrival]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+          set arc [list [get_full_name $port] [get_full_name [lindex [$path pins] end]] $rf]
+          set key [format %.5f $load]
+          if {[dict exists $early $arc $key] && [dict get $early $arc $key] <= $arrival} continue
+          dict set early $arc $key $arrival
+        }
+        $paths finish
       }
     }
   }
@@ -70,31 +78,35 @@ if {$corner in $early_arc_corners && [llength [all_clocks]] != 1} {
 
   # early values over the model's
   set pin ""
+  set related ""
   set edge 0
   set rf ""
   set written 0
+  set clocks {}
   set out {}
   foreach line $lines {
     if {[regexp {^    pin\(\x22([^\x22]+)\x22\)} $line -> pin]} {
       set edge 0
+    } elseif {[regexp {related_pin\s*:\s*\x22([^\x22]+)\x22} $line -> related]} {
     } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
       set edge [expr {$type eq "rising_edge"}]
     } elseif {$edge && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
     } elseif {$edge && [regexp {^\s*(rise|fall)_transition\(} $line]} {
       set rf ""
     } elseif {$rf ne "" && [regexp {^\s*index_1\(\x22([^\x22]+)\x22\);} $line -> axis]} {
-      set arc [list $pin $rf]
+      set arc [list $pin $related $rf]
       set values {}
       foreach load [split [string map {" " ""} $axis] ,] {
         set key [format %.5f $load]
-        if {![dict exists $early $arc] || ![dict exists [dict get $early $arc] $key]} {
-          error "views: no early arrival at $pin $rf for a load of $load fF"
+        if {![dict exists $early $arc $key]} {
+          error "views: no early arrival at $pin $rf from $related for a load of $load fF"
         }
-        lappend values [dict get $early $arc $key]
+        lappend values [format %.5f [expr {[dict get $early $arc $key] / $top_early_derate}]]
       }
     } elseif {$rf ne "" && [regexp {^(\s*values\(\x22)[-0-9.eE+, ]+(\x22\);.*)$} $line -> head tail]} {
       set line "$head[join $values ,]$tail"
       incr written
+      dict set clocks $related 1
       set rf ""
     }
     lappend out $line
@@ -102,7 +114,8 @@ if {$corner in $early_arc_corners && [llength [all_clocks]] != 1} {
   set handle [open $model w]
   puts -nonewline $handle [join $out \n]
   close $handle
-  puts "views: $written clock-to-output tables written with the early arrival at [llength $loads] loads"
+  puts "views: $written clock-to-output tables written with the early arrival at [llength $loads] loads,\
+    from [join [dict keys $clocks] { and }]"
 }
 
 # write_timing_model sets the derates aside while it times the block, and times every input from a
