@@ -184,6 +184,24 @@ view-accuracy-%: $(LIB_DIR)/.done
 	LEVEL=$* BUILD_DIR=$(BUILD) LIB_DIR=$(LIB_DIR) REPORT_DIR=$(CHECKS_DIR)/$*/view_accuracy MODE=func \
 	  THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/flat_timing/view_accuracy.tcl
 
+# Hold at the top's outputs through its fast view, as the one instance of a parent with the block's
+# drivers and loads and a budget of 0 ps from its mean clock arrival, against flat timing at FF with
+# the same budgets. The flat session runs first, since the parent takes its clocks and means.
+.PHONY: handoff-hold
+handoff-hold: handoff-hold-kcd
+
+handoff_hold = LEVEL=$(1) BUILD_DIR=$(BUILD) LIB_DIR=$(LIB_DIR) REPORT_DIR=$(CHECKS_DIR)/$(1)/handoff_hold$(if $(3),_broken BREAK=1) \
+	MODE=func CORNER=fast SIDE=$(2) $(STA) scripts/flat_timing/handoff_hold.tcl
+
+handoff-hold-%: $(LIB_DIR)/.done
+	$(call handoff_hold,$*,flat)
+	$(call handoff_hold,$*,views)
+
+# the slow view in place of the fast one, which must fail
+handoff-hold-%-broken: $(LIB_DIR)/.done
+	$(call handoff_hold,$*,flat,broken)
+	$(call handoff_hold,$*,views,broken)
+
 # the top's supply feed points for sign-off's IR run, a point every 40 um along each m9 strap
 POWER_SOURCE_PITCH ?= 40
 .PHONY: power-sources
