@@ -47,8 +47,11 @@ set_case_analysis 0 [get_pins {u_vpipe*/verdict_data[19] u_vpipe*/miss_data[36]}
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads are the NIC's repeaters. The views are written without the driver, which their
+# timing model would otherwise add to every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports verdict*]
 
