@@ -78,6 +78,7 @@ module kcd
   logic [PIPES-1:0]     req_valid;
   logic [REQ_W-1:0]     req_data [PIPES];
   logic [PIPES-1:0]     req_ready_copy;
+  logic [PIPES-1:0]     req_ready_port;
   logic [PIPES-1:0]     verdict_valid;
   logic [VERDICT_W-1:0] verdict_data [PIPES];
 
@@ -87,10 +88,10 @@ module kcd
   assign req_data[2] = req2_data;
   assign req_data[3] = req3_data;
 
-  assign req0_ready = req_ready_copy[0];
-  assign req1_ready = req_ready_copy[1];
-  assign req2_ready = req_ready_copy[2];
-  assign req3_ready = req_ready_copy[3];
+  assign req0_ready = req_ready_port[0];
+  assign req1_ready = req_ready_port[1];
+  assign req2_ready = req_ready_port[2];
+  assign req3_ready = req_ready_port[3];
 
   assign verdict0_valid = verdict_valid[0];
   assign verdict1_valid = verdict_valid[1];
@@ -158,7 +159,10 @@ module kcd
     end
   end
 
-  assign pipe_req_valid = req_valid & req_ready_copy;
+  // The copy is still high at the first edge that resets the pipelines, so the synchronized reset gates
+  // it there. Otherwise the port takes a request at that edge which the pipeline never answers.
+  assign req_ready_port = req_ready_copy & {PIPES{core_reset_n}};
+  assign pipe_req_valid = req_valid & req_ready_port;
 
   // verdict registers beside the east pins
   always_ff @(posedge clk_core) begin
@@ -346,7 +350,8 @@ module kcd
     .event_evict  (event_evict)
   );
 
-  assign upd_ready = dir_upd_ready;
+  // gated for the same reason as the request ready
+  assign upd_ready = dir_upd_ready & core_reset_n;
 
   // fills to dma
   kcd_fill_arbiter u_fill_arbiter (
