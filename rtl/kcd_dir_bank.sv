@@ -91,6 +91,8 @@ module kcd_dir_bank
   localparam int FORWARD_DEPTH = 2;
 
   logic [REQUESTERS-1:0]   offered;
+  logic                    fill_credit;
+  logic [REQUESTERS-1:0]   able;
   logic [1:0]              notice_pointer_q;
   logic [2:0]              other_pointer_q;
   logic                    notice_found;
@@ -114,7 +116,6 @@ module kcd_dir_bank
   logic                    port_free;
   logic                    word_busy;
   logic [2:0]              fills_counted;
-  logic                    credit;
   logic                    go;
   logic                    read;
 
@@ -198,6 +199,19 @@ module kcd_dir_bank
     end
   end
 
+  // A fill without room on the forward path is left out of the round robin. As the winner it would hold
+  // the bank, and the update behind it, for as long as the fill port stalls.
+  assign fills_counted = 3'(d1_valid_q & (d1_operation_q == OPERATION_FILL))
+                       + 3'(d2_valid_q & (d2_operation_q == OPERATION_FILL))
+                       + 3'(queue_valid_q[0]) + 3'(queue_valid_q[1]);
+  assign fill_credit = fills_counted < 3'(FORWARD_DEPTH);
+
+  always_comb begin
+    for (int k = 0; k < REQUESTERS; k++) begin
+      able[k] = offered[k] & ((request_operation[k] != OPERATION_FILL) | fill_credit);
+    end
+  end
+
   // round robin among notices and among the other requesters
   always_comb begin
     notice_found = 1'b0;
@@ -219,7 +233,7 @@ module kcd_dir_bank
       if (candidate >= 4'(OTHERS)) begin
         candidate = candidate - 4'(OTHERS);
       end
-      if (!other_found && offered[candidate]) begin
+      if (!other_found && able[candidate]) begin
         other_found = 1'b1;
         other_choice = candidate[2:0];
       end
@@ -278,12 +292,7 @@ module kcd_dir_bank
   assign port_free = !write_q;
   assign word_busy = d2_valid_q & (winner_word == d2_index_q[9:2]);
 
-  assign fills_counted = 3'(d1_valid_q & (d1_operation_q == OPERATION_FILL))
-                       + 3'(d2_valid_q & (d2_operation_q == OPERATION_FILL))
-                       + 3'(queue_valid_q[0]) + 3'(queue_valid_q[1]);
-  assign credit = (winner_operation != OPERATION_FILL) | (fills_counted < 3'(FORWARD_DEPTH));
-
-  assign go = winner_found & !initializing & credit & (bypass | (port_free & !word_busy));
+  assign go = winner_found & !initializing & (bypass | (port_free & !word_busy));
   assign read = go & !bypass;
 
   always_comb begin

@@ -91,6 +91,9 @@ var
   writeback: record valid: boolean; other: boolean; key: key_t; end;
   quiet: boolean;
 
+  -- room on the forward path to dma, which a fill needs in order to issue
+  room: boolean;
+
 -- queries
 
 procedure clear_entry(var e: entry_t);
@@ -281,6 +284,7 @@ var next_d3: write_t;
 var next_bypass: bypass_t;
 var chosen: boolean;
 var pick: op_t;
+var fill_offered: boolean;
 begin
   armed := false;
 
@@ -352,8 +356,10 @@ begin
     input.armed := true;
   end;
 
-  -- arbitration: write-backs, then notices, then the miss input and the update input in turn
+  -- arbitration: write-backs, then notices, then the miss input and the update input in turn, where
+  -- a fill without room on the forward path does not take part
   if !d1.valid then
+    fill_offered := room & (input.state = input_waiting | (input.state = input_held & input.armed));
     chosen := false;
     if writeback.valid then
       chosen := true;
@@ -376,8 +382,7 @@ begin
       pick.key := notice.key;
     end;
 
-    if !chosen & update_op.valid & !update_op.issued &
-       (update_turn | !(input.state = input_waiting | (input.state = input_held & input.armed))) then
+    if !chosen & update_op.valid & !update_op.issued & (update_turn | !fill_offered) then
       chosen := true;
       update_op.issued := true;
       update_turn := false;
@@ -390,7 +395,7 @@ begin
       end;
     end;
 
-    if !chosen & (input.state = input_waiting | (input.state = input_held & input.armed)) then
+    if !chosen & fill_offered then
       chosen := true;
       input.state := input_issued;
       input.armed := false;
@@ -459,6 +464,7 @@ begin
   undefine writeback.other;
   undefine writeback.key;
   quiet := false;
+  room := true;
 end;
 
 startstate "reset"
@@ -561,6 +567,22 @@ begin
   cycle();
 end;
 
+-- the fill port stalls for any time while the inputs run, and moves again once they stop, so that a
+-- stuck state is still seen as a deadlock
+rule "fill port stalls"
+  !quiet & room
+==>
+begin
+  room := false;
+end;
+
+rule "fill port moves"
+  !room
+==>
+begin
+  room := true;
+end;
+
 -- once the inputs stop, every operation must finish and every transaction retire; a state that
 -- cannot move on from there is reported as a deadlock
 rule "inputs stop"
@@ -604,3 +626,7 @@ cover "fill held for a pending bit"
 
 cover "bypass from the operation ahead"
   d2.valid & d2.bypass;
+
+cover "update issued past a fill without room"
+  d1.valid & d1.op.kind = op_update & !room &
+  (input.state = input_waiting | (input.state = input_held & input.armed));
