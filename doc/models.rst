@@ -206,7 +206,8 @@ The pipeline, the command processor and the acknowledgments change the bank's in
    * - Stage
      - Work in the model
    * - Arbitration
-     - A write-back for a retiring transaction, then a notice, then the miss input and the update input in turn
+     - A write-back for a retiring transaction, then a notice, then the miss input and the update input in turn. A
+       fill takes part only while the forward path to DMA has room.
    * - D1
      - SRAM read, or no read when the operation in D2 is on the same word. An operation that needs the port while
        D3 writes stays in D1, and nothing enters behind it.
@@ -219,7 +220,7 @@ The pipeline, the command processor and the acknowledgments change the bank's in
 The bank holds two words. Word 0 holds the entries of the three keys that the pipeline fills. Word 1 only takes
 updates of other keys, which hold transactions and compete for the port. One pipeline has up to two fills in flight,
 one miss input with a hold register and one notice path. The update input takes a transaction when it accepts an
-update. Eight transactions are kept, those of the three filled keys by key and those of other keys as counts, so
+update. The fill port may stall for any time while the inputs run, which takes the room on the forward path away. Eight transactions are kept, those of the three filled keys by key and those of other keys as counts, so
 that all eight can be busy at once.
 
 The check of the data path compares each operation against a reference. The reference holds each word as the
@@ -228,9 +229,9 @@ their copy is behind. An operation at D2 must see a copy that is not behind, and
 D3 must equal the reference, so a stale read, a lost write-back or a missing bypass is reported.
 
 To check progress, a step may stop all new input. From then on every operation must finish and every transaction
-must retire, and a state from which the bank cannot move on is reported as a deadlock. Four covers must be hit:
-all eight transactions busy, a fill held while all eight are busy, a fill held for a pending bit, and a bypass from
-the operation ahead.
+must retire, and a state from which the bank cannot move on is reported as a deadlock. Five covers must be hit:
+all eight transactions busy, a fill held while all eight are busy, a fill held for a pending bit, a bypass from
+the operation ahead, and an update issued while a fill waits without room.
 
 What the bank model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,10 +536,10 @@ and keeps their output in ``build/model``. The figures are those that the checke
      - 163
      - no error
    * - ``bank``
-     - 40,948,964
-     - 151,995,355
-     - 111
-     - no error, four covers hit
+     - 86,523,544
+     - 385,898,216
+     - 364
+     - no error, five covers hit
 
 ``make model-eco3`` builds and runs ``protocol_eco3`` alone in the same way. It is kept out of ``make model``,
 because on one thread it took 2,763 s for 35,187,991 states (189,410,725 rules fired, 2.3 GB), and it was not run
