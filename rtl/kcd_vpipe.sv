@@ -97,6 +97,7 @@ module kcd_vpipe
   logic [CTX_W-1:0]      context_read1;
 
   logic                  install_valid;
+  logic                  install_stale;
   logic [ENTRY_W-1:0]    install_entry;
   logic [SET_W-1:0]      install_set;
   logic                  install_way;
@@ -104,13 +105,18 @@ module kcd_vpipe
   logic [CTX_W-1:0]      install_context;
   logic                  install_fire;
   logic [1:0]            valid_set;
+  logic [1:0]            fresh_valid_set;
   logic [1:0]            valid_clear;
   logic                  mark_replay;
+  logic                  mark_valid;
+  logic [ENTRY_W-1:0]    mark_entry;
 
   logic                  pick_valid;
   logic [ENTRY_W-1:0]    pick_entry;
   logic [SET_W-1:0]      pick_set;
   logic [REQ_W-1:0]      pick_data;
+  logic                  pick_force;
+  logic                  pick_force_way;
 
   logic [INDEX_W-1:0]    s1_index;
   logic                  s2_valid;
@@ -227,6 +233,9 @@ module kcd_vpipe
     .mark_replay   (mark_replay)
   );
 
+  // a stale install writes both arrays but leaves the way invalid
+  assign fresh_valid_set = valid_set & {2{~install_stale}};
+
   kcd_sram_context u_context_ram0 (
     .clk        (clk_core),
     .enable     (context_enable[0]),
@@ -259,6 +268,8 @@ module kcd_vpipe
     .replay_set     (pick_set),
     .replay_entry   (pick_entry),
     .replay_data    (pick_data),
+    .force_hit      (pick_force),
+    .force_way      (pick_force_way),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .replay_take    (replay_take),
@@ -271,7 +282,7 @@ module kcd_vpipe
     .tag_read1      (tag_read1),
     .context_read0  (context_read0),
     .context_read1  (context_read1),
-    .valid_set      (valid_set),
+    .valid_set      (fresh_valid_set),
     .valid_clear    (valid_clear),
     .inv_valid      (inv_q_valid),
     .inv_set        (inv_q_index[SET_W-1:0]),
@@ -381,6 +392,7 @@ module kcd_vpipe
     .inv_index          (inv_q_index),
     .inv_evict          (inv_q_evict),
     .install_valid      (install_valid),
+    .install_stale      (install_stale),
     .install_entry      (install_entry),
     .install_set        (install_set),
     .install_way        (install_way),
@@ -388,6 +400,8 @@ module kcd_vpipe
     .install_context    (install_context),
     .mark_replay        (mark_replay),
     .install_fire       (install_fire),
+    .mark_valid         (mark_valid),
+    .mark_entry         (mark_entry),
     .event_fill         (event_fill),
     .event_drop         (event_drop)
   );
@@ -415,14 +429,20 @@ module kcd_vpipe
     .release_valid    (release_valid),
     .release_entry    (s2_entry),
     .install_fire     (install_fire),
+    .install_stale    (install_stale),
     .install_entry    (install_entry),
     .install_set      (install_set),
+    .install_way      (install_way),
     .fill_freed       (fill_freed),
+    .mark_valid       (mark_valid),
+    .mark_entry       (mark_entry),
     .take             (replay_take),
     .pick_valid       (pick_valid),
     .pick_entry       (pick_entry),
     .pick_set         (pick_set),
-    .pick_data        (pick_data)
+    .pick_data        (pick_data),
+    .pick_force       (pick_force),
+    .pick_force_way   (pick_force_way)
   );
 
   // s3 checks and s4 verdict

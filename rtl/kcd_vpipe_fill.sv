@@ -43,6 +43,7 @@ module kcd_vpipe_fill
 
   // install register, which always takes the next slot
   output logic                  install_valid,
+  output logic                  install_stale,
   output logic [ENTRY_W-1:0]    install_entry,
   output logic [SET_W-1:0]      install_set,
   output logic                  install_way,
@@ -50,6 +51,8 @@ module kcd_vpipe_fill
   output logic [CTX_W-1:0]      install_context,
   input  logic                  mark_replay,
   output logic                  install_fire,
+  output logic                  mark_valid,
+  output logic [ENTRY_W-1:0]    mark_entry,
 
   output logic                  event_fill,
   output logic                  event_drop
@@ -99,6 +102,7 @@ module kcd_vpipe_fill
   logic [FILLS-1:0]     set_match;
   logic [FILLS-1:0]     way_vector;
   logic [FILLS-1:0]     mark_now;
+  logic [FILLS-1:0]     first_mark;
   logic [COUNT_W-1:0]   free_count;
   logic [ENTRY_W-1:0]   join_entry;
 
@@ -109,9 +113,9 @@ module kcd_vpipe_fill
   logic                 ret_known;
   logic                 ret_match;
   logic                 ret_cancel;
-  logic                 install_next;
   logic                 drop_now;
   logic                 cancel_install;
+  logic                 cancel_drop;
   logic                 drop_pending;
   logic [WORD_W-1:0]    install_word;
   logic                 ret_clk;
@@ -148,7 +152,19 @@ module kcd_vpipe_fill
     assign set_match[e] = holding[e] && key[e][SET_W-1:0] == s1_index[SET_W-1:0];
     // an eviction changes no context, so only an update invalidation sends the fill again
     assign mark_now[e] = inv_valid && !inv_evict && issued && key[e][INDEX_W-1:0] == inv_index;
+    assign first_mark[e] = !marked[e] && (mark_now[e] || (cancel_install && install_entry == ENTRY_W'(e)));
   end
+
+  // An update mark and a cancelled install can meet in one cycle. Only the lower entry is passed on,
+  // and the waiters of the other one wait for its reissue.
+  kcd_vpipe_first #(
+    .N (FILLS),
+    .W (ENTRY_W)
+  ) u_mark (
+    .request (first_mark),
+    .found   (mark_valid),
+    .index   (mark_entry)
+  );
 
   // free entries
   kcd_vpipe_first #(
@@ -210,27 +226,31 @@ module kcd_vpipe_fill
   assign ret_known = ret_slot < SLOT_W'(FILLS);
   assign ret_match = ret_q_valid && ret_known && state[ret_entry] == WAIT
                   && generation[ret_entry] == ret_q[RET_GEN_BIT];
+
+  // A return to a marked fill still goes through the install register as a stale install, which is
+  // written without its valid bit, so that the lookups that waited before the mark can read it. It
+  // is counted as a dropped return.
   assign ret_cancel = marked[ret_entry] | mark_now[ret_entry];
-  assign install_next = ret_match & ~ret_cancel;
-  assign drop_now = ret_q_valid & ~install_next;
+  assign drop_now = ret_q_valid & ~(ret_match & ~ret_cancel);
 
   // install register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       install_valid <= 1'b0;
     end else begin
-      install_valid <= install_next;
+      install_valid <= ret_match;
     end
   end
 
   kcd_clock_gate u_install_gate (
     .clk         (clk),
-    .enable      (install_next),
+    .enable      (ret_match),
     .test_enable (scan_en),
     .gated_clk   (install_clk)
   );
 
   always_ff @(posedge install_clk) begin
+    install_stale <= ret_cancel;
     install_entry <= ret_entry;
     install_set <= key[ret_entry][SET_W-1:0];
     install_way <= way[ret_entry];
@@ -243,6 +263,7 @@ module kcd_vpipe_fill
   assign install_tag = TAG_WORD_W'(install_word);
   assign install_fire = install_valid & ~mark_replay;
   assign cancel_install = install_valid & mark_replay;
+  assign cancel_drop = cancel_install & ~install_stale;
 
   // events, with a second drop in one cycle carried to the next
   always_ff @(posedge clk) begin
@@ -251,9 +272,9 @@ module kcd_vpipe_fill
       event_drop <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      event_fill <= install_fire;
-      event_drop <= drop_now | cancel_install | drop_pending;
-      drop_pending <= (drop_now & cancel_install) | (drop_now & drop_pending) | (cancel_install & drop_pending);
+      event_fill <= install_fire & ~install_stale;
+      event_drop <= drop_now | cancel_drop | drop_pending;
+      drop_pending <= (drop_now & cancel_drop) | (drop_now & drop_pending) | (cancel_drop & drop_pending);
     end
   end
 
@@ -427,6 +448,6 @@ module kcd_vpipe_fill
     !done_accept || state[done_entry] == SENT);
 
   drops_fit_one_carry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(drop_now && cancel_install && drop_pending));
+    !(drop_now && cancel_drop && drop_pending));
 
 endmodule

@@ -15,6 +15,8 @@ module kcd_vpipe_lookup
   input  logic [SET_W-1:0]      replay_set,
   input  logic [ENTRY_W-1:0]    replay_entry,
   input  logic [REQ_W-1:0]      replay_data,
+  input  logic                  force_hit,
+  input  logic                  force_way,
   input  logic                  head_valid,
   input  logic [REQ_W-1:0]      head_data,
   output logic                  replay_take,
@@ -93,6 +95,9 @@ module kcd_vpipe_lookup
   logic                  s1_replay;
   logic [ENTRY_W-1:0]    s1_entry;
   logic [REQ_W-1:0]      s1_request;
+  logic                  s1_force;
+  logic                  s1_force_way;
+  logic [1:0]            force_ways;
   logic [SET_W-1:0]      s1_set;
   logic [TAG_W-1:0]      s1_tag;
   logic [1:0]            s1_way_valid;
@@ -156,6 +161,8 @@ module kcd_vpipe_lookup
     s1_replay <= replay_take;
     s1_entry <= replay_entry;
     s1_request <= replay_take ? replay_data : head_data;
+    s1_force <= replay_take & force_hit;
+    s1_force_way <= force_way;
   end
 
   // tag compare on the cycle after the read, which is the only cycle the sram data is valid
@@ -163,8 +170,12 @@ module kcd_vpipe_lookup
   assign s1_index = s1_request[REQ_KEY_LSB +: INDEX_W];
   assign s1_tag = s1_request[TAG_LSB +: TAG_W];
   assign s1_way_valid = {valid_way[1][s1_set], valid_way[0][s1_set]};
-  assign match[0] = s1_way_valid[0] & (tag_read0[TAG_W-1:0] == s1_tag);
-  assign match[1] = s1_way_valid[1] & (tag_read1[TAG_W-1:0] == s1_tag);
+
+  // A forced replay trusts its stored way without the valid bit, because a stale install left the
+  // bit clear. The tag still has to match.
+  assign force_ways = {s1_force & s1_force_way, s1_force & ~s1_force_way};
+  assign match[0] = (s1_way_valid[0] | force_ways[0]) & (tag_read0[TAG_W-1:0] == s1_tag);
+  assign match[1] = (s1_way_valid[1] | force_ways[1]) & (tag_read1[TAG_W-1:0] == s1_tag);
   assign hit_way = match[1];
   assign hit_word = hit_way ? tag_read1 : tag_read0;
 

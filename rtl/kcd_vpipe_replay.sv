@@ -28,16 +28,22 @@ module kcd_vpipe_replay
 
   // wake-up events
   input  logic               install_fire,
+  input  logic               install_stale,
   input  logic [ENTRY_W-1:0] install_entry,
   input  logic [SET_W-1:0]   install_set,
+  input  logic               install_way,
   input  logic               fill_freed,
+  input  logic               mark_valid,
+  input  logic [ENTRY_W-1:0] mark_entry,
 
   // oldest ready entry, chosen one cycle ahead
   input  logic               take,
   output logic               pick_valid,
   output logic [ENTRY_W-1:0] pick_entry,
   output logic [SET_W-1:0]   pick_set,
-  output logic [REQ_W-1:0]   pick_data
+  output logic [REQ_W-1:0]   pick_data,
+  output logic               pick_force,
+  output logic               pick_force_way
 );
 
   // Assertions are judged only after a reset of four cycles or more, because the state before it is
@@ -67,6 +73,7 @@ module kcd_vpipe_replay
   logic                 wait_set [FILLS];
   logic                 wait_free [FILLS];
   logic [ENTRY_W-1:0]   wait_fill [FILLS];
+  logic                 early [FILLS];
   logic [REQ_W-1:0]     data [FILLS];
   logic                 older [FILLS][FILLS];
 
@@ -74,6 +81,10 @@ module kcd_vpipe_replay
   logic [FILLS-1:0]     candidate;
   logic [FILLS-1:0]     oldest;
   logic [FILLS-1:0]     pick_grant;
+  logic [FILLS-1:0]     force_hit;
+  logic [FILLS-1:0]     force_way;
+  logic                 fresh_fire;
+  logic                 stale_fire;
   logic [COUNT_W-1:0]   free_count;
   logic [ENTRY_W-1:0]   oldest_entry;
   logic [SET_W-1:0]     oldest_set;
@@ -97,10 +108,16 @@ module kcd_vpipe_replay
 
   assign room = free_count >= COUNT_W'(HEADROOM);
 
+  assign fresh_fire = install_fire & ~install_stale;
+  assign stale_fire = install_fire & install_stale;
+
   // entries
   for (genvar i = 0; i < FILLS; i++) begin : g_entry
     logic             allocate;
     logic             updated;
+    logic             waiting;
+    logic             early_mark;
+    logic             stale_wake;
     logic             wake;
     logic             entry_clk;
     logic [REQ_W-1:0] stored;
@@ -108,8 +125,11 @@ module kcd_vpipe_replay
     assign valid_vector[i] = entry_valid[i];
     assign allocate = write && free_entry == ENTRY_W'(i);
     assign updated = update_valid && update_entry == ENTRY_W'(i);
-    assign wake = !wait_set[i] && !wait_free[i] && install_fire && install_entry == wait_fill[i]
-               || wait_set[i] && install_fire && install_set == data[i][REQ_KEY_LSB +: SET_W]
+    assign waiting = !wait_set[i] && !wait_free[i] && install_entry == wait_fill[i];
+    assign stale_wake = waiting && stale_fire && early[i];
+    assign wake = waiting && fresh_fire
+               || stale_wake
+               || wait_set[i] && fresh_fire && install_set == data[i][REQ_KEY_LSB +: SET_W]
                || wait_free[i] && fill_freed;
 
     always_ff @(posedge clk) begin
@@ -142,6 +162,27 @@ module kcd_vpipe_replay
         wait_set[i] <= update_wait_set;
         wait_free[i] <= update_wait_free;
         wait_fill[i] <= update_fill;
+      end
+    end
+
+    // A ready entry is left out, because a raced entry keeps a wait_fill that can name a fill of
+    // another key.
+    assign early_mark = entry_valid[i] && !flight[i] && !ready[i] && !wait_set[i] && !wait_free[i]
+                     && mark_valid && wait_fill[i] == mark_entry;
+
+    // waiters from before the first mark, and the stale way they replay on
+    always_ff @(posedge clk) begin
+      if (updated) begin
+        early[i] <= 1'b0;
+        force_hit[i] <= 1'b0;
+      end else begin
+        if (early_mark) begin
+          early[i] <= 1'b1;
+        end
+        if (entry_valid[i] && !flight[i] && stale_wake) begin
+          force_hit[i] <= 1'b1;
+          force_way[i] <= install_way;
+        end
       end
     end
 
@@ -224,6 +265,9 @@ module kcd_vpipe_replay
       pick_data = pick_data | (data[i] & {REQ_W{pick_grant[i]}});
     end
   end
+
+  assign pick_force = |(force_hit & pick_grant);
+  assign pick_force_way = |(force_hit & force_way & pick_grant);
 
   one_oldest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(oldest) && ((|candidate) == (|oldest)));
