@@ -356,7 +356,8 @@ may still clear the counters.
      - Counts
    * - 0
      - 0x010
-     - lookups that hit a valid entry, including hits on an entry with no context and replays that hit
+     - lookups that hit a valid entry, including hits on an entry with no context, replays that hit, and
+       replays answered from the return of a fill marked for replay
    * - 1
      - 0x014
      - misses that allocate or join a fill
@@ -397,7 +398,9 @@ Where requests meet
      - They are answered in the order of their transfers when the fill installs. The lookup of the key that takes
        the pipeline's access slot right after the install reads the new entry and can be answered before them. For
        a fill response sampled at edge R, that is a request transferred at edge R+3 or R+4, or an earlier one that
-       waited in the skid or in the replay queue, such as a raced request.
+       waited in the skid or in the replay queue, such as a raced request. When the fill was marked for replay,
+       the requests that waited on it at the mark are answered from its return, ahead of earlier requests of the
+       key that were then in the pipeline or replaying, which wait for the next issue.
    * - Requests of different ports, same key
      - Each pipeline fills and caches the key on its own.
    * - Lookup and update of the same key index
@@ -407,7 +410,9 @@ Where requests meet
        first has retired.
    * - Update and fill of the same key
      - A fill that meets the update in the directory waits and is answered from the update (status no context for
-       an invalidate). A fill issued before the update is invalidated and issued again.
+       an invalidate). A fill issued before the update is invalidated. Its return answers the requests that
+       waited on it when the invalidation arrived, from the old or the new context, and is not cached. The fill is
+       then issued again for the other requests, and is issued again even when none waits any more.
    * - Miss on a cache set (key index bits 7:0)
      - A miss takes the way of its set that was not hit or allocated last, unless a fill holds it. An invalid way
        is not preferred.
@@ -430,7 +435,8 @@ Where requests meet
        can repeat without end. The verdicts are the same in both revisions. The counters of installs, replays and
        dropped returns differ.
    * - DMA response and directory answer for the same pipeline in one cycle
-     - The DMA response goes first. The directory answer waits in a four-entry queue.
+     - The DMA response goes first. The directory answer waits in a four-entry queue, which the oldest answer to a
+       pipeline that takes no DMA response in that cycle leaves first.
    * - Counter read and counted event in one cycle
      - The order is free.
    * - Counter clear and counted event in one cycle

@@ -116,17 +116,24 @@ victim. A lookup whose set matches an install in the same or the previous slot r
 It replays as a raced request and never allocates a fill, so a key is never held in both ways.
 
 A fill return installs tag and context in one slot and sets the valid bit. The requests that wait for it then replay
-in arrival order, and the pipeline sends the directory a fill-done notice. A notice is also sent for a return that
-answers a fill marked for replay, which is dropped. Each slot has at most one issue outstanding. A fill marked for
-replay keeps its slot and is issued again with the next generation, and without a victim, only after the answer to
-its earlier issue has been dropped and its notice accepted.
+in arrival order, and the pipeline sends the directory a fill-done notice. A return that answers a fill marked for
+replay may hold a context older than the update that marked it. It is written into both SRAMs as a stale install,
+which leaves the valid bit clear and is counted as a dropped return. Only the requests that already waited on the
+fill when its issue was first marked replay then, as forced hits on the stored way, whose tag must still match.
+They were transferred inside the update's window, so the old context is allowed for them, and no other lookup can
+hit the stale entry. The rest wait for the next issue, so a lookup is answered by the second or third return after
+it joins at most, however often the key is updated. A notice is sent for every return. Each slot has at most one
+issue outstanding. A fill marked for replay keeps its slot and is issued again with the next generation, and
+without a victim, only after its stale install and its notice, even when no request waits on it any more.
 
 An invalidation carries the key index, the way and the transaction number. It clears the valid bit of that set and
 way in one cycle, marks any outstanding fill of the same key for replay, and returns an acknowledgment. The
 invalidation port cannot be refused.
 
 ``req_ready`` is a register in the pipeline and is registered again in the top beside the west pins, so requests
-keep arriving for two cycles after the pipeline lowers it. The skid in front of S0 and the free-entry threshold
+keep arriving for two cycles after the pipeline lowers it. The top gates its copy, and the directory's
+``upd_ready``, with the synchronized core reset, so that neither port takes a transfer at the first edge of a core
+reset. The synchronizer's first stage is not used for this, because it can be metastable. The skid in front of S0 and the free-entry threshold
 are sized for those requests and for the ones already in S0 to S2.
 
 An invalidation that meets a fill install on the same set in the same cycle is handled in one small module
@@ -170,7 +177,8 @@ Top
 
 The top holds the fill arbiter (a two-entry queue from each bank onto ``fill_req``), the fill-return distribution
 (``fill_rsp`` registered at the north edge and sent to the pipeline that its fill ID names, ahead of directory
-answers, which wait in a four-entry queue), the invalidation spine (one register beside each pipeline in each
+answers, which wait in a four-entry queue that the oldest answer to a pipeline with no DMA response in that
+cycle leaves first), the invalidation spine (one register beside each pipeline in each
 direction), the ready registers at the west pins, the verdict registers at the east pins, the AHB-Lite slave and
 its registers on ``clk_fab``, and the event counters on ``clk_core`` with their clock crossing.
 
