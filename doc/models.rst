@@ -523,7 +523,7 @@ and keeps their output in ``build/model``. The figures are those that the checke
    * - ``protocol_updates``
      - 10,457,140
      - 56,476,480
-     - 176
+     - 185
      - no error
    * - ``protocol_fills``
      - 712,032
@@ -533,12 +533,12 @@ and keeps their output in ``build/model``. The figures are those that the checke
    * - ``protocol_eco``
      - 10,282,800
      - 57,389,635
-     - 163
+     - 190
      - no error
    * - ``bank``
      - 86,523,544
      - 385,898,216
-     - 364
+     - 343
      - no error, five covers hit
 
 ``make model-eco3`` builds and runs ``protocol_eco3`` alone in the same way. It is kept out of ``make model``,
@@ -547,7 +547,7 @@ on four threads. The target was checked to fail on the copy with the broken canc
 
 ``protocol_updates`` checks the base ordering and ``protocol_eco`` both orderings at the same size. The three
 protocol runs hit their covers of an eviction that invalidates a sharer and of a reissued fill, which the "fills"
-size meets by definition. The whole ``make model`` took 8 minutes 17 seconds, with the checkers compiled in turn.
+size meets by definition. The whole ``make model`` took 13 minutes 12 seconds, with the checkers compiled in turn.
 The counterexamples and variants above were run on copies of the models with the one rule changed, as described with
 each.
 
