@@ -144,8 +144,10 @@ module kcd_tb;
   int core_high;
   int core_last_low;
   bit core_judge;
+  bit core_closed;
   bit core_quiet;
   bit core_clearing;
+  bit held_through [4];
   int fab_low;
   int fab_high;
   int fab_last_low;
@@ -243,18 +245,21 @@ module kcd_tb;
         for (int pipe = 0; pipe < 4; pipe++)
           first_fill_seen[pipe] = 0;
       end
-      if (core_low == 5) begin
+      if (core_low == 4)
         model.flush();
+      if (core_low == 5)
         core_judge = 1;
-      end
     end else begin
       if (core_high == 0)
         core_last_low = core_low;
       core_high++;
       core_low = 0;
     end
-    core_quiet = core_low >= 5 || (core_high >= 1 && core_high <= 3 && core_last_low >= 5);
-    core_clearing = core_high >= 1 && core_high <= 250 && core_last_low >= 5;
+    // ready outputs are low from the third edge of a core reset, valid outputs from the fourth,
+    // and both until the fourth edge after the release
+    core_closed = core_low >= 3 || (core_high >= 1 && core_high <= 4 && core_last_low >= 3);
+    core_quiet = core_low >= 4 || (core_high >= 1 && core_high <= 4 && core_last_low >= 3);
+    core_clearing = core_high >= 1 && core_high <= 258 && core_last_low >= 3;
 
     if (model.errors > 0 && fail_cycle == 0)
       fail_cycle = cycle + 40;
@@ -268,8 +273,15 @@ module kcd_tb;
       return;
 
     for (int port = 0; port < 4; port++) begin
-      if (core_quiet && req_ready[port])
-        model.error($sformatf("cycle %0d: req%0d_ready high while the core domain is in reset", cycle, port));
+      if (core_low == 3)
+        held_through[port] = 1;
+      if (core_closed)
+        held_through[port] &= req_valid[port] && req_pending[port];
+      if (core_high == 5 && core_last_low >= 3 && held_through[port] && !req_ready[port])
+        model.error($sformatf("cycle %0d: req%0d_ready low %s, with a request held valid through the reset", cycle,
+                              port, reset_edge()));
+      if (core_closed && req_ready[port])
+        model.error($sformatf("cycle %0d: req%0d_ready high %s", cycle, port, reset_edge()));
       else if (req_valid[port] && req_ready[port] && req_pending[port]) begin
         model.accept_request(port, req_data[port], cycle);
         req_pending[port] = 0;
@@ -284,7 +296,7 @@ module kcd_tb;
       end
       if (verdict_valid[port]) begin
         if (core_quiet)
-          model.error($sformatf("cycle %0d: verdict%0d_valid high while the core domain is in reset", cycle, port));
+          model.error($sformatf("cycle %0d: verdict%0d_valid high %s", cycle, port, reset_edge()));
         else if (model.check_verdict(port, verdict_data[port], cycle)) begin
           verdict_order[port].push_back(verdict_data[port][VERDICT_TAG_LSB +: TAG_W]);
           if (measure) begin
@@ -315,7 +327,7 @@ module kcd_tb;
                               fill_req_data));
     end
     if (fill_req_valid && core_quiet)
-      model.error($sformatf("cycle %0d: fill_req_valid high while the core domain is in reset", cycle));
+      model.error($sformatf("cycle %0d: fill_req_valid high %s", cycle, reset_edge()));
     else if (fill_req_valid && fill_req_ready && rst_core_n) begin
       dma.accept(fill_req_data, cycle);
       first_fill(fill_req_data[FILL_ID_W-1:0]);
@@ -329,8 +341,11 @@ module kcd_tb;
       upd_ready_rose = 0;
     if (upd_ready)
       upd_ready_rose = 1;
-    if (upd_ready && (core_quiet || core_clearing))
-      model.error($sformatf("cycle %0d: upd_ready high %0d cycles after a core reset", cycle, core_high));
+    if (core_high == 259 && core_last_low >= 3 && !upd_ready)
+      model.error($sformatf("cycle %0d: upd_ready low %s, when the directory has cleared its banks", cycle,
+                            reset_edge()));
+    if (upd_ready && (core_closed || core_clearing))
+      model.error($sformatf("cycle %0d: upd_ready high %s", cycle, reset_edge()));
     else if (upd_valid && upd_ready && upd_pending) begin
       model.transfer_update(cycle);
       upd_pending = 0;
@@ -341,6 +356,12 @@ module kcd_tb;
     end
     if (strict_update_rate && upd_pending && cycle - upd_offered >= update_period)
       model.error($sformatf("cycle %0d: update offered at cycle %0d still waits", cycle, upd_offered));
+  endfunction
+
+  function automatic string reset_edge();
+    if (core_low > 0)
+      return $sformatf("%0d core edges into a reset", core_low);
+    return $sformatf("%0d core edges after the release of a reset", core_high);
   endfunction
 
   // fill IDs restart after a core reset, so every pipeline's first fill ID is the same after each reset
@@ -877,6 +898,7 @@ module kcd_tb;
       sent[port] = 0;
       last_sent_cycle[port] = 0;
       last_sent_tag[port] = 0;
+      held_through[port] = 0;
     end
     fill_req_ready = 0;
     fill_rsp_valid = 0;
@@ -898,6 +920,7 @@ module kcd_tb;
     core_high = 1;
     core_last_low = 0;
     core_judge = 0;
+    core_closed = 0;
     core_quiet = 0;
     core_clearing = 0;
     fab_low = 0;

@@ -2331,6 +2331,58 @@
     end
   endtask
 
+  // core resets at random phases while every request port and the update port hold a transfer
+  task automatic case_reset_phases();
+    int idle [$];
+    int kept_write;
+    int kept_invalidate;
+    longint sent_before [4];
+    longint updates_before;
+    real length;
+
+    lookup_pool.delete();
+    for (int index = 0; index < 32; index++)
+      lookup_pool.push_back(fresh_key());
+    for (int index = 0; index < 64; index++)
+      idle.push_back(fresh_key());
+    update_pool = idle;
+    update_position = 0;
+    update_period = 1;
+    kept_write = write_percent;
+    kept_invalidate = invalidate_percent;
+    write_percent = 100;
+    invalidate_percent = 0;
+    for (int port = 0; port < 4; port++) begin
+      auto_lookup[port] = 1;
+      lookup_percent[port] = 100;
+    end
+    next_update_cycle = cycle + 1;
+    auto_update = 1;
+
+    for (int round = 0; round < 24; round++) begin
+      wait_core(20 + random.below(60));
+      #(core_period * (0.76 + random.below(98) / 100.0));
+      length = round % 4 == 3 ? RESET_NS + random.below(1000) / 100.0 : RESET_NS;
+      core_reset(length);
+      for (int port = 0; port < 4; port++)
+        sent_before[port] = sent[port];
+      updates_before = updates_accepted;
+      wait_core(5);
+      for (int port = 0; port < 4; port++)
+        if (sent[port] != sent_before[port] + 1)
+          model.error($sformatf("cycle %0d: port %0d took %0d requests by the fifth edge after a core reset, not one",
+                                cycle, port, sent[port] - sent_before[port]));
+      wait_directory();
+      if (updates_accepted == updates_before)
+        model.error($sformatf("cycle %0d: no update taken after a core reset", cycle));
+    end
+
+    stop_traffic();
+    wait_idle(3000);
+    write_percent = kept_write;
+    invalidate_percent = kept_invalidate;
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_reset_core();
     ahb_result_t result;
@@ -2344,6 +2396,7 @@
     int count;
 
     watchdog_cycles = 30000;
+    case_reset_phases();
     dma.long_percent = 30;
     dma.ready_percent = 80;
     start_traffic(40, 60, 20);
@@ -2374,10 +2427,10 @@
           check_read(REG_SCRATCH, 32'h600d_cafe, 0, "SCRATCH after a core reset");
         end
         begin
-          wait_core(8);
+          wait_core(5);
           for (int port = 0; port < 4; port++)
             if (waiting[port] && sent[port] == sent_before[port])
-              model.error($sformatf("cycle %0d: port %0d accepted nothing in the first cycles after a core reset",
+              model.error($sformatf("cycle %0d: port %0d accepted nothing by the fifth edge after a core reset",
                                     cycle, port));
         end
       join
