@@ -1830,6 +1830,58 @@
     wait_idle(1000);
   endtask
 
+  // an update of a key cached on pipeline 2 while DMA refuses fill requests and the misses of pipelines 0 and 1
+  // wait in the key's directory bank
+  task automatic case_update_stalled_fills();
+    int key;
+    int miss;
+    int bank;
+    int delay;
+    int tag;
+    longint start;
+    longint transfer;
+    longint accepted;
+
+    for (int round = 0; round < 8; round++) begin
+      bank = (round + 2) % 4;
+      key = key_at(new_high(), 4 * (fresh_directory_set() % 256) + bank);
+      make_present(key);
+      tag = send(2, key);
+      wait_verdict(2, tag, 300);
+
+      dma.ready_percent = 0;
+      for (int count = 0; count < 11; count++)
+        for (int port = 0; port < 2; port++) begin
+          miss = key_at(new_high(), 4 * (fresh_directory_set() % 256) + bank);
+          make_present(miss);
+          tag = send(port, miss);
+        end
+      start = cycle;
+      case (round)
+        0: delay = 40;
+        1: delay = 400;
+        default: delay = random.range(40, 400);
+      endcase
+      wait_until(start + delay);
+      accepted = updates_accepted;
+      post_update(key, OP_WRITE);
+      while (updates_accepted == accepted && cycle - start < delay + 1000)
+        wait_core(1);
+      if (updates_accepted == accepted)
+        model.error($sformatf("cycle %0d: update of key %h not taken in 1,000 cycles while DMA refuses fill requests",
+                              cycle, key));
+      transfer = last_update_transfer;
+
+      // lookups from 10 to 600 cycles after the transfer, the later ones past the update's window
+      for (int step = 1; step <= 60; step++) begin
+        wait_until(transfer + 10 * step);
+        tag = send(2, key);
+      end
+      dma.ready_percent = 100;
+      wait_idle(2000);
+    end
+  endtask
+
   // an update of a key cached on pipeline 0 with a miss of the key on another port right behind its transfer,
   // repeated on fresh keys until the miss waits in the update's transaction, so that no fill request of it reaches DMA
   task automatic park_update(int port, int kinds [$], ref int pool [$]);
@@ -1999,7 +2051,7 @@
   endtask
 
   task automatic test_capacity();
-    watchdog_cycles = 110000;
+    watchdog_cycles = 130000;
     case_update_refused_fills();
     case_every_set();
     case_victim_choice();
@@ -2015,6 +2067,7 @@
     case_held_answers();
     case_held_update_pair();
     case_fresh_miss_stream();
+    case_update_stalled_fills();
   endtask
 
   // back-to-back misses of fresh keys on port 1, answered by DMA after one cycle
