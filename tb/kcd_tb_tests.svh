@@ -1319,6 +1319,173 @@
       end
   endtask
 
+  // the reference model takes an older context only while its request is inside the window of the next update
+  function automatic void check_update_window();
+    kcd_random probe_random;
+    kcd_model probe;
+    entry_t contexts [3];
+    logic [VERDICT_W-1:0] verdicts [3];
+    logic [REQ_W-1:0] request;
+    longint offers [2];
+    longint transfers [2];
+    longint sends [$];
+    longint seen;
+    int index;
+    bit taken;
+    bit allowed;
+
+    probe_random = new(longint'(seed));
+    probe = new(probe_random);
+    probe.error_limit = 0;
+    offers = '{1000, 1060};
+    transfers = '{1004, 1068};
+    sends = '{990, 1003, 1004, 1100, 1259, 1260, 1261, 1300, 1324, 1325, 1400};
+    index = 0;
+    foreach (sends[position])
+      for (int answer = 0; answer < 3; answer++) begin
+        index++;
+        do begin
+          foreach (contexts[version])
+            contexts[version] = probe.random_entry(1);
+          request = pack_request(16'(index), {context_variant(contexts[2].ctx), 24'(index)},
+                                 context_base(contexts[2].ctx), 0, 0, context_domain(contexts[2].ctx));
+          foreach (verdicts[version])
+            verdicts[version] = expected_verdict(request, contexts[version]);
+        end while (verdicts[0] == verdicts[1] || verdicts[1] == verdicts[2] || verdicts[0] == verdicts[2]);
+        probe.set_initial(index, contexts[0]);
+        for (int update = 0; update < 2; update++) begin
+          probe.offer_update(pack_update(OP_WRITE, {8'd0, 24'(index)}, contexts[update + 1]), offers[update]);
+          probe.transfer_update(transfers[update]);
+        end
+
+        probe.accept_request(0, request, sends[position]);
+        seen = sends[position] + 6;
+        taken = probe.check_verdict(0, verdicts[answer], seen);
+        case (answer)
+          0: allowed = sends[position] <= transfers[0] + 256;
+          1: allowed = offers[0] <= seen && sends[position] <= transfers[1] + 256;
+          default: allowed = offers[1] <= seen;
+        endcase
+        if (taken && !allowed)
+          model.error($sformatf("reference model took version %0d for a lookup sent at cycle %0d, updates transferred at %0d and %0d",
+                                answer, sends[position], transfers[0], transfers[1]));
+        if (!taken && allowed)
+          model.error($sformatf("reference model refused version %0d for a lookup sent at cycle %0d, updates transferred at %0d and %0d",
+                                answer, sends[position], transfers[0], transfers[1]));
+      end
+  endfunction
+
+  // one lookup of a key that is written every 64 cycles while DMA answers each fill 100 cycles after taking it
+  task automatic case_update_faster_than_fill();
+    int key;
+    int tag;
+    int bound;
+    int kept_write;
+    int kept_invalidate;
+    longint transfer;
+
+    // A lookup that waits on the key's fill is answered by the third fill return after it joins at the latest,
+    // so the bound is three round trips of 100 cycles with 25 each to drop, issue again and install, and 25
+    // for the lookup's own miss and verdict.
+    bound = 3 * (100 + 25) + 25;
+    check_update_window();
+    kept_write = write_percent;
+    kept_invalidate = invalidate_percent;
+    write_percent = 100;
+    invalidate_percent = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      key = fresh_key();
+      make_present(key);
+      dma.key_latency[key] = 100;
+      update_pool.delete();
+      update_pool.push_back(key);
+      update_period = 64;
+      next_update_cycle = cycle + 1;
+      auto_update = 1;
+
+      // the lookup meets the update period at a different phase in each trial
+      wait_core(130 + 8 * trial);
+      tag = send(0, key);
+      while (model.transfer_of(0, 16'(tag)) < 0)
+        wait_core(1);
+      transfer = model.transfer_of(0, 16'(tag));
+      while (model.transfer_of(0, 16'(tag)) >= 0 && cycle - transfer <= bound)
+        wait_core(1);
+      if (model.transfer_of(0, 16'(tag)) >= 0)
+        model.error($sformatf("cycle %0d: lookup of key %h sent at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
+                              cycle, key, transfer, bound));
+      auto_update = 0;
+      wait_idle(2000);
+      dma.key_latency.delete(key);
+    end
+    write_percent = kept_write;
+    invalidate_percent = kept_invalidate;
+  endtask
+
+  // one lookup in ten on port 0 names a key whose updates are offered back to back, with DMA answering in 4 cycles
+  task automatic case_update_stream();
+    int cached [$];
+    int key;
+    int tag;
+    int count;
+    int kept_write;
+    int kept_invalidate;
+    int latency_range [2];
+    longint start;
+    longint sent_before;
+    longint updates_before;
+    longint taken;
+
+    latency_range = '{dma.latency_min, dma.latency_max};
+    dma.latency_min = 4;
+    dma.latency_max = 4;
+    key = fresh_key();
+    make_present(key);
+    tag = send(0, key);
+    for (int index = 0; index < 40; index++) begin
+      cached.push_back(fresh_key());
+      tag = send(0, cached[$]);
+    end
+    wait_idle(600);
+
+    kept_write = write_percent;
+    kept_invalidate = invalidate_percent;
+    write_percent = 100;
+    invalidate_percent = 0;
+    update_pool.delete();
+    update_pool.push_back(key);
+    update_period = 1;
+    next_update_cycle = cycle + 1;
+    auto_update = 1;
+    start = cycle;
+    sent_before = sent[0];
+    updates_before = updates_accepted;
+    count = 0;
+    while (cycle - start < 6000) begin
+      while (send_queue[0].size() < 2) begin
+        tag = send(0, count % 10 == 9 ? key : cached[random.below(cached.size())]);
+        count++;
+      end
+      wait_core(1);
+    end
+    taken = sent[0] - sent_before;
+    auto_update = 0;
+    send_queue[0].delete();
+    wait_idle(3000);
+    $display("update stream: port 0 took %0d lookups and the update port %0d updates in 6,000 cycles", taken,
+             updates_accepted - updates_before);
+
+    // The floor is half of the offered rate. The nine lookups in ten that hit must not wait behind the written
+    // key's fills, and a floor nearer the offered rate would depend on the depth of the replay queue.
+    if (taken < 3000)
+      model.error($sformatf("port 0 took %0d lookups in 6,000 cycles with one in ten on a key under back-to-back updates, below 3,000",
+                            taken));
+    dma.latency_min = latency_range[0];
+    dma.latency_max = latency_range[1];
+    write_percent = kept_write;
+    invalidate_percent = kept_invalidate;
+  endtask
+
   task automatic test_races();
     watchdog_cycles = 150000;
     case_replay_wake();
@@ -1338,6 +1505,8 @@
     case_bank_updates();
     case_join_window();
     case_victim_drop();
+    case_update_faster_than_fill();
+    case_update_stream();
   endtask
 
   // a replay that misses again while every fill table entry is taken waits for a freed entry
