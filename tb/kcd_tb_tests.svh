@@ -1383,6 +1383,7 @@
     int kept_write;
     int kept_invalidate;
     longint transfer;
+    longint longest;
 
     // A lookup that waits on the key's fill is answered by the third fill return after it joins at the latest,
     // so the bound is three round trips of 100 cycles with 25 each to drop, issue again and install, and 25
@@ -1393,6 +1394,7 @@
     kept_invalidate = invalidate_percent;
     write_percent = 100;
     invalidate_percent = 0;
+    longest = 0;
     for (int trial = 0; trial < 8; trial++) begin
       key = fresh_key();
       make_present(key);
@@ -1414,10 +1416,13 @@
       if (model.transfer_of(0, 16'(tag)) >= 0)
         model.error($sformatf("cycle %0d: lookup of key %h sent at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
                               cycle, key, transfer, bound));
+      else if (cycle - transfer > longest)
+        longest = cycle - transfer;
       auto_update = 0;
       wait_idle(2000);
       dma.key_latency.delete(key);
     end
+    $display("key written every 64 cycles: the longest verdict took %0d cycles, bound %0d", longest, bound);
     write_percent = kept_write;
     invalidate_percent = kept_invalidate;
   endtask
