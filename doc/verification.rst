@@ -82,15 +82,17 @@ Checks
    * - Request age
      - No request waits more than 3,000 cycles for its verdict, except while the DMA model withholds responses.
    * - Core reset
-     - ``req<i>_ready``, ``upd_ready``, ``fill_req_valid`` and ``verdict<i>_valid`` are low from the fifth core
-       edge after assertion up to the third edge after release.
+     - With A+1 and D+1 the first core edges after the pin's assertion and deassertion, ``req<i>_ready`` and
+       ``upd_ready`` are low at edges A+3 to D+4, and ``fill_req_valid`` and ``verdict<i>_valid`` at A+4 to D+4.
    * - Directory clearing
-     - ``upd_ready`` is low for 250 core cycles after the release of the core reset and has been high by cycle 280.
+     - ``upd_ready`` is low up to edge D+259 and high at D+260, when the update input is free.
    * - First cycles after a reset
-     - A request held valid through a reset is accepted within 8 core cycles of the release.
+     - A request held valid through a reset is accepted by edge D+5.
    * - Fill requests
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
-       has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID.
+       has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID,
+       or of one it has answered since the last core reset, since a fill marked for replay is issued again after
+       its stale return answered the requests that waited on it.
    * - Fetches
      - In the victim choice, install sweeps, eviction beside a refill, update beside a fill, every cache set, join
        window and victim drop cases, each key is fetched exactly as often as the specification predicts. A cached
@@ -348,6 +350,31 @@ Review findings and races
        cached on pipelines 0 and 1 are written one after the other from 0 to 11 cycles after the misses, and
        right after each transfer pipelines 2 and 3 miss the written key with requests at the edge of its
        length and just beyond. Every port then looks up every key 260 cycles after the last transfer.
+   * - Update while DMA holds the fill request port
+     - capacity
+     - In eight rounds over the four banks, a key is cached on pipeline 2, and DMA then holds ``fill_req_ready``
+       low while pipelines 0 and 1 each miss 11 new keys of the same bank, so that their fills wait in it. The key
+       is written 40 to 400 cycles later, and port 2 looks it up every 10 cycles up to 600 cycles after the
+       transfer. Lookups transferred more than 256 cycles after it must return the new context while the port
+       is still held.
+   * - Key written faster than its fill returns
+     - races
+     - DMA answers each fill 100 cycles after taking it, and the key is written every 64 cycles, each update taken
+       at once. A single lookup of the key on port 0, at eight phases of the update period, must be answered
+       within 400 cycles (three fill round trips and the cycles to drop, reissue and install them).
+   * - Stream of updates of one key
+     - races
+     - DMA latency 4 cycles and updates of one key offered back to back, with one lookup in ten on port 0 naming
+       it. Port 0 must take at least 3,000 lookups in 6,000 cycles, half the offered rate.
+   * - Update window of the reference model
+     - races
+     - A copy of the reference model takes two updates and lookups on either side of each window edge, and must
+       accept an old context only up to 256 cycles after the update's transfer.
+   * - Core reset at random phases
+     - reset_core
+     - 24 core resets at random phases, one in four longer than 20 ns, while every request port and the update port
+       offer a transfer at every edge. No transfer may take place at edge A+3 or later while the reset is held,
+       and every reset is checked against the edges above.
    * - Core reset in a burst of invalidations
      - reset_core
      - Eight keys in the four banks cached on every pipeline are updated back to back, and a core reset is asserted

@@ -151,6 +151,7 @@ package kcd_model_pkg;
     version_t history [int][$];
     int update_keys [$];
     longint outstanding_keys [longint];
+    bit answered_keys [longint];
     request_t outstanding [longint];
     int port_pending [4];
     longint seen_cycle [longint][$];
@@ -301,6 +302,10 @@ package kcd_model_pkg;
       return outstanding_keys.exists(key_slot(port, key));
     endfunction
 
+    function bit had_request(int port, logic [KEY_W-1:0] key);
+      return answered_keys.exists(key_slot(port, key));
+    endfunction
+
     function longint transfer_of(int port, logic [TAG_W-1:0] tag);
       longint slot = slot_of(port, tag);
       if (!outstanding.exists(slot))
@@ -317,6 +322,7 @@ package kcd_model_pkg;
       outstanding_keys[key]--;
       if (outstanding_keys[key] == 0)
         outstanding_keys.delete(key);
+      answered_keys[key] = 1;
       port_pending[request.port]--;
       outstanding.delete(slot);
     endfunction
@@ -403,6 +409,7 @@ package kcd_model_pkg;
     function void flush();
       outstanding.delete();
       outstanding_keys.delete();
+      answered_keys.delete();
       for (int port = 0; port < 4; port++)
         port_pending[port] = 0;
     endfunction

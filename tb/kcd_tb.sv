@@ -259,7 +259,7 @@ module kcd_tb;
     // and both until the fourth edge after the release
     core_closed = core_low >= 3 || (core_high >= 1 && core_high <= 4 && core_last_low >= 3);
     core_quiet = core_low >= 4 || (core_high >= 1 && core_high <= 4 && core_last_low >= 3);
-    core_clearing = core_high >= 1 && core_high <= 258 && core_last_low >= 3;
+    core_clearing = core_high >= 1 && core_high <= 259 && core_last_low >= 3;
 
     if (model.errors > 0 && fail_cycle == 0)
       fail_cycle = cycle + 40;
@@ -341,7 +341,7 @@ module kcd_tb;
       upd_ready_rose = 0;
     if (upd_ready)
       upd_ready_rose = 1;
-    if (core_high == 259 && core_last_low >= 3 && !upd_ready)
+    if (core_high == 260 && core_last_low >= 3 && !upd_ready)
       model.error($sformatf("cycle %0d: upd_ready low %s, when the directory has cleared its banks", cycle,
                             reset_edge()));
     if (upd_ready && (core_closed || core_clearing))

@@ -105,8 +105,10 @@ package kcd_tb_dma_pkg;
         if (fills[position].id == fill.id)
           model.error($sformatf("cycle %0d: fill id %h issued again while outstanding (key %h, first key %h)", cycle,
                                 fill.id, fill.key, fills[position].key));
-      if (!model.has_request(pipe, fill.key))
-        model.error($sformatf("cycle %0d: fill id %h for key %h, which no outstanding request of port %0d names", cycle,
+      // a fill marked for replay is issued again even after its stale return answered every request that
+      // waited on it, so an answered request of the key counts as well
+      if (!model.has_request(pipe, fill.key) && !model.had_request(pipe, fill.key))
+        model.error($sformatf("cycle %0d: fill id %h for key %h, which no request of port %0d has named", cycle,
                               fill.id, fill.key, pipe));
       pipe_count[pipe]++;
       if (key_requests.exists(index))
