@@ -261,9 +261,11 @@ flat timing"), by port group, view-based slack less flat slack:
 A positive figure is optimistic. On that layout the views were within 4 ps of flat timing on the optimistic side, so a parent that
 times the block through them keeps that margin. Paths between two partitions pass two views and read pessimistic.
 The slow view's hold and the clock slew at the partition's clock pin are not corrected. The block's own views,
-which the NIC's top level receives, are written the same way, but with two clocks they keep the late
-clock-to-output arcs at every corner, so hold at the block's registered outputs through its fast view is
-optimistic by the block's spread of early and late arrival, which has not been measured.
+which the NIC's top level receives, are written the same way, from constraints without the input driving cell.
+Each clock-to-output arc of the fast view carries the early arrival from its own clock (``clk_fab`` for
+``ahb_h*`` and ``scan_out[4]``, ``clk_core`` for the rest). ``make handoff-hold-kcd`` and ``handoff-hold-kcd_eco``
+time hold at the block's outputs through the fast view, as the one instance of a parent with 8 ps of hold
+uncertainty, against flat timing of the whole hierarchy, and give the margin that remains by port group.
 
 Each mode's SDC is written by the timing tool on the level's final database and is plain SDC. Every port delay
 names a reference pin, the clock pin of the register whose arrival is nearest the mean clock arrival at the block's
