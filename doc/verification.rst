@@ -622,19 +622,22 @@ the last issued transaction writes the same entry in the next cycle, because no 
 between the two and the transaction's waiters are cleared only by answers after its end.
 
 Three mutants of the directory draw needed more transactions open at once than the earlier cases reach. The held
-answers case and the held update pair reach them. In both, DMA sends a response to a fill ID that is never outstanding
-in every cycle, with a pause of a set number of cycles. Such responses are dropped and counted, and since DMA
-responses go ahead of directory answers, the answer queue waits behind an answer for pipeline 3. An update
-transaction with a waiting fill then stays open while the stream runs. The held answers case holds transactions 0 to
-2 and 4 to 7 open and then frees transaction 3 alone. An update of a key cached on pipeline 0 and a miss that evicts
-a directory entry then compete for it in five trials, 7 down to 3 cycles apart. It catches the release of
-transaction 3 that wakes no held requester, because the waiting update is never woken and pipeline 0 still answers
-from the old context after the update window. It also catches bit 71 of the saved context of transaction 6 (bit 7 of
-the region length), because the fill that waits there carries requests at and just beyond the region's end. The held
-update pair holds transactions 0 to 5 and sends two updates of one bank 2 key, whose index bit 6 is set, back to
-back, with a miss of pipeline 3 swept across the cycles between their lookups. It catches bit 6 of transaction 6's
-key index stuck at 0 in bank 2's compare, since the second update then passes the busy key and the miss that waited
-in the first keeps the first context.
+answers case and the held update pair reach them. In both, DMA sends a response to a fill ID of pipeline 3 that is
+never outstanding in every cycle. Such responses are dropped and counted. DMA responses go ahead of directory answers,
+so an answer to pipeline 3 stays in the answer queue while the stream runs, and only answers to the other pipelines
+leave it. Four answers to pipeline 3 fill the queue, the directory then holds its next answer, and every update
+transaction with a waiting fill stays open. A pause of one cycle in the stream lets one answer to pipeline 3 leave,
+and the answers behind it follow until another answer to pipeline 3 fills the queue. The held answers case uses one
+pause to leave the answer pointer on transaction 3, holds all eight transactions open, and then frees transaction 3
+alone with a second pause. An update of a key cached on pipeline 0 and a miss that evicts a directory entry then
+compete for it in five trials, 7 down to 3 cycles apart, while transactions 0 to 2 and 4 to 7 stay open. It catches
+the release of transaction 3 that wakes no held requester, because the waiting update is never woken and pipeline 0
+still answers from the old context after the update window. It also catches bit 71 of the saved context of transaction
+6 (bit 7 of the region length), because the fill that waits there carries requests at and just beyond the region's
+end. The held update pair holds transactions 0 to 5 and sends two updates of one bank 2 key, whose index bit 6 is set,
+back to back, with a miss of pipeline 3 swept across the cycles between their lookups. It catches bit 6 of transaction
+6's key index stuck at 0 in bank 2's compare, since the second update then passes the busy key and the miss that
+waited in the first keeps the first context.
 
 An acknowledgment of pipeline 0 that clears the due bit of transaction 7 lets that transaction end up to one
 invalidation round trip before pipeline 0 has acknowledged it. The invalidation was already sent and is still

@@ -32,6 +32,7 @@ module kcd_tb;
   localparam int KIND_BOUNDS = 5;
   localparam int KIND_EDGE = 6;
   localparam int KIND_WRAP = 7;
+  localparam int KIND_BEYOND = 8;
 
   typedef int counters_t [8];
 
@@ -423,6 +424,10 @@ module kcd_tb;
         offset = 64'(limit - length);
       end
       KIND_WRAP: offset = -64'(random.range(1, 4096));
+      KIND_BEYOND: begin
+        length = 32'(random.range(1, 64));
+        offset = 64'(limit) - 64'(length) + 64'(random.range(1, 8));
+      end
       default: ;
     endcase
     return pack_request(next_tag[port]++, {variant, 24'(index)}, base + offset, length, access, domain);

@@ -2088,19 +2088,20 @@
     end
   endfunction
 
-  // Directory answers to pipeline 3 wait while DMA answers it in every cycle, so update transactions stay open
-  // with their fills waiting. Transactions 0 to 2 and 4 to 7 are held that way, and in each trial an update with
-  // a sharer and a miss that evicts a directory entry compete for transaction 3. An update that waits for a
-  // transaction must still take effect within its window. Every port keeps at most five fills waiting, so that
-  // its ready stays high, and the answer at the head of the queue is always one for pipeline 3.
+  // DMA answers pipeline 3 in every cycle, and only answers to other pipelines pass the answer queue then. Four
+  // answers to pipeline 3 fill the queue, so the next answer waits in the directory and every later update
+  // transaction with a waiting fill stays open. Transactions 0 to 2 and 4 to 7 are held that way, and in each trial
+  // an update with a sharer and a miss that evicts a directory entry compete for transaction 3. An update that waits
+  // for a transaction must still take effect within its window. Pipeline 3 never has more than six fills waiting,
+  // the most that its ready lets in.
   task automatic case_held_answers();
     int pool [$];
     int updated [$];
     int first [$];
     int second [$];
     int newcomer [$];
-    int opening [9] = '{3, 1, 2, 1, 3, 3, 2, 1, 2};
-    int holding [8] = '{1, 2, 1, 2, 1, 2, 1, 3};
+    int opening [9] = '{3, 3, 3, 3, 1, 1, 2, 3, 3};
+    int holding [8] = '{1, 2, 1, 2, 1, 1, 2, 1};
     int missing [5] = '{0, 3, 0, 3, 0};
     int one [$];
     int edges [$];
@@ -2130,18 +2131,19 @@
     dma.flood = 1;
     wait_core(4);
     one = '{KIND_RANDOM};
-    edges = '{KIND_EDGE, KIND_BOUNDS};
+    edges = '{KIND_EDGE, KIND_BOUNDS, KIND_BEYOND};
 
-    // five answers fill the answer path, and four more transactions stay open in 0 to 3
+    // queue full, one answer waiting, transactions 0 to 3 open
     foreach (opening[count])
       park_update(opening[count], one, pool);
 
-    // four answers leave, so transactions 0 to 3 are answered and the answer pointer rests on 3
-    dma.flood_pause = 4;
+    // One answer leaves in the pause. The waiting answer and those of transactions 0 and 1 pass, and the one of
+    // transaction 2 fills the queue again, so the answer of transaction 3 waits with the answer pointer on 3.
+    dma.flood_pause = 1;
     wait_core(30);
 
-    // eight transactions held, the one in transaction 6 with requests at the edge of its length, and then
-    // transaction 3 answered alone
+    // eight transactions held, the one in transaction 6 with requests at and just beyond the end of its length,
+    // and then transaction 3 answered alone
     foreach (holding[count])
       park_update(holding[count], count == 6 ? edges : one, pool);
     dma.flood_pause = 1;
@@ -2181,11 +2183,11 @@
   endtask
 
   // A second update of a key waits while the first update's transaction is open, here transaction 6, with 0 to 5
-  // held by answers that wait behind DMA responses to pipeline 3. A miss that waits in the first update is then
-  // invalidated by the second, and every port must see the second context after its window.
+  // held as in the held answers case. A miss that waits in the first update is then invalidated by the second,
+  // and every port must see the second context after its window.
   task automatic case_held_update_pair();
     int pool [$];
-    int opening [11] = '{3, 1, 2, 1, 2, 3, 2, 1, 3, 2, 1};
+    int opening [11] = '{3, 3, 3, 3, 1, 2, 1, 2, 1, 2, 1};
     int one [$];
     int key;
     int tag;
