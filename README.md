@@ -10,51 +10,49 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ## Release 1.1 (under way)
 
-Release 1.1 works on the two causes of the clock spread that release 1.0 left, upstream of the tree, and is the
-block's first area and power recovery (run record "Tag SRAM islands and scan order after the tree"). The pipeline's
-tag SRAMs stand back to back against its north edge, so that no register group is clocked round an SRAM. Every
-level stitches its scan chains again by clock leaf once its tree is built, so that most scan hops need no hold
-buffer. The pipeline balances its gated branches on global-route parasitics and trims its leaves by threshold-voltage
-flavour. The top tunes each group of its tree toward the partitions' mean by flavour steps of its own branch cells,
-either way, after its delay-buffer balance, and then trims its own leaves. The route stage holds the clock root nets
-to default rules while it routes a repaired block, as the ECO did; without that its router flagged 377 false
-spacing markers. The slew repair on extracted wires keeps the dont-use list.
+Release 1.1 is the flow of the 1.1 trial (run record "Tag SRAM islands and scan order after the tree") applied to
+a design in which four faults of release 1.0 and of the trial are mended (run record "Core reset acceptance, update
+progress and hot keys"):
 
-Its release build has not started. Each level is being built through a whole sign-off run in a trial folder, so
-that the record of figures that the release's runs compare with is written first. Trial figures (commit 159b7fe for
-the flow, run record "Trial sign-off"):
+- `req<i>_ready` and `upd_ready` were still high at the first edge of a core reset, so a request and an update
+  were taken into logic that was being reset. Both are now gated by the synchronized reset.
+- An update did not take effect while DMA held `fill_req_ready` low, because a directory bank kept a fill without
+  forward room as its arbitration winner. Such a fill now takes no part, and the top's answer queue no longer
+  holds answers to one pipeline behind an answer to another.
+- A lookup of a key updated more often than its fill returned was never answered. A marked fill's return now
+  answers the requests that waited at the mark, without being cached.
+- The top's fast view gave the late clock-to-output arrival for hold. Its arcs now carry the early arrival from
+  each output's own clock, written without the input driving cell.
+
+Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass.
+The mended design is being laid out from commit b11a37d (RTL, constraints and flow), in one new run of every
+level. So far:
+
+| Level | Stage | Sign-off |
+|---|---|---|
+| `kcd_dir` | GDS and views | every check passed but the record of the trial's figures, whose rows are now written from it (cell area 4,174.6 um2, power 26.20 mW, setup +9.8 ps at SS, hold +3.4 ps at FF) |
+| `kcd_vpipe` | GDS and views (flow's report: setup +9.7 ps at SS, hold +3.6 ps at FF) | run under way |
+| `kcd_vpipe_eco` | ECO stage under way | not run |
+| `kcd`, `kcd_eco` | the top's tree step under way | not run |
+
+The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
 | Figure | Release 1.0 | Release 1.1 trial |
 |---|---|---|
-| Pipeline: sign-off | SIGNOFF PASS | all checks pass but the record of 1.0's figures, since rewritten |
 | Pipeline: clock spread at SS / FF over registers and SRAMs, final (registers alone) | 60.1 / 43.5 ps | 33.1 / 27.3 ps (28.3 / 17.1) |
 | Pipeline: hold buffers, scan hops / SRAM inputs / functional / all | 3,195 / 37 / 1,272 / 4,504 | 524 / 35 / 1,289 / 1,848 |
 | Pipeline: cells, cell area, power, wire | 28,723, 4,279.8 um2, 27.23 mW, 221,886 um | 25,659, 4,015.0 um2, 27.22 mW, 213,262 um |
 | Pipeline: setup at SS / hold | +18.9 / +5.1 ps | +26.2 / +5.0 ps |
-| Directory: sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Directory: hold buffers, scan hops / SRAM inputs / functional / all | 1,298 / 26 / 581 / 1,905 | 216 / 26 / 578 / 820 |
 | Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
 | Clock spread across the levels at SS / FF, final (project's limit 60 ps) | 80.2 / 54.8 ps | 49.6 / 39.2 ps |
 | Top's own registers' spread at SS / FF, final | 46.6 ps at SS | 15.9 / 23.1 ps |
 | Top: hold buffers, scan hops / partition inputs / functional / all | 2,489 (not counted by kind) | 103 / 97 / 2,105 / 2,305 |
-| Top: own cells | 25,714 | 25,200 |
 | Top: flat timing at SS, func, worst endpoint but the lockup latches / hold | not reported | +12.3 ps (directory, `d1_index_q[10]`) / +11.6 ps |
 
-The ECO pipeline's trial run passed every check but its record, since rewritten, and one frozen-placement item: a
-repair buffer of the new base that fed only the replaced gates is swept with them, and the frozen check's
-exceptions now name it (the frozen check alone then passed). The top's trial build, on the partitions' trial
-views, routed clean with no global-route overflow; its tree's group means were 6.7 ps apart at SS on global-route
-parasitics and 8.3 ps on extracted ones, and the first round of its ECO stage left no miss in flat timing at either
-corner in either mode (run record "The top's trial build"). On its final database the clock-tree check passes at
-both corners for the first time, and flat timing, chains, scan shift, reset and cell mix pass. With the
-partitions' passing runs in place (both SIGNOFF PASS with their new rows), the top's whole sign-off run passed every
-check but its record of 1.0's figures, whose rows are now written from it (power 150.02 mW against 149.96, cell
-area 2,920.8 um2 against 3,026.6, hold +5.3 ps against +6.1). The ECO pipeline's run failed only its record, whose
-`eco_cells` row the record script had dropped and now keeps; its run again, the top's ECO revision's run and its
-rows come next, then the release build from the commit that holds every row.
-
-Release 1.0 is rebuilt by `make signoff` in a fresh clone of commit 0ca914a. Its partitions rebuilt at commit
-3ae76ad, whose later commits change documents only, repeat the release's final netlists and DEFs byte for byte.
+In the trial every level passed every sign-off check but its record of 1.0's figures, and the top's project
+checks, the clock-tree check among them, passed at both corners. Release 1.0 is rebuilt by `make signoff` in a
+fresh clone of commit 0ca914a. It has the four faults above.
 
 ## Release 1.0
 
@@ -125,6 +123,13 @@ flop to flop with no logic between them.
 
 ## Open items
 
+- The mended design's layout and its sign-off runs are under way (see "Release 1.1"). The figures of release 1.0
+  below are of the design before the mends, and the top's views have not yet been measured against flat timing
+  (`make handoff-hold-kcd`).
+- Directory answers to a pipeline wait while that pipeline takes a DMA response in every cycle, because DMA
+  responses cannot be refused and a pipeline takes one return a cycle. A DMA engine that answers one pipeline's
+  fills back to back for as long as it keeps missing on new keys can hold such an answer without bound. This was
+  found by reading the arbiters and has no test.
 - The clock spread across the levels is 80.2 ps at SS against the project's 60 ps (54.8 ps at FF passes). Each
   pipeline copy spans 60.2 ps on its own, set by branch nets that run around the tag srams to leaf buffers on
   their far side, and the top's own registers span 46.6 ps. Three attempts at the pipeline's tree left the best
@@ -155,6 +160,7 @@ The protocol models need the `rumur` package.
 | `make backend-kcd_vpipe`, `make backend-kcd_dir`, `make backend-kcd` | a level from RTL to GDS and its timing views; the top needs both partitions' |
 | `make fix-kcd` | the top's ECO stage on its routed database (`FIX_ROUNDS`, default 6): each round checks both revisions through the partitions' views and flat at both corners in both modes, and repairs what any check lists; the top's finish stage reads its database |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at every level and for the ECO revision, the project's own checks and the netlist bench in both revisions; each run and check leaves a stamp in `build/stamps/` when it passes, so a stopped build goes on where it stood (`make signoff-status` lists what has not passed) |
+| `make handoff-hold-kcd`, `make handoff-hold-kcd_eco` | hold at the top's outputs through its fast view against flat timing, by port group, with the margin left of the parent's 8 ps hold uncertainty |
 | `make view-accuracy` | view-based against flat slack at every boundary pin of the pipelines and the directory, by port group |
 | `make layout-view-kcd` | the top's pictures in `runs/img/`: the whole die with the partitions' outlines and srams, the top's cells and its routing on M1 to M7; M6 and M7 over the middle channel and the directory; the cells where the west channel meets the middle channel |
 | `make layout-view-kcd_vpipe`, `make layout-view-kcd_dir` | a partition's picture in `runs/img/`: its outline and srams, its cells coloured by unit with a legend, and its clock leaves as flight lines from each leaf buffer to its registers; the pipeline's tag srams close up as well |
