@@ -93,3 +93,69 @@ The bench's rule that a fill request names a key of an outstanding request of it
 a marked fill is issued again after its stale return answered every request that waited on it; a key that the
 pipeline has answered since the last core reset now serves too. ``upd_ready`` is first high at D+260, one edge
 later than the figure first written into the new reset test.
+
+Layout
+------
+
+Every level is laid out again from commit b11a37d in one folder, with the flow of the 1.1 trial. The partitions'
+figures, from their sign-off runs and the project's checks on their final databases, against the trial's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pipeline, trial
+     - Pipeline, mended
+     - Directory, trial
+     - Directory, mended
+   * - Cells after synthesis
+     - 21,656
+     - 22,170
+     - 29,741
+     - 28,865
+   * - Setup at SS / hold at FF (sign-off)
+     - +26.2 / +5.0 ps
+     - +10.4 / +3.6 ps
+     - +12.3 / +1.0 ps
+     - +9.8 / +3.4 ps
+   * - Cell area, power (sign-off)
+     - 4,015.0 um2, 27.22 mW
+     - 4,009.5 um2, 27.19 mW
+     - 4,190.8 um2, 26.33 mW
+     - 4,174.6 um2, 26.20 mW
+   * - Wire
+     - 213,262 um
+     - 221,290 um
+     - 280,480 um
+     - 277,595 um
+   * - Hold buffers, scan hops / SRAM inputs / functional / all
+     - 524 / 35 / 1,289 / 1,848
+     - 545 / 60 / 1,259 / 1,864
+     - 216 / 26 / 578 / 820
+     - 211 / 19 / 730 / 960
+   * - Clock spread at SS / FF, final
+     - 33.1 / 27.3 ps
+     - 28.9 / 26.8 ps
+     - 37.8 / 23.6 ps
+     - 31.0 / 22.2 ps
+
+Each partition's first sign-off run passed every check but its record of the trial's figures: the pipeline's
+synthesis has 514 more cells (the replay queue's new flags and the forced compare) and 3.8% more wire, and the
+directory's 876 fewer. Their rows were written from those runs, and the directory's second run gave SIGNOFF PASS.
+The pipeline's worst setup path now runs from the ``rst_core_n`` input, under its port budget, to the valid bits
+(``u_lookup.valid_way[1][161]``, +10.4 ps), 15.8 ps below the trial's worst path.
+
+The ECO pipeline's stage failed. Its first detailed route stopped after the first iteration on a pin without an
+access point (``u_fill.g_entry[8].stored_key[4]`` D), on a net that the ECO did not touch. The route procedure then
+destroyed that net's wires and routed again, but the failed route had left no wires in the block, so the second
+attempt held no clock net to default rules and routed the whole block again:
+
+.. code-block:: text
+
+   eco: route attempt 1 stopped on pins without access, 1 nets are routed again: net1604
+   eco: 0 routed nets keep default rules for the route
+   6_final: ... slow wns -22.2 tns -105.6 hold 4.0, fast wns 180.0 tns 0.0 hold 3.3
+   Error: eco.tcl, 554 eco: 156 detailed-route markers in reports/eco_drc.rpt
+
+The procedure must choose the nets it holds once, before the first attempt. The top was at its global route when
+this record was written, so its figures, the ECO revision and the views against flat timing are still to come.
