@@ -141,7 +141,7 @@ figures, from their sign-off runs and the project's checks on their final databa
 
 Each partition's first sign-off run passed every check but its record of the trial's figures: the pipeline's
 synthesis has 514 more cells (the replay queue's new flags and the forced compare) and 3.8% more wire, and the
-directory's 876 fewer. Their rows were written from those runs, and the directory's second run gave SIGNOFF PASS.
+directory's 876 fewer. Their rows were written from those runs, and both partitions' second runs gave SIGNOFF PASS.
 The pipeline's worst setup path now runs from the ``rst_core_n`` input, under its port budget, to the valid bits
 (``u_lookup.valid_way[1][161]``, +10.4 ps), 15.8 ps below the trial's worst path.
 

@@ -31,7 +31,7 @@ level. So far:
 | Level | Stage | Sign-off |
 |---|---|---|
 | `kcd_dir` | GDS and views | SIGNOFF PASS (cell area 4,174.6 um2, power 26.20 mW, setup +9.8 ps at SS, hold +3.4 ps at FF; clock spread 31.0 / 22.2 ps at SS / FF) |
-| `kcd_vpipe` | GDS and views | every check passed but the record of the trial's figures, whose rows are now written from it (cell area 4,009.5 um2, power 27.19 mW, setup +10.4 ps, hold +3.6 ps; clock spread 28.9 / 26.8 ps); its run with the new rows is under way |
+| `kcd_vpipe` | GDS and views | SIGNOFF PASS (cell area 4,009.5 um2, power 27.19 mW, setup +10.4 ps at SS, hold +3.6 ps at FF; clock spread 28.9 / 26.8 ps at SS / FF) |
 | `kcd_vpipe_eco` | the ECO stage failed: a second route attempt, after a pin without an access point, rerouted the whole block without the clock nets' rule hold (156 markers, setup -22.2 ps) | not run |
 | `kcd`, `kcd_eco` | the top's global route under way | not run |
 
