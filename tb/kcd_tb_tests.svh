@@ -1378,6 +1378,7 @@
   // one lookup of a key that is written every 64 cycles while DMA answers each fill 100 cycles after taking it
   task automatic case_update_faster_than_fill();
     int key;
+    int port;
     int tag;
     int bound;
     int kept_write;
@@ -1405,17 +1406,18 @@
       next_update_cycle = cycle + 1;
       auto_update = 1;
 
-      // the lookup meets the update period at a different phase in each trial
+      // the lookup meets the update period at a different phase in each trial, two trials on each port
       wait_core(130 + 8 * trial);
-      tag = send(0, key);
-      while (model.transfer_of(0, 16'(tag)) < 0)
+      port = trial % 4;
+      tag = send(port, key);
+      while (model.transfer_of(port, 16'(tag)) < 0)
         wait_core(1);
-      transfer = model.transfer_of(0, 16'(tag));
-      while (model.transfer_of(0, 16'(tag)) >= 0 && cycle - transfer <= bound)
+      transfer = model.transfer_of(port, 16'(tag));
+      while (model.transfer_of(port, 16'(tag)) >= 0 && cycle - transfer <= bound)
         wait_core(1);
-      if (model.transfer_of(0, 16'(tag)) >= 0)
-        model.error($sformatf("cycle %0d: lookup of key %h sent at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
-                              cycle, key, transfer, bound));
+      if (model.transfer_of(port, 16'(tag)) >= 0)
+        model.error($sformatf("cycle %0d: lookup of key %h sent on port %0d at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
+                              cycle, key, port, transfer, bound));
       else if (cycle - transfer > longest)
         longest = cycle - transfer;
       auto_update = 0;
