@@ -1493,6 +1493,78 @@
     invalidate_percent = kept_invalidate;
   endtask
 
+  // a marked fill in each fill table entry: its stale return answers the lookup that waited at the mark, and the
+  // lookups that joined it after the update window wait for the reissue
+  task automatic case_marked_fill_waiters();
+    int keys [4];
+    int held [$];
+    int waited [4];
+    int joined [4][$];
+    int joiners;
+    int kept_late_read;
+
+    // the stale return must carry the context that DMA read before the update
+    kept_late_read = dma.late_read_percent;
+    dma.late_read_percent = 0;
+    for (int entry = 0; entry < 11; entry++) begin
+      held.delete();
+      for (int port = 0; port < 4; port++) begin
+        for (int count = 0; count < entry; count++) begin
+          held.push_back(fresh_key());
+          make_present(held[$]);
+          dma.key_hold[held[$]] = 1;
+          void'(send(port, held[$]));
+        end
+        keys[port] = fresh_key();
+        make_present(keys[port]);
+        dma.key_hold[keys[port]] = 1;
+        waited[port] = send(port, keys[port]);
+        joined[port].delete();
+      end
+      wait_sent(200);
+      wait_fills(4 * (entry + 1), 200);
+
+      foreach (keys[port])
+        post_update(keys[port], OP_WRITE);
+      while (update_queue.size() > 0 || upd_pending)
+        wait_core(1);
+      wait_until(last_update_transfer + 260);
+
+      // joiners in the queue entries above the waiting lookup, as many as ready lets in
+      joiners = entry < 3 ? 3 : 5 - entry;
+      for (int port = 0; port < 4; port++)
+        for (int count = 0; count < joiners; count++)
+          joined[port].push_back(send(port, keys[port]));
+      wait_sent(100);
+      wait_core(8);
+
+      // stale returns, with the reissues held
+      foreach (keys[port])
+        dma.release_key(keys[port], cycle + 2 + port);
+      wait_core(80);
+      for (int port = 0; port < 4; port++) begin
+        if (model.transfer_of(port, 16'(waited[port])) >= 0)
+          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: the lookup that waited at the mark has no verdict from the stale return",
+                                cycle, port, entry));
+        foreach (joined[port][count])
+          if (model.transfer_of(port, 16'(joined[port][count])) < 0)
+            model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: a lookup that joined the marked fill after the update window was answered before the reissue returned",
+                                  cycle, port, entry));
+        if (dma.requests_from(port, keys[port]) != 2)
+          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: %0d fill requests for the marked key, 2 expected",
+                                cycle, port, entry, dma.requests_from(port, keys[port])));
+      end
+
+      foreach (keys[port]) begin
+        dma.key_hold.delete(keys[port]);
+        dma.release_key(keys[port], cycle + 2 + port);
+      end
+      release_fills(held);
+      wait_idle(800);
+    end
+    dma.late_read_percent = kept_late_read;
+  endtask
+
   task automatic test_races();
     watchdog_cycles = 150000;
     case_replay_wake();
@@ -1514,6 +1586,7 @@
     case_victim_drop();
     case_update_faster_than_fill();
     case_update_stream();
+    case_marked_fill_waiters();
   endtask
 
   // a replay that misses again while every fill table entry is taken waits for a freed entry
