@@ -1565,8 +1565,116 @@
     dma.late_read_percent = kept_late_read;
   endtask
 
+  // A lookup of a key whose line was invalidated long ago races an install of its set, so it waits ready in queue
+  // entry "entry" with fill table entry 0 still recorded as its fill. That entry holds a fill of another key, which
+  // is marked and answered while the lookup waits. Where the two keys share their way, a lookup taken for a waiter
+  // of the marked fill would be answered from the invalidated line.
+  task automatic raced_beside_mark(int port, int entry, int dead, int marked, int racing, int pad, int update_offset,
+                                   int answer_offset);
+    int tag;
+    longint due;
+
+    // the marked key's fill, left at DMA with no lookup after its first stale return
+    dma.key_hold[marked] = 1;
+    tag = send(port, marked);
+    wait_fills(1, 100);
+    post_update(marked, OP_WRITE);
+    while (update_queue.size() > 0 || upd_pending)
+      wait_core(1);
+    wait_core(30);
+    dma.release_key(marked, cycle + 2);
+    wait_verdict(port, tag, 200);
+    wait_fills(1, 200);
+
+    // five lookups on the racing key, which fills the other way of the dead key's set, and a pad in the entry
+    dma.key_hold[racing] = 1;
+    dma.key_hold[pad] = 1;
+    for (int position = 0; position < 6; position++)
+      tag = send(port, position == entry ? pad : racing);
+    wait_sent(100);
+    wait_fills(3, 100);
+    dma.key_hold.delete(pad);
+    dma.release_key(pad, cycle + 2);
+    wait_core(40);
+
+    // the race, then the update and the answer of the marked key while the five lookups replay
+    due = cycle + 20;
+    dma.key_hold.delete(racing);
+    dma.release_key(racing, due);
+    dma.release_key(marked, due + answer_offset);
+    if (update_offset < 0) begin
+      wait_until(due + update_offset);
+      post_update(marked, OP_WRITE);
+    end
+    wait_until(due);
+    tag = send(port, dead);
+    if (update_offset >= 0) begin
+      wait_until(due + update_offset);
+      post_update(marked, OP_WRITE);
+    end
+    wait_core(100);
+    dma.key_hold.delete(marked);
+    dma.release_key(marked, cycle + 2);
+    wait_idle(600);
+  endtask
+
+  // raced lookups in queue entries 0 to 5 of every port, at three timings of the other key's mark and answer
+  task automatic case_raced_beside_mark();
+    int dead [18];
+    int marked [2][18];
+    int racing [2][18];
+    int pad [2][18];
+    int cache_set;
+    int other_set;
+    int trial;
+    counters_t baseline;
+    counters_t counts;
+
+    read_counters(baseline);
+    for (int port = 0; port < 4; port++) begin
+      foreach (dead[index]) begin
+        cache_set = fresh_directory_set();
+        other_set = fresh_directory_set();
+        dead[index] = key_at(new_high(), cache_set);
+        make_present(dead[index]);
+        for (int variant = 0; variant < 2; variant++) begin
+          racing[variant][index] = key_at(new_high(), cache_set ^ (256 << variant));
+          marked[variant][index] = key_at(new_high(), other_set ^ (512 * variant));
+          pad[variant][index] = key_at(new_high(), other_set ^ 256 ^ (512 * variant));
+          make_present(racing[variant][index]);
+          make_present(marked[variant][index]);
+          make_present(pad[variant][index]);
+        end
+      end
+
+      // The ways of the two sets are not known, so every trial is made twice. A hit on the first marked key
+      // turns the set's replacement bit, so the second marked key takes the other way.
+      for (int variant = 0; variant < 2; variant++) begin
+        foreach (dead[index])
+          void'(send(port, variant == 0 ? dead[index] : marked[0][index]));
+        wait_idle(600);
+        foreach (dead[index])
+          post_update(dead[index], OP_WRITE);
+        wait_idle(600);
+        wait_until(last_update_transfer + 260);
+        trial = 0;
+        for (int entry = 0; entry < 6; entry++)
+          for (int shift = 0; shift < 3; shift++) begin
+            raced_beside_mark(port, entry, dead[trial], marked[variant][trial], racing[variant][trial],
+                              pad[variant][trial], 2 * shift - 3, 2 * shift + 3);
+            trial++;
+          end
+      end
+    end
+
+    // A trial makes nine replays when its lookup raced the install and eight when it did not, and each
+    // dead key made one when it was first cached.
+    expect_counters(baseline, ANY, ANY, ANY, 4 * 18 * 19, ANY, ANY, ANY, ANY, "raced lookups beside a marked fill",
+                    counts);
+  endtask
+
   task automatic test_races();
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     case_replay_wake();
     case_eviction_outstanding_fill();
     case_update_outstanding_fill();
@@ -1587,6 +1695,7 @@
     case_update_faster_than_fill();
     case_update_stream();
     case_marked_fill_waiters();
+    case_raced_beside_mark();
   endtask
 
   // a replay that misses again while every fill table entry is taken waits for a freed entry
