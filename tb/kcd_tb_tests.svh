@@ -1378,6 +1378,7 @@
   // one lookup of a key that is written every 64 cycles while DMA answers each fill 100 cycles after taking it
   task automatic case_update_faster_than_fill();
     int key;
+    int port;
     int tag;
     int bound;
     int kept_write;
@@ -1405,17 +1406,18 @@
       next_update_cycle = cycle + 1;
       auto_update = 1;
 
-      // the lookup meets the update period at a different phase in each trial
+      // the lookup meets the update period at a different phase in each trial, two trials on each port
       wait_core(130 + 8 * trial);
-      tag = send(0, key);
-      while (model.transfer_of(0, 16'(tag)) < 0)
+      port = trial % 4;
+      tag = send(port, key);
+      while (model.transfer_of(port, 16'(tag)) < 0)
         wait_core(1);
-      transfer = model.transfer_of(0, 16'(tag));
-      while (model.transfer_of(0, 16'(tag)) >= 0 && cycle - transfer <= bound)
+      transfer = model.transfer_of(port, 16'(tag));
+      while (model.transfer_of(port, 16'(tag)) >= 0 && cycle - transfer <= bound)
         wait_core(1);
-      if (model.transfer_of(0, 16'(tag)) >= 0)
-        model.error($sformatf("cycle %0d: lookup of key %h sent at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
-                              cycle, key, transfer, bound));
+      if (model.transfer_of(port, 16'(tag)) >= 0)
+        model.error($sformatf("cycle %0d: lookup of key %h sent on port %0d at cycle %0d has no verdict after %0d cycles, with the key written every 64 cycles and its fills answered after 100",
+                              cycle, key, port, transfer, bound));
       else if (cycle - transfer > longest)
         longest = cycle - transfer;
       auto_update = 0;
@@ -1491,8 +1493,188 @@
     invalidate_percent = kept_invalidate;
   endtask
 
+  // a marked fill in each fill table entry: its stale return answers the lookup that waited at the mark, and the
+  // lookups that joined it after the update window wait for the reissue
+  task automatic case_marked_fill_waiters();
+    int keys [4];
+    int held [$];
+    int waited [4];
+    int joined [4][$];
+    int joiners;
+    int kept_late_read;
+
+    // the stale return must carry the context that DMA read before the update
+    kept_late_read = dma.late_read_percent;
+    dma.late_read_percent = 0;
+    for (int entry = 0; entry < 11; entry++) begin
+      held.delete();
+      for (int port = 0; port < 4; port++) begin
+        for (int count = 0; count < entry; count++) begin
+          held.push_back(fresh_key());
+          make_present(held[$]);
+          dma.key_hold[held[$]] = 1;
+          void'(send(port, held[$]));
+        end
+        keys[port] = fresh_key();
+        make_present(keys[port]);
+        dma.key_hold[keys[port]] = 1;
+        waited[port] = send(port, keys[port]);
+        joined[port].delete();
+      end
+      wait_sent(200);
+      wait_fills(4 * (entry + 1), 200);
+
+      foreach (keys[port])
+        post_update(keys[port], OP_WRITE);
+      while (update_queue.size() > 0 || upd_pending)
+        wait_core(1);
+      wait_until(last_update_transfer + 260);
+
+      // joiners in the queue entries above the waiting lookup, as many as ready lets in
+      joiners = entry < 3 ? 3 : 5 - entry;
+      for (int port = 0; port < 4; port++)
+        for (int count = 0; count < joiners; count++)
+          joined[port].push_back(send(port, keys[port]));
+      wait_sent(100);
+      wait_core(8);
+
+      // stale returns, with the reissues held
+      foreach (keys[port])
+        dma.release_key(keys[port], cycle + 2 + port);
+      wait_core(80);
+      for (int port = 0; port < 4; port++) begin
+        if (model.transfer_of(port, 16'(waited[port])) >= 0)
+          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: the lookup that waited at the mark has no verdict from the stale return",
+                                cycle, port, entry));
+        foreach (joined[port][count])
+          if (model.transfer_of(port, 16'(joined[port][count])) < 0)
+            model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: a lookup that joined the marked fill after the update window was answered before the reissue returned",
+                                  cycle, port, entry));
+        if (dma.requests_from(port, keys[port]) != 2)
+          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: %0d fill requests for the marked key, 2 expected",
+                                cycle, port, entry, dma.requests_from(port, keys[port])));
+      end
+
+      foreach (keys[port]) begin
+        dma.key_hold.delete(keys[port]);
+        dma.release_key(keys[port], cycle + 2 + port);
+      end
+      release_fills(held);
+      wait_idle(800);
+    end
+    dma.late_read_percent = kept_late_read;
+  endtask
+
+  // A lookup of a key whose line was invalidated long ago races an install of its set, so it waits ready in queue
+  // entry "entry" with fill table entry 0 still recorded as its fill. That entry holds a fill of another key, which
+  // is marked and answered while the lookup waits. Where the two keys share their way, a lookup taken for a waiter
+  // of the marked fill would be answered from the invalidated line.
+  task automatic raced_beside_mark(int port, int entry, int dead, int marked, int racing, int pad, int update_offset,
+                                   int answer_offset);
+    int tag;
+    longint due;
+
+    // the marked key's fill, left at DMA with no lookup after its first stale return
+    dma.key_hold[marked] = 1;
+    tag = send(port, marked);
+    wait_fills(1, 100);
+    post_update(marked, OP_WRITE);
+    while (update_queue.size() > 0 || upd_pending)
+      wait_core(1);
+    wait_core(30);
+    dma.release_key(marked, cycle + 2);
+    wait_verdict(port, tag, 200);
+    wait_fills(1, 200);
+
+    // five lookups on the racing key, which fills the other way of the dead key's set, and a pad in the entry
+    dma.key_hold[racing] = 1;
+    dma.key_hold[pad] = 1;
+    for (int position = 0; position < 6; position++)
+      tag = send(port, position == entry ? pad : racing);
+    wait_sent(100);
+    wait_fills(3, 100);
+    dma.key_hold.delete(pad);
+    dma.release_key(pad, cycle + 2);
+    wait_core(40);
+
+    // the race, then the update and the answer of the marked key while the five lookups replay
+    due = cycle + 20;
+    dma.key_hold.delete(racing);
+    dma.release_key(racing, due);
+    dma.release_key(marked, due + answer_offset);
+    if (update_offset < 0) begin
+      wait_until(due + update_offset);
+      post_update(marked, OP_WRITE);
+    end
+    wait_until(due);
+    tag = send(port, dead);
+    if (update_offset >= 0) begin
+      wait_until(due + update_offset);
+      post_update(marked, OP_WRITE);
+    end
+    wait_core(100);
+    dma.key_hold.delete(marked);
+    dma.release_key(marked, cycle + 2);
+    wait_idle(600);
+  endtask
+
+  // raced lookups in queue entries 0 to 5 of every port, at three timings of the other key's mark and answer
+  task automatic case_raced_beside_mark();
+    int dead [18];
+    int marked [2][18];
+    int racing [2][18];
+    int pad [2][18];
+    int cache_set;
+    int other_set;
+    int trial;
+    counters_t baseline;
+    counters_t counts;
+
+    read_counters(baseline);
+    for (int port = 0; port < 4; port++) begin
+      foreach (dead[index]) begin
+        cache_set = fresh_directory_set();
+        other_set = fresh_directory_set();
+        dead[index] = key_at(new_high(), cache_set);
+        make_present(dead[index]);
+        for (int variant = 0; variant < 2; variant++) begin
+          racing[variant][index] = key_at(new_high(), cache_set ^ (256 << variant));
+          marked[variant][index] = key_at(new_high(), other_set ^ (512 * variant));
+          pad[variant][index] = key_at(new_high(), other_set ^ 256 ^ (512 * variant));
+          make_present(racing[variant][index]);
+          make_present(marked[variant][index]);
+          make_present(pad[variant][index]);
+        end
+      end
+
+      // The ways of the two sets are not known, so every trial is made twice. A hit on the first marked key
+      // turns the set's replacement bit, so the second marked key takes the other way.
+      for (int variant = 0; variant < 2; variant++) begin
+        foreach (dead[index])
+          void'(send(port, variant == 0 ? dead[index] : marked[0][index]));
+        wait_idle(600);
+        foreach (dead[index])
+          post_update(dead[index], OP_WRITE);
+        wait_idle(600);
+        wait_until(last_update_transfer + 260);
+        trial = 0;
+        for (int entry = 0; entry < 6; entry++)
+          for (int shift = 0; shift < 3; shift++) begin
+            raced_beside_mark(port, entry, dead[trial], marked[variant][trial], racing[variant][trial],
+                              pad[variant][trial], 2 * shift - 3, 2 * shift + 3);
+            trial++;
+          end
+      end
+    end
+
+    // A trial makes nine replays when its lookup raced the install and eight when it did not, and each
+    // dead key made one when it was first cached.
+    expect_counters(baseline, ANY, ANY, ANY, 4 * 18 * 19, ANY, ANY, ANY, ANY, "raced lookups beside a marked fill",
+                    counts);
+  endtask
+
   task automatic test_races();
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     case_replay_wake();
     case_eviction_outstanding_fill();
     case_update_outstanding_fill();
@@ -1512,6 +1694,8 @@
     case_victim_drop();
     case_update_faster_than_fill();
     case_update_stream();
+    case_marked_fill_waiters();
+    case_raced_beside_mark();
   endtask
 
   // a replay that misses again while every fill table entry is taken waits for a freed entry
