@@ -360,8 +360,18 @@ Review findings and races
    * - Key written faster than its fill returns
      - races
      - DMA answers each fill 100 cycles after taking it, and the key is written every 64 cycles, each update taken
-       at once. A single lookup of the key on port 0, at eight phases of the update period, must be answered
+       at once. A single lookup of the key, on each port in turn at two phases of the update period each, must be answered
        within 400 cycles (three fill round trips and the cycles to drop, reissue and install them).
+   * - Waiters of a marked fill
+     - races
+     - On every port, a fill marked by an update sits in each fill table entry 0 to 10 in turn, with its reissue
+       held at DMA. The lookup that waited at the mark must be answered from the stale return, lookups that
+       joined more than 256 cycles after the update must not be, and the key is fetched exactly twice.
+   * - Raced lookup beside a marked fill
+     - races
+     - At the end of the run, on every port, a raced lookup waits ready in replay queue entry 0 to 5 while the
+       fill of another key in fill table entry 0 is marked and answered. The lookup must not be answered from its
+       own invalidated line, and the replay counter must rise by 9 in each trial.
    * - Stream of updates of one key
      - races
      - DMA latency 4 cycles and updates of one key offered back to back, with one lookup in ten on port 0 naming
@@ -472,7 +482,10 @@ Mutant check
 
 The mutant check (``signoff run signoff/kcd.toml --only bench,coverage,mutants -j 3``) simulates the eleven runs on
 the RTL as Yosys reads it, without assertions, with one mutant switched on at a time. With no mutant every run
-passes. The draw is that of the RTL with the eviction bit, and both rows below use it.
+passes. The draw is that of the RTL with the eviction bit, and both rows below use it. On the RTL with the mends
+of the core reset, update and hot-key faults, the draw changed: with the waiters of a marked fill and the raced
+lookup beside one, it catches 27 of 30 and 19 of 20, and the survivors are 17 (an issue pointer bit, order of
+fill requests only), 18 and 26 (as below) and 92 (bank 1's notice pointer, order of notices only).
 
 .. list-table::
    :header-rows: 1
