@@ -57,16 +57,16 @@ set_output_delay {*}$core -max 600 [get_ports {miss_ready[*] done_ready[*]}]
 set_output_delay {*}$core -min 0 [get_ports {miss_ready[*] done_ready[*]}]
 
 # updates come straight from the south pins, 445 ps plus the short way up from the edge
-set_input_delay {*}$core -max 550 [get_ports {upd_valid upd_data[*]}]
-set_input_delay {*}$core -min $min_from_port [get_ports {upd_valid upd_data[*]}]
+set_input_delay {*}$core -max 550 [get_ports {upd_valid upd_opcode[*] upd_index[*]}]
+set_input_delay {*}$core -min $min_from_port [get_ports {upd_valid upd_opcode[*] upd_index[*]}]
 set_output_delay {*}$core -max 550 [get_ports upd_ready]
 set_output_delay {*}$core -min 0 [get_ports upd_ready]
 
-# forwarded fills and answers go to the top's queues at the north edge
-set_output_delay {*}$core -max 600 [get_ports {fwd_valid[*] fwd_data[*] ans_valid ans_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {fwd_valid[*] fwd_data[*] ans_valid ans_data[*]}]
-set_input_delay {*}$core -max 500 [get_ports {fwd_ready[*] ans_ready}]
-set_input_delay {*}$core -min $min_from_register [get_ports {fwd_ready[*] ans_ready}]
+# forwarded fills go to the fill arbiter at the north edge
+set_output_delay {*}$core -max 600 [get_ports {fwd_valid[*] fwd_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {fwd_valid[*] fwd_data[*]}]
+set_input_delay {*}$core -max 500 [get_ports {fwd_ready[*]}]
+set_input_delay {*}$core -min $min_from_register [get_ports {fwd_ready[*]}]
 
 # invalidations to the spine registers beside each pipeline, acknowledgments back from them
 set_output_delay {*}$core -max 650 [get_ports {inv_valid[*] inv_index[*] inv_way[*] inv_evict[*] inv_txn[*]}]

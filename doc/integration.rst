@@ -54,7 +54,8 @@ from south to north, along the north and south edges from west to east:
        (``ahb_haddr`` to ``ahb_hwrite``, 87 pins), 272 pins in all
 
 The requests and verdicts of ``u_vpipe2`` and ``u_vpipe3``, the pipelines of the south half, take the southern
-half of the west and east edges, and those of ``u_vpipe0`` and ``u_vpipe1`` the northern half.
+half of the west and east edges, and those of ``u_vpipe0`` and ``u_vpipe1`` the northern half. Bits 7:4 and
+167:32 of ``upd_data`` are not read and have no load inside the block.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid, and the parent's grid connects to the M9
 straps. The input and output delays that the block was closed against are the specification's port budgets

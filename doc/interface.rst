@@ -270,15 +270,17 @@ Context update port
    * - 3:0
      - Opcode. 1 writes the context, 2 invalidates the key. Other codes are accepted, counted and have no effect.
    * - 7:4
-     - Access
+     - Access (not used)
    * - 39:8
      - Key (the variant bits 39:32 are not used)
    * - 167:40
-     - Context
+     - Context (not used)
 
 The command processor must make the new context, or its removal, visible to DMA reads before it raises
-``upd_valid``. The engine never writes memory. A fill that the DMA engine serves after the update has been offered
-therefore returns the new context.
+``upd_valid``. The engine never writes memory and takes every context from DMA reads. An update invalidates the
+cached copies of its key index, and a fill that meets the update in the directory waits until the update has
+retired and then goes to the DMA engine. The access and context fields of an update are therefore not used, and a
+fill that the DMA engine serves after the update has been offered returns the new context or a later one.
 
 An update takes effect at every request port within 256 core cycles of its transfer. A lookup of the same key index
 that is transferred before the update, or inside the window (up to edge U+256 for an update transferred at edge U),
@@ -409,20 +411,19 @@ Where requests meet
      - They take effect in transfer order. The second waits in the update input with ``upd_ready`` low until the
        first has retired.
    * - Update and fill of the same key
-     - A fill that meets the update in the directory waits and is answered from the update (status no context for
-       an invalidate). A fill issued before the update is invalidated. Its return answers the requests that
-       waited on it when the invalidation arrived, from the old or the new context, and is not cached. The fill is
-       then issued again for the other requests, and is issued again even when none waits any more.
+     - A fill that meets the update in the directory waits until the update has retired and then goes to the DMA
+       engine. A fill issued before the update is invalidated. Its return answers the requests that waited on it
+       when the invalidation arrived, from whatever context memory held when the DMA engine read it, and is not
+       cached. The fill is then issued again if other requests wait on it. Otherwise its fill-table entry frees.
    * - Miss on a cache set (key index bits 7:0)
      - A miss takes the way of its set that was not hit or allocated last, unless a fill holds it. An invalid way
        is not preferred.
    * - Third miss on a cache set whose two ways are both being filled
-     - It waits in the replay queue until one of the fills installs.
+     - It waits in the replay queue until one of the fills installs or frees its entry.
    * - Many keys on one directory set
      - A fill for a new key takes an empty way first (way 0 before way 1). On a full set it evicts the stable entry
        with no fill outstanding and the fewest sharers (way 0 on a tie), and the evicted key's caches are
-       invalidated. A fill answered from an update counts as outstanding until its pipeline has installed or dropped
-       the answer. A fill that finds no such entry waits. Every fill is eventually served.
+       invalidated. A fill that finds no such entry waits. Every fill is eventually served.
    * - Eviction of a key while a fill of that key is outstanding at a pipeline
      - The eviction clears the cached line only. The fill is not issued again, and it installs the context that
        memory holds when the DMA engine reads it.
@@ -431,12 +432,9 @@ Where requests meet
    * - Invalidation and fill install on the same cache set in one cycle, any ways
      - Base revision: the fill installs and is invalidated in the next cycle, before any lookup reads it, and its
        waiting requests replay and miss again. ECO revision: an invalidation from an update cancels the install and
-       the fill is issued again, and one from an eviction keeps the base behaviour, because cancelling on evictions
+       marks the fill for replay, as if it had arrived before the return, and one from an eviction keeps the base behaviour, because cancelling on evictions
        can repeat without end. The verdicts are the same in both revisions. The counters of installs, replays and
        dropped returns differ.
-   * - DMA response and directory answer for the same pipeline in one cycle
-     - The DMA response goes first. The directory answer waits in a four-entry queue, which the oldest answer to a
-       pipeline that takes no DMA response in that cycle leaves first.
    * - Counter read and counted event in one cycle
      - The order is free.
    * - Counter clear and counted event in one cycle

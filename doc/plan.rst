@@ -27,7 +27,7 @@ Levels
    * - Directory
      - ``kcd_dir``
      - ``u_dir``
-     - 29,000
+     - 22,000
      - 4 x ``fakeram_256x64``
    * - Top
      - ``kcd``
@@ -35,10 +35,7 @@ Levels
      - 10,000 of its own
      -
 
-The partitions are hardened once each, and the pipeline is placed four times. The directory was first planned at
-20,000 cells. It synthesizes to about 29,000, because about 12,000 cells go to the transaction table, mostly the
-8 x 128-bit answer multiplexer and the index multiplexers for invalidations and write-backs, and its estimate is
-corrected here. The sign-off configurations are
+The partitions are hardened once each, and the pipeline is placed four times. The sign-off configurations are
 ``signoff/kcd_vpipe.toml``, ``signoff/kcd_dir.toml`` and ``signoff/kcd.toml``.
 
 Clocks and modes
@@ -110,7 +107,7 @@ the east pins in cycle 6, one cycle inside the limit of 7.
 A miss joins an outstanding fill of its key, or allocates a fill-table entry and a victim way, and then waits in
 the replay queue. The fill table and the replay queue have ``FILLS`` entries each, the sizing parameter (11, legal
 from 8 to 24). The victim is never a way held by an outstanding fill. When both ways of a set are being filled, a
-third miss on the set waits in the replay queue until one installs. The victim's valid bit is cleared at once, and
+third miss on the set waits in the replay queue until one installs or frees. The victim's valid bit is cleared at once, and
 the fill request names the victim key and the way, so that the directory drops the pipeline as a sharer of the
 victim. A lookup whose set matches an install in the same or the previous slot read tags older than the install.
 It replays as a raced request and never allocates a fill, so a key is never held in both ways.
@@ -123,8 +120,11 @@ fill when its issue was first marked replay then, as forced hits on the stored w
 They were transferred inside the update's window, so the old context is allowed for them, and no other lookup can
 hit the stale entry. The rest wait for the next issue, so a lookup is answered by the second or third return after
 it joins at most, however often the key is updated. A notice is sent for every return. Each slot has at most one
-issue outstanding. A fill marked for replay keeps its slot and is issued again with the next generation, and
-without a victim, only after its stale install and its notice, even when no request waits on it any more.
+issue outstanding. After its stale install and its notice, a fill marked for replay is issued again with the next
+generation and without a victim while a request waits on it in the replay queue or in S1 or S2. Otherwise its slot
+frees, and the requests that wait for a way of a full set replay. A pipeline has at most one issue of a key
+outstanding and every context comes from a DMA read, so a port answers from the contexts of a key in the order in
+which memory held them, stale installs included.
 
 An invalidation carries the key index, the way and the transaction number. It clears the valid bit of that set and
 way in one cycle, marks any outstanding fill of the same key for replay, and returns an acknowledgment. The
@@ -164,9 +164,10 @@ stay in one cycle. Retirement write-backs pass through D1 to D3 in the same way,
 
 Eight transactions serve updates and evictions. An update looks up its key and sends one targeted invalidation to
 each sharer, marks the entry update pending, and collects the acknowledgments. A fill that reaches an entry under
-update waits in the transaction. When every acknowledgment is in, the retirement write-back makes the entry stable
-with the waiting fills as its sharers, and the waiting fills are answered from the update's own context. A fill
-with no conflict registers its pipeline as a sharer before it is forwarded to DMA. An update of a key that has a
+update is held at its crossbar input like a fill that meets an eviction. When every acknowledgment is in, the
+retirement write-back makes the entry stable with no sharers, and the held fills are retried. Every fill registers
+its pipeline as a sharer before it is forwarded to DMA, so every context comes from a DMA read and memory's order
+is the order in which a pipeline sees the contexts of a key. An update's own context is not used. An update of a key that has a
 transaction in flight waits at the update input with ``upd_ready`` low. A fill for a new key on a full set takes
 the way of a victim at once. The victim has no transaction and no pending bit, and has the fewest sharers. Its
 sharers are invalidated through a transaction. A fill that finds no victim waits, so a fill still at DMA is never
@@ -176,9 +177,8 @@ Top
 ---
 
 The top holds the fill arbiter (a two-entry queue from each bank onto ``fill_req``), the fill-return distribution
-(``fill_rsp`` registered at the north edge and sent to the pipeline that its fill ID names, ahead of directory
-answers, which wait in a four-entry queue that the oldest answer to a pipeline with no DMA response in that
-cycle leaves first), the invalidation spine (one register beside each pipeline in each
+(``fill_rsp`` registered at the north edge and sent to the pipeline that its fill ID names), the invalidation
+spine (one register beside each pipeline in each
 direction), the ready registers at the west pins, the verdict registers at the east pins, the AHB-Lite slave and
 its registers on ``clk_fab``, and the event counters on ``clk_core`` with their clock crossing.
 
@@ -239,7 +239,7 @@ the verdict pins in the east half. The tag write-enable module is fenced beside 
 pin, in front of its pins, with a partial placement blockage of 27 um2 at 50% right below it, which leaves room for
 the ECO's logic. The directory's four SRAMs are two facing pairs, one near each end of the column,
 with the crossbar and the transactions between them. The north pair stands five rows below the partition's edge, so
-that the fill and answer pins above it have room to leave, and the column ends about 12 um short of the top's
+that the fill pins above it have room to leave, and the column ends about 12 um short of the top's
 north and south edges.
 
 Partitions route on M1 to M5, with signal pins on M5 along horizontal edges and on M4 along vertical ones. Their
@@ -287,9 +287,9 @@ top's own wiring, as delays outside the partition measured from the mean clock a
    * - ``kcd_dir`` update port in and out
      - 550
      - 445 at the south pins plus about 105 of wiring to the column's south end
-   * - ``kcd_dir`` forwarded fills and answers out
+   * - ``kcd_dir`` forwarded fills out
      - 600
-     - queues in the top near the north edge
+     - the fill arbiter's queues in the top near the north edge
 
 The minimum budgets count from the same mean arrival. Each level's tree is balanced to its own mean, and the
 top holds every group mean within 10 ps of the others, so a partition's input can see the top's fastest path less
@@ -306,7 +306,7 @@ test inputs keep 0. With 0 ps everywhere, the pipeline's hold repair put three d
      - Minimum budget outside (ps)
    * - ``kcd_vpipe`` fill returns, invalidations, miss and notice ready
      - 15
-   * - ``kcd_dir`` misses and notices, acknowledgments, forward and answer ready
+   * - ``kcd_dir`` misses and notices, acknowledgments, forward ready
      - 15
    * - ``kcd_vpipe`` requests, ``kcd_dir`` updates
      - 5

@@ -134,9 +134,6 @@ module kcd
   logic [BANKS-1:0]            fwd_valid;
   logic [BANKS-1:0]            fwd_ready;
   logic [BANKS*FILL_REQ_W-1:0] fwd_data;
-  logic                        ans_valid;
-  logic                        ans_ready;
-  logic [ANS_W-1:0]            ans_data;
   logic [PIPES-1:0]            dir_inv_valid;
   logic [PIPES*INDEX_W-1:0]    dir_inv_index;
   logic [PIPES-1:0]            dir_inv_way;
@@ -332,13 +329,11 @@ module kcd
     .done_index   (done_index),
     .upd_valid    (upd_valid),
     .upd_ready    (dir_upd_ready),
-    .upd_data     (upd_data),
+    .upd_opcode   (upd_data[3:0]),
+    .upd_index    (upd_data[UPD_KEY_LSB +: INDEX_W]),
     .fwd_valid    (fwd_valid),
     .fwd_ready    (fwd_ready),
     .fwd_data     (fwd_data),
-    .ans_valid    (ans_valid),
-    .ans_ready    (ans_ready),
-    .ans_data     (ans_data),
     .inv_valid    (dir_inv_valid),
     .inv_index    (dir_inv_index),
     .inv_way      (dir_inv_way),
@@ -365,15 +360,12 @@ module kcd
     .fill_req_data  (fill_req_data)
   );
 
-  // fill returns from dma and the directory
+  // fill returns from dma
   kcd_fill_return u_fill_return (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .fill_rsp_valid (fill_rsp_valid),
     .fill_rsp_data  (fill_rsp_data),
-    .ans_valid      (ans_valid),
-    .ans_ready      (ans_ready),
-    .ans_data       (ans_data),
     .ret_valid      (ret_valid),
     .ret_data       (ret_data)
   );

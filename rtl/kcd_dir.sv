@@ -21,17 +21,13 @@ module kcd_dir
   // context updates from the command processor
   input  logic                        upd_valid,
   output logic                        upd_ready,
-  input  logic [UPD_W-1:0]            upd_data,
+  input  logic [3:0]                  upd_opcode,
+  input  logic [INDEX_W-1:0]          upd_index,
 
   // fills forwarded to dma, one port per bank
   output logic [BANKS-1:0]            fwd_valid,
   input  logic [BANKS-1:0]            fwd_ready,
   output logic [BANKS*FILL_REQ_W-1:0] fwd_data,
-
-  // fills answered by the directory
-  output logic                        ans_valid,
-  input  logic                        ans_ready,
-  output logic [ANS_W-1:0]            ans_data,
 
   // invalidations to each pipeline and their acknowledgments
   output logic [PIPES-1:0]            inv_valid,
@@ -97,14 +93,8 @@ module kcd_dir
   logic [PIPES-1:0]                                notice_full_next;
   logic [PIPES-1:0][INDEX_W-1:0]                   notice_index_q;
 
-  logic                                            update_invalidate;
-  logic [ACCESS_W-1:0]                             update_access;
-  logic [CTX_W-1:0]                                update_context;
-
   logic [TRANSACTIONS-1:0][1:0]                    transaction_kind;
   logic [TRANSACTIONS-1:0][INDEX_W-1:0]            transaction_index;
-  logic [TRANSACTIONS-1:0][PIPES-1:0]              transaction_waiters;
-  logic [TRANSACTIONS-1:0][PIPES-1:0]              transaction_waiter_ways;
   logic                                            all_busy_next;
   logic                                            release_any;
 
@@ -117,10 +107,6 @@ module kcd_dir
   logic [BANKS-1:0][PIPES-1:0]                     allocate_ways;
   logic [BANKS-1:0]                                granted;
   logic [BANKS-1:0][TXN_W-1:0]                     granted_transaction;
-  logic [BANKS-1:0]                                wait_valid;
-  logic [BANKS-1:0][TXN_W-1:0]                     wait_transaction;
-  logic [BANKS-1:0][1:0]                           wait_pipe;
-  logic [BANKS-1:0]                                wait_way;
   logic [BANKS-1:0]                                retire_valid;
   logic [BANKS-1:0][TXN_W-1:0]                     retire_transaction;
   logic [BANKS-1:0][INDEX_W-1:0]                   retire_index;
@@ -178,16 +164,14 @@ module kcd_dir
     .all_busy_next (all_busy_next),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
+    .upd_opcode    (upd_opcode),
+    .upd_index     (upd_index),
     .request_valid (request_valid[UPDATE_REQUESTER]),
     .request_index (request_index[UPDATE_REQUESTER]),
     .issue         (issue[UPDATE_REQUESTER]),
     .result_valid  (result_valid[UPDATE_REQUESTER]),
     .result_hold   (result_hold[UPDATE_REQUESTER]),
     .wake          (wake[UPDATE_REQUESTER]),
-    .update_invalidate (update_invalidate),
-    .update_access     (update_access),
-    .update_context    (update_context),
     .event_update  (event_update)
   );
 
@@ -265,8 +249,6 @@ module kcd_dir
       .miss_generation         (miss_generation),
       .transaction_kind        (transaction_kind),
       .transaction_index       (transaction_index),
-      .transaction_waiters     (transaction_waiters),
-      .transaction_waiter_ways (transaction_waiter_ways),
       .retire_valid            (retire_valid[b]),
       .retire_transaction      (retire_transaction[b]),
       .retire_index            (retire_index[b]),
@@ -282,10 +264,6 @@ module kcd_dir
       .granted                 (granted[b]),
       .any_free                (any_free),
       .granted_transaction     (granted_transaction[b]),
-      .wait_valid              (wait_valid[b]),
-      .wait_transaction        (wait_transaction[b]),
-      .wait_pipe               (wait_pipe[b]),
-      .wait_way                (wait_way[b]),
       .fwd_valid               (fwd_valid[b]),
       .fwd_ready               (fwd_ready[b]),
       .fwd_data                (fwd_data[b * FILL_REQ_W +: FILL_REQ_W])
@@ -296,7 +274,6 @@ module kcd_dir
   kcd_dir_transactions u_transactions (
     .clk_core                (clk_core),
     .rst_core_n              (rst_core_n),
-    .scan_en                 (scan_en),
     .may_allocate            (may_allocate),
     .allocate                (allocate),
     .allocate_evict          (allocate_evict),
@@ -308,15 +285,6 @@ module kcd_dir
     .any_free                (any_free),
     .all_busy_next           (all_busy_next),
     .release_any             (release_any),
-    .update_invalidate       (update_invalidate),
-    .update_access           (update_access),
-    .update_context          (update_context),
-    .wait_valid              (wait_valid),
-    .wait_transaction        (wait_transaction),
-    .wait_pipe               (wait_pipe),
-    .wait_way                (wait_way),
-    .miss_slot               (miss_slot),
-    .miss_generation         (miss_generation),
     .retire_valid            (retire_valid),
     .retire_transaction      (retire_transaction),
     .retire_index            (retire_index),
@@ -325,18 +293,13 @@ module kcd_dir
     .retire_done_transaction (retire_done_transaction),
     .kind                    (transaction_kind),
     .index                   (transaction_index),
-    .waiters                 (transaction_waiters),
-    .waiter_ways             (transaction_waiter_ways),
     .inv_valid               (inv_valid),
     .inv_index               (inv_index),
     .inv_way                 (inv_way),
     .inv_evict               (inv_evict),
     .inv_txn                 (inv_txn),
     .ack_valid               (ack_valid),
-    .ack_txn                 (ack_txn),
-    .ans_valid               (ans_valid),
-    .ans_ready               (ans_ready),
-    .ans_data                (ans_data)
+    .ack_txn                 (ack_txn)
   );
 
   // evictions with sharers, up to four in a cycle, counted out one a cycle

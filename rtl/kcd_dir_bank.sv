@@ -29,8 +29,6 @@ module kcd_dir_bank
   // transaction table
   input  logic [TRANSACTIONS-1:0][1:0]          transaction_kind,
   input  logic [TRANSACTIONS-1:0][INDEX_W-1:0]  transaction_index,
-  input  logic [TRANSACTIONS-1:0][PIPES-1:0]    transaction_waiters,
-  input  logic [TRANSACTIONS-1:0][PIPES-1:0]    transaction_waiter_ways,
   input  logic                                  retire_valid,
   input  logic [TXN_W-1:0]                      retire_transaction,
   input  logic [INDEX_W-1:0]                    retire_index,
@@ -46,10 +44,6 @@ module kcd_dir_bank
   input  logic                                  granted,
   input  logic                                  any_free,
   input  logic [TXN_W-1:0]                      granted_transaction,
-  output logic                                  wait_valid,
-  output logic [TXN_W-1:0]                      wait_transaction,
-  output logic [1:0]                            wait_pipe,
-  output logic                                  wait_way,
 
   // fills forwarded to dma
   output logic                                  fwd_valid,
@@ -172,7 +166,6 @@ module kcd_dir_bank
   logic                    modify;
   logic                    hold;
   logic                    forward;
-  logic                    waiting;
   logic                    need;
   logic                    cleared;
   logic [63:0]             merged;
@@ -437,7 +430,6 @@ module kcd_dir_bank
     modify = 1'b0;
     hold = 1'b0;
     forward = 1'b0;
-    waiting = 1'b0;
     need = 1'b0;
     cleared = 1'b0;
     allocate_evict = 1'b0;
@@ -452,8 +444,9 @@ module kcd_dir_bank
         allocate_sharers = victim_sharers;
         allocate_ways = victim_ways;
         if (hit_any) begin
+          // a fill that meets an update waits for its retirement and then reads memory
           if (target.state == STATE_UPDATING) begin
-            waiting = 1'b1;
+            hold = 1'b1;
           end else begin
             changed.sharers = target.sharers | mask;
             changed.ways = (target.ways & ~mask) | (d2_way_q ? mask : '0);
@@ -511,10 +504,8 @@ module kcd_dir_bank
       OPERATION_RETIRE: begin
         changed.state = STATE_STABLE;
         changed.transaction = '0;
-        changed.sharers = transaction_waiters[d2_transaction_q];
-        changed.ways = transaction_waiter_ways[d2_transaction_q] & transaction_waiters[d2_transaction_q];
-        // an answered fill keeps its pending bit until its notice, so the entry can't be evicted under the answer
-        changed.pending = target.pending | transaction_waiters[d2_transaction_q];
+        changed.sharers = '0;
+        changed.ways = '0;
         modify = hit_any;
       end
 
@@ -545,11 +536,6 @@ module kcd_dir_bank
 
   assign retire_done = d2_valid_q & (d2_operation_q == OPERATION_RETIRE);
   assign retire_done_transaction = d2_transaction_q;
-
-  assign wait_valid = d2_valid_q & waiting;
-  assign wait_transaction = target.transaction;
-  assign wait_pipe = d2_pipe_q;
-  assign wait_way = d2_way_q;
 
   // d3 write-back and bypass
   always_ff @(posedge clk_core) begin

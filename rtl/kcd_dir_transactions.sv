@@ -4,7 +4,6 @@ module kcd_dir_transactions
 (
   input  logic                                  clk_core,
   input  logic                                  rst_core_n,
-  input  logic                                  scan_en,
 
   // allocation by the banks
   input  logic [BANKS-1:0]                      may_allocate,
@@ -19,19 +18,6 @@ module kcd_dir_transactions
   output logic                                  all_busy_next,
   output logic                                  release_any,
 
-  // the update being looked up
-  input  logic                                  update_invalidate,
-  input  logic [ACCESS_W-1:0]                   update_access,
-  input  logic [CTX_W-1:0]                      update_context,
-
-  // fills that wait for an update
-  input  logic [BANKS-1:0]                      wait_valid,
-  input  logic [BANKS-1:0][TXN_W-1:0]           wait_transaction,
-  input  logic [BANKS-1:0][1:0]                 wait_pipe,
-  input  logic [BANKS-1:0]                      wait_way,
-  input  logic [PIPES-1:0][SLOT_W-1:0]          miss_slot,
-  input  logic [PIPES-1:0]                      miss_generation,
-
   // retirement write-backs
   output logic [BANKS-1:0]                      retire_valid,
   output logic [BANKS-1:0][TXN_W-1:0]           retire_transaction,
@@ -43,8 +29,6 @@ module kcd_dir_transactions
   // table as seen by the banks
   output logic [TRANSACTIONS-1:0][1:0]          kind,
   output logic [TRANSACTIONS-1:0][INDEX_W-1:0]  index,
-  output logic [TRANSACTIONS-1:0][PIPES-1:0]    waiters,
-  output logic [TRANSACTIONS-1:0][PIPES-1:0]    waiter_ways,
 
   // invalidations and acknowledgments
   output logic [PIPES-1:0]                      inv_valid,
@@ -53,12 +37,7 @@ module kcd_dir_transactions
   output logic [PIPES-1:0]                      inv_evict,
   output logic [PIPES*TXN_W-1:0]                inv_txn,
   input  logic [PIPES-1:0]                      ack_valid,
-  input  logic [PIPES*TXN_W-1:0]                ack_txn,
-
-  // answers to waiting fills
-  output logic                                  ans_valid,
-  input  logic                                  ans_ready,
-  output logic [ANS_W-1:0]                      ans_data
+  input  logic [PIPES*TXN_W-1:0]                ack_txn
 );
 
   // Assertions are judged only after a reset of four cycles or more, because the state before it is
@@ -84,13 +63,7 @@ module kcd_dir_transactions
   logic [TRANSACTIONS-1:0][PIPES-1:0]              due_q;
   logic [TRANSACTIONS-1:0][PIPES-1:0]              ways_q;
   logic [TRANSACTIONS-1:0]                         retiring_q;
-  logic [TRANSACTIONS-1:0]                         answering_q;
-  logic [TRANSACTIONS-1:0][PIPES-1:0][SLOT_W-1:0]  waiter_slot_q;
-  logic [TRANSACTIONS-1:0][PIPES-1:0]              waiter_generation_q;
-  logic [TRANSACTIONS-1:0]                         load_q;
-  logic [TRANSACTIONS-1:0]                         invalidate_q;
-  logic [TRANSACTIONS-1:0][ACCESS_W-1:0]           access_q;
-  logic [TRANSACTIONS-1:0][CTX_W-1:0]              context_q;
+  logic [TRANSACTIONS-1:0]                         retired_q;
 
   logic [TRANSACTIONS-1:0]                         free;
   logic [BANKS-1:0]                                available;
@@ -99,7 +72,6 @@ module kcd_dir_transactions
   logic [TRANSACTIONS-1:0]                         allocated;
   logic [TRANSACTIONS-1:0]                         finished;
   logic [TRANSACTIONS-1:0]                         ready;
-  logic [TRANSACTIONS-1:0][PIPES-1:0]              waited;
   logic [TRANSACTIONS-1:0]                         retire_started;
   logic [TRANSACTIONS-1:0]                         retire_ended;
   logic [BANKS-1:0]                                candidate_found;
@@ -110,12 +82,6 @@ module kcd_dir_transactions
   logic [PIPES-1:0][TXN_W-1:0]                     inv_choice;
   logic [PIPES-1:0]                                ack_valid_q;
   logic [PIPES-1:0][TXN_W-1:0]                     ack_txn_q;
-
-  logic [TXN_W-1:0]                                answer_pointer_q;
-  logic                                            answer_found;
-  logic [TXN_W-1:0]                                answer_transaction;
-  logic [1:0]                                      answer_pipe;
-  logic                                            answer_load;
 
   // first four free transactions from the registered table
   always_comb begin
@@ -155,15 +121,11 @@ module kcd_dir_transactions
       end
       allocated[t] = |allocated_by[t];
       finished[t] = ((kind[t] == KIND_EVICT) & (due_q[t] == '0) & (send_q[t] == '0))
-                  | ((kind[t] == KIND_UPDATE) & answering_q[t] & (waiters[t] == '0));
-      ready[t] = (kind[t] == KIND_UPDATE) & (due_q[t] == '0) & (send_q[t] == '0) & !retiring_q[t] & !answering_q[t];
-      waited[t] = '0;
+                  | ((kind[t] == KIND_UPDATE) & retired_q[t]);
+      ready[t] = (kind[t] == KIND_UPDATE) & (due_q[t] == '0) & (send_q[t] == '0) & !retiring_q[t] & !retired_q[t];
       retire_started[t] = 1'b0;
       retire_ended[t] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        if (wait_valid[b] & (wait_transaction[b] == TXN_W'(t))) begin
-          waited[t][wait_pipe[b]] = 1'b1;
-        end
         retire_started[t] = retire_started[t] | (retire_issue[b] & (retire_transaction[b] == TXN_W'(t)));
         retire_ended[t] = retire_ended[t] | (retire_done[b] & (retire_done_transaction[b] == TXN_W'(t)));
       end
@@ -179,22 +141,17 @@ module kcd_dir_transactions
       kind <= '0;
       send_q <= '0;
       due_q <= '0;
-      waiters <= '0;
       retiring_q <= '0;
-      answering_q <= '0;
-      load_q <= '0;
+      retired_q <= '0;
     end else begin
       for (int t = 0; t < TRANSACTIONS; t++) begin
-        load_q[t] <= 1'b0;
-
         for (int b = 0; b < BANKS; b++) begin
           if (allocated_by[t][b]) begin
             kind[t] <= allocate_evict[b] ? KIND_EVICT : KIND_UPDATE;
             send_q[t] <= allocate_sharers[b];
             due_q[t] <= allocate_sharers[b];
             retiring_q[t] <= 1'b0;
-            answering_q[t] <= 1'b0;
-            load_q[t] <= !allocate_evict[b];
+            retired_q[t] <= 1'b0;
           end
         end
 
@@ -209,22 +166,13 @@ module kcd_dir_transactions
           if (ack_valid_q[p] & (ack_txn_q[p] == TXN_W'(t))) begin
             due_q[t][p] <= 1'b0;
           end
-          if (answer_load & (answer_transaction == TXN_W'(t)) & (answer_pipe == 2'(p))) begin
-            waiters[t][p] <= 1'b0;
-          end
-        end
-
-        for (int p = 0; p < PIPES; p++) begin
-          if (waited[t][p]) begin
-            waiters[t][p] <= 1'b1;
-          end
         end
 
         if (retire_started[t]) begin
           retiring_q[t] <= 1'b1;
         end
         if (retire_ended[t]) begin
-          answering_q[t] <= 1'b1;
+          retired_q[t] <= 1'b1;
         end
       end
     end
@@ -237,39 +185,8 @@ module kcd_dir_transactions
           index[t] <= allocate_index[b];
           ways_q[t] <= allocate_ways[b];
         end
-        if (wait_valid[b] & (wait_transaction[b] == TXN_W'(t))) begin
-          waiter_ways[t][wait_pipe[b]] <= wait_way[b];
-          waiter_slot_q[t][wait_pipe[b]] <= miss_slot[wait_pipe[b]];
-          waiter_generation_q[t][wait_pipe[b]] <= miss_generation[wait_pipe[b]];
-        end
       end
     end
-  end
-
-  // update context, loaded the cycle after allocation while the update register still holds it
-  for (genvar t = 0; t < TRANSACTIONS; t++) begin : gen_context
-    logic gated_clock;
-
-    kcd_clock_gate u_gate (
-      .clk         (clk_core),
-      .enable      (load_q[t]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clock)
-    );
-
-    logic                saved_invalidate;
-    logic [ACCESS_W-1:0] saved_access;
-    logic [CTX_W-1:0]    saved_context;
-
-    always_ff @(posedge gated_clock) begin
-      saved_invalidate <= update_invalidate;
-      saved_access <= update_access;
-      saved_context <= update_context;
-    end
-
-    assign invalidate_q[t] = saved_invalidate;
-    assign access_q[t] = saved_access;
-    assign context_q[t] = saved_context;
   end
 
   // write-back candidate of each bank, lowest transaction first
@@ -345,75 +262,19 @@ module kcd_dir_transactions
     end
   end
 
-  // answers, one waiting fill per cycle
-  always_comb begin
-    answer_found = 1'b0;
-    answer_transaction = '0;
-    for (int offset = 0; offset < TRANSACTIONS; offset++) begin
-      if (!answer_found && answering_q[TXN_W'(answer_pointer_q + TXN_W'(offset))]
-          && (waiters[TXN_W'(answer_pointer_q + TXN_W'(offset))] != '0)) begin
-        answer_found = 1'b1;
-        answer_transaction = TXN_W'(answer_pointer_q + TXN_W'(offset));
-      end
-    end
-
-    answer_pipe = '0;
-    for (int p = PIPES - 1; p >= 0; p--) begin
-      if (waiters[answer_transaction][p]) begin
-        answer_pipe = 2'(p);
-      end
-    end
-  end
-
-  assign answer_load = answer_found & (!ans_valid | ans_ready);
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      ans_valid <= 1'b0;
-      answer_pointer_q <= '0;
-    end else begin
-      if (answer_load) begin
-        ans_valid <= 1'b1;
-        answer_pointer_q <= answer_transaction;
-      end else if (ans_ready) begin
-        ans_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (answer_load) begin
-      ans_data <= '0;
-      ans_data[RET_GEN_BIT] <= waiter_generation_q[answer_transaction][answer_pipe];
-      ans_data[RET_SLOT_LSB +: SLOT_W] <= waiter_slot_q[answer_transaction][answer_pipe];
-      ans_data[ANS_PIPE_LSB +: 2] <= answer_pipe;
-      if (invalidate_q[answer_transaction]) begin
-        ans_data[RET_STATUS_LSB +: STATUS_W] <= FILL_NO_CONTEXT;
-      end else begin
-        ans_data[RET_STATUS_LSB +: STATUS_W] <= FILL_OK;
-        ans_data[RET_ACCESS_LSB +: ACCESS_W] <= access_q[answer_transaction];
-        ans_data[RET_CTX_LSB +: CTX_W] <= context_q[answer_transaction];
-      end
-    end
-  end
-
   // invariants
   for (genvar t = 0; t < TRANSACTIONS; t++) begin : gen_check
     allocate_free_only: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
       allocated[t] |-> free[t] & $onehot(allocated_by[t]));
-    wait_in_open_update: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
-      (waited[t] != '0) |-> (kind[t] == KIND_UPDATE) & !answering_q[t]);
     retire_done_once: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
-      retire_ended[t] |-> (kind[t] == KIND_UPDATE) & retiring_q[t] & !answering_q[t]);
+      retire_ended[t] |-> (kind[t] == KIND_UPDATE) & retiring_q[t] & !retired_q[t]);
     idle_is_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
-      (kind[t] == KIND_IDLE) |-> (send_q[t] == '0) & (due_q[t] == '0) & (waiters[t] == '0));
+      (kind[t] == KIND_IDLE) |-> (send_q[t] == '0) & (due_q[t] == '0));
     for (genvar p = 0; p < PIPES; p++) begin : gen_pipe
       one_invalidation_per_sharer: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
         inv_found[p] & (inv_choice[p] == TXN_W'(t)) |-> due_q[t][p] & (kind[t] != KIND_IDLE));
       acknowledgment_expected: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
         ack_valid_q[p] & (ack_txn_q[p] == TXN_W'(t)) |-> due_q[t][p] & !send_q[t][p]);
-      one_waiting_fill_per_pipeline: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
-        waited[t][p] |-> !waiters[t][p]);
     end
   end
 

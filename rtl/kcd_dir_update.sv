@@ -10,7 +10,8 @@ module kcd_dir_update
 
   input  logic                upd_valid,
   output logic                upd_ready,
-  input  logic [UPD_W-1:0]    upd_data,
+  input  logic [3:0]          upd_opcode,
+  input  logic [INDEX_W-1:0]  upd_index,
 
   output logic                request_valid,
   output logic [INDEX_W-1:0]  request_index,
@@ -18,10 +19,6 @@ module kcd_dir_update
   input  logic                result_valid,
   input  logic                result_hold,
   input  logic                wake,
-
-  output logic                update_invalidate,
-  output logic [ACCESS_W-1:0] update_access,
-  output logic [CTX_W-1:0]    update_context,
   output logic                event_update
 );
 
@@ -54,7 +51,7 @@ module kcd_dir_update
   logic gated_clock;
 
   assign accept = upd_valid & upd_ready;
-  assign effective = (upd_data[3:0] == OP_WRITE) | (upd_data[3:0] == OP_INVALIDATE);
+  assign effective = (upd_opcode == OP_WRITE) | (upd_opcode == OP_INVALIDATE);
 
   // input register
   kcd_clock_gate u_gate (
@@ -65,10 +62,7 @@ module kcd_dir_update
   );
 
   always_ff @(posedge gated_clock) begin
-    update_invalidate <= upd_data[3:0] == OP_INVALIDATE;
-    update_access <= upd_data[UPD_ACCESS_LSB +: ACCESS_W];
-    request_index <= upd_data[UPD_KEY_LSB +: INDEX_W];
-    update_context <= upd_data[UPD_CTX_LSB +: CTX_W];
+    request_index <= upd_index;
   end
 
   // other opcodes are counted and leave no trace

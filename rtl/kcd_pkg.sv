@@ -91,10 +91,6 @@ package kcd_pkg;
   localparam int RET_ACCESS_LSB = 10;
   localparam int RET_CTX_LSB = 14;
 
-  // directory answer: pipeline, then a fill return
-  localparam int ANS_W = 144;
-  localparam int ANS_PIPE_LSB = 142;
-
   // tag sram word: tag, access, no-context flag, spare
   localparam int TAG_WORD_W = 32;
   localparam int TAG_WORD_ACCESS_LSB = 16;

@@ -142,6 +142,8 @@ module kcd_vpipe
   logic                  fill_free;
   logic [ENTRY_W-1:0]    fill_entry;
   logic                  fill_freed;
+  logic                  fill_freed_stale;
+  logic [FILLS-1:0]      fill_waiting;
   logic                  alloc_valid;
   logic                  alloc_way;
   logic                  alloc_victim_valid;
@@ -376,10 +378,12 @@ module kcd_vpipe
     .free_entry         (fill_entry),
     .room               (room_fill),
     .freed              (fill_freed),
+    .freed_stale        (fill_freed_stale),
     .s1_index           (s1_index),
     .s2_join            (s2_join),
     .s2_join_entry      (s2_join_entry),
     .s2_held            (s2_held),
+    .replay_waiting     (fill_waiting),
     .miss_valid         (miss_valid),
     .miss_ready         (miss_ready),
     .miss_data          (miss_data),
@@ -434,8 +438,10 @@ module kcd_vpipe
     .install_set      (install_set),
     .install_way      (install_way),
     .fill_freed       (fill_freed),
+    .fill_freed_stale (fill_freed_stale),
     .mark_valid       (mark_valid),
     .mark_entry       (mark_entry),
+    .fill_waiting     (fill_waiting),
     .take             (replay_take),
     .pick_valid       (pick_valid),
     .pick_entry       (pick_entry),

@@ -19,12 +19,16 @@ module kcd_vpipe_fill
   output logic [ENTRY_W-1:0]    free_entry,
   output logic                  room,
   output logic                  freed,
+  output logic                  freed_stale,
 
   // search for the lookup in s1, registered for s2
   input  logic [INDEX_W-1:0]    s1_index,
   output logic                  s2_join,
   output logic [ENTRY_W-1:0]    s2_join_entry,
   output logic [1:0]            s2_held,
+
+  // fills that a replay entry waits on
+  input  logic [FILLS-1:0]      replay_waiting,
 
   // misses and notices to the directory
   output logic                  miss_valid,
@@ -103,6 +107,7 @@ module kcd_vpipe_fill
   logic [FILLS-1:0]     way_vector;
   logic [FILLS-1:0]     mark_now;
   logic [FILLS-1:0]     first_mark;
+  logic [FILLS-1:0]     wanted;
   logic [COUNT_W-1:0]   free_count;
   logic [ENTRY_W-1:0]   join_entry;
 
@@ -153,6 +158,9 @@ module kcd_vpipe_fill
     // an eviction changes no context, so only an update invalidation sends the fill again
     assign mark_now[e] = inv_valid && !inv_evict && issued && key[e][INDEX_W-1:0] == inv_index;
     assign first_mark[e] = !marked[e] && (mark_now[e] || (cancel_install && install_entry == ENTRY_W'(e)));
+
+    // a request in s1 or s2 can still join the entry, so it counts as waiting
+    assign wanted[e] = replay_waiting[e] || index_match[e] || (s2_join && s2_join_entry == ENTRY_W'(e));
   end
 
   // An update mark and a cancelled install can meet in one cycle. Only the lower entry is passed on,
@@ -335,7 +343,8 @@ module kcd_vpipe_fill
   assign done_open = ~done_valid | done_ready;
   assign done_load = done_open & notice_found;
   assign done_accept = done_valid & done_ready;
-  assign freed = done_accept & ~marked[done_entry];
+  assign freed = done_accept & ~(marked[done_entry] & wanted[done_entry]);
+  assign freed_stale = done_accept & marked[done_entry] & ~wanted[done_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,9 +402,10 @@ module kcd_vpipe_fill
         if (done_load && notice_pick == ENTRY_W'(e)) begin
           state[e] <= SENT;
         end
-        // a fill marked for replay goes out again with the next generation and no victim
+        // a fill marked for replay goes out again, with the next generation and no victim, while a request
+        // waits on it
         if (done_accept && done_entry == ENTRY_W'(e)) begin
-          if (marked[e]) begin
+          if (marked[e] && wanted[e]) begin
             state[e] <= ISSUE;
             generation[e] <= ~generation[e];
             victim_valid[e] <= 1'b0;

@@ -33,8 +33,10 @@ module kcd_vpipe_replay
   input  logic [SET_W-1:0]   install_set,
   input  logic               install_way,
   input  logic               fill_freed,
+  input  logic               fill_freed_stale,
   input  logic               mark_valid,
   input  logic [ENTRY_W-1:0] mark_entry,
+  output logic [FILLS-1:0]   fill_waiting,
 
   // oldest ready entry, chosen one cycle ahead
   input  logic               take,
@@ -83,6 +85,7 @@ module kcd_vpipe_replay
   logic [FILLS-1:0]     pick_grant;
   logic [FILLS-1:0]     force_hit;
   logic [FILLS-1:0]     force_way;
+  logic [FILLS-1:0]     waits_on [FILLS];
   logic                 fresh_fire;
   logic                 stale_fire;
   logic [COUNT_W-1:0]   free_count;
@@ -127,10 +130,14 @@ module kcd_vpipe_replay
     assign updated = update_valid && update_entry == ENTRY_W'(i);
     assign waiting = !wait_set[i] && !wait_free[i] && install_entry == wait_fill[i];
     assign stale_wake = waiting && stale_fire && early[i];
+    // a fill marked for replay that frees without installing also frees its way
     assign wake = waiting && fresh_fire
                || stale_wake
-               || wait_set[i] && fresh_fire && install_set == data[i][REQ_KEY_LSB +: SET_W]
+               || wait_set[i] && (fresh_fire && install_set == data[i][REQ_KEY_LSB +: SET_W] || fill_freed_stale)
                || wait_free[i] && fill_freed;
+
+    assign waits_on[i] = (entry_valid[i] && !flight[i] && !ready[i] && !wait_set[i] && !wait_free[i])
+                       ? FILLS'(1) << wait_fill[i] : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -214,6 +221,13 @@ module kcd_vpipe_replay
 
     update_only_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(updated && !allocate) || entry_valid[i] && flight[i]);
+  end
+
+  always_comb begin
+    fill_waiting = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      fill_waiting = fill_waiting | waits_on[i];
+    end
   end
 
   // oldest ready entry

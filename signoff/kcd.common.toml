@@ -58,6 +58,11 @@ reason = "bits 31:16 of the fill response are reserved and ignored (interface sp
 
 [[allow]]
 what = "unread_input"
+names = ["upd_data[4]", "upd_data[5]", "upd_data[6]", "upd_data[7]", "upd_data[32]", "upd_data[33]", "upd_data[34]", "upd_data[35]", "upd_data[36]", "upd_data[37]", "upd_data[38]", "upd_data[39]", "upd_data[40]", "upd_data[41]", "upd_data[42]", "upd_data[43]", "upd_data[44]", "upd_data[45]", "upd_data[46]", "upd_data[47]", "upd_data[48]", "upd_data[49]", "upd_data[50]", "upd_data[51]", "upd_data[52]", "upd_data[53]", "upd_data[54]", "upd_data[55]", "upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]", "upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]", "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]", "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]", "upd_data[85]", "upd_data[86]", "upd_data[87]", "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]", "upd_data[96]", "upd_data[97]", "upd_data[98]", "upd_data[99]", "upd_data[100]", "upd_data[101]", "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]", "upd_data[107]", "upd_data[108]", "upd_data[109]", "upd_data[110]", "upd_data[111]", "upd_data[112]", "upd_data[113]", "upd_data[114]", "upd_data[115]", "upd_data[116]", "upd_data[117]", "upd_data[118]", "upd_data[119]", "upd_data[120]", "upd_data[121]", "upd_data[122]", "upd_data[123]", "upd_data[124]", "upd_data[125]", "upd_data[126]", "upd_data[127]", "upd_data[128]", "upd_data[129]", "upd_data[130]", "upd_data[131]", "upd_data[132]", "upd_data[133]", "upd_data[134]", "upd_data[135]", "upd_data[136]", "upd_data[137]", "upd_data[138]", "upd_data[139]", "upd_data[140]", "upd_data[141]", "upd_data[142]", "upd_data[143]", "upd_data[144]", "upd_data[145]", "upd_data[146]", "upd_data[147]", "upd_data[148]", "upd_data[149]", "upd_data[150]", "upd_data[151]", "upd_data[152]", "upd_data[153]", "upd_data[154]", "upd_data[155]", "upd_data[156]", "upd_data[157]", "upd_data[158]", "upd_data[159]", "upd_data[160]", "upd_data[161]", "upd_data[162]", "upd_data[163]", "upd_data[164]", "upd_data[165]", "upd_data[166]", "upd_data[167]"]
+reason = "an update only invalidates the cached copies of its key index, because every fill reads the context from memory (interface specification, context update port)"
+
+[[allow]]
+what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "only bit 1 of HTRANS tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and a BUSY needs no response of its own"
 
@@ -97,11 +102,3 @@ scheme = "qualified"
 from = ["u_counter_bridge.read_data"]
 reason = "read word held by the core domain from the acknowledge until the next request, sampled by the fabric domain after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_dir.ans_data[7]", "u_dir.ans_data[8]", "u_dir.ans_data[9]"]
-reason = "the directory ties the top three status bits of its answers low (an answer's status is 0 or 1), so its timing view has no arc for them"
-
-[[retimed]]
-registers = ["u_fill_return.u_answer_queue.read_ptr"]
-reason = "synthesis recodes the answer queue's read pointer as a state machine, into flops without names"

@@ -58,9 +58,9 @@ name = ["upd*"]
 input_ns = [0.005, 0.55]
 output_ns = [0.0, 0.55]
 
-# forwarded fills and answers go to queues in the top
+# forwarded fills go to the fill arbiter in the top
 [[timing.port]]
-name = ["fwd*", "ans*"]
+name = ["fwd*"]
 output_ns = [0.0, 0.6]
 
 # invalidations go to the top's spine registers
@@ -81,16 +81,6 @@ output_ns = [0.0, 0.6]
 # sram power at the specification's figures, above what their views state
 [power]
 macro_mw.fakeram_256x64 = 2.5
-
-[[allow]]
-what = "constant_output"
-names = ["ans_data[7]", "ans_data[8]", "ans_data[9]"]
-reason = "the directory answers with status ok (0) or no context (1), so the upper three status bits are 0"
-
-[[allow]]
-what = "unread_input"
-names = ["upd_data[32]", "upd_data[33]", "upd_data[34]", "upd_data[35]", "upd_data[36]", "upd_data[37]", "upd_data[38]", "upd_data[39]"]
-reason = "the directory tracks keys by their 24-bit index, and a lookup checks the variant field of the context, not of the update's key"
 
 [[allow]]
 what = "unread_input"

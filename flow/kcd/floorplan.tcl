@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# fills above the directory column, where its fill forwards and answers leave
+# fills above the directory column, where its fill forwards leave
 set column_middle [expr {$dir_x + $dir_width / 2}]
 edge_pins [ports fill_req_*] top [expr {$column_middle - 55}] [expr {$column_middle - 20}] M7
 edge_pins [ports fill_rsp_*] top [expr {$column_middle - 20}] [expr {$column_middle + 55}] M7

@@ -3,8 +3,8 @@ lassign $sram_grid x_step y_step
 lassign [sram_size fakeram_256x64] bank_width bank_height
 
 # Two facing pairs of banks near the ends of the column, read pins toward the crossbar between them.
-# The north pair stands five rows below the edge, because with the banks at the edge the fill and
-# answer pins above them could leave only on m5 and global routing overflowed there.
+# The north pair stands five rows below the edge, because with the banks at the edge the fill pins
+# above them could leave only on m5 and global routing overflowed there.
 lassign [srams fakeram_256x64] bank0 bank1 bank2 bank3
 set west_x [grid_up $core_margin $x_step]
 set east_x [grid_down [expr {$width - $core_margin - $bank_width}] $x_step]
@@ -31,6 +31,6 @@ place_pin_row [pipeline_ports 2] left [expr {$middle - 1 - $span}] [expr {$middl
 place_pin_row [pipeline_ports 1] right [expr {$middle + 1}] [expr {$middle + 1 + $span}] M4
 place_pin_row [pipeline_ports 3] right [expr {$middle - 1 - $span}] [expr {$middle - 1}] M4
 
-# fills leave north toward the fill arbiter and the return path, updates enter from the south
-place_pin_row [ports fwd_valid* fwd_ready* fwd_data* ans_valid ans_ready ans_data*] top 1.0 [expr {$width - 1.0}] M5
-place_pin_row [ports scan_in* scan_en test_mode upd_valid upd_ready upd_data* event_* scan_out*] bottom 1.0 [expr {$width - 1.0}] M5
+# fills leave north toward the fill arbiter, updates enter from the south
+place_pin_row [ports fwd_valid* fwd_ready* fwd_data*] top 1.0 [expr {$width - 1.0}] M5
+place_pin_row [ports scan_in* scan_en test_mode upd_valid upd_ready upd_opcode* upd_index* event_* scan_out*] bottom 1.0 [expr {$width - 1.0}] M5

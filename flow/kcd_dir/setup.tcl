@@ -32,5 +32,5 @@ set repair_utilization 80
 
 # floorplan checks, with each pipeline's slice of a bus on the side that faces it
 set max_utilization 0.60
-set pin_sides {{miss_* done_* inv_* ack_*} pipeline {clk_core rst_core_n} left {fwd_* ans_*} top {*} bottom}
+set pin_sides {{miss_* done_* inv_* ack_*} pipeline {clk_core rst_core_n} left {fwd_*} top {*} bottom}
 set pipeline_sides {left right left right}
