@@ -47,7 +47,7 @@ $(BUILD)/$(1)/5_2_droute.spef: $(BUILD)/$(1)/5_2_extract.hash
 
 # setup and hold mended on extracted parasitics, touched nets routed again
 $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $$(wildcard $(FLOW)/$(1)/hook_extracted_repair.tcl $(FLOW)/$(1)/clock_groups.tcl) $$(if $$(wildcard $(FLOW)/$(1)/hook_extracted_repair.tcl),$(FLOW)/lib/slew.tcl) $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),BACKEND_THREADS=$(call backend_threads,$(1)))
+	$$(call hash_inputs,$(BUILD)/$(1)/5_2_droute.odb $(BUILD)/$(1)/5_2_droute.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/route.tcl $(FLOW)/lib/edit_route.tcl $$(wildcard $(FLOW)/$(1)/hook_extracted_repair.tcl $(FLOW)/$(1)/clock_groups.tcl) $$(if $$(wildcard $(FLOW)/$(1)/hook_extracted_repair.tcl),$(FLOW)/lib/slew.tcl) $(FLOW)/$(1)/clock.tcl constraints/$(1).sdc $$($(1)_VIEWS),BACKEND_THREADS=$(call backend_threads,$(1)))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_STEP=eco $(call backend_openroad,$(1)) -log $(BUILD)/$(1)/logs/5_route.log $(FLOW)/lib/route.tcl

@@ -33,7 +33,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.hash $(LIB_DIR)/.done
 
 # the changed cones on the routed base, rerouted, filled and extracted
 $(ECO_DIR)/6_final.hash: $(ECO_DIR)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef FORCE
-	$(call hash_inputs,$(ECO_DIR)/1_synth.v $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/cuts.tcl \
+	$(call hash_inputs,$(ECO_DIR)/1_synth.v $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/cuts.tcl $(FLOW)/lib/edit_route.tcl \
 	  $(FLOW)/kcd_vpipe/eco.tcl $(FLOW)/kcd_vpipe/setup.tcl $(FLOW)/kcd_vpipe/clock.tcl constraints/kcd_vpipe.sdc,ECO_THREADS=$(ECO_THREADS))
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/6_final.hash

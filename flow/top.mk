@@ -20,7 +20,7 @@ kcd_FLAT_INPUTS = $(foreach b,$(PARTITIONS) kcd_vpipe_eco,$(BUILD)/$(b)/6_final.
   $(foreach b,$(PARTITIONS),$(FLOW)/$(b)/setup.tcl) $(addprefix scripts/flat_timing/,flat_timing.tcl read_design.tcl settings.tcl top_reference.tcl)
 
 $(BUILD)/kcd/5_3_fix.hash: $(BUILD)/kcd/5_route.odb $(kcd_VIEWS) $(kcd_ECO_VIEWS) $(kcd_FLAT_INPUTS) $(LIB_DIR)/.done FORCE
-	$(call hash_inputs,$< $(FLOW)/lib/common.tcl $(FLOW)/lib/slew.tcl $(FLOW)/lib/cuts.tcl $(addprefix $(FLOW)/kcd/,fix.sh fix.tcl setup.tcl clock.tcl) \
+	$(call hash_inputs,$< $(FLOW)/lib/common.tcl $(FLOW)/lib/slew.tcl $(FLOW)/lib/cuts.tcl $(FLOW)/lib/edit_route.tcl $(addprefix $(FLOW)/kcd/,fix.sh fix.tcl setup.tcl clock.tcl) \
 	  constraints/kcd.sdc $(kcd_VIEWS) $(kcd_ECO_VIEWS) $(kcd_FLAT_INPUTS),FIX_ROUNDS=$(FIX_ROUNDS) FIX_THREADS=$(FIX_THREADS))
 
 $(BUILD)/kcd/5_3_fix.odb: $(BUILD)/kcd/5_3_fix.hash

@@ -8,6 +8,7 @@
 source [file join [file dirname [file dirname [info script]]] lib common.tcl]
 source $flow_dir/$block_name/clock.tcl
 source $flow_dir/lib/cuts.tcl
+source $flow_dir/lib/edit_route.tcl
 set step $::env(FIX_STEP)
 set db_in $::env(FIX_IN)
 set spef $::env(FIX_SPEF)

@@ -1,6 +1,7 @@
 source [file join [file dirname [file dirname [info script]]] lib common.tcl]
 source $flow_dir/$block_name/clock.tcl
 source $flow_dir/lib/cuts.tcl
+source $flow_dir/lib/edit_route.tcl
 set base_dir $::env(BASE_DIR)
 set eco_module kcd_vpipe_tag_we
 set eco_instance u_tag_we

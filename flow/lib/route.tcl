@@ -134,6 +134,7 @@ if {$step eq "global"} {
   # The detailed router visits the whole block again however few nets changed, which took 20 minutes
   # on a pipeline with none, so it runs only after a repair.
   if {[dict size $touched]} {
+    source $flow_dir/lib/edit_route.tcl
     route_edited $build_dir/reports/5_route_drc.rpt route
     set in [open $build_dir/reports/5_route_drc.rpt]
     puts "route: [regexp -all {violation type:} [read $in]] detailed-route markers"
