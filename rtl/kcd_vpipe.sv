@@ -138,6 +138,9 @@ module kcd_vpipe
   logic                  s2_join;
   logic [ENTRY_W-1:0]    s2_join_entry;
   logic [1:0]            s2_held;
+  logic                  s2_join_lost;
+  logic                  join_valid;
+  logic [ENTRY_W-1:0]    join_fill;
 
   logic                  fill_free;
   logic [ENTRY_W-1:0]    fill_entry;
@@ -335,9 +338,11 @@ module kcd_vpipe
     .s2_join            (s2_join),
     .s2_join_entry      (s2_join_entry),
     .s2_held            (s2_held),
+    .s2_join_lost       (s2_join_lost),
     .fill_free          (fill_free),
     .fill_entry         (fill_entry),
     .fill_freed         (fill_freed),
+    .fill_freed_stale   (fill_freed_stale),
     .alloc_valid        (alloc_valid),
     .alloc_way          (alloc_way),
     .alloc_victim_valid (alloc_victim_valid),
@@ -352,6 +357,8 @@ module kcd_vpipe
     .update_wait_free   (update_wait_free),
     .update_fill        (update_fill),
     .release_valid      (release_valid),
+    .join_valid         (join_valid),
+    .join_fill          (join_fill),
     .victim_clear       (victim_clear),
     .victim_way         (victim_way),
     .repl_write         (repl_write),
@@ -383,7 +390,10 @@ module kcd_vpipe
     .s2_join            (s2_join),
     .s2_join_entry      (s2_join_entry),
     .s2_held            (s2_held),
+    .s2_join_lost       (s2_join_lost),
     .replay_waiting     (fill_waiting),
+    .join_valid         (join_valid),
+    .join_fill          (join_fill),
     .miss_valid         (miss_valid),
     .miss_ready         (miss_ready),
     .miss_data          (miss_data),

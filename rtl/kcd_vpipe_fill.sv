@@ -26,9 +26,12 @@ module kcd_vpipe_fill
   output logic                  s2_join,
   output logic [ENTRY_W-1:0]    s2_join_entry,
   output logic [1:0]            s2_held,
+  output logic                  s2_join_lost,
 
-  // fills that a replay entry waits on
+  // requests that wait on a fill, in the replay queue and joining in s2
   input  logic [FILLS-1:0]      replay_waiting,
+  input  logic                  join_valid,
+  input  logic [ENTRY_W-1:0]    join_fill,
 
   // misses and notices to the directory
   output logic                  miss_valid,
@@ -158,9 +161,7 @@ module kcd_vpipe_fill
     // an eviction changes no context, so only an update invalidation sends the fill again
     assign mark_now[e] = inv_valid && !inv_evict && issued && key[e][INDEX_W-1:0] == inv_index;
     assign first_mark[e] = !marked[e] && (mark_now[e] || (cancel_install && install_entry == ENTRY_W'(e)));
-
-    // a request in s1 or s2 can still join the entry, so it counts as waiting
-    assign wanted[e] = replay_waiting[e] || index_match[e] || (s2_join && s2_join_entry == ENTRY_W'(e));
+    assign wanted[e] = replay_waiting[e] || (join_valid && join_fill == ENTRY_W'(e));
   end
 
   // An update mark and a cancelled install can meet in one cycle. Only the lower entry is passed on,
@@ -208,6 +209,8 @@ module kcd_vpipe_fill
     s2_join_entry <= join_entry;
     s2_held <= {|(set_match & way_vector), |(set_match & ~way_vector)};
   end
+
+  assign s2_join_lost = !holding[s2_join_entry];
 
   // fill returns
   always_ff @(posedge clk) begin

@@ -23,11 +23,13 @@ module kcd_vpipe_resolve
   input  logic               s2_join,
   input  logic [ENTRY_W-1:0] s2_join_entry,
   input  logic [1:0]         s2_held,
+  input  logic               s2_join_lost,
 
   // fill table
   input  logic               fill_free,
   input  logic [ENTRY_W-1:0] fill_entry,
   input  logic               fill_freed,
+  input  logic               fill_freed_stale,
   output logic               alloc_valid,
   output logic               alloc_way,
   output logic               alloc_victim_valid,
@@ -44,6 +46,8 @@ module kcd_vpipe_resolve
   output logic               update_wait_free,
   output logic [ENTRY_W-1:0] update_fill,
   output logic               release_valid,
+  output logic               join_valid,
+  output logic [ENTRY_W-1:0] join_fill,
 
   // array updates on the s2 set
   output logic               victim_clear,
@@ -78,6 +82,8 @@ module kcd_vpipe_resolve
   logic               miss;
   logic               settled;
   logic               bypass_join;
+  logic               lost;
+  logic               freed_stale_q;
   logic [1:0]         bypass_held;
   logic               joined;
   logic [1:0]         held;
@@ -100,8 +106,12 @@ module kcd_vpipe_resolve
   assign join_entry = bypass_join ? ahead_entry : s2_join_entry;
   assign held = s2_held | bypass_held;
 
-  assign joined = settled & (s2_join | bypass_join);
-  assign open = settled & ~(s2_join | bypass_join);
+  // A fill marked for replay frees after its notice when nobody waits on it, so a join found in s1
+  // can name an entry that is no longer held, and a full set seen in s1 can have lost a fill whose
+  // wake-up came before the request took its replay entry. Both replay.
+  assign lost = s2_join & ~bypass_join & s2_join_lost;
+  assign joined = settled & ~lost & (s2_join | bypass_join);
+  assign open = settled & ~lost & ~(s2_join | bypass_join);
   assign set_full = open & (&held);
   assign needs_fill = open & ~(&held);
   assign starved = needs_fill & ~fill_free;
@@ -116,11 +126,14 @@ module kcd_vpipe_resolve
   assign queue_write = miss & ~s2_replay;
   assign update_valid = miss;
   assign update_entry = s2_replay ? s2_entry : queue_entry;
-  assign update_ready = (miss & s2_raced) | (starved & fill_freed);
+  assign update_ready = (miss & s2_raced) | (settled & lost) | (starved & fill_freed)
+                      | (set_full & (fill_freed_stale | freed_stale_q));
   assign update_wait_set = set_full;
   assign update_wait_free = starved;
   assign update_fill = alloc_valid ? fill_entry : join_entry;
   assign release_valid = hit & s2_replay;
+  assign join_valid = joined;
+  assign join_fill = join_entry;
 
   assign victim_clear = alloc_valid;
   assign victim_way = alloc_way;
@@ -130,10 +143,12 @@ module kcd_vpipe_resolve
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_alloc <= 1'b0;
+      freed_stale_q <= 1'b0;
       event_hit <= 1'b0;
       event_miss <= 1'b0;
     end else begin
       ahead_alloc <= alloc_valid;
+      freed_stale_q <= fill_freed_stale;
       event_hit <= hit;
       event_miss <= joined | alloc_valid;
     end
