@@ -467,7 +467,6 @@ proc wire_shapes {} {
 
 set kept_wires [wire_shapes]
 
-# a full reroute would move the clock tree, so a stop that names no pin ends the eco
 route_edited $build_dir/reports/eco_drc.rpt eco
 if {![design_is_routed]} {
   error "eco: unrouted nets are left"

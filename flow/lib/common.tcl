@@ -358,26 +358,41 @@ proc fence {name pattern box} {
   }
 }
 
-# Detailed route of a routed block after an edit. The router reads wires back from the database
-# without their taper, so it holds the pin vias of the clock tree's root nets, which keep to default
-# spacing there, to the nets' double spacing and flags them against the rails; without the rule it
-# left 377 such spacing violations in the pipeline. Nets that keep their wires therefore lose their
-# non-default rule for the route and get it back after it. The router can also stop with DRT-1231 on
-# a pin of a net it ripped up; the console text names the pin, so it is kept, that net loses its wires
-# too and the route runs again, three times at most.
+proc routed_net_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Detailed route of a routed block after an edit, which keeps the wires of the nets it need not change.
+# The router reads wires back without their taper, so it holds the pin vias of the clock tree's root
+# nets, which keep default spacing there, to the nets' double spacing and flags them against the
+# rails (377 such markers in the pipeline). The nets that keep wires and have a rule are therefore
+# chosen once, before the first attempt, and route at default rules. A net whose wires are taken
+# away leaves that set, so that it is routed anew with its rule.
 proc route_edited {drc_file label} {
   global route_iterations
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set held {}
-    foreach net [$block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set held $net $rule
-        $net setNonDefaultRule NULL
-      }
+
+  # nets held at default rules
+  set held {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set held $net $rule
     }
-    puts "$label: [dict size $held] routed nets keep default rules for the route"
+  }
+  puts "$label: [dict size $held] routed nets keep default rules for every attempt"
+
+  for {set attempt 1} {1} {incr attempt} {
+    set routed [routed_net_count]
+    dict for {net rule} $held {
+      $net setNonDefaultRule NULL
+    }
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1} message]
     set text [utl::teeStringEnd]
@@ -385,6 +400,16 @@ proc route_edited {drc_file label} {
       $net setNonDefaultRule $rule
     }
     if {!$failed} return
+
+    # A failed route can leave no wires at all. Another attempt would then route the whole block,
+    # the held nets without their rules, so the stage stops.
+    set left [routed_net_count]
+    puts "$label: route attempt $attempt stopped, $left of $routed routed nets keep wires: $message"
+    if {$left < $routed} {
+      error "$label: detailed route attempt $attempt failed and took the wires of [expr {$routed - $left}] nets with it;\
+        the edits are not routed"
+    }
+
     set nets {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"] {
       set split [string last / $pin]
@@ -400,14 +425,15 @@ proc route_edited {drc_file label} {
       }
     }
     if {$attempt == 3 || ![dict size $nets]} {
-      error "$label: detailed route failed: $message"
+      error "$label: detailed route failed after $attempt attempts: $message"
     }
-    puts "$label: route attempt $attempt stopped on pins without access, [dict size $nets] nets are routed again: [dict keys $nets]"
+    puts "$label: [dict size $nets] nets without access at a pin are routed again: [dict keys $nets]"
     global_route -start_incremental
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      dict unset held $net
     }
     global_route -end_incremental
   }
