@@ -358,6 +358,68 @@ proc fence {name pattern box} {
   }
 }
 
+# Nets whose kept wires end on one of their own pins exactly on a gcell edge. The router's first
+# iterations route only nets without wires, in worker boxes on the gcell grid, but a worker also
+# takes in every pin that a kept wire ends on inside its box. A wire from an earlier route that met
+# its pin on a worker's edge, away from the pin's access points, brings the pin into the worker on
+# the other side, which holds none of them, and the route stops with DRT-1231.
+proc nets_on_gcell_edges {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs {}
+  foreach x [$grid getGridX] {
+    dict set xs $x 1
+  }
+  set ys {}
+  foreach y [$grid getGridY] {
+    dict set ys $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+
+    # wire points and vias, each with the layers it touches
+    $decoder begin $wire
+    set layer ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set layers [list $layer]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+        set layers [list $layer]
+      } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set layer [lindex $layers [expr {[lindex $layers 0] eq $layer}]]
+      } else {
+        continue
+      }
+      if {![dict exists $xs $x] && ![dict exists $ys $y]} continue
+      foreach shape $shapes {
+        lassign $shape shape_layer x_min y_min x_max y_max
+        if {$shape_layer in $layers && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc routed_net_count {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -377,6 +439,13 @@ proc routed_net_count {} {
 proc route_edited {drc_file label} {
   global route_iterations
   set block [ord::get_db_block]
+
+  # wires that would stop the route
+  set edge_nets [nets_on_gcell_edges]
+  dict for {name net} $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "$label: [dict size $edge_nets] nets meet a pin on a gcell edge and are routed again: [dict keys $edge_nets]"
 
   # nets held at default rules
   set held {}
