@@ -470,8 +470,8 @@ proc route_edited {drc_file label} {
     }
     if {!$failed} return
 
-    # A failed route can leave no wires at all. Another attempt would then route the whole block,
-    # the held nets without their rules, so the stage stops.
+    # If the stop took wires with it, another attempt would route the whole block, the held nets
+    # without their rules, so the stage stops.
     set left [routed_net_count]
     puts "$label: route attempt $attempt stopped, $left of $routed routed nets keep wires: $message"
     if {$left < $routed} {
@@ -496,14 +496,15 @@ proc route_edited {drc_file label} {
     if {$attempt == 3 || ![dict size $nets]} {
       error "$label: detailed route failed after $attempt attempts: $message"
     }
+
+    # Their guides stand. An incremental global route after a failed detailed route in the same
+    # session destroys every wire of the block (all 24,685 in the pipeline), so none is run here.
     puts "$label: [dict size $nets] nets without access at a pin are routed again: [dict keys $nets]"
-    global_route -start_incremental
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       dict unset held $net
     }
-    global_route -end_incremental
   }
 }
