@@ -36,7 +36,7 @@ $(ECO_DIR)/6_final.hash: $(ECO_DIR)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE
 	$(call hash_inputs,$(ECO_DIR)/1_synth.v $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(FLOW)/lib/common.tcl $(FLOW)/lib/cuts.tcl \
 	  $(FLOW)/kcd_vpipe/eco.tcl $(FLOW)/kcd_vpipe/setup.tcl $(FLOW)/kcd_vpipe/clock.tcl constraints/kcd_vpipe.sdc,ECO_THREADS=$(ECO_THREADS))
 
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/6_final.hash
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/frozen_except.toml &: $(ECO_DIR)/6_final.hash
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	BLOCK=kcd_vpipe BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) \
 	  $(ECO_OPENROAD) -log $(ECO_DIR)/logs/6_final.log \

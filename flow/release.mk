@@ -19,7 +19,7 @@ RELEASE_SLOTS ?= 3
 
 signoff_results_kcd_vpipe = $(foreach f,6_final.odb 6_final.gds kcd_vpipe.lef,$(BUILD)/kcd_vpipe/$(f))
 signoff_results_kcd_dir = $(foreach f,6_final.odb 6_final.gds kcd_dir.lef,$(BUILD)/kcd_dir/$(f))
-signoff_results_kcd_vpipe_eco = $(foreach f,6_final.odb 6_final.gds kcd_vpipe.lef,$(ECO_DIR)/$(f))
+signoff_results_kcd_vpipe_eco = $(foreach f,6_final.odb 6_final.gds kcd_vpipe.lef frozen_except.toml,$(ECO_DIR)/$(f))
 signoff_results_kcd = $(foreach f,6_final.odb 6_final.gds kcd.lef,$(BUILD)/kcd/$(f)) $(signoff_results_kcd_vpipe) $(signoff_results_kcd_dir)
 signoff_results_kcd_eco = $(foreach f,6_final.odb 6_final.gds kcd.lef,$(ECO_TOP_DIR)/$(f)) $(signoff_results_kcd_vpipe_eco) $(signoff_results_kcd_dir)
 signoff_after_kcd_vpipe := kcd_dir

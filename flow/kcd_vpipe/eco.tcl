@@ -164,6 +164,19 @@ proc parent_net {name} {
   return $net
 }
 
+# Outside the module, the sweep may take only a base buffer on one of the module's own nets. Each
+# base build names such a buffer anew, so the eco writes its name into the frozen check's exceptions.
+proc buffer_of_module {inst module} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [net_name [[$iterm getNet] getName]]
+    }
+  }
+  return [expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [llength $inputs] == 1
+    && [string match $module/* [lindex $inputs 0]]}]
+}
+
 # a base output pin is the net of its driver, or of the net ahead of a buffer that the flow removed
 proc base_output_net {bit} {
   global base_drivers base_cells eco_instance
@@ -336,6 +349,7 @@ foreach bit $outputs {
 # sweep: a gate whose outputs drive nothing goes, and so may the gates that fed it
 set candidates $old
 set removed 0
+set swept_outside {}
 while {[llength $candidates]} {
   set next {}
   foreach inst $candidates {
@@ -366,6 +380,13 @@ while {[llength $candidates]} {
         }
       }
     }
+    set name [net_name [$inst getName]]
+    if {![string match $eco_instance/* $name]} {
+      if {![buffer_of_module $inst $eco_instance]} {
+        error "eco: the sweep reaches $name ([$master getName]) outside $eco_instance"
+      }
+      lappend swept_outside $name
+    }
     set gone($inst) 1
     odb::dbInst_destroy $inst
     incr removed
@@ -381,6 +402,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $added] gates added, $removed swept, $dead_nets nets emptied, [dict size $registers] registers kept"
+
+# exceptions of the frozen check, which the sign-off configuration includes
+set out [open $build_dir/frozen_except.toml w]
+puts $out "\[frozen\]"
+puts $out "except = \[[join [lmap name [list $eco_instance/* {*}$swept_outside] {format {"%s"} $name}] {, }]\]"
+close $out
+puts "eco: swept outside $eco_instance: [expr {[llength $swept_outside] ? $swept_outside : {none}}]"
 
 # only new and resized cells move, the new gates inside the fence
 proc legalize_changed {before} {
