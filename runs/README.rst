@@ -410,3 +410,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 71,757
      - Release build
+   * - ECO stage with the mended route procedure, on a copy of the release build's inputs
+     - ``kcd_vpipe_eco``
+     - ECO stage (routed, filled, extracted; no GDS or sign-off run)
+     - +1.8
+     - 0
+     - +3.6
+     -
+     - 0
+     - 7,567.9
+     - ECO stage route procedure

@@ -32,7 +32,7 @@ level. So far:
 |---|---|---|
 | `kcd_dir` | GDS and views | SIGNOFF PASS (cell area 4,174.6 um2, power 26.20 mW, setup +9.8 ps at SS, hold +3.4 ps at FF; clock spread 31.0 / 22.2 ps at SS / FF) |
 | `kcd_vpipe` | GDS and views | SIGNOFF PASS (cell area 4,009.5 um2, power 27.19 mW, setup +10.4 ps at SS, hold +3.6 ps at FF; clock spread 28.9 / 26.8 ps at SS / FF) |
-| `kcd_vpipe_eco` | the ECO stage failed: a second route attempt, after a pin without an access point, rerouted the whole block without the clock nets' rule hold (156 markers, setup -22.2 ps) | not run |
+| `kcd_vpipe_eco` | the ECO stage failed in its route. With the mended route procedure, the stage on a copy of its inputs routed in one attempt with no marker (setup +1.8 ps, hold +3.6 ps in the stage's own report, run record "ECO stage route procedure"), and the build's own stage is still to run | not run |
 | `kcd`, `kcd_eco` | the top's global route under way | not run |
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
