@@ -19,12 +19,18 @@ type
   end;
 
   fill_state_t: enum { slot_free, issued, notifying };
+  -- lookups that wait on a fill, in two groups: those that waited when its issue was first marked,
+  -- and the rest, each with the newest context answered at the port before any of them was taken
   fill_t: record
     state: fill_state_t;
     key: key_t;
     way: way_t;
     gen: gen_t;
     replay: boolean;
+    early: boolean;
+    early_floor: version_t;
+    later: boolean;
+    later_floor: version_t;
   end;
 
   miss_t: record
@@ -98,6 +104,15 @@ var
   reissued: 0..REISSUES;
   memory: array[key_t] of version_t;
   retired: array[key_t] of version_t;
+  answered: array[pipe_t] of array[key_t] of version_t;
+
+function newer(a: version_t; b: version_t): version_t;
+begin
+  if a > b then
+    return a;
+  end;
+  return b;
+end;
 
 -- pipeline queries
 
@@ -213,6 +228,63 @@ begin
   undefine pipe[p].line[w].version;
 end;
 
+procedure join(p: pipe_t; s: slot_t);
+begin
+  if pipe[p].fill[s].later then
+    pipe[p].fill[s].later_floor := newer(pipe[p].fill[s].later_floor, answered[p][pipe[p].fill[s].key]);
+  else
+    pipe[p].fill[s].later := true;
+    pipe[p].fill[s].later_floor := answered[p][pipe[p].fill[s].key];
+  end;
+end;
+
+-- the first mark of an issue moves its waiters into the early group
+procedure mark(p: pipe_t; s: slot_t);
+begin
+  if !pipe[p].fill[s].replay & pipe[p].fill[s].later then
+    if pipe[p].fill[s].early then
+      pipe[p].fill[s].early_floor := newer(pipe[p].fill[s].early_floor, pipe[p].fill[s].later_floor);
+    else
+      pipe[p].fill[s].early := true;
+      pipe[p].fill[s].early_floor := pipe[p].fill[s].later_floor;
+    end;
+    pipe[p].fill[s].later := false;
+    undefine pipe[p].fill[s].later_floor;
+  end;
+  pipe[p].fill[s].replay := true;
+end;
+
+procedure answer_early(p: pipe_t; s: slot_t; v: version_t);
+begin
+  if pipe[p].fill[s].early then
+    answered[p][pipe[p].fill[s].key] := newer(answered[p][pipe[p].fill[s].key], v);
+    pipe[p].fill[s].early := false;
+    undefine pipe[p].fill[s].early_floor;
+  end;
+end;
+
+procedure answer_later(p: pipe_t; s: slot_t; v: version_t);
+begin
+  if pipe[p].fill[s].later then
+    answered[p][pipe[p].fill[s].key] := newer(answered[p][pipe[p].fill[s].key], v);
+    pipe[p].fill[s].later := false;
+    undefine pipe[p].fill[s].later_floor;
+  end;
+end;
+
+procedure clear_fill(p: pipe_t; s: slot_t);
+begin
+  pipe[p].fill[s].state := slot_free;
+  undefine pipe[p].fill[s].key;
+  undefine pipe[p].fill[s].way;
+  undefine pipe[p].fill[s].gen;
+  pipe[p].fill[s].replay := false;
+  pipe[p].fill[s].early := false;
+  undefine pipe[p].fill[s].early_floor;
+  pipe[p].fill[s].later := false;
+  undefine pipe[p].fill[s].later_floor;
+end;
+
 procedure forward(p: pipe_t; s: slot_t);
 begin
   assert fill_return[p][s].state = no_return "second issue outstanding on a slot";
@@ -258,7 +330,7 @@ begin
   if !invalidation[p][t].evict then
     for s: slot_t do
       if pipe[p].fill[s].state = issued & pipe[p].fill[s].key = invalidation[p][t].key then
-        pipe[p].fill[s].replay := true;
+        mark(p, s);
       end;
     end;
   end;
@@ -286,11 +358,7 @@ begin
       clear_line(p, w);
     end;
     for s: slot_t do
-      pipe[p].fill[s].state := slot_free;
-      undefine pipe[p].fill[s].key;
-      undefine pipe[p].fill[s].way;
-      undefine pipe[p].fill[s].gen;
-      pipe[p].fill[s].replay := false;
+      clear_fill(p, s);
       fill_return[p][s].state := no_return;
       undefine fill_return[p][s].gen;
       undefine fill_return[p][s].version;
@@ -331,6 +399,9 @@ begin
   for k: key_t do
     memory[k] := 0;
     retired[k] := 0;
+    for p: pipe_t do
+      answered[p][k] := 0;
+    end;
   end;
 end;
 
@@ -347,6 +418,18 @@ ruleset p: pipe_t; w: way_t do
   ==>
   begin
     assert pipe[p].line[w].version >= retired[pipe[p].line[w].key] "lookup passed on a stale context";
+    answered[p][pipe[p].line[w].key] := newer(answered[p][pipe[p].line[w].key], pipe[p].line[w].version);
+  end;
+end;
+
+-- a fill counts for its key until its notice, but once installed it takes no new waiter, and a miss
+-- behind it is not taken before the notice
+ruleset p: pipe_t; s: slot_t do
+  rule "lookup joins fill"
+    pipe[p].fill[s].state = issued | (pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay)
+  ==>
+  begin
+    join(p, s);
   end;
 end;
 
@@ -370,6 +453,7 @@ ruleset p: pipe_t; k: key_t; w: way_t do
     pipe[p].fill[s].way := w;
     pipe[p].fill[s].gen := 0;
     pipe[p].fill[s].replay := false;
+    join(p, s);
 
     tail := pipe[p].misses;
     push_miss(p, s);
@@ -505,10 +589,8 @@ ruleset p: pipe_t do
       pipe[p].fill[s].replay := false;
       push_miss(p, s);
     else
-      pipe[p].fill[s].state := slot_free;
-      undefine pipe[p].fill[s].key;
-      undefine pipe[p].fill[s].way;
-      undefine pipe[p].fill[s].gen;
+      assert !pipe[p].fill[s].early & !pipe[p].fill[s].later "fill freed with lookups waiting";
+      clear_fill(p, s);
     end;
   end;
 end;
@@ -634,12 +716,15 @@ ruleset p: pipe_t; s: slot_t do
   begin
     assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
       "return for a fill that is not outstanding";
+    -- a return to a marked fill is a stale install, which answers the early waiters only
+    answer_early(p, s, fill_return[p][s].version);
     if !pipe[p].fill[s].replay then
       w := pipe[p].fill[s].way;
       assert !pipe[p].line[w].valid "install over a valid line";
       pipe[p].line[w].valid := true;
       pipe[p].line[w].key := pipe[p].fill[s].key;
       pipe[p].line[w].version := fill_return[p][s].version;
+      answer_later(p, s, fill_return[p][s].version);
     end;
     pipe[p].fill[s].state := notifying;
     push_notice(p, s);
@@ -651,15 +736,15 @@ ruleset p: pipe_t; s: slot_t do
   -- the eco rule is a choice, so a run with ECO set covers the base ordering as well, in which
   -- the meeting is the return rule followed by the invalidation rule
   -- the model has one cache set, so an update invalidation of either way cancels, and an eviction never does
+  -- a stale install is cancelled in the same way, and its early waiters wait for the next issue
   ruleset t: txn_t do
     rule "eco update invalidation cancels install"
-      ECO & fill_return[p][s].state = returning & invalidation[p][t].valid &
-      !invalidation[p][t].evict & !pipe[p].fill[s].replay
+      ECO & fill_return[p][s].state = returning & invalidation[p][t].valid & !invalidation[p][t].evict
     ==>
     begin
       assert pipe[p].fill[s].state = issued & pipe[p].fill[s].gen = fill_return[p][s].gen
         "return for a fill that is not outstanding";
-      pipe[p].fill[s].replay := true;
+      mark(p, s);
       pipe[p].fill[s].state := notifying;
       push_notice(p, s);
       fill_return[p][s].state := no_return;
@@ -717,6 +802,25 @@ invariant "key in one way"
 invariant "one entry per key"
   forall e: entry_t do forall f: entry_t do
     (e != f & entry[e].valid & entry[f].valid) -> entry[e].key != entry[f].key
+  end end;
+
+-- a lookup that hits now, or a waiter that a return now answers, must not go back at its port
+invariant "port never goes back"
+  forall p: pipe_t do
+    (forall w: way_t do
+       pipe[p].line[w].valid -> pipe[p].line[w].version >= answered[p][pipe[p].line[w].key]
+     end) &
+    (forall s: slot_t do
+       fill_return[p][s].state = returning ->
+         (pipe[p].fill[s].early -> fill_return[p][s].version >= pipe[p].fill[s].early_floor) &
+         ((pipe[p].fill[s].later & !pipe[p].fill[s].replay) ->
+            fill_return[p][s].version >= pipe[p].fill[s].later_floor)
+     end)
+  end;
+
+invariant "issued fill has a waiter"
+  forall p: pipe_t do forall s: slot_t do
+    pipe[p].fill[s].state = issued -> (pipe[p].fill[s].early | pipe[p].fill[s].later)
   end end;
 
 invariant "fill at dma keeps its pending bit"
