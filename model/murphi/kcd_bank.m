@@ -1,7 +1,7 @@
 const
   KEYS: 3;
   FILLS: 2;
-  TRANSACTIONS: 8;
+  TRANSACTIONS: 6;
 
 type
   -- set 0 holds the keys that are filled, set 1 only takes updates of other keys
@@ -53,14 +53,13 @@ type
     armed: boolean;
     key: key_t;
   end;
-  fill_state_t: enum { no_fill, in_update, at_dma, returned };
+  fill_state_t: enum { no_fill, at_dma, returned };
 
   phase_t: enum { txn_free, txn_lookup, txn_acks, txn_retire, txn_writeback };
   txn_kind_t: enum { txn_update, txn_evict };
   transaction_t: record
     phase: phase_t;
     kind: txn_kind_t;
-    waiter: boolean;
   end;
 
 -- the reference holds each word as the operations in issue order leave it, the bank and the
@@ -150,7 +149,6 @@ procedure release(k: key_t);
 begin
   txn[k].phase := txn_free;
   undefine txn[k].kind;
-  txn[k].waiter := false;
 end;
 
 -- one operation at d2 on the word it sees; true when it cannot go on
@@ -173,22 +171,23 @@ begin
       w[x].busy := true;
     end;
 
+  -- an update's write-back leaves the entry stable and keeps the pending bits of fills sent before it
   case op_writeback:
     if txn[o.key].kind = txn_update & x != 2 then
       w[x].busy := false;
-      if txn[o.key].waiter then
-        w[x].pending := true;
-      end;
     end;
 
+  -- a fill waits in the hold register while its key is evicted or its entry updated
   case op_fill:
     if txn[o.key].phase != txn_free & txn[o.key].kind = txn_evict then
       return true;
     end;
     if x != 2 then
-      if !w[x].busy then
-        w[x].pending := true;
+      if w[x].busy then
+        assert txn[o.key].phase != txn_free & txn[o.key].kind = txn_update "busy entry without an update";
+        return true;
       end;
+      w[x].pending := true;
       return false;
     end;
     for y: way_t do
@@ -223,7 +222,6 @@ end;
 
 -- effects outside the bank word of an operation that went on
 procedure complete(o: op_t; w: word_t; var armed: boolean);
-var x: 0..2;
 begin
   switch o.kind
   case op_notice:
@@ -251,10 +249,6 @@ begin
     if o.set = 1 then
       other_writeback := other_writeback - 1;
     else
-      if txn[o.key].waiter then
-        assert fill[o.key] = in_update "answer for a fill that does not wait";
-        fill[o.key] := at_dma;
-      end;
       release(o.key);
     end;
     armed := true;
@@ -262,14 +256,7 @@ begin
   case op_fill:
     input.state := input_idle;
     undefine input.key;
-    x := find_key(w, o.key);
-    if w[x].busy then
-      assert txn[o.key].phase != txn_free & txn[o.key].kind = txn_update "busy entry without an update";
-      txn[o.key].waiter := true;
-      fill[o.key] := in_update;
-    else
-      fill[o.key] := at_dma;
-    end;
+    fill[o.key] := at_dma;
   end;
 end;
 
@@ -568,9 +555,10 @@ begin
 end;
 
 -- the fill port stalls for any time while the inputs run, and moves again once they stop, so that a
--- stuck state is still seen as a deadlock
+-- stuck state is still seen as a deadlock; a stall starts only while a fill waits, because one that
+-- starts earlier has the same effect as one that starts when the fill arrives
 rule "fill port stalls"
-  !quiet & room
+  !quiet & room & (input.state = input_waiting | input.state = input_held)
 ==>
 begin
   room := false;
@@ -621,8 +609,12 @@ cover "fill held with all transactions busy"
   input.state = input_held & busy_count() = TRANSACTIONS;
 
 cover "fill held for a pending bit"
-  input.state = input_held & busy_count() < TRANSACTIONS &
+  input.state = input_held & busy_count() < TRANSACTIONS & find_key(reference[0], input.key) = 2 &
   (exists y: way_t do reference[0][y].pending end);
+
+cover "fill held for an update"
+  input.state = input_held &
+  (exists y: way_t do reference[0][y].valid & reference[0][y].key = input.key & reference[0][y].busy end);
 
 cover "bypass from the operation ahead"
   d2.valid & d2.bypass;

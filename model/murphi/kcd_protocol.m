@@ -20,7 +20,7 @@ type
 
   fill_state_t: enum { slot_free, issued, notifying };
   -- lookups that wait on a fill, in two groups: those that waited when its issue was first marked,
-  -- and the rest, each with the newest context answered at the port before any of them was taken
+  -- and the rest
   fill_t: record
     state: fill_state_t;
     key: key_t;
@@ -28,9 +28,7 @@ type
     gen: gen_t;
     replay: boolean;
     early: boolean;
-    early_floor: version_t;
     later: boolean;
-    later_floor: version_t;
   end;
 
   miss_t: record
@@ -71,18 +69,12 @@ type
     pending: array[pipe_t] of boolean;
   end;
 
-  waiter_t: record
-    valid: boolean;
-    slot: slot_t;
-  end;
-
   txn_kind_t: enum { txn_idle, txn_update, txn_evict };
   transaction_t: record
     kind: txn_kind_t;
     key: key_t;
     version: version_t;
     ack_due: array[pipe_t] of boolean;
-    waiter: array[pipe_t] of waiter_t;
   end;
 
   offer_t: record
@@ -116,6 +108,16 @@ end;
 
 -- pipeline queries
 
+function misses_in_all(): 0..PIPES * MISSES;
+var n: 0..PIPES * MISSES;
+begin
+  n := 0;
+  for p: pipe_t do
+    n := n + missed[p];
+  end;
+  return n;
+end;
+
 function holds(p: pipe_t; k: key_t): boolean;
 begin
   return exists w: way_t do pipe[p].line[w].valid & pipe[p].line[w].key = k end;
@@ -147,11 +149,6 @@ end;
 function busy_key(k: key_t): boolean;
 begin
   return exists t: txn_t do txn[t].kind != txn_idle & txn[t].key = k end;
-end;
-
-function evicting(k: key_t): boolean;
-begin
-  return exists t: txn_t do txn[t].kind = txn_evict & txn[t].key = k end;
 end;
 
 function sharers(e: entry_t): 0..PIPES;
@@ -228,28 +225,12 @@ begin
   undefine pipe[p].line[w].version;
 end;
 
-procedure join(p: pipe_t; s: slot_t);
-begin
-  if pipe[p].fill[s].later then
-    pipe[p].fill[s].later_floor := newer(pipe[p].fill[s].later_floor, answered[p][pipe[p].fill[s].key]);
-  else
-    pipe[p].fill[s].later := true;
-    pipe[p].fill[s].later_floor := answered[p][pipe[p].fill[s].key];
-  end;
-end;
-
 -- the first mark of an issue moves its waiters into the early group
 procedure mark(p: pipe_t; s: slot_t);
 begin
   if !pipe[p].fill[s].replay & pipe[p].fill[s].later then
-    if pipe[p].fill[s].early then
-      pipe[p].fill[s].early_floor := newer(pipe[p].fill[s].early_floor, pipe[p].fill[s].later_floor);
-    else
-      pipe[p].fill[s].early := true;
-      pipe[p].fill[s].early_floor := pipe[p].fill[s].later_floor;
-    end;
+    pipe[p].fill[s].early := true;
     pipe[p].fill[s].later := false;
-    undefine pipe[p].fill[s].later_floor;
   end;
   pipe[p].fill[s].replay := true;
 end;
@@ -259,7 +240,6 @@ begin
   if pipe[p].fill[s].early then
     answered[p][pipe[p].fill[s].key] := newer(answered[p][pipe[p].fill[s].key], v);
     pipe[p].fill[s].early := false;
-    undefine pipe[p].fill[s].early_floor;
   end;
 end;
 
@@ -268,7 +248,6 @@ begin
   if pipe[p].fill[s].later then
     answered[p][pipe[p].fill[s].key] := newer(answered[p][pipe[p].fill[s].key], v);
     pipe[p].fill[s].later := false;
-    undefine pipe[p].fill[s].later_floor;
   end;
 end;
 
@@ -280,9 +259,7 @@ begin
   undefine pipe[p].fill[s].gen;
   pipe[p].fill[s].replay := false;
   pipe[p].fill[s].early := false;
-  undefine pipe[p].fill[s].early_floor;
   pipe[p].fill[s].later := false;
-  undefine pipe[p].fill[s].later_floor;
 end;
 
 procedure forward(p: pipe_t; s: slot_t);
@@ -317,8 +294,6 @@ begin
   undefine txn[t].version;
   for q: pipe_t do
     txn[t].ack_due[q] := false;
-    txn[t].waiter[q].valid := false;
-    undefine txn[t].waiter[q].slot;
   end;
 end;
 
@@ -422,20 +397,22 @@ ruleset p: pipe_t; w: way_t do
   end;
 end;
 
--- a fill counts for its key until its notice, but once installed it takes no new waiter, and a miss
--- behind it is not taken before the notice
+-- a lookup joins a marked fill after its return, which has the same effect as joining it earlier: the
+-- waiter is not answered by the stale install, and the fill goes out again for it; while early
+-- waiters are left the fill goes out again anyway, so a join then changes nothing
 ruleset p: pipe_t; s: slot_t do
-  rule "lookup joins fill"
-    pipe[p].fill[s].state = issued | (pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay)
+  rule "lookup joins marked fill"
+    pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay &
+    !pipe[p].fill[s].early & !pipe[p].fill[s].later
   ==>
   begin
-    join(p, s);
+    pipe[p].fill[s].later := true;
   end;
 end;
 
 ruleset p: pipe_t; k: key_t; w: way_t do
   rule "lookup miss allocates fill"
-    missed[p] < MISSES &
+    missed[p] < MISSES & misses_in_all() < MISSES_IN_ALL &
     (exists s: slot_t do pipe[p].fill[s].state = slot_free end) &
     !way_reserved(p, w) & !holds(p, k) & !filling(p, k)
   ==>
@@ -453,7 +430,7 @@ ruleset p: pipe_t; k: key_t; w: way_t do
     pipe[p].fill[s].way := w;
     pipe[p].fill[s].gen := 0;
     pipe[p].fill[s].replay := false;
-    join(p, s);
+    pipe[p].fill[s].later := true;
 
     tail := pipe[p].misses;
     push_miss(p, s);
@@ -485,9 +462,9 @@ ruleset p: pipe_t do
     undefine pipe[p].miss[0].victim_key;
   end;
 
+  -- a fill of a key with a transaction waits at the head of its miss path until the transaction retires
   rule "fill joins entry"
-    head_fill(p) & !evicting(head_key(p)) &
-    exists e: entry_t do entry[e].valid & entry[e].key = head_key(p) & !entry[e].updating end
+    head_fill(p) & !busy_key(head_key(p)) & entry_of(head_key(p))
   ==>
   var s: slot_t;
   begin
@@ -500,26 +477,9 @@ ruleset p: pipe_t do
     pop_miss(p);
   end;
 
-  rule "fill waits for update"
-    head_fill(p) &
-    exists e: entry_t do entry[e].valid & entry[e].key = head_key(p) & entry[e].updating end
-  ==>
-  var s: slot_t;
-  begin
-    s := pipe[p].miss[0].slot;
-    for t: txn_t do
-      if txn[t].kind = txn_update & txn[t].key = head_key(p) then
-        assert !txn[t].waiter[p].valid "two fills of one pipeline wait in an update";
-        txn[t].waiter[p].valid := true;
-        txn[t].waiter[p].slot := s;
-      end;
-    end;
-    pop_miss(p);
-  end;
-
   ruleset e: entry_t do
     rule "fill takes free entry"
-      head_fill(p) & !evicting(head_key(p)) & !entry_of(head_key(p)) & !entry[e].valid
+      head_fill(p) & !busy_key(head_key(p)) & !entry_of(head_key(p)) & !entry[e].valid
     ==>
     begin
       entry[e].valid := true;
@@ -532,7 +492,7 @@ ruleset p: pipe_t do
     -- the victim has no transaction and no fill at dma, fewest sharers first
     ruleset t: txn_t do
       rule "fill evicts victim"
-        head_fill(p) & !evicting(head_key(p)) & !entry_of(head_key(p)) &
+        head_fill(p) & !busy_key(head_key(p)) & !entry_of(head_key(p)) &
         (forall f: entry_t do entry[f].valid end) &
         victim_allowed(e) &
         (forall f: entry_t do !victim_allowed(f) | sharers(f) >= sharers(e) end) &
@@ -578,8 +538,12 @@ ruleset p: pipe_t do
       end;
     end;
 
-    if pipe[p].fill[s].replay then
+    -- a marked fill goes out again only for the lookups that still wait on it, and the first mark of
+    -- the new issue makes every one of them early, so they are all kept as later waiters
+    if pipe[p].fill[s].replay & (pipe[p].fill[s].early | pipe[p].fill[s].later) then
       pipe[p].fill[s].state := issued;
+      pipe[p].fill[s].later := pipe[p].fill[s].early | pipe[p].fill[s].later;
+      pipe[p].fill[s].early := false;
       -- a size with REISSUES 0 leaves the count out, and its bound follows from its updates
       if REISSUES > 0 then
         assert reissued < REISSUES "fills reissued without bound";
@@ -595,7 +559,8 @@ ruleset p: pipe_t do
   end;
 end;
 
--- updates: memory changes when the update is offered
+-- updates: the command processor writes memory as it offers an update, which can be while the
+-- previous update is still in its transaction
 
 ruleset k: key_t do
   rule "update offered"
@@ -638,10 +603,11 @@ ruleset t: txn_t do
     undefine offer.version;
   end;
 
+  -- the entry is left with no sharers, and the pending bits of fills forwarded before the update stay
+  -- until their notices
   rule "update retires"
     txn[t].kind = txn_update & forall q: pipe_t do !txn[t].ack_due[q] end
   ==>
-  var s: slot_t;
   begin
     assert txn[t].version > retired[txn[t].key] "updates retire out of order";
     retired[txn[t].key] := txn[t].version;
@@ -649,21 +615,8 @@ ruleset t: txn_t do
       if entry[e].valid & entry[e].key = txn[t].key then
         entry[e].updating := false;
         for q: pipe_t do
-          if txn[t].waiter[q].valid then
-            s := txn[t].waiter[q].slot;
-            assert pipe[q].fill[s].state = issued "answer for a fill that is not outstanding";
-            -- an answered fill keeps its entry from eviction until its notice, like a fill at dma
-            entry[e].sharer[q] := true;
-            entry[e].way[q] := pipe[q].fill[s].way;
-            entry[e].pending[q] := true;
-            assert fill_return[q][s].state = no_return "second issue outstanding on a slot";
-            fill_return[q][s].state := returning;
-            fill_return[q][s].gen := pipe[q].fill[s].gen;
-            fill_return[q][s].version := txn[t].version;
-          else
-            entry[e].sharer[q] := false;
-            undefine entry[e].way[q];
-          end;
+          entry[e].sharer[q] := false;
+          undefine entry[e].way[q];
         end;
       end;
     end;
@@ -698,7 +651,7 @@ ruleset p: pipe_t; t: txn_t do
   end;
 end;
 
--- dma and fill returns
+-- dma and fill returns: dma reads memory at any time from the forward up to its answer
 
 ruleset p: pipe_t; s: slot_t do
   rule "dma reads memory"
@@ -804,17 +757,18 @@ invariant "one entry per key"
     (e != f & entry[e].valid & entry[f].valid) -> entry[e].key != entry[f].key
   end end;
 
--- a lookup that hits now, or a waiter that a return now answers, must not go back at its port
+-- a lookup that hits now, or a waiter that a return now answers, must not go back at its port; while a
+-- fill has waiters only its own answers move its key's newest answer at the port, so every waiter is
+-- held to that answer, as if it had joined last
 invariant "port never goes back"
   forall p: pipe_t do
     (forall w: way_t do
        pipe[p].line[w].valid -> pipe[p].line[w].version >= answered[p][pipe[p].line[w].key]
      end) &
     (forall s: slot_t do
-       fill_return[p][s].state = returning ->
-         (pipe[p].fill[s].early -> fill_return[p][s].version >= pipe[p].fill[s].early_floor) &
-         ((pipe[p].fill[s].later & !pipe[p].fill[s].replay) ->
-            fill_return[p][s].version >= pipe[p].fill[s].later_floor)
+       (fill_return[p][s].state = returning &
+        (pipe[p].fill[s].early | (pipe[p].fill[s].later & !pipe[p].fill[s].replay))) ->
+         fill_return[p][s].version >= answered[p][pipe[p].fill[s].key]
      end)
   end;
 
@@ -834,9 +788,29 @@ invariant "fill at dma keeps its pending bit"
 cover "eviction invalidates a sharer"
   exists t: txn_t do txn[t].kind = txn_evict & exists q: pipe_t do txn[t].ack_due[q] end end;
 
--- a marked fill is issued again when this notice is accepted, and without updates no fill is marked
+-- without updates no fill is marked and no fill meets an update
+cover "fill held by an update"
+  UPDATES = 0 |
+  exists p: pipe_t do
+    head_fill(p) & exists t: txn_t do txn[t].kind = txn_update & txn[t].key = head_key(p) end
+  end;
+
+cover "stale return answers its early waiters"
+  UPDATES = 0 |
+  exists p: pipe_t do exists s: slot_t do
+    fill_return[p][s].state = returning & pipe[p].fill[s].replay & pipe[p].fill[s].early
+  end end;
+
 cover "fill reissued"
   UPDATES = 0 |
   exists p: pipe_t do exists s: slot_t do
-    pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay
+    pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay &
+    (pipe[p].fill[s].early | pipe[p].fill[s].later)
+  end end;
+
+cover "marked fill freed"
+  UPDATES = 0 |
+  exists p: pipe_t do exists s: slot_t do
+    pipe[p].fill[s].state = notifying & pipe[p].fill[s].replay &
+    !pipe[p].fill[s].early & !pipe[p].fill[s].later
   end end;

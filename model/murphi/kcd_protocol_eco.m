@@ -5,8 +5,9 @@ const
   TRANSACTIONS: 2;
   UPDATES: 2;
   MISSES: 2;
-  REISSUES: 0;
-  GENERATIONS: 1;
+  MISSES_IN_ALL: 3;
+  REISSUES: 8;
+  GENERATIONS: 2;
   ECO: true;
   ACK_AT_ONCE: false;
 

@@ -5,6 +5,7 @@ const
   TRANSACTIONS: 2;
   UPDATES: 1;
   MISSES: 3;
+  MISSES_IN_ALL: 6;
   REISSUES: 4;
   GENERATIONS: 1;
   ECO: true;

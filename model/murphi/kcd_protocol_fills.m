@@ -5,6 +5,7 @@ const
   TRANSACTIONS: 2;
   UPDATES: 0;
   MISSES: 3;
+  MISSES_IN_ALL: 6;
   REISSUES: 8;
   GENERATIONS: 2;
   ECO: true;

@@ -3,10 +3,11 @@ const
   KEYS: 3;
   SLOTS: 2;
   TRANSACTIONS: 2;
-  UPDATES: 2;
+  UPDATES: 3;
   MISSES: 2;
-  REISSUES: 8;
-  GENERATIONS: 2;
-  ECO: false;
-  ACK_AT_ONCE: false;
+  MISSES_IN_ALL: 3;
+  REISSUES: 0;
+  GENERATIONS: 1;
+  ECO: true;
+  ACK_AT_ONCE: true;
 
