@@ -45,7 +45,7 @@ the verification chapter.
      - serious
      - Pending bit per sharer, set when the fill is forwarded and cleared by the fill-done notice. An entry with a
        pending bit or a transaction is never a victim, and a fill that finds no victim waits.
-     - message model (every fill installs); bench run ``capacity``
+     - message model (every lookup is answered); bench run ``capacity``
      - passes: message model, bench at commit f1b353d
    * - R5
      - A lookup that reads the tags one slot before an install misses and fills the same key into the other way.
