@@ -49,7 +49,10 @@ A test can hold the fills of chosen keys, withhold every response, or send a res
 outstanding. The model counts the fill requests of each key, so a directed step can tell a hit from a second fetch.
 
 The command processor changes the memory image when it raises ``upd_valid``, before the transfer, and keeps valid
-and data until the transfer.
+and data until the transfer. Every context that it writes for a key has a base of its own. It sends an invalidation
+as a write while a verdict of no context could still come from an earlier no-context state of the key with a written
+context between the two, that is while the window of that written context is open or a request sent inside it is
+still outstanding. Each run prints how many invalidations were sent as writes (none to five in the eleven runs).
 
 Reference model
 ---------------
@@ -61,9 +64,17 @@ cycle at which it was offered and the cycle of its transfer. Other opcodes add n
 
 A verdict of a request transferred at cycle *t* and seen at cycle *v* may come from version *j* of its key when
 version *j* had been offered by cycle *v* and the next version had not been transferred more than 256 cycles before
-*t*. A port never goes back. Once it has returned version *j* of a key, a request of that port transferred later
-must not be answered from an earlier version. The verdict itself (status, granted access and offset) is computed
-from the request and the version as the interface specification states.
+*t*. The verdict itself (status, granted access and offset) is computed from the request and the version as the
+interface specification states.
+
+The port order check then places each verdict among the contexts of its key, numbered in the order in which the
+command processor wrote them to memory. A version that repeats the one before it, such as a second invalidation,
+keeps the number of that one. Since written contexts differ in their base, the offset of a verdict names its
+context, and only a verdict of no context can match more than one. For each port and key index the check keeps the
+range of contexts that the verdicts seen so far may have come from. A request must not be answered from a context
+older than one that answered a verdict of its port and key index seen before its transfer (interface specification,
+"Context update port"). A verdict that matches only older contexts fails the run, and so does one whose possible
+contexts lie on both sides of that range, because its order cannot be judged.
 
 Requests carry a tag that is unique on its port while outstanding. Every accepted request must receive exactly one
 verdict with its tag on its own port, in any order. A core reset ends the outstanding requests without verdicts.
@@ -79,6 +90,11 @@ Checks
    * - Verdicts
      - Each verdict matches an outstanding request of its port and one of its acceptable versions. No request is
        left without a verdict at the end of a step.
+   * - Port order
+     - At each port, no request is answered from an older context of its key index than a verdict of that key index
+       seen before its transfer, and each verdict can be placed in that order. The check is also fed known answers
+       in the races run, and must take a newer context and refuse an older one and a verdict of no context that it
+       cannot place.
    * - Request age
      - No request waits more than 3,000 cycles for its verdict, except while the DMA model withholds responses.
    * - Core reset
@@ -144,7 +160,8 @@ Runs
      - ``+test=races``
      - Review findings R1, R3 and R5, the update, fill and replay races, evictions and updates beside outstanding
        fills, the update and the eviction that meet an install, replay order, replay wake-up, updates in four
-       banks, the join window and victim drops, as listed below.
+       banks, the join window, victim drops, updates in pairs and marked fills with no lookup waiting, as listed
+       below.
    * - capacity
      - ``+test=capacity``
      - Review findings R4, R6 and R7, an update while DMA refuses fill requests, every cache set, fill-done
@@ -372,6 +389,19 @@ Review findings and races
      - At the end of the run, on every port, a raced lookup waits ready in replay queue entry 0 to 5 while the
        fill of another key in fill table entry 0 is marked and answered. The lookup must not be answered from its
        own invalidated line, and the replay counter must rise by 9 in each trial.
+   * - Updates in pairs
+     - races
+     - In six trials of 1,500 cycles, a key cached by all four pipelines is looked up on every port at about one edge
+       in two while the command processor writes it in pairs, so that the second context is in memory while the
+       first update is in flight. DMA answers each fill 2 to 12 cycles after taking it and reads memory when it
+       answers. Every verdict must pass the port order check.
+   * - Marked fills with no lookup waiting
+     - races
+     - DMA answers each fill 100 cycles after taking it. Six keys in different cache sets, spread over the banks, are
+       written in turn, one update every 8 cycles, so each key every 48 cycles. Port 0 looks up each key once, 20
+       cycles apart, and then offers a hit on another key at every edge for 3,000 cycles. Every lookup must be
+       answered within 400 cycles, no fill request of a key may follow the verdict of its lookup, and port 0 must
+       take at least 2,700 hits. The case is repeated with one key written every 64 cycles.
    * - Stream of updates of one key
      - races
      - DMA latency 4 cycles and updates of one key offered back to back, with one lookup in ten on port 0 naming

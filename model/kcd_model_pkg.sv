@@ -154,12 +154,15 @@ package kcd_model_pkg;
     bit answered_keys [longint];
     request_t outstanding [longint];
     int port_pending [4];
-    longint seen_cycle [longint][$];
-    int seen_version [longint][$];
+    longint order_cycle [longint][$];
+    int order_low [longint][$];
+    int order_high [longint][$];
+    longint order_since [longint][$];
     longint verdicts;
     longint accepted;
     int last_latency;
     longint oldest_limit;
+    int invalidations_written;
 
     function new(kcd_random random);
       this.random = random;
@@ -169,6 +172,7 @@ package kcd_model_pkg;
       verdicts = 0;
       accepted = 0;
       last_latency = 0;
+      invalidations_written = 0;
       for (int port = 0; port < 4; port++)
         port_pending[port] = 0;
     endfunction
@@ -215,6 +219,27 @@ package kcd_model_pkg;
       first_image[index] = entry;
     endfunction
 
+    function bit distinct(int index, entry_t entry);
+      if (initial_entry(index).present && context_base(initial_entry(index).ctx) == context_base(entry.ctx))
+        return 0;
+      if (history.exists(index))
+        foreach (history[index][position])
+          if (history[index][position].entry.present &&
+              context_base(history[index][position].entry.ctx) == context_base(entry.ctx))
+            return 0;
+      return 1;
+    endfunction
+
+    // a written context of a key has a base of its own, so that the offset of a verdict names it
+    function entry_t new_context(int index, bit present);
+      entry_t entry;
+
+      do
+        entry = random_entry(present);
+      while (present && !distinct(index, entry));
+      return entry;
+    endfunction
+
     function entry_t current(int index);
       if (history.exists(index) && history[index].size() > 0)
         return history[index][$].entry;
@@ -225,6 +250,48 @@ package kcd_model_pkg;
       if (!history.exists(index))
         return 1;
       return history[index].size() + 1;
+    endfunction
+
+    // An invalidation must not give a verdict of no context that an earlier no context could also give while a
+    // written context lies between them. Such a verdict cannot name its context, so the command processor then
+    // writes a context instead. Each written context gets a base of its own.
+    function logic [UPD_W-1:0] settle_update(logic [UPD_W-1:0] update, longint cycle);
+      int index;
+      bit absent;
+      longint closed;
+      entry_t entry;
+
+      index = int'(update[UPD_KEY_LSB +: INDEX_W]);
+      if (update[3:0] == OP_INVALIDATE) begin
+        absent = !initial_entry(index).present;
+        if (history.exists(index))
+          foreach (history[index][position]) begin
+            if (absent && history[index][position].entry.present) begin
+              closed = history[index][position].transferred;
+              if (closed != NEVER)
+                closed += UPDATE_WINDOW;
+              if (cycle <= closed)
+                update[3:0] = OP_WRITE;
+              foreach (outstanding[slot])
+                if (int'(request_key(outstanding[slot].data) & 32'h00ff_ffff) == index &&
+                    outstanding[slot].transferred <= closed)
+                  update[3:0] = OP_WRITE;
+            end
+            absent = !history[index][position].entry.present;
+          end
+        if (update[3:0] == OP_WRITE)
+          invalidations_written++;
+      end
+      if (update[3:0] == OP_WRITE) begin
+        entry.ctx = update[UPD_CTX_LSB +: CTX_W];
+        entry.access = update[UPD_ACCESS_LSB +: ACCESS_W];
+        entry.present = 1;
+        if (!distinct(index, entry))
+          entry = new_context(index, 1);
+        update[UPD_CTX_LSB +: CTX_W] = entry.ctx;
+        update[UPD_ACCESS_LSB +: ACCESS_W] = entry.access;
+      end
+      return update;
     endfunction
 
     // updates change memory when offered and take effect by their transfer
@@ -327,34 +394,65 @@ package kcd_model_pkg;
       outstanding.delete(slot);
     endfunction
 
-    function int required_version(int port, int index, longint transferred);
-      longint slot = key_slot(port, index);
-      int required = 0;
-
-      if (!seen_cycle.exists(slot))
-        return 0;
-      foreach (seen_cycle[slot][position])
-        if (seen_cycle[slot][position] < transferred && seen_version[slot][position] > required)
-          required = seen_version[slot][position];
-      return required;
+    // a version that repeats the one before it, such as a second invalidation, is the same context for the order
+    function bit same_context(entry_t first, entry_t second);
+      return !first.present && !second.present || first == second;
     endfunction
 
-    function void note_seen(int port, int index, longint cycle, int version);
+    // The floor of a port and key index at a transfer is the range of contexts that may have answered the verdicts
+    // seen before it. Each entry holds the running maxima, so the last entry seen before the transfer gives it.
+    function void order_floor(int port, int index, longint transferred, output int low, output int high,
+                              output longint since);
       longint slot = key_slot(port, index);
-      if (seen_version.exists(slot) && seen_version[slot].size() > 0 && seen_version[slot][$] >= version)
+
+      low = 0;
+      high = 0;
+      since = -1;
+      if (!order_cycle.exists(slot))
         return;
-      seen_cycle[slot].push_back(cycle);
-      seen_version[slot].push_back(version);
+      for (int position = order_cycle[slot].size() - 1; position >= 0; position--)
+        if (order_cycle[slot][position] < transferred) begin
+          low = order_low[slot][position];
+          high = order_high[slot][position];
+          since = order_since[slot][position];
+          return;
+        end
     endfunction
 
-    // a verdict may come from any version that was offered by its cycle and not yet superseded for its request
+    function void note_answer(int port, int index, longint cycle, int low, int high);
+      longint slot = key_slot(port, index);
+      longint since = cycle;
+
+      if (order_cycle.exists(slot) && order_cycle[slot].size() > 0) begin
+        if (order_low[slot][$] >= low)
+          since = order_since[slot][$];
+        low = order_low[slot][$] > low ? order_low[slot][$] : low;
+        high = order_high[slot][$] > high ? order_high[slot][$] : high;
+        if (low == order_low[slot][$] && high == order_high[slot][$])
+          return;
+      end
+      order_cycle[slot].push_back(cycle);
+      order_low[slot].push_back(low);
+      order_high[slot].push_back(high);
+      order_since[slot].push_back(since);
+    endfunction
+
+    // A verdict may come from any version that was offered by its cycle and not yet superseded for its request.
+    // The versions whose verdict it matches are those that may have answered it, and at its port no verdict of the
+    // key seen before its transfer may have come from a later context. When the matching contexts straddle that
+    // floor, the order cannot be judged and the check fails.
     function bit check_verdict(int port, logic [VERDICT_W-1:0] verdict, longint cycle);
       longint slot;
       request_t request;
       int index;
       int count;
-      int required;
-      int matched;
+      int lowest;
+      int highest;
+      int number;
+      entry_t previous;
+      int floor_low;
+      int floor_high;
+      longint floor_since;
       entry_t entry;
       longint offered;
       longint next_transfer;
@@ -369,37 +467,57 @@ package kcd_model_pkg;
       request = outstanding[slot];
       index = int'(request_key(request.data) & 32'h00ff_ffff);
       count = versions(index);
-      required = required_version(port, index, request.transferred);
-      matched = -1;
+      lowest = -1;
+      highest = -1;
+      number = 0;
       expected = "";
-      for (int version = 0; version < count && matched < 0; version++) begin
+      for (int version = 0; version < count; version++) begin
         if (version == 0) begin
           entry = initial_entry(index);
           offered = -NEVER;
         end else begin
           entry = history[index][version - 1].entry;
           offered = history[index][version - 1].offered;
+          if (!same_context(entry, previous))
+            number++;
         end
+        previous = entry;
         next_transfer = version + 1 < count ? history[index][version].transferred : NEVER;
         if (offered > cycle)
           continue;
         if (next_transfer != NEVER && request.transferred > next_transfer + UPDATE_WINDOW)
           continue;
-        if (version < required)
-          continue;
-        if (expected_verdict(request.data, entry) == verdict)
-          matched = version;
-        else
+        if (expected_verdict(request.data, entry) == verdict) begin
+          if (lowest < 0)
+            lowest = number;
+          highest = number;
+        end else begin
           expected = {expected, $sformatf(" [v%0d %s]", version, verdict_text(expected_verdict(request.data, entry)))};
+        end
       end
       last_latency = int'(cycle - request.transferred);
-      if (matched < 0) begin
+      if (lowest < 0) begin
         error($sformatf("cycle %0d: port %0d key %h (sent cycle %0d) got %s, expected one of%s", cycle, port,
                         request_key(request.data), request.transferred, verdict_text(verdict), expected));
         retire(slot);
         return 0;
       end
-      note_seen(port, index, cycle, matched);
+
+      order_floor(port, index, request.transferred, floor_low, floor_high, floor_since);
+      if (highest < floor_low) begin
+        error($sformatf("cycle %0d: port order: port %0d key %h (sent cycle %0d) answered from context %0d, but context %0d answered the port at cycle %0d",
+                        cycle, port, request_key(request.data), request.transferred, highest, floor_low, floor_since));
+        retire(slot);
+        return 0;
+      end
+      if (lowest < floor_high) begin
+        error($sformatf("cycle %0d: port order: port %0d key %h (sent cycle %0d) got %s, which matches contexts %0d to %0d, and earlier answers matched contexts %0d to %0d, so the order cannot be judged",
+                        cycle, port, request_key(request.data), request.transferred, verdict_text(verdict), lowest,
+                        highest, floor_low, floor_high));
+        retire(slot);
+        return 0;
+      end
+      note_answer(port, index, cycle, lowest, highest);
       retire(slot);
       verdicts++;
       return 1;

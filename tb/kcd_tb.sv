@@ -540,6 +540,7 @@ module kcd_tb;
 
     if (!upd_pending) begin
       if (next_update(update)) begin
+        update = model.settle_update(update, cycle + 1);
         model.offer_update(update, cycle + 1);
         upd_valid = 1;
         upd_data = update;

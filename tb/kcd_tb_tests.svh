@@ -1493,6 +1493,202 @@
     invalidate_percent = kept_invalidate;
   endtask
 
+  // The port order check is fed known answers: a later version, an older one after it, the same on another port, and
+  // a verdict of no context that two versions on either side of the floor would give.
+  function automatic void check_port_order();
+    kcd_random probe_random;
+    kcd_model probe;
+    entry_t entries [2][3];
+    logic [REQ_W-1:0] request;
+    logic [3:0] opcode;
+    int keys [8] = '{1, 1, 1, 1, 1, 2, 2, 2};
+    int ports [8] = '{0, 0, 0, 1, 0, 0, 0, 0};
+    longint sends [8] = '{1030, 1039, 1041, 1041, 1060, 2030, 2040, 2300};
+    longint seen [8] = '{1040, 1045, 1050, 1050, 1066, 2036, 2046, 2306};
+    int answers [8] = '{2, 1, 1, 1, 2, 1, 2, 2};
+    bit refused [8] = '{0, 0, 1, 0, 0, 0, 1, 0};
+    longint offers [2] = '{0, 10};
+    longint transfers [2] = '{4, 20};
+    bit taken;
+
+    probe_random = new(longint'(seed) + 17);
+    probe = new(probe_random);
+    probe.error_limit = 0;
+    for (int key = 0; key < 2; key++) begin
+      entries[key][0] = probe.random_entry(key == 0);
+      probe.set_initial(key + 1, entries[key][0]);
+      for (int update = 0; update < 2; update++) begin
+        opcode = key == 1 && update == 1 ? OP_INVALIDATE : OP_WRITE;
+        entries[key][update + 1] = probe.new_context(key + 1, 1);
+        entries[key][update + 1].present = opcode == OP_WRITE;
+        probe.offer_update(pack_update(opcode, {8'd0, 24'(key + 1)}, entries[key][update + 1]),
+                           1000 * (key + 1) + offers[update]);
+        probe.transfer_update(1000 * (key + 1) + transfers[update]);
+      end
+    end
+
+    foreach (sends[step]) begin
+      request = pack_request(16'(step), {8'd0, 24'(keys[step])}, {probe_random.word(), probe_random.word()}, 0, 0, 0);
+      probe.accept_request(ports[step], request, sends[step]);
+      taken = probe.check_verdict(ports[step], expected_verdict(request, entries[keys[step] - 1][answers[step]]),
+                                  seen[step]);
+      if (taken && refused[step])
+        model.error($sformatf("port order check took version %0d of key %0d on port %0d for a lookup sent at cycle %0d",
+                              answers[step], keys[step], ports[step], sends[step]));
+      if (!taken && !refused[step])
+        model.error($sformatf("port order check refused version %0d of key %0d on port %0d for a lookup sent at cycle %0d",
+                              answers[step], keys[step], ports[step], sends[step]));
+    end
+  endfunction
+
+  // Key K is cached by every pipeline and looked up at about one edge in two on every port while it is written in
+  // pairs. DMA reads memory when it answers, and the second context is in memory while the first update is in
+  // flight, so a fill marked by the first update can return the second context.
+  task automatic case_update_pairs();
+    int key;
+    int tag;
+    int kept_latency [2];
+    int kept_late_read;
+    longint start;
+    longint accepted;
+    longint pairs;
+
+    check_port_order();
+    kept_latency = '{dma.latency_min, dma.latency_max};
+    kept_late_read = dma.late_read_percent;
+    pairs = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      key = fresh_key();
+      make_present(key);
+      for (int port = 0; port < 4; port++)
+        tag = send(port, key);
+      wait_idle(300);
+
+      dma.latency_min = 2;
+      dma.latency_max = 12;
+      dma.late_read_percent = 100;
+      lookup_pool.delete();
+      lookup_pool.push_back(key);
+      for (int port = 0; port < 4; port++) begin
+        auto_lookup[port] = 1;
+        lookup_percent[port] = 50;
+      end
+      start = cycle;
+      while (cycle - start < 1500) begin
+        accepted = updates_accepted;
+        post_update(key, OP_WRITE);
+        post_update(key, OP_WRITE);
+        while (updates_accepted < accepted + 2)
+          wait_core(1);
+        pairs++;
+        wait_core(random.range(0, 30));
+      end
+      stop_traffic();
+      wait_idle(1000);
+      dma.latency_min = kept_latency[0];
+      dma.latency_max = kept_latency[1];
+      dma.late_read_percent = kept_late_read;
+    end
+    $display("update pairs: %0d pairs of updates of a key looked up on every port", pairs);
+  endtask
+
+  // Keys written faster than their fills return are each looked up once on port 0, 20 cycles apart, and port 0 then
+  // offers a hit on another key at every edge. Once a key's lookup is answered no lookup waits on it, so its fill
+  // requests must stop and its fill table entry must free.
+  task automatic case_marked_without_waiters(int count, int spacing);
+    int keys [$];
+    int tags [$];
+    int answered [$];
+    int after [$];
+    int cached;
+    int tag;
+    int bound;
+    int window;
+    int stray;
+    int kept_latency [2];
+    int kept_write;
+    int kept_invalidate;
+    longint start;
+    longint sent_before;
+    longint taken;
+    bit late;
+
+    // as for the key written every 64 cycles, three fill round trips and the cycles around them
+    bound = 3 * (100 + 25) + 25;
+    window = 3000;
+    cached = fresh_key();
+    make_present(cached);
+    tag = send(0, cached);
+    for (int index = 0; index < count; index++) begin
+      keys.push_back(key_at(new_high(), fresh_directory_set()));
+      make_present(keys[$]);
+    end
+    wait_idle(300);
+
+    kept_latency = '{dma.latency_min, dma.latency_max};
+    kept_write = write_percent;
+    kept_invalidate = invalidate_percent;
+    dma.latency_min = 100;
+    dma.latency_max = 100;
+    write_percent = 100;
+    invalidate_percent = 0;
+    update_pool = keys;
+    update_position = 0;
+    update_period = spacing;
+    next_update_cycle = cycle + 1;
+    auto_update = 1;
+    wait_core(2 * count * spacing);
+
+    foreach (keys[index]) begin
+      tags.push_back(send(0, keys[index]));
+      answered.push_back(0);
+      after.push_back(0);
+      wait_core(20);
+    end
+    wait_sent(400);
+
+    start = cycle;
+    sent_before = sent[0];
+    late = 0;
+    while (cycle - start < window) begin
+      while (send_queue[0].size() < 2)
+        tag = send(0, cached);
+      wait_core(1);
+      foreach (keys[index])
+        if (answered[index] == 0 && model.transfer_of(0, 16'(tags[index])) < 0) begin
+          answered[index] = 1;
+          after[index] = dma.requests_from(0, keys[index]);
+        end
+      if (!late && model.pending() > 0 && cycle - model.oldest() > bound) begin
+        late = 1;
+        model.error($sformatf("cycle %0d: a lookup of port 0 sent at cycle %0d has no verdict after %0d cycles, with %0d keys written every %0d cycles",
+                              cycle, model.oldest(), bound, count, count * spacing));
+        model.report_outstanding(4);
+      end
+    end
+    taken = sent[0] - sent_before;
+    auto_update = 0;
+    send_queue[0].delete();
+
+    stray = 0;
+    foreach (keys[index])
+      if (answered[index])
+        stray += dma.requests_from(0, keys[index]) - after[index];
+    $display("keys written every %0d cycles (%0d): port 0 took %0d hits in %0d cycles, %0d fill requests went out for keys with no lookup waiting",
+             count * spacing, count, taken, window, stray);
+    if (stray != 0)
+      model.error($sformatf("cycle %0d: %0d fill requests in %0d cycles for keys whose lookups were answered (%0d keys, each written every %0d cycles)",
+                            cycle, stray, window, count, count * spacing));
+    if (taken < window * 9 / 10)
+      model.error($sformatf("cycle %0d: port 0 took %0d hits in %0d cycles, below %0d", cycle, taken, window,
+                            window * 9 / 10));
+    wait_idle(2000);
+    dma.latency_min = kept_latency[0];
+    dma.latency_max = kept_latency[1];
+    write_percent = kept_write;
+    invalidate_percent = kept_invalidate;
+  endtask
+
   // a marked fill in each fill table entry: its stale return answers the lookup that waited at the mark, and the
   // lookups that joined it after the update window wait for the reissue
   task automatic case_marked_fill_waiters();
@@ -1693,6 +1889,9 @@
     case_join_window();
     case_victim_drop();
     case_update_faster_than_fill();
+    case_marked_without_waiters(6, 8);
+    case_marked_without_waiters(1, 64);
+    case_update_pairs();
     case_update_stream();
     case_marked_fill_waiters();
     case_raced_beside_mark();
@@ -3172,4 +3371,7 @@
     wait_idle(3000);
     $display("%0d requests, %0d verdicts, %0d fills, %0d updates in %0d cycles", model.accepted, model.verdicts,
              dma.requests, updates_accepted, cycle);
+    if (model.invalidations_written > 0)
+      $display("%0d invalidations were sent as writes, so that every verdict names its context",
+               model.invalidations_written);
   endtask
