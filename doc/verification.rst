@@ -52,7 +52,7 @@ The command processor changes the memory image when it raises ``upd_valid``, bef
 and data until the transfer. Every context that it writes for a key has a base of its own. It sends an invalidation
 as a write while a verdict of no context could still come from an earlier no-context state of the key with a written
 context between the two, that is while the window of that written context is open or a request sent inside it is
-still outstanding. Each run prints how many invalidations were sent as writes (none to five in the eleven runs).
+still outstanding. Each run prints how many invalidations were sent as writes.
 
 Reference model
 ---------------
@@ -106,13 +106,13 @@ Checks
      - A request held valid through a reset is accepted by edge D+5.
    * - Fill requests
      - Valid and data are held until the transfer. A fill ID is never issued twice while outstanding. A pipeline
-       has at most 11 fills at DMA. The key equals the key of an outstanding request of the pipeline in the ID,
-       or of one it has answered since the last core reset, since a fill marked for replay is issued again after
-       its stale return answered the requests that waited on it.
+       has at most 11 fills at DMA. The key index equals that of an outstanding request of the pipeline in the ID,
+       because a fill marked for replay is issued again only while a request waits on it.
    * - Fetches
-     - In the victim choice, install sweeps, eviction beside a refill, update beside a fill, every cache set, join
-       window and victim drop cases, each key is fetched exactly as often as the specification predicts. A cached
-       key makes no fill request, and an evicted or invalidated key makes one at its next lookup in each sharer.
+     - In the victim choice, install sweeps, eviction beside a refill, update beside a fill, reissued fill, waiters
+       of a marked fill, refill beside marked fills, every cache set, join window, victim drop and response stream
+       cases, each key is fetched exactly as often as the specification predicts. A cached key makes no fill
+       request, and an evicted or invalidated key makes one at its next lookup in each sharer.
    * - Fill IDs after a reset
      - The first fill request of each pipeline after a core reset carries the same fill ID as after every earlier
        core reset of the run.
@@ -166,8 +166,8 @@ Runs
      - ``+test=capacity``
      - Review findings R4, R6 and R7, an update while DMA refuses fill requests, every cache set, fill-done
        notices against held fills, a third miss on a set whose two ways are being filled, victim choice in every
-       bank, transactions from several banks, a full fill table, a refill that finds the fill table full and all
-       eight transactions busy.
+       bank, transactions from several banks, a full fill table, a refill beside marked fills, all eight
+       transactions busy, and misses behind updates while DMA answers one pipeline in every cycle.
    * - reset_core
      - ``+test=reset_core``
      - Three core resets of 20 ns in mid-traffic with DMA latencies up to 300, random fill responses while in
@@ -244,9 +244,10 @@ Review findings and races
        Both keys are updated again and looked up on three ports.
    * - Reissued fill and victim way
      - races
-     - On six cache sets, a miss that names a victim is held at DMA, its key is written, the stale response is
-       dropped and the fill issued again while the victim key misses into the other way. All three keys are
-       written and looked up.
+     - On six cache sets, in two rounds of three, a miss that names a victim is held at DMA, its key is written,
+       and a second lookup of the key joins the marked fill. The stale response answers the first lookup and is
+       dropped, and the fill is issued again for the second while the victim key misses into the other way, so
+       the key is fetched exactly twice. All three keys are then written and looked up.
    * - Update retirement before a fill reads memory
      - races
      - For 21 keys, a miss from 8 cycles before to 12 cycles after the update of its key, at DMA latencies of 1 to 3.
@@ -265,8 +266,9 @@ Review findings and races
      - races
      - On each pipeline, a fill is held at DMA in each of the 11 fill table entries in turn, with held fills in the
        entries below it, while its key is written or invalidated. The old context is answered 40 cycles after the
-       transfer. It must be dropped and the fill issued again, and after 260 cycles every key must hit the new
-       context.
+       transfer. It answers the lookups, which all waited at the mark, and is dropped. No lookup waits any more,
+       so the fill must not be issued again, and after 260 cycles every key must miss once more and fetch the
+       new context.
    * - Replay order in every pair of queue entries
      - races
      - On every port, one burst fills the 11 replay queue entries with requests of one held key in up to five
@@ -350,16 +352,29 @@ Review findings and races
      - On each port, 14 held misses fill the table and 8 more wait at the port. The held fills are answered one per
        cycle, in a pattern with gaps of 7 cycles, or at random gaps of 1 to 5 cycles, and every request must be
        answered within 1,000 cycles.
-   * - Refill with the fill table full
+   * - Refill beside marked fills
      - capacity
-     - On every pipeline a held fill takes fill table entry 0, the key under test entry 1, and nine more held
+     - On every pipeline the key under test takes fill table entry 0, a held fill entry 1, and nine more held
        fills the rest. Writes of five of their keys mark those fills for replay. Their stale answers are then
        released one per cycle just ahead of the key's answer, so their fill-done notices occupy the pipeline's
-       notice path and the key's entry stays taken for several cycles after its install. The key is written
-       from 10 cycles before to 2 cycles after its answer. Where the invalidation meets the install, the
-       waiting request replays, misses again and finds no free entry, so it must wait for an entry to be freed.
-       Its verdict must come while the fill in entry 0 is still held, because the DMA engine may hold any fill
-       for as long as it likes.
+       notice path while the key installs. No lookup waits on the five any more, so each must free its entry
+       without a second fill request. The key is written from 10 cycles before to 2 cycles after its answer.
+       Where the invalidation meets the install, the waiting request replays and misses again, and its verdict
+       must come while the fill in entry 1 is still held, because the DMA engine may hold any fill for as long as
+       it likes.
+   * - Misses behind updates during a response stream
+     - capacity
+     - DMA answers a fill ID of pipeline 3 that is never outstanding in every cycle, so no fill is answered.
+       Meanwhile twelve misses from pipelines 1 to 3 follow updates of keys cached on pipeline 0 right behind
+       their transfers, and in five trials a miss that evicts a directory entry is sent 7 to 3 cycles before an
+       update of a key with a sharer. Each of the twelve misses must make exactly one fill request, each update
+       must be taken within 100 cycles, the dropped returns must rise by the responses of the stream, and every
+       port must see the new contexts after the window.
+   * - Two updates of one key during a response stream
+     - capacity
+     - With the stream as above and eleven misses behind updates waiting at DMA, two updates of one bank 2 key,
+       whose index bit 6 is set, are offered back to back, and a miss of pipeline 3 is sent 2 to 6 cycles before
+       them. Every port must see the second context after its window.
    * - All eight transactions busy
      - capacity
      - Sixteen full directory sets spread over the banks, each with two keys cached on every pipeline, are
@@ -381,14 +396,18 @@ Review findings and races
        within 400 cycles (three fill round trips and the cycles to drop, reissue and install them).
    * - Waiters of a marked fill
      - races
-     - On every port, a fill marked by an update sits in each fill table entry 0 to 10 in turn, with its reissue
-       held at DMA. The lookup that waited at the mark must be answered from the stale return, lookups that
-       joined more than 256 cycles after the update must not be, and the key is fetched exactly twice.
+     - On every port, a fill marked by an update sits in each fill table entry 0 to 10 in turn, with any reissue
+       held at DMA. The lookup that waited at the mark must be answered from the stale return, and lookups that
+       joined more than 256 cycles after the update must not be. Such lookups join in entries 0 to 4, where
+       ready lets them in, and the key is then fetched twice. In entries 5 to 10 no lookup joins, so the key must
+       be fetched once.
    * - Raced lookup beside a marked fill
      - races
-     - At the end of the run, on every port, a raced lookup waits ready in replay queue entry 0 to 5 while the
-       fill of another key in fill table entry 0 is marked and answered. The lookup must not be answered from its
-       own invalidated line, and the replay counter must rise by 9 in each trial.
+     - At the end of the run, on every port, a raced lookup waits ready in replay queue entry 1 to 5 while the
+       fill of another key in fill table entry 0 is marked and answered. That fill was issued again for a lookup
+       that joined it after an earlier update, which waits in queue entry 0. The raced lookup must not be
+       answered from its own invalidated line. In each trial hits and misses rise by 8, installs by 3, dropped
+       returns by 2 and replays by 8, or 9 where the lookup raced, and at least one trial must race.
    * - Updates in pairs
      - races
      - In six trials of 1,500 cycles, a key cached by all four pipelines is looked up on every port at about one edge
@@ -401,7 +420,8 @@ Review findings and races
        written in turn, one update every 8 cycles, so each key every 48 cycles. Port 0 looks up each key once, 20
        cycles apart, and then offers a hit on another key at every edge for 3,000 cycles. Every lookup must be
        answered within 400 cycles, no fill request of a key may follow the verdict of its lookup, and port 0 must
-       take at least 2,700 hits. The case is repeated with one key written every 64 cycles.
+       take at least 2,700 hits. The case is repeated with one key written every 64 cycles, once with the hits and
+       once with port 0 idle after its lookup.
    * - Stream of updates of one key
      - races
      - DMA latency 4 cycles and updates of one key offered back to back, with one lookup in ten on port 0 naming
@@ -424,10 +444,108 @@ Review findings and races
 Results
 -------
 
-The runs below were made by the sign-off bench check
-(``signoff run signoff/kcd.toml --only lock,design,bench -j 2``) on the RTL in this repository. Requests are those accepted by the design. CPU time is Verilator's figure for
-the run, 9.2 s for all eleven, with two runs at a time on a loaded machine. Before the refill with the fill table
-full and the case with all eight transactions busy, the capacity run took 46,277 cycles and 8,122 requests.
+The runs below were made by ``make sim`` (Verilator 5.046, one run at a time) on the RTL of commit 128f173, in which
+fills that meet an update wait at the crossbar and a marked fill is issued again only while a request waits on it,
+with the bench of this chapter. Five of the eleven runs pass. CPU time is Verilator's figure for the run, 7.5 s for
+all eleven. A failing run stops 40 cycles after its first error, so its cycles are those up to that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - CPU time (s)
+     - First error
+   * - workload
+     - pass
+     - 4,445
+     - 0.38
+     -
+   * - basic
+     - pass
+     - 6,672
+     - 0.42
+     -
+   * - races
+     - fail
+     - 27,903
+     - 1.76
+     - cycle 27862: fill id 00 for key 3011560d, whose key index no outstanding request of port 0 names (update
+       beside a fill, entry 0)
+   * - capacity
+     - fail
+     - 46,738
+     - 3.12
+     - cycle 46697: fill id 4d for key 341c8bc4, whose key index no outstanding request of port 1 names (refill
+       beside marked fills)
+   * - reset_core
+     - pass
+     - 18,870
+     - 1.10
+     -
+   * - reset_fab
+     - fail
+     - 430
+     - 0.03
+     - cycle 389: fill id 88 for key e7001402, whose key index no outstanding request of port 2 names
+   * - reset_both
+     - fail
+     - 999
+     - 0.06
+     - cycle 958: fill id 40 for key 80000cc2, whose key index no outstanding request of port 1 names
+   * - reset_handshake
+     - pass
+     - 2,537
+     - 0.14
+     -
+   * - random_seed1
+     - fail
+     - 1,046
+     - 0.07
+     - cycle 1005: fill id 4d for key 58001030, whose key index no outstanding request of port 1 names
+   * - random_seed2
+     - pass
+     - 4,634
+     - 0.29
+     -
+   * - random_resets_seed3
+     - fail
+     - 1,558
+     - 0.10
+     - cycle 1517: fill id c0 for key 70001461, whose key index no outstanding request of port 3 names
+
+The six failures are one fault. In each, a fill marked for replay returns, its stale install answers every lookup of
+its key index at the port, and the pipeline then issues the fill again with the other generation although no lookup
+waits on it. The new rules free the entry instead. The pipeline counts a request in S1 as able to join a fill when
+the key index of S1 matches, but the S1 request register of ``kcd_vpipe_lookup`` keeps its last value while no
+lookup enters, and the forced hits of the waiters pass through S1 themselves. Once a port has gone quiet after a
+stale install, the fill therefore stays wanted. With one key written every 64 cycles and port 0 idle after its
+lookup, 26 fill requests go out in 3,000 cycles with no lookup waiting, as many as before the mend. With six keys,
+or with port 0 taking a hit at every edge, S1 holds other keys and no fill request goes out once the lookups are
+answered, and port 0 takes 2,978 and 2,996 hits in 3,000 cycles.
+
+The races and capacity cases were also run one at a time in a copy of the bench built at ``-O0``, with the fill
+request check switched off, on the same RTL. All pass except those that count the same fault (the waiters of a
+marked fill in fill table entries 5 to 10, the update beside a fill, the refill beside marked fills, and the key
+written every 64 cycles with port 0 idle) and the updates in pairs. There the design gives a second verdict for one
+request: port 0 tag 0092 is answered at cycles 1227 and 1228 with the same verdict. With that second verdict
+ignored as well, the updates in pairs pass the port order check with seeds 1 to 6, about 270 pairs each. The
+raced lookup beside a marked fill raced the install in all 120 trials.
+
+On the RTL before the mend (commit 7905bac), the new cases fail as follows. The updates in pairs fail at cycle 432
+with "port order: port 3 key 37000401 (sent cycle 426) answered from context 3, but context 4 answered the port at
+cycle 415", and seeds 2 to 4 fail the same way by cycle 473. With seed 5 the first error is a second verdict for
+port 3 tag 0009 at cycle 461, so that fault predates the mend. The six keys written every 48 cycles give 156 fill
+requests with no lookup waiting and no hit on port 0 in 3,000 cycles, and the key written every 64 cycles gives 26
+fill requests. The other runs pass there with the port order check.
+
+The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
+for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
+outstanding.
+
+On the RTL before the mend the eleven runs of the earlier bench gave the following, from the sign-off bench check
+(``signoff run signoff/kcd.toml --only lock,design,bench -j 2``), with two runs at a time on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +611,7 @@ full and the case with all eight transactions busy, the capacity run took 46,277
      - 0.19
      - pass
 
-The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
-for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
-outstanding.
-
-The eleven runs also pass on the RTL as Yosys reads it. ``read_slang`` reads the package files first, then the RTL,
+On that RTL the eleven runs also passed with the RTL as Yosys reads it. ``read_slang`` reads the package files first, then the RTL,
 with ``--ignore-assertions`` and the SRAM and clock gate models as black boxes, and ``hierarchy``, ``proc``,
 ``flatten``, ``bwmuxmap``, ``demuxmap``, ``opt_clean`` and ``write_verilog`` give one flat module, which the testbench
 drives with the models of ``tb/models``. Yosys has misread a variable indexed part-select on the left of a procedural
@@ -509,6 +623,12 @@ branches (389 of 394).
 
 Mutant check
 ~~~~~~~~~~~~
+
+The mutant check has not been run on the mended RTL with this bench, and cannot pass while runs fail. The rows and
+survivors below are those of the RTL before the mend. The held answers case and the held update pair named below
+held transactions open through the top's answer queue, which the mend removed, and they are now the response stream
+cases, which hold no transaction open. The refill beside marked fills no longer makes a miss that finds the fill
+table full. The mutants that only these cases caught may therefore survive a new draw.
 
 The mutant check (``signoff run signoff/kcd.toml --only bench,coverage,mutants -j 3``) simulates the eleven runs on
 the RTL as Yosys reads it, without assertions, with one mutant switched on at a time. With no mutant every run
@@ -762,5 +882,5 @@ Not checked
 
 The testbench does not judge ``verdict<i>_data`` while ``verdict<i>_valid`` is low, ``scan_out``, a counter clear in
 the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, counter wrap, the order of
-fill requests, or the replay counter while a request waits for a free fill entry. Counter values read during
-traffic are checked only for OKAY.
+fill requests, or the replay counter while a request waits for a free fill entry. Under the rules of the mended RTL
+no case makes a miss that finds the fill table full. Counter values read during traffic are checked only for OKAY.

@@ -151,7 +151,6 @@ package kcd_model_pkg;
     version_t history [int][$];
     int update_keys [$];
     longint outstanding_keys [longint];
-    bit answered_keys [longint];
     request_t outstanding [longint];
     int port_pending [4];
     longint order_cycle [longint][$];
@@ -356,7 +355,7 @@ package kcd_model_pkg;
       request.data = data;
       request.transferred = cycle;
       outstanding[slot] = request;
-      key = key_slot(port, request_key(data));
+      key = key_slot(port, request_key(data) & 32'h00ff_ffff);
       if (outstanding_keys.exists(key))
         outstanding_keys[key]++;
       else
@@ -365,12 +364,9 @@ package kcd_model_pkg;
       accepted++;
     endfunction
 
+    // requests of one key index with any variant wait on the same fill
     function bit has_request(int port, logic [KEY_W-1:0] key);
-      return outstanding_keys.exists(key_slot(port, key));
-    endfunction
-
-    function bit had_request(int port, logic [KEY_W-1:0] key);
-      return answered_keys.exists(key_slot(port, key));
+      return outstanding_keys.exists(key_slot(port, key & 32'h00ff_ffff));
     endfunction
 
     function longint transfer_of(int port, logic [TAG_W-1:0] tag);
@@ -385,11 +381,10 @@ package kcd_model_pkg;
       request_t request;
 
       request = outstanding[slot];
-      key = key_slot(request.port, request_key(request.data));
+      key = key_slot(request.port, request_key(request.data) & 32'h00ff_ffff);
       outstanding_keys[key]--;
       if (outstanding_keys[key] == 0)
         outstanding_keys.delete(key);
-      answered_keys[key] = 1;
       port_pending[request.port]--;
       outstanding.delete(slot);
     endfunction
@@ -527,7 +522,6 @@ package kcd_model_pkg;
     function void flush();
       outstanding.delete();
       outstanding_keys.delete();
-      answered_keys.delete();
       for (int port = 0; port < 4; port++)
         port_pending[port] = 0;
     endfunction

@@ -29,7 +29,6 @@ package kcd_tb_dma_pkg;
     int late_read_percent;
     bit withhold;
     bit flood;
-    int flood_pause;
     logic [FILL_ID_W-1:0] flood_id;
     int key_latency [int];
     bit key_hold [int];
@@ -53,7 +52,6 @@ package kcd_tb_dma_pkg;
       late_read_percent = 0;
       withhold = 0;
       flood = 0;
-      flood_pause = 0;
       flood_id = '0;
       requests = 0;
       responses = 0;
@@ -105,11 +103,10 @@ package kcd_tb_dma_pkg;
         if (fills[position].id == fill.id)
           model.error($sformatf("cycle %0d: fill id %h issued again while outstanding (key %h, first key %h)", cycle,
                                 fill.id, fill.key, fills[position].key));
-      // a fill marked for replay is issued again even after its stale return answered every request that
-      // waited on it, so an answered request of the key counts as well
-      if (!model.has_request(pipe, fill.key) && !model.had_request(pipe, fill.key))
-        model.error($sformatf("cycle %0d: fill id %h for key %h, which no request of port %0d has named", cycle,
-                              fill.id, fill.key, pipe));
+      // a fill marked for replay is issued again only while a request waits on it
+      if (!model.has_request(pipe, fill.key))
+        model.error($sformatf("cycle %0d: fill id %h for key %h, whose key index no outstanding request of port %0d names",
+                              cycle, fill.id, fill.key, pipe));
       pipe_count[pipe]++;
       if (key_requests.exists(index))
         key_requests[index]++;
@@ -144,11 +141,7 @@ package kcd_tb_dma_pkg;
         return 1;
       end
       data = {random.wide(), random.word()};
-      // a flood answers an ID that is never outstanding in every cycle, and a pause leaves that many cycles free
-      if (flood && flood_pause > 0) begin
-        flood_pause--;
-        return 0;
-      end
+      // a flood answers an ID that is never outstanding in every cycle
       if (flood) begin
         data = {random.wide(), 16'(random.word()), 4'(random.below(16)), FILL_OK, flood_id};
         injections++;

@@ -648,23 +648,35 @@
     for (int point = 0; point < 6; point++)
       tag = send(0, keys[point][1]);
     wait_idle(300);
-    for (int point = 0; point < 6; point++) begin
-      dma.key_hold[keys[point][2]] = 1;
-      tag = send(0, keys[point][2]);
+
+    // in two rounds of three, so that ready lets a lookup join each marked fill after its update
+    for (int first = 0; first < 6; first += 3) begin
+      for (int point = first; point < first + 3; point++) begin
+        dma.key_hold[keys[point][2]] = 1;
+        tag = send(0, keys[point][2]);
+      end
+      wait_fills(3, 200);
+      for (int point = first; point < first + 3; point++) begin
+        dma.key_hold.delete(keys[point][2]);
+        wait_core(2 * (point - first));
+        post_update(keys[point][2], OP_WRITE);
+      end
+      wait_core(30);
+      for (int point = first; point < first + 3; point++)
+        tag = send(0, keys[point][2]);
+      wait_sent(100);
+      wait_core(8);
+      for (int point = first; point < first + 3; point++) begin
+        dma.release_key(keys[point][2], cycle + 2 + point - first);
+        tag = send(0, keys[point][0]);
+        tag = send(0, keys[point][1]);
+      end
+      wait_idle(800);
+      for (int point = first; point < first + 3; point++)
+        if (dma.requests_from(0, keys[point][2]) != 2)
+          model.error($sformatf("reissued fill beside a victim, set %0d: key %h fetched %0d times, 2 expected", 255 - point,
+                                keys[point][2], dma.requests_from(0, keys[point][2])));
     end
-    wait_fills(6, 200);
-    for (int point = 0; point < 6; point++) begin
-      dma.key_hold.delete(keys[point][2]);
-      wait_core(2 * point);
-      post_update(keys[point][2], OP_WRITE);
-    end
-    wait_core(30);
-    for (int point = 0; point < 6; point++) begin
-      dma.release_key(keys[point][2], cycle + 2 + point);
-      tag = send(0, keys[point][0]);
-      tag = send(0, keys[point][1]);
-    end
-    wait_idle(800);
     for (int point = 0; point < 6; point++)
       for (int way = 0; way < 3; way++)
         post_update(keys[point][way], OP_WRITE);
@@ -1593,9 +1605,9 @@
   endtask
 
   // Keys written faster than their fills return are each looked up once on port 0, 20 cycles apart, and port 0 then
-  // offers a hit on another key at every edge. Once a key's lookup is answered no lookup waits on it, so its fill
-  // requests must stop and its fill table entry must free.
-  task automatic case_marked_without_waiters(int count, int spacing);
+  // offers a hit on another key at every edge, or stays idle. Once a key's lookup is answered no lookup waits on
+  // it, so its fill requests must stop and its fill table entry must free.
+  task automatic case_marked_without_waiters(int count, int spacing, bit hits);
     int keys [$];
     int tags [$];
     int answered [$];
@@ -1651,7 +1663,7 @@
     sent_before = sent[0];
     late = 0;
     while (cycle - start < window) begin
-      while (send_queue[0].size() < 2)
+      while (hits && send_queue[0].size() < 2)
         tag = send(0, cached);
       wait_core(1);
       foreach (keys[index])
@@ -1679,7 +1691,7 @@
     if (stray != 0)
       model.error($sformatf("cycle %0d: %0d fill requests in %0d cycles for keys whose lookups were answered (%0d keys, each written every %0d cycles)",
                             cycle, stray, window, count, count * spacing));
-    if (taken < window * 9 / 10)
+    if (hits && taken < window * 9 / 10)
       model.error($sformatf("cycle %0d: port 0 took %0d hits in %0d cycles, below %0d", cycle, taken, window,
                             window * 9 / 10));
     wait_idle(2000);
@@ -1690,7 +1702,7 @@
   endtask
 
   // a marked fill in each fill table entry: its stale return answers the lookup that waited at the mark, and the
-  // lookups that joined it after the update window wait for the reissue
+  // lookups that joined it after the update window wait for the reissue, which goes out only when there are any
   task automatic case_marked_fill_waiters();
     int keys [4];
     int held [$];
@@ -1746,9 +1758,10 @@
           if (model.transfer_of(port, 16'(joined[port][count])) < 0)
             model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: a lookup that joined the marked fill after the update window was answered before the reissue returned",
                                   cycle, port, entry));
-        if (dma.requests_from(port, keys[port]) != 2)
-          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: %0d fill requests for the marked key, 2 expected",
-                                cycle, port, entry, dma.requests_from(port, keys[port])));
+        if (dma.requests_from(port, keys[port]) != (joiners > 0 ? 2 : 1))
+          model.error($sformatf("cycle %0d: port %0d, fill table entry %0d: %0d fill requests for the marked key with %0d lookups joined, %0d expected",
+                                cycle, port, entry, dma.requests_from(port, keys[port]), joiners > 0 ? joiners : 0,
+                                joiners > 0 ? 2 : 1));
       end
 
       foreach (keys[port]) begin
@@ -1762,15 +1775,21 @@
   endtask
 
   // A lookup of a key whose line was invalidated long ago races an install of its set, so it waits ready in queue
-  // entry "entry" with fill table entry 0 still recorded as its fill. That entry holds a fill of another key, which
-  // is marked and answered while the lookup waits. Where the two keys share their way, a lookup taken for a waiter
-  // of the marked fill would be answered from the invalidated line.
+  // entry "entry" + 1 with fill table entry 0 still recorded as its fill. That entry holds a fill of another key,
+  // which is marked and answered while the lookup waits. Where the two keys share their way, a lookup taken for a
+  // waiter of the marked fill would be answered from the invalidated line. Returns whether the lookup raced.
   task automatic raced_beside_mark(int port, int entry, int dead, int marked, int racing, int pad, int update_offset,
-                                   int answer_offset);
+                                   int answer_offset, output bit raced);
     int tag;
+    int joined;
+    int expected [8];
     longint due;
+    counters_t baseline;
+    counters_t counts;
 
-    // the marked key's fill, left at DMA with no lookup after its first stale return
+    // The marked key's fill is issued again for a lookup that joined it after the update, which waits in queue
+    // entry 0, and the reissue is left at DMA.
+    read_counters(baseline);
     dma.key_hold[marked] = 1;
     tag = send(port, marked);
     wait_fills(1, 100);
@@ -1778,14 +1797,17 @@
     while (update_queue.size() > 0 || upd_pending)
       wait_core(1);
     wait_core(30);
+    joined = send(port, marked);
+    wait_sent(100);
+    wait_core(8);
     dma.release_key(marked, cycle + 2);
     wait_verdict(port, tag, 200);
     wait_fills(1, 200);
 
-    // five lookups on the racing key, which fills the other way of the dead key's set, and a pad in the entry
+    // four lookups on the racing key, which fills the other way of the dead key's set, and a pad in the entry
     dma.key_hold[racing] = 1;
     dma.key_hold[pad] = 1;
-    for (int position = 0; position < 6; position++)
+    for (int position = 0; position < 5; position++)
       tag = send(port, position == entry ? pad : racing);
     wait_sent(100);
     wait_fills(3, 100);
@@ -1793,7 +1815,7 @@
     dma.release_key(pad, cycle + 2);
     wait_core(40);
 
-    // the race, then the update and the answer of the marked key while the five lookups replay
+    // the race, then the update and the answer of the marked key while the four lookups replay
     due = cycle + 20;
     dma.key_hold.delete(racing);
     dma.release_key(racing, due);
@@ -1812,21 +1834,35 @@
     dma.key_hold.delete(marked);
     dma.release_key(marked, cycle + 2);
     wait_idle(600);
+
+    // Eight lookups each miss once and hit once, the two of the marked key from its two stale returns, and the
+    // raced lookup replays once more. The racing key, the pad and the dead key install.
+    read_counters(counts);
+    raced = counts[REPLAYS] - baseline[REPLAYS] == 9;
+    expected = '{8, 8, 3, raced ? 9 : 8, 2, 2, 0, 2};
+    for (int index = 0; index < 8; index++)
+      if (index != INVALIDATIONS && counts[index] - baseline[index] != expected[index])
+        model.error($sformatf("raced lookup beside a marked fill, port %0d, queue entry %0d, update at %0d: counter %s rose by %0d, expected %0d%s",
+                              port, entry + 1, update_offset, counter_name(index), counts[index] - baseline[index],
+                              expected[index], index == REPLAYS ? " or 9" : ""));
+    if (dma.requests_from(port, marked) != 2)
+      model.error($sformatf("raced lookup beside a marked fill, port %0d, queue entry %0d: marked key fetched %0d times, 2 expected",
+                            port, entry + 1, dma.requests_from(port, marked)));
   endtask
 
-  // raced lookups in queue entries 0 to 5 of every port, at three timings of the other key's mark and answer
+  // raced lookups in queue entries 1 to 5 of every port, at three timings of the other key's mark and answer
   task automatic case_raced_beside_mark();
-    int dead [18];
-    int marked [2][18];
-    int racing [2][18];
-    int pad [2][18];
+    int dead [15];
+    int marked [2][15];
+    int racing [2][15];
+    int pad [2][15];
     int cache_set;
     int other_set;
     int trial;
-    counters_t baseline;
-    counters_t counts;
+    int races;
+    bit raced;
 
-    read_counters(baseline);
+    races = 0;
     for (int port = 0; port < 4; port++) begin
       foreach (dead[index]) begin
         cache_set = fresh_directory_set();
@@ -1854,19 +1890,18 @@
         wait_idle(600);
         wait_until(last_update_transfer + 260);
         trial = 0;
-        for (int entry = 0; entry < 6; entry++)
+        for (int entry = 0; entry < 5; entry++)
           for (int shift = 0; shift < 3; shift++) begin
             raced_beside_mark(port, entry, dead[trial], marked[variant][trial], racing[variant][trial],
-                              pad[variant][trial], 2 * shift - 3, 2 * shift + 3);
+                              pad[variant][trial], 2 * shift - 3, 2 * shift + 3, raced);
+            races += raced;
             trial++;
           end
       end
     end
-
-    // A trial makes nine replays when its lookup raced the install and eight when it did not, and each
-    // dead key made one when it was first cached.
-    expect_counters(baseline, ANY, ANY, ANY, 4 * 18 * 19, ANY, ANY, ANY, ANY, "raced lookups beside a marked fill",
-                    counts);
+    $display("raced lookups beside a marked fill: %0d of %0d trials raced the install", races, 4 * 2 * 15);
+    if (races == 0)
+      model.error("raced lookups beside a marked fill: no lookup raced the install, so the case did not reach its race");
   endtask
 
   task automatic test_races();
@@ -1889,15 +1924,17 @@
     case_join_window();
     case_victim_drop();
     case_update_faster_than_fill();
-    case_marked_without_waiters(6, 8);
-    case_marked_without_waiters(1, 64);
+    case_marked_without_waiters(6, 8, 1);
+    case_marked_without_waiters(1, 64, 1);
+    case_marked_without_waiters(1, 64, 0);
     case_update_pairs();
     case_update_stream();
     case_marked_fill_waiters();
     case_raced_beside_mark();
   endtask
 
-  // a replay that misses again while every fill table entry is taken waits for a freed entry
+  // A replay that misses again just after five marked fills of its pipeline have returned. No lookup waits on
+  // them, so their entries free and none is issued again, and the refill must be answered while entry 1 is held.
   task automatic case_refill_table_full();
     int kept [4];
     int key [4];
@@ -1972,9 +2009,12 @@
         foreach (held[port][index])
           dma.release_key(held[port][index], cycle + 2);
       end
-      // nothing else takes entry 0 while entry 1 is held, so the request must wake on a freed entry
       foreach (key[port])
         wait_verdict(port, waiting[port], 800);
+      foreach (marked[port, index])
+        if (dma.requests_from(port, marked[port][index]) != 1)
+          model.error($sformatf("cycle %0d: refill offset %0d, pipeline %0d: marked key %h fetched %0d times with no lookup waiting after its stale return",
+                                cycle, offset, port, marked[port][index], dma.requests_from(port, marked[port][index])));
       foreach (kept[port]) begin
         dma.key_hold.delete(kept[port]);
         dma.release_key(kept[port], cycle + 2 + port);
@@ -2151,7 +2191,8 @@
     expect_counters(baseline, ANY, ANY, ANY, ANY, ANY, 0, ANY, 0, "evictions beside refills", counts);
   endtask
 
-  // an update of a key while its fill is at DMA: the fill is issued again and installs the new context
+  // An update of a key while its fill is at DMA. The stale return answers the lookups, which all waited at the
+  // mark, so the fill is not issued again and the next lookup after the window fetches the new context.
   task automatic case_update_outstanding_fill();
     int keys [4][11];
     int held [$];
@@ -2182,20 +2223,22 @@
         wait_core(100);
         release_fills(held);
         wait_idle(600);
-        expect_counters(baseline, ANY, entry + (entry < 10 ? 2 : 1), entry + 1, ANY, 1, 1, 0, 1, "update beside a fill", counts);
+        expect_counters(baseline, ANY, entry + (entry < 10 ? 2 : 1), entry, ANY, 1, 1, 0, 1, "update beside a fill", counts);
         fetched = dma.requests_from(pipe, keys[pipe][entry]);
-        if (fetched != 2)
-          model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: %0d fill requests, 2 expected", pipe, entry, fetched));
+        if (fetched != 1)
+          model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: %0d fill requests with no lookup waiting after the stale return, 1 expected",
+                                pipe, entry, fetched));
       end
 
-    // each key now answers from its update
+    // each key now misses once more and answers from its update
     wait_until(last_update_transfer + 260);
     foreach (keys[pipe, entry])
       tag = send(pipe, keys[pipe][entry]);
     wait_idle(400);
     foreach (keys[pipe, entry])
       if (dma.requests_from(pipe, keys[pipe][entry]) != 2)
-        model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: fetched again after the update", pipe, entry));
+        model.error($sformatf("update beside a fill, pipeline %0d, entry %0d: %0d fill requests in all, 2 expected", pipe,
+                              entry, dma.requests_from(pipe, keys[pipe][entry])));
   endtask
 
   // four keys of one directory set missing on four ports at 300 cycles
@@ -2439,28 +2482,26 @@
     end
   endtask
 
-  // an update of a key cached on pipeline 0 with a miss of the key on another port right behind its transfer,
-  // repeated on fresh keys until the miss waits in the update's transaction, so that no fill request of it reaches DMA
+  // An update of a key cached on pipeline 0 with a miss of the key on another port right behind its transfer. The
+  // miss meets the update in the directory or follows it, and either way its fill must go to DMA exactly once.
   task automatic park_update(int port, int kinds [$], ref int pool [$]);
     int key;
     int fetched;
     int tag;
     longint accepted;
 
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      key = pool.pop_front();
-      fetched = dma.requests_from(port, key);
-      accepted = updates_accepted;
-      post_update(key, OP_WRITE);
-      while (updates_accepted == accepted)
-        wait_core(1);
-      foreach (kinds[index])
-        tag = send(port, key, kinds[index]);
-      wait_core(40);
-      if (dma.requests_from(port, key) == fetched)
-        return;
-    end
-    model.error($sformatf("cycle %0d: no miss of port %0d waited in an update in four tries", cycle, port));
+    key = pool.pop_front();
+    fetched = dma.requests_from(port, key);
+    accepted = updates_accepted;
+    post_update(key, OP_WRITE);
+    while (updates_accepted == accepted)
+      wait_core(1);
+    foreach (kinds[index])
+      tag = send(port, key, kinds[index]);
+    wait_core(40);
+    if (dma.requests_from(port, key) != fetched + 1)
+      model.error($sformatf("cycle %0d: a miss of port %0d behind an update of key %h made %0d fill requests, 1 expected",
+                            cycle, port, key, dma.requests_from(port, key) - fetched));
   endtask
 
   function automatic void cache_keys(int port, int bank, int count, ref int keys [$]);
@@ -2471,20 +2512,18 @@
     end
   endfunction
 
-  // DMA answers pipeline 3 in every cycle, and only answers to other pipelines pass the answer queue then. Four
-  // answers to pipeline 3 fill the queue, so the next answer waits in the directory and every later update
-  // transaction with a waiting fill stays open. Transactions 0 to 2 and 4 to 7 are held that way, and in each trial
-  // an update with a sharer and a miss that evicts a directory entry compete for transaction 3. An update that waits
-  // for a transaction must still take effect within its window. Pipeline 3 never has more than six fills waiting,
-  // the most that its ready lets in.
-  task automatic case_held_answers();
+  // DMA answers a fill ID of pipeline 3 that is never outstanding in every cycle, so no fill is answered while
+  // misses follow updates of their keys and, in each trial, an update with a sharer and a miss that evicts a
+  // directory entry compete. Each of those misses must still reach DMA, every update must take effect within its
+  // window, and every response of the stream must be dropped and counted. No pipeline has more than six fills
+  // waiting, the most that its ready lets in.
+  task automatic case_response_flood();
     int pool [$];
     int updated [$];
     int first [$];
     int second [$];
     int newcomer [$];
-    int opening [9] = '{3, 3, 3, 3, 1, 1, 2, 3, 3};
-    int holding [8] = '{1, 2, 1, 2, 1, 1, 2, 1};
+    int parked [12] = '{3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2};
     int missing [5] = '{0, 3, 0, 3, 0};
     int one [$];
     int edges [$];
@@ -2493,8 +2532,11 @@
     int transferred;
     longint accepted;
     longint start;
+    longint flooded;
+    counters_t baseline;
+    counters_t counts;
 
-    cache_keys(0, 0, 32, pool);
+    cache_keys(0, 0, 16, pool);
     cache_keys(0, 3, 5, updated);
     foreach (missing[trial]) begin
       int set = 4 * (fresh_directory_set() % 256);
@@ -2509,6 +2551,8 @@
     end
     wait_idle(1000);
 
+    read_counters(baseline);
+    flooded = dma.injections;
     dma.withhold = 1;
     dma.flood_id = {2'd3, 5'd31, 1'b0};
     dma.flood = 1;
@@ -2516,21 +2560,9 @@
     one = '{KIND_RANDOM};
     edges = '{KIND_EDGE, KIND_BOUNDS, KIND_BEYOND};
 
-    // queue full, one answer waiting, transactions 0 to 3 open
-    foreach (opening[count])
-      park_update(opening[count], one, pool);
-
-    // One answer leaves in the pause. The waiting answer and those of transactions 0 and 1 pass, and the one of
-    // transaction 2 fills the queue again, so the answer of transaction 3 waits with the answer pointer on 3.
-    dma.flood_pause = 1;
-    wait_core(30);
-
-    // eight transactions held, the one in transaction 6 with requests at and just beyond the end of its length,
-    // and then transaction 3 answered alone
-    foreach (holding[count])
-      park_update(holding[count], count == 6 ? edges : one, pool);
-    dma.flood_pause = 1;
-    wait_core(30);
+    // the seventh miss has requests at and just beyond the end of its length
+    foreach (parked[count])
+      park_update(parked[count], count == 6 ? edges : one, pool);
 
     // the miss is sent from 7 to 3 cycles before the update is offered
     transferred = 0;
@@ -2547,6 +2579,9 @@
       end
       if (updates_accepted != accepted)
         transferred++;
+      else
+        model.error($sformatf("cycle %0d: update of key %h not taken in 100 cycles during the response stream", cycle,
+                              updated[trial]));
       wait_core(50);
     end
 
@@ -2556,8 +2591,10 @@
       tag = send(0, updated[index]);
     wait_core(40);
     dma.flood = 0;
+    flooded = dma.injections - flooded;
     dma.withhold = 0;
     wait_idle(2000);
+    expect_counters(baseline, ANY, ANY, ANY, ANY, ANY, ANY, ANY, int'(flooded), "response stream to pipeline 3", counts);
     wait_until(last_update_transfer + 260);
     foreach (updated[index])
       for (int port = 0; port < 4; port++)
@@ -2565,10 +2602,11 @@
     wait_idle(1000);
   endtask
 
-  // A second update of a key waits while the first update's transaction is open, here transaction 6, with 0 to 5
-  // held as in the held answers case. A miss that waits in the first update is then invalidated by the second,
-  // and every port must see the second context after its window.
-  task automatic case_held_update_pair();
+  // Two updates of a bank 2 key whose index bit 6 is set are offered back to back while DMA streams responses to
+  // pipeline 3 and eleven misses behind updates wait at DMA. A miss of pipeline 3 is swept across the cycles
+  // between their lookups. It waits at the crossbar while the first update is in flight or follows it, the second
+  // update marks its fill at DMA, and every port must see the second context after its window.
+  task automatic case_flood_update_pair();
     int pool [$];
     int opening [11] = '{3, 3, 3, 3, 1, 2, 1, 2, 1, 2, 1};
     int one [$];
@@ -2623,8 +2661,8 @@
     case_bank_transactions();
     case_refill_table_full();
     case_all_transactions();
-    case_held_answers();
-    case_held_update_pair();
+    case_response_flood();
+    case_flood_update_pair();
     case_fresh_miss_stream();
     case_update_stalled_fills();
   endtask
