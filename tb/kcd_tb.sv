@@ -207,13 +207,19 @@ module kcd_tb;
   bit core_snapshot;
   bit fab_snapshot;
 
-  // clocks
+  // The drivers are called by the clock processes after each falling edge. Verilator 5.046 skips an
+  // always @(negedge) block when another process resumes at the falling edge and then waits for the rising
+  // edge, and the inputs of the skipped edge are then held for a second cycle.
   initial begin
     core_period = 1.111;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
     clk_core = 0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0) clk_core = ~clk_core;
+      if (!clk_core && model != null)
+        core_drive();
+    end
   end
 
   initial begin
@@ -221,7 +227,11 @@ module kcd_tb;
     if (!$value$plusargs("fab_phase=%f", fab_phase))
       fab_phase = 0.37;
     #(fab_phase);
-    forever #(FAB_PERIOD / 2.0) clk_fab = ~clk_fab;
+    forever begin
+      #(FAB_PERIOD / 2.0) clk_fab = ~clk_fab;
+      if (!clk_fab && model != null)
+        fab_drive();
+    end
   end
 
   function automatic logic [4*(2+VERDICT_W)+FILL_REQ_W+2:0] core_output_word();
@@ -233,6 +243,8 @@ module kcd_tb;
   // core domain monitor, on the values just before each rising edge
   function automatic void core_edge();
     cycle++;
+    if (core_judge && !core_snapshot)
+      model.error($sformatf("cycle %0d: the core-domain inputs were not driven at the falling edge before it", cycle));
     if (core_snapshot && core_judge && core_output_word() != core_outputs)
       model.error($sformatf("cycle %0d: a core-domain output changed after the inputs changed, between clock edges",
                             cycle));
@@ -294,6 +306,9 @@ module kcd_tb;
         if (verbose)
           $display("cycle %0d: port %0d request tag %h key %h", cycle, port, request_tag(req_data[port]),
                    request_key(req_data[port]));
+      end else if (req_valid[port] && req_ready[port]) begin
+        model.error($sformatf("cycle %0d: port %0d took tag %h, which the bench did not offer", cycle, port,
+                              request_tag(req_data[port])));
       end
       if (verdict_valid[port]) begin
         if (core_quiet)
@@ -354,6 +369,8 @@ module kcd_tb;
       last_update_transfer = cycle;
       if (verbose)
         $display("cycle %0d: update opcode %0d key %h", cycle, upd_data[3:0], upd_data[39:8]);
+    end else if (upd_valid && upd_ready) begin
+      model.error($sformatf("cycle %0d: update of key %h taken, which the bench did not offer", cycle, upd_data[39:8]));
     end
     if (strict_update_rate && upd_pending && cycle - upd_offered >= update_period)
       model.error($sformatf("cycle %0d: update offered at cycle %0d still waits", cycle, upd_offered));
@@ -556,6 +573,9 @@ module kcd_tb;
   // fabric domain monitor and drivers
   function automatic void fab_edge();
     fab_cycle++;
+    if (fab_judge && !fab_snapshot)
+      model.error($sformatf("fabric cycle %0d: the fabric inputs were not driven at the falling edge before it",
+                            fab_cycle));
     if (fab_snapshot && fab_judge && {ahb_hreadyout, ahb_hresp, ahb_hrdata} != fab_outputs)
       model.error($sformatf("fabric cycle %0d: an AHB-Lite output changed after the inputs changed, between clock edges",
                             fab_cycle));
@@ -615,17 +635,9 @@ module kcd_tb;
     if (model != null)
       core_edge();
 
-  always @(negedge clk_core)
-    if (model != null)
-      core_drive();
-
   always @(posedge clk_fab)
     if (model != null)
       fab_edge();
-
-  always @(negedge clk_fab)
-    if (model != null)
-      fab_drive();
 
   function automatic void finish_run();
     if (model.pending() > 0 && model.errors > 0)
