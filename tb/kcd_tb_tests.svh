@@ -1862,6 +1862,12 @@
     int races;
     bit raced;
 
+    // Clear the directory first. By now the fresh directory sets have wrapped and every set holds two keys, so a
+    // new key of the case would evict one and raise the eviction counter.
+    wait_idle(1000);
+    core_reset(RESET_NS);
+    wait_directory();
+
     races = 0;
     for (int port = 0; port < 4; port++) begin
       foreach (dead[index]) begin
