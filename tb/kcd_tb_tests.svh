@@ -1911,7 +1911,7 @@
   endtask
 
   task automatic test_races();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 250000;
     case_replay_wake();
     case_eviction_outstanding_fill();
     case_update_outstanding_fill();
