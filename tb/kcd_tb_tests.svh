@@ -2952,6 +2952,31 @@
     end
   endtask
 
+  // DMA responses at the edges around the end of a core reset, one per pipeline and edge
+  task automatic case_reset_release_responses();
+    counters_t counts;
+    int expected;
+
+    stop_traffic();
+    wait_idle(3000);
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int after = 2; after <= 3; after++) begin
+        wait_core(1);
+        core_reset(RESET_NS);
+        wait_core(after - 1);
+        if (core_high != after - 1)
+          model.error($sformatf("cycle %0d: %0d core edges after the release, %0d expected", cycle, core_high,
+                                after - 1));
+        dma.inject(8'(pipe << 6) | 8'h05, FILL_OK);
+        wait_directory();
+        read_counters(counts);
+        expected = after > 2;
+        if (counts[DROPPED] != expected)
+          model.error($sformatf("pipeline %0d: a response sampled at edge D+%0d of a core reset counted as %0d dropped returns, expected %0d",
+                                pipe, after, counts[DROPPED], expected));
+      end
+  endtask
+
   // a core reset in the middle of a burst of invalidations
   task automatic case_reset_invalidations();
     int keys [8];
@@ -3134,6 +3159,7 @@
       if (counts[index] != 0)
         model.error($sformatf("counter %s reads %0d after a core reset", counter_name(index), counts[index]));
     case_reset_invalidations();
+    case_reset_release_responses();
   endtask
 
   // fabric reset alone in mid-traffic
