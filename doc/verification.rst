@@ -34,8 +34,11 @@ Testbench
      - ``make sim`` builds the testbench and runs every run. ``make sim-<run>`` runs one.
 
 Inputs change after the falling edge of their clock and outputs are sampled just before the rising edge, so the
-testbench behaves the same on RTL and on zero-delay netlists. Every random choice comes from the testbench's own
-generator, seeded from ``+seed`` and the test name, so a run repeats exactly whatever the simulator's seed.
+testbench behaves the same on RTL and on zero-delay netlists. The drivers are called by the clock processes right
+after each falling edge rather than from an ``always @(negedge)`` block, because Verilator 5.046 skips such a block
+when another process resumes at the falling edge and then waits for the rising edge, and the inputs of the last edge
+are then held for a second cycle. Every random choice comes from the testbench's own generator, seeded from
+``+seed`` and the test name, so a run repeats exactly whatever the simulator's seed.
 
 Every run starts from a random state. The inputs toggle at random for 8 to 15 core cycles, and then both resets are
 asserted together for their minimum of 20 ns. No output is judged before the reset has acted. The test sequence
@@ -95,6 +98,9 @@ Checks
        seen before its transfer, and each verdict can be placed in that order. The check is also fed known answers
        in the races run, and must take a newer context and refuse an older one and a verdict of no context that it
        cannot place.
+   * - Input drivers
+     - The inputs of each clock domain are driven at the falling edge before every rising edge, and every request
+       or update transferred at the pins is one that the testbench offered.
    * - Request age
      - No request waits more than 3,000 cycles for its verdict, except while the DMA model withholds responses.
    * - Core reset
@@ -129,7 +135,8 @@ Checks
    * - Counters
      - Exact increments in quiet steps of the directed runs. At the end of the random and reset runs the update
        counter equals the updates accepted since the last core reset, and installs plus drops are at least the DMA
-       responses. After a core reset every counter reads 0, apart from updates transferred after the release.
+       responses. After a core reset every counter reads 0, apart from updates transferred after the release and
+       DMA responses sampled from edge D+3, which count as dropped returns.
    * - Update rate
      - In the workload each update is transferred before the next is offered, 8 cycles later.
 
@@ -173,7 +180,8 @@ Runs
      - Three core resets of 20 ns in mid-traffic with DMA latencies up to 300, random fill responses while in
        reset, STATUS and a counter read in reset, a request and a counter read in the first cycle after release,
        stale responses of fills issued before the reset, a reset while the directory clears, counters after a
-       reset (review finding R2), and eight core resets in bursts of invalidations.
+       reset (review finding R2), eight core resets in bursts of invalidations, and DMA responses at the edges
+       around the end of a core reset.
    * - reset_fab
      - ``+test=reset_fab``
      - Four fabric resets of 20 ns in mid-traffic with AHB-Lite transfers in flight. The core traffic goes on and
@@ -403,9 +411,10 @@ Review findings and races
        be fetched once.
    * - Raced lookup beside a marked fill
      - races
-     - At the end of the run, on every port, a raced lookup waits ready in replay queue entry 1 to 5 while the
-       fill of another key in fill table entry 0 is marked and answered. That fill was issued again for a lookup
-       that joined it after an earlier update, which waits in queue entry 0. The raced lookup must not be
+     - At the end of the run, after a core reset that empties the directory, on every port, a raced lookup waits
+       ready in replay queue entry 1 to 5 while the fill of another key in fill table entry 0 is marked and
+       answered. That fill was issued again for a lookup that joined it after an earlier update, which waits in
+       queue entry 0. The raced lookup must not be
        answered from its own invalidated line. In each trial hits and misses rise by 8, installs by 3, dropped
        returns by 2 and replays by 8, or 9 where the lookup raced, and at least one trial must race.
    * - Updates in pairs
@@ -440,178 +449,183 @@ Review findings and races
      - Eight keys in the four banks cached on every pipeline are updated back to back, and a core reset is asserted
        0 to 14 cycles after the first transfer. Every counter must read 0 after the directory has cleared, apart
        from the updates transferred after the release.
+   * - DMA responses around the end of a core reset
+     - reset_core
+     - For each pipeline, a core reset with a DMA response for a fill ID of that pipeline sampled at edge D+2, then
+       another with the response sampled at D+3. After the directory has cleared, the dropped return counter must
+       read 0 for the first and 1 for the second.
 
 Results
 -------
 
-The runs below were made by ``make sim`` (Verilator 5.046, one run at a time) on the RTL of commit 128f173, in which
-fills that meet an update wait at the crossbar and a marked fill is issued again only while a request waits on it,
-with the bench of this chapter. Five of the eleven runs pass. CPU time is Verilator's figure for the run, 7.5 s for
-all eleven. A failing run stops 40 cycles after its first error, so its cycles are those up to that point.
+The runs below were made by ``make sim`` (Verilator 5.046, one run at a time) at commit dade167, whose RTL is that
+of commit 5715d92. All eleven pass. CPU time is Verilator's figure for the run, 19.2 s for all eleven.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Core cycles
-     - CPU time (s)
-     - First error
-   * - workload
-     - pass
-     - 4,445
-     - 0.38
-     -
-   * - basic
-     - pass
-     - 6,672
-     - 0.42
-     -
-   * - races
-     - fail
-     - 27,903
-     - 1.76
-     - cycle 27862: fill id 00 for key 3011560d, whose key index no outstanding request of port 0 names (update
-       beside a fill, entry 0)
-   * - capacity
-     - fail
-     - 46,738
-     - 3.12
-     - cycle 46697: fill id 4d for key 341c8bc4, whose key index no outstanding request of port 1 names (refill
-       beside marked fills)
-   * - reset_core
-     - pass
-     - 18,870
-     - 1.10
-     -
-   * - reset_fab
-     - fail
-     - 430
-     - 0.03
-     - cycle 389: fill id 88 for key e7001402, whose key index no outstanding request of port 2 names
-   * - reset_both
-     - fail
-     - 999
-     - 0.06
-     - cycle 958: fill id 40 for key 80000cc2, whose key index no outstanding request of port 1 names
-   * - reset_handshake
-     - pass
-     - 2,537
-     - 0.14
-     -
-   * - random_seed1
-     - fail
-     - 1,046
-     - 0.07
-     - cycle 1005: fill id 4d for key 58001030, whose key index no outstanding request of port 1 names
-   * - random_seed2
-     - pass
-     - 4,634
-     - 0.29
-     -
-   * - random_resets_seed3
-     - fail
-     - 1,558
-     - 0.10
-     - cycle 1517: fill id c0 for key 70001461, whose key index no outstanding request of port 3 names
-
-The six failures are one fault. In each, a fill marked for replay returns, its stale install answers every lookup of
-its key index at the port, and the pipeline then issues the fill again with the other generation although no lookup
-waits on it. The new rules free the entry instead. The pipeline counts a request in S1 as able to join a fill when
-the key index of S1 matches, but the S1 request register of ``kcd_vpipe_lookup`` keeps its last value while no
-lookup enters, and the forced hits of the waiters pass through S1 themselves. Once a port has gone quiet after a
-stale install, the fill therefore stays wanted. With one key written every 64 cycles and port 0 idle after its
-lookup, 26 fill requests go out in 3,000 cycles with no lookup waiting, as many as before the mend. With six keys,
-or with port 0 taking a hit at every edge, S1 holds other keys and no fill request goes out once the lookups are
-answered, and port 0 takes 2,978 and 2,996 hits in 3,000 cycles.
-
-The races and capacity cases were also run one at a time in a copy of the bench built at ``-O0``, with the fill
-request check switched off, on the same RTL. All pass except those that count the same fault (the waiters of a
-marked fill in fill table entries 5 to 10, the update beside a fill, the refill beside marked fills, and the key
-written every 64 cycles with port 0 idle) and the updates in pairs. There the design gives a second verdict for one
-request: port 0 tag 0092 is answered at cycles 1227 and 1228 with the same verdict. With that second verdict
-ignored as well, the updates in pairs pass the port order check with seeds 1 to 6, about 270 pairs each. The
-raced lookup beside a marked fill raced the install in all 120 trials.
-
-On the RTL before the mend (commit 7905bac), the new cases fail as follows. The updates in pairs fail at cycle 432
-with "port order: port 3 key 37000401 (sent cycle 426) answered from context 3, but context 4 answered the port at
-cycle 415", and seeds 2 to 4 fail the same way by cycle 473. With seed 5 the first error is a second verdict for
-port 3 tag 0009 at cycle 461, so that fault predates the mend. The six keys written every 48 cycles give 156 fill
-requests with no lookup waiting and no hit on port 0 in 3,000 cycles, and the key written every 64 cycles gives 26
-fill requests. The other runs pass there with the port order check.
-
-The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
-for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
-outstanding.
-
-On the RTL before the mend the eleven runs of the earlier bench gave the following, from the sign-off bench check
-(``signoff run signoff/kcd.toml --only lock,design,bench -j 2``), with two runs at a time on a loaded machine.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
      - Core cycles
      - Requests
      - CPU time (s)
-     - Result
    * - workload
+     - pass
      - 4,445
      - 8,988
-     - 0.26
-     - pass
+     - 0.29
    * - basic
+     - pass
      - 6,672
      - 144
-     - 0.28
-     - pass
+     - 0.34
    * - races
-     - 102,689
-     - 7,612
-     - 4.10
      - pass
+     - 198,168
+     - 26,249
+     - 11.07
    * - capacity
-     - 64,723
-     - 14,454
-     - 3.37
      - pass
+     - 94,235
+     - 18,503
+     - 5.05
    * - reset_core
-     - 10,235
-     - 680
-     - 0.25
      - pass
+     - 22,179
+     - 2,790
+     - 1.25
    * - reset_fab
-     - 2,141
-     - 382
-     - 0.07
      - pass
+     - 2,068
+     - 391
+     - 0.12
    * - reset_both
-     - 3,481
-     - 672
-     - 0.19
      - pass
-   * - reset_handshake
-     - 2,537
-     - 9
-     - 0.09
-     - pass
-   * - random_seed1
-     - 4,535
-     - 1,778
-     - 0.19
-     - pass
-   * - random_seed2
-     - 4,575
-     - 2,118
+     - 3,467
+     - 625
      - 0.20
+   * - reset_handshake
      - pass
+     - 2,539
+     - 9
+     - 0.11
+   * - random_seed1
+     - pass
+     - 4,496
+     - 1,839
+     - 0.29
+   * - random_seed2
+     - pass
+     - 4,634
+     - 2,155
+     - 0.24
    * - random_resets_seed3
-     - 4,598
-     - 1,122
-     - 0.19
      - pass
+     - 4,409
+     - 1,197
+     - 0.23
 
-On that RTL the eleven runs also passed with the RTL as Yosys reads it. ``read_slang`` reads the package files first, then the RTL,
+The workload run gives 4.000 lookups per cycle over its 2,048-cycle window and a hit latency of 6 cycles, the same
+for every hit. In the capacity run, with every DMA response withheld, each port took 11 requests and 44 fills were
+outstanding, and in the fresh miss stream the oldest request waited 62 cycles. In the races run the updates in
+pairs made 285 pairs, the six keys written every 48 cycles and the key written every 64 cycles left 2,977 and 2,996
+hits on port 0 in 3,000 cycles with no fill request after a verdict, the slowest lookup of the key written every 64
+cycles took 124 cycles, and the raced lookup beside a marked fill raced the install in all 120 trials. Up to 8
+invalidations per run were sent as writes.
+
+Earlier forms of this bench showed a second verdict for one request in the updates in pairs, on the RTL before and
+after the mends. It came from the testbench. Its drivers then ran in ``always @(negedge)`` blocks, one of which
+Verilator skipped, so ``req<i>_valid`` stayed high for a second edge and the pipeline took the request twice. The
+design answered each transfer once. With the drivers called by the clock processes and the input driver checks,
+no run shows a second verdict.
+
+The raced lookup beside a marked fill starts from a core reset. Without it, the case runs after more than 130,000
+cycles of the races run, by which time the directory sets given to new keys have wrapped and are full, so a key
+of the case evicts an entry with sharers and the eviction counter rises by 1 where the
+case expects 0. Each mutant that the case was written for was switched on by hand in a copy of the RTL, in every
+pipeline, and the case run alone after the reset. The case fails on each, with a wrong verdict for a lookup of port 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First error
+   * - ``ready[i]`` read as 0 in ``early_mark`` of replay queue entry 2
+     - cycle 2779: port 0 key 43005807 (sent cycle 2763) got tag 002e status 2, expected status 0
+   * - ``!ready[i]`` inverted in ``early_mark`` of replay queue entry 4
+     - cycle 5698: port 0 key 46010013 (sent cycle 5682) got tag 005e status 2, expected status 0
+   * - ``early[i]`` read as 1 in ``stale_wake`` of replay queue entry 3
+     - cycle 4238: port 0 key c700ac0d (sent cycle 4222) got tag 0046 status 2, expected status 0
+
+Without a mutant the case alone passes and raced in 120 of 120 trials.
+
+The ECO revision's bench patch applies to the bench of commit dade167 with an offset of 12 lines and no fuzz. With
+both ECO patches applied to a copy of the RTL and bench of commit 9381b87, the races run passed in 212,239 cycles in
+a build at ``-O0``. The other ECO runs were not made.
+
+Cases on the RTL before the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new and reworked cases were run one at a time on the RTL of commit 7905bac, in a copy of the bench of commit
+8513769 that runs a single case after the start-up, built at ``-O0``. The table gives the first error. The cases
+of marked fills with no lookup waiting first fail the fill request check, and with that check switched off in a
+second copy their own checks fail as shown. On the RTL of commit 5715d92 the first copy passes the new cases and
+the raced lookup beside a marked fill, the updates in pairs with seeds 1 to 6 (282 to 292 pairs each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First error on the RTL of commit 7905bac
+   * - Updates in pairs, seed 1
+     - cycle 431: port order: port 3 key 03000401 (sent cycle 425) answered from context 3, but context 4 answered
+       the port at cycle 406
+   * - Updates in pairs, seed 2
+     - cycle 432: port order: port 3 key b4000401 (sent cycle 426) answered from context 3, but context 4 answered
+       the port at cycle 405
+   * - Updates in pairs, seed 3
+     - cycle 461: port order: port 0 key da000401 (sent cycle 439) answered from context 5, but context 6 answered
+       the port at cycle 435
+   * - Updates in pairs, seed 4
+     - cycle 432: port order: port 2 key 3d000401 (sent cycle 425) answered from context 3, but context 4 answered
+       the port at cycle 411
+   * - Updates in pairs, seed 5
+     - cycle 432: port order: port 0 key e4000401 (sent cycle 426) answered from context 3, but context 4 answered
+       the port at cycle 413
+   * - Updates in pairs, seed 6
+     - cycle 765: port order: port 0 key 80000401 (sent cycle 742) answered from context 23, but context 24
+       answered the port at cycle 740
+   * - Six keys written every 48 cycles
+     - cycle 576: fill id 01 for key aa000802, whose key index no outstanding request of port 0 names. With that
+       check off: 156 fill requests in 3000 cycles for keys whose lookups were answered, and port 0 took 0 hits in
+       3000 cycles, below 2700
+   * - One key written every 64 cycles
+     - cycle 615: fill id 01 for key 49000802, whose key index no outstanding request of port 0 names. With that
+       check off: 26 fill requests in 3000 cycles for keys whose lookups were answered
+   * - One key written every 64 cycles, port 0 idle
+     - as the key written every 64 cycles, the same two lines
+   * - Update beside a fill
+     - cycle 498: fill id 00 for key 6a000401, whose key index no outstanding request of port 0 names
+   * - Waiters of a marked fill
+     - cycle 2769: fill id 0a for key c0010842, whose key index no outstanding request of port 0 names
+   * - Raced lookup beside a marked fill
+     - cycle 1320: fill id 01 for key f5000c02, whose key index no outstanding request of port 0 names
+   * - Refill beside marked fills
+     - cycle 629: fill id 00 for key 48000406, whose key index no outstanding request of port 0 names
+   * - Misses behind updates during a response stream
+     - cycle 665: a miss of port 3 behind an update of key 00000404 made 0 fill requests, 1 expected
+   * - Two updates of one key during a response stream
+     - cycle 480: a miss of port 3 behind an update of key 00000404 made 0 fill requests, 1 expected
+   * - Reissued fill and victim way
+     - passes
+
+The updates in pairs fail because the directory of that RTL answered a fill that met an update with the context
+of that update, while a fill that read memory could already have brought the later context of the pair to the same
+port. The other cases
+fail because a marked fill was issued again after its stale return had answered every lookup, and because a miss
+behind an update was answered by the directory and made no fill request.
+
+The mutant check simulates the RTL as Yosys reads it. ``read_slang`` reads the package files first, then the RTL,
 with ``--ignore-assertions`` and the SRAM and clock gate models as black boxes, and ``hierarchy``, ``proc``,
 ``flatten``, ``bwmuxmap``, ``demuxmap``, ``opt_clean`` and ``write_verilog`` give one flat module, which the testbench
 drives with the models of ``tb/models``. Yosys has misread a variable indexed part-select on the left of a procedural
@@ -624,18 +638,77 @@ branches (389 of 394).
 Mutant check
 ~~~~~~~~~~~~
 
-The mutant check has not been run on the mended RTL with this bench, and cannot pass while runs fail. The rows and
-survivors below are those of the RTL before the mend. The held answers case and the held update pair named below
-held transactions open through the top's answer queue, which the mend removed, and they are now the response stream
-cases, which hold no transaction open. The refill beside marked fills no longer makes a miss that finds the fill
-table full. The mutants that only these cases caught may therefore survive a new draw.
+The mutant check (``signoff run signoff/kcd.toml --only mutants -j 3``) simulates the eleven runs on the RTL as
+Yosys reads it, without assertions, with one mutant switched on at a time. With no mutant every run passes. Both
+rows below are runs of it on the RTL of commit 5715d92, and they drew the same mutants. Each took about 16 minutes
+with three threads.
 
-The mutant check (``signoff run signoff/kcd.toml --only bench,coverage,mutants -j 3``) simulates the eleven runs on
-the RTL as Yosys reads it, without assertions, with one mutant switched on at a time. With no mutant every run
-passes. The draw is that of the RTL with the eviction bit, and both rows below use it. On the RTL with the mends
-of the core reset, update and hot-key faults, the draw changed: with the waiters of a marked fill and the raced
-lookup beside one, it catches 27 of 30 and 19 of 20, and the survivors are 17 (an issue pointer bit, order of
-fill requests only), 18 and 26 (as below) and 92 (bank 1's notice pointer, order of notices only).
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+     - Survivors
+   * - Commit 9381b87
+     - 25 caught, fails
+     - 17 caught
+     - 9, 18, 19, 26, 30, and 91, 103, 104
+   * - Commit dade167, with the DMA responses around the end of a core reset
+     - 26 caught
+     - 17 caught
+     - 18, 19, 26, 30, and 91, 103, 104
+
+The draw set aside mutant 27, bit 2 of a context SRAM address inverted, by rule and drew another in its place, and
+it proved one equivalent (94, ``flight[i]`` stuck at 0 in ``early_mark`` of pipeline 2's replay queue entry 7).
+The survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no case catches it
+   * - 9
+     - The reset of ``response_for`` in ``kcd_fill_return`` removed, so a DMA response sampled at edge D+2 of a core
+       reset reaches its pipeline
+     - Caught from commit dade167 by the DMA responses around the end of a core reset, which give one dropped
+       return at D+2 where the interface specification drops the response uncounted
+   * - 18
+     - Bit 2 of the fill-issue pointer of pipeline 1 stuck at 0
+     - Only the order of fill requests changes, as in the earlier draws below
+   * - 19
+     - ``pipe_inv_valid`` of the invalidation spine without reset
+     - Shows only in the first cycle of a core reset, as below
+   * - 26
+     - Clock of ``u_core_lockup1`` inverted
+     - The latch passes the constant scan output of ``u_vpipe3``, as below
+   * - 30
+     - ``update_wait_free`` of pipeline 0 stuck at 0, so a miss that finds the fill table full waits for an
+       install of the entry it names rather than for a free entry
+     - Under the mended rules no case makes a miss that finds the fill table full
+   * - 91
+     - ``go & !winner_retire`` inverted in the enable of bank 1's notice pointer
+     - Only the order of the pipelines' notices changes, as below
+   * - 103
+     - ``lost`` read as 0 in ``joined`` of pipeline 0, so a join found in S1 on a fill that has freed since is
+       also sent to the fill table
+     - Not analysed. The request still replays, and the join can only keep a marked fill that frees in the same
+       cycle
+   * - 104
+     - ``freed`` of pipeline 1's fill table held at 0
+     - ``freed`` wakes only the requests that wait for a free fill entry, which no case makes, as for 30
+
+Earlier draws
+^^^^^^^^^^^^^
+
+The rows and survivors below are those of the RTL before the mends. The held answers case and the held update pair
+named below held transactions open through the top's answer queue, which the mend removed, and they are now the
+response stream cases, which hold no transaction open. The refill beside marked fills then made a miss that found the
+fill table full. The draw of these rows is that of the RTL with the eviction bit. On the RTL with the mends of the
+core reset, update and hot-key faults, the draw changed: with the waiters of a marked fill and the raced lookup
+beside one, it caught 27 of 30 and 19 of 20, and the survivors were 17 (an issue pointer bit, order of fill requests
+only), 18 and 26 (as below) and 92 (bank 1's notice pointer, order of notices only).
 
 .. list-table::
    :header-rows: 1
@@ -883,4 +956,5 @@ Not checked
 The testbench does not judge ``verdict<i>_data`` while ``verdict<i>_valid`` is low, ``scan_out``, a counter clear in
 the same cycle as a counted event, ``upd_ready`` while all eight transactions are busy, counter wrap, the order of
 fill requests, or the replay counter while a request waits for a free fill entry. Under the rules of the mended RTL
-no case makes a miss that finds the fill table full. Counter values read during traffic are checked only for OKAY.
+no case makes a miss that finds the fill table full, so survivors 30 and 104 of the mutant draw are not
+reached. Counter values read during traffic are checked only for OKAY.
