@@ -226,6 +226,10 @@ top follows from them with 10 um channels and 4.7 um edge bands.
      - 363.312 x 226.800 (82,399.2 um2)
      -
 
+The directory's outline is fixed by the specification's die goal. Since its transactions hold no update context,
+the directory has 2,804 um2 of standard cells at the start of placement in that outline, 44.5% instead of 53%,
+which ``signoff/pending`` lists as a miss.
+
 The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
 to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand against the west and east
 edges with their pins facing inward. The two tag SRAMs stand back to back against the north edge, 10 um inside the
