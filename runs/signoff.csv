@@ -53,18 +53,18 @@ kcd_vpipe,bench_hit_latency_cycles,6
 kcd_vpipe,bench_lookups_per_cycle,4
 kcd_vpipe,bench_window_end_ns,4244.2
 kcd_vpipe,bench_window_start_ns,1966.8
-kcd_vpipe,cell_area_um2,4009.47
+kcd_vpipe,cell_area_um2,4056.13
 kcd_vpipe,core_area_um2,13376.3
 kcd_vpipe,die_area_um2,13884.8
 kcd_vpipe,excepted_endpoints,0
 kcd_vpipe,exceptions,2
-kcd_vpipe,hold_slack_ns,0.003641
+kcd_vpipe,hold_slack_ns,0.006767
 kcd_vpipe,period_ns,1.111
-kcd_vpipe,power_mw,27.1875
-kcd_vpipe,setup_slack_ns,0.010383
-kcd_vpipe,synth_cells,22170
-kcd_vpipe,timed_endpoints,28251
-kcd_vpipe,wire_length_um,221295
+kcd_vpipe,power_mw,27.4815
+kcd_vpipe,setup_slack_ns,0.004854
+kcd_vpipe,synth_cells,22494
+kcd_vpipe,timed_endpoints,28256
+kcd_vpipe,wire_length_um,221261
 kcd_vpipe_eco,bench_hit_latency_cycles,6
 kcd_vpipe_eco,bench_lookups_per_cycle,4
 kcd_vpipe_eco,bench_window_end_ns,4244.2
