@@ -1,0 +1,133 @@
+Port order and reissued fills
+=============================
+
+Two faults were found in the mended design of run record "Core reset acceptance, update progress and hot keys", in
+both revisions. Each was mended at its cause, each has a test in the project's bench that fails on the RTL before
+the mend and passes after it, and the changed RTL is laid out in one new run of every level.
+
+A port that went back to an older context
+-----------------------------------------
+
+The command processor writes each new context to memory before it raises ``upd_valid``, so memory can hold the
+next update's context while an update is still in flight. A fill that the DMA engine served read that newer
+context, while a fill that met an update in the directory waited in the transaction and was answered from the
+update's own, older context. Once a marked fill's return answered the lookups that waited at the mark (the mend of
+the earlier record), its reissue met the marking update's transaction and was answered from that update's
+context, so a port answered a later lookup from an older context than an earlier one:
+
+.. code-block:: text
+
+   ERROR cycle 432: port order: port 3 key 37000401 (sent cycle 426) answered from context 3, but context 4 answered the port at cycle 415
+
+The same can happen without a marked fill, when an unmarked fill reads the next context and returns before the
+update's invalidation reaches the pipeline, and a refill then meets the transaction. Answering from the update's
+context was therefore given up altogether. A fill that meets an entry under update is held at its crossbar input,
+as a fill that meets an eviction already was, and retried when a transaction retires. It then registers its
+pipeline as a sharer and goes to the DMA engine like every other fill. Every context now comes from a DMA read, and
+a pipeline has at most one issue of a key outstanding, so a port answers from the contexts of a key in memory's
+order. The update's access and context fields are no longer read.
+
+The transactions keep no context, waiters or answers, the top's answer queue is gone, and the directory's update
+input takes the opcode and the key index only. The directory synthesizes to 21,850 cells (28,865 in the earlier
+record's build) and its cell area after routing is 2,876.5 um2 instead of 4,174.6. Its outline is the locked
+outline, so its starting utilization falls from 53.7% to 44.5%.
+
+Fill-table entries held by reissues
+-----------------------------------
+
+A fill marked for replay went back to ISSUE after its notice whether or not a request still waited on it. With the
+DMA engine answering 100 cycles after taking a fill and six keys each updated every 48 cycles, every reissue was
+marked again before it returned, six entries stayed busy and ``req0_ready`` stayed low:
+
+.. code-block:: text
+
+   156 fill requests in 3000 cycles for keys whose lookups were answered
+   port 0 took 0 hits in 3000 cycles, below 2700
+
+A marked fill is now issued again after its notice only while a replay entry waits on it or the request in S2 joins
+it. Otherwise its entry frees. A first cut also counted any request of the key in S1, which includes the stale
+install's own forced replays and a stale S1 register on an idle port, and still reissued with nobody waiting (26
+fill requests in 3,000 cycles with one key updated every 64 cycles and port 0 idle). Two races come with freeing:
+a request whose S1 search found the fill, or found its set full, before the fill freed would wait on an entry that
+is no longer held, or miss the wake-up of the freed way. Both now replay as raced requests. The ECO revision's
+cancelled installs mark the fill in the same way, so the same rule covers them.
+
+Tests
+-----
+
+The bench's scoreboard now places every verdict among the contexts of its key in the order memory was written and
+fails a verdict older than one already given at its port, and a fill request must name the key index of a request
+still outstanding at its pipeline. The verification chapter lists the new and reworked cases with their failing
+lines on the RTL of commit 7905bac, before the mends. On the way the bench's own drivers were found to skip a
+falling edge under Verilator 5.046 when another process resumed there, which held a request valid for a second
+edge and gave a second verdict that looked like a fault of the design. The drivers now run from the clock
+processes, and a transfer that the bench did not offer fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of commit 7905bac
+     - RTL of commit 5715d92
+   * - updates in pairs, seeds 1 to 6
+     - port order fails at cycles 431 to 765
+     - passes, 282 to 292 pairs each
+   * - six keys written every 48 cycles, port 0 hits
+     - 156 fill requests with no lookup waiting, 0 hits in 3,000 cycles
+     - passes, no such fill request, 2,977 hits
+   * - one key written every 64 cycles, port 0 busy or idle
+     - 26 fill requests with no lookup waiting
+     - passes
+
+``make sim`` at commit dade167 passes all eleven runs (19.2 s of CPU). The top's mutant draw catches 26 of 30 and
+17 of 20 in control. Survivors 30 and 104 act only when a miss finds the fill table full, which no case reaches
+under the mended rules, and have no test yet.
+
+Layout
+------
+
+Both partitions were built from commit 5715d92's RTL with the flow of commit 0215695, in one folder, the directory
+on 5 threads from its clock tree on and the pipeline on 8. The directory's route stage was run again after the
+route procedure's mend (run record "ECO stage route procedure"), which routed 10 nets that met a pin on a gcell
+edge again, with no marker. The flow's own figures (slack in ps, setup at SS and hold at FF):
+
+.. code-block:: text
+
+   kcd_dir    3_place   cells 21560 utilization 44.5% slow wns 22.0 hold 23.2
+   kcd_dir    5_1_grt   cells 22843 slow wns 30.2 hold 16.5
+   kcd_dir    5_2_droute            slow wns 28.4 fast hold 0.0
+   kcd_vpipe  3_place   cells 22110 utilization 53.9% slow wns 2.6 hold 16.8
+   kcd_vpipe  5_1_grt   cells 24515 slow wns 13.0 hold 17.0
+   kcd_vpipe  5_2_droute            slow wns 4.6 fast hold 6.8
+
+Sign-off's timing and layout groups on the final databases, and its logic groups on the directory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Cell area (um2)
+     - Power (mW)
+     - Wire (um)
+     - Synthesized cells
+   * - ``kcd_dir``
+     - +28.4 ps
+     - +5.5 ps
+     - 2,876.5 (4,174.6 before)
+     - 25.07 (26.20)
+     - 187,166 (277,595)
+     - 21,846 (28,865)
+   * - ``kcd_vpipe``
+     - +4.9 ps
+     - +6.8 ps
+     - 4,056.1 (4,009.5)
+     - 27.48 (27.19)
+     - 221,261 (221,295)
+     - 22,494 (22,170)
+
+The pipeline's worst setup path now runs from the ``done_ready`` input to the fill table's ``marked`` bits,
+through the decision whether a marked fill is wanted. The directory's DRC, LVS, equivalence, structure and
+crossings groups pass. The directory fails the project's floorplan check on its starting utilization, 44.5%
+against 53%, since its outline is held to the locked die goal (``signoff/pending``).

@@ -11,29 +11,35 @@ directory partition `kcd_dir` and the top `kcd`.
 ## Release 1.1 (under way)
 
 Release 1.1 is the flow of the 1.1 trial (run record "Tag SRAM islands and scan order after the tree") applied to
-a design in which four faults of release 1.0 and of the trial are mended (run record "Core reset acceptance, update
-progress and hot keys"):
+a design in which six faults of release 1.0 and of the trial are mended (run records "Core reset acceptance, update
+progress and hot keys" and "Port order and reissued fills"):
 
 - `req<i>_ready` and `upd_ready` were still high at the first edge of a core reset, so a request and an update
   were taken into logic that was being reset. Both are now gated by the synchronized reset.
 - An update did not take effect while DMA held `fill_req_ready` low, because a directory bank kept a fill without
-  forward room as its arbitration winner. Such a fill now takes no part, and the top's answer queue no longer
-  holds answers to one pipeline behind an answer to another.
+  forward room as its arbitration winner. Such a fill now takes no part.
 - A lookup of a key updated more often than its fill returned was never answered. A marked fill's return now
   answers the requests that waited at the mark, without being cached.
+- A port could answer a lookup from an older context than one it had already answered from, because a fill that
+  met an update in the directory was answered from the update's context while memory could already hold the next
+  one. Such a fill now waits at the crossbar until the update retires and then reads memory, so every context comes
+  from a DMA read. The directory no longer answers fills, and the top's answer queue is gone.
+- A fill marked for replay was issued again after every return, even with no request waiting, and held its
+  fill-table entry without end under frequent updates of its key. It is now issued again only for a waiting request.
 - The top's fast view gave the late clock-to-output arrival for hold. Its arcs now carry the early arrival from
   each output's own clock, written without the input driving cell.
 
-Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass.
-The mended design is being laid out from commit b11a37d (RTL, constraints and flow), in one new run of every
-level. So far:
+Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass
+(`make sim` at commit dade167). The mended design synthesizes (the flow's counts) to 22,498 cells a pipeline,
+21,850 for the directory and 6,266 of the top's own, 118,108 in all against the estimate of about 118,000. It is being
+laid out from commit 5715d92 (RTL), with the flow of commit 0215695, in one new run of every level. So far:
 
 | Level | Stage | Sign-off |
 |---|---|---|
-| `kcd_dir` | GDS and views | SIGNOFF PASS (cell area 4,174.6 um2, power 26.20 mW, setup +9.8 ps at SS, hold +3.4 ps at FF; clock spread 31.0 / 22.2 ps at SS / FF) |
-| `kcd_vpipe` | GDS and views | SIGNOFF PASS (cell area 4,009.5 um2, power 27.19 mW, setup +10.4 ps at SS, hold +3.6 ps at FF; clock spread 28.9 / 26.8 ps at SS / FF) |
-| `kcd_vpipe_eco` | the ECO stage failed in its route. With the mended route procedure, the stage on a copy of its inputs routed in one attempt with no marker (setup +1.8 ps, hold +3.6 ps in the stage's own report, run record "ECO stage route procedure"), and the build's own stage is still to run | not run |
-| `kcd`, `kcd_eco` | the top's global route under way | not run |
+| `kcd_dir` | GDS and views | timing and layout groups pass (setup +28.4 ps at SS, hold +5.5 ps at FF, cell area 2,876.5 um2, power 25.07 mW); DRC, LVS, equivalence, structure and crossings pass; whole run under way. Starts placement at 44.5% against 53% (listed miss) |
+| `kcd_vpipe` | GDS and views | timing and layout groups pass (setup +4.9 ps at SS, hold +6.8 ps at FF, cell area 4,056.1 um2, power 27.48 mW); whole run under way |
+| `kcd_vpipe_eco` | ECO stage under way | not run |
+| `kcd`, `kcd_eco` | the top's clock tree under way | not run |
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
@@ -126,10 +132,12 @@ flop to flop with no logic between them.
 - The mended design's layout and its sign-off runs are under way (see "Release 1.1"). The figures of release 1.0
   below are of the design before the mends, and the top's views have not yet been measured against flat timing
   (`make handoff-hold-kcd`).
-- Directory answers to a pipeline wait while that pipeline takes a DMA response in every cycle, because DMA
-  responses cannot be refused and a pipeline takes one return a cycle. A DMA engine that answers one pipeline's
-  fills back to back for as long as it keeps missing on new keys can hold such an answer without bound. This was
-  found by reading the arbiters and has no test.
+- The directory of the mended design starts placement at 44.5% of its core, against the specification's 53%,
+  because its outline is held to the locked die goal, which follows from the RTL at freeze, and the directory
+  lost about a quarter of its cells with the update contexts (`signoff/pending`).
+- A fill held behind an update is retried when a transaction retires, in the bank's round robin with the next
+  update of the same key. By reading that round robin it loses at most once, but neither the bank model nor a test
+  checks progress while updates of one key keep arriving (chapter "Protocol models").
 - The clock spread across the levels is 80.2 ps at SS against the project's 60 ps (54.8 ps at FF passes). Each
   pipeline copy spans 60.2 ps on its own, set by branch nets that run around the tag srams to leaf buffers on
   their far side, and the top's own registers span 46.6 ps. Three attempts at the pipeline's tree left the best
@@ -139,10 +147,10 @@ flop to flop with no logic between them.
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
   beyond.
-- Surviving mutants: 3 of 30 and 1 of 20 at the top, 2 and 1 in the pipeline (the same in the ECO revision's
-  draw), 1 and 2 in the directory. The verification chapter switches each on alone: five change no output, and the
-  others change only the order of fill requests or the latency of a ready, which the specification leaves free,
-  so no test at the ports catches them.
+- Surviving mutants of the top's draw on the mended design (bench of commit dade167): 4 of 30 and 3 of 20. Mutants
+  30 and 104 act only when a miss finds the fill table full, which no case reaches under the mended rules, and
+  have no test yet. Mutant 103 has not been analysed. 18, 19, 26 and 91 change only the order of fill requests or
+  notices, the first cycle of a reset, or a latch that carries a constant, as in earlier draws.
 - The SRAMs have a typical-corner timing view only, so timing through them and their IR share are estimates
   (integration notes, "Estimates").
 
