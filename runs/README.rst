@@ -420,3 +420,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,567.9
      - ECO stage route procedure
+   * - mended design, partitions from commit 5715d92 with the flow of commit 0215695
+     - ``kcd_dir``, ``kcd_vpipe``
+     - GDS and views, sign-off's timing and layout groups
+     - +28.4 / +4.9 (sign-off)
+     - 0
+     - +5.5 / +6.8 (sign-off)
+     - 0
+     - 0
+     - 5,685.5 / 7,567.3
+     - Port order and reissued fills
