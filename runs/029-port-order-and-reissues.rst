@@ -131,3 +131,30 @@ The pipeline's worst setup path now runs from the ``done_ready`` input to the fi
 through the decision whether a marked fill is wanted. The directory's DRC, LVS, equivalence, structure and
 crossings groups pass. The directory fails the project's floorplan check on its starting utilization, 44.5%
 against 53%, since its outline is held to the locked die goal (``signoff/pending``).
+
+The whole sign-off runs of both partitions (``make signoff-kcd_dir``, ``make signoff-kcd_vpipe``, 3 threads each,
+bench of commit dade167) end with SIGNOFF PASS, their record checks included:
+
+.. code-block:: text
+
+   SIGNOFF PASS kcd_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kcd_vpipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   kcd_dir    mutants all 27 of 30 caught (1 other proved equivalent), control 18 of 20
+   kcd_vpipe  mutants all 28 of 30 caught (2 set aside), control 17 of 20
+
+ECO revision
+------------
+
+The pipeline's ECO stage on the new base ran with the mended route procedure in one attempt: 31 cells added or
+moved of the 200 allowed, 11 nets on gcell edges routed again, 8 nets outside the ECO changed by the router and none
+of them a clock net, and no route marker. Sign-off's timing, layout, size and frozen groups then failed on one
+endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001122 ns (at least 0), u_fill.install_set[5]$_DFF_P_/QN to u_replay.early[3]$_DFFE_PP_/D
+
+The path runs from the install register through the ECO's new gates in ``u_tag_we`` (``mark_replay``) to the
+first-mark and early logic of the replay queue. The stage's repair had met it by +4.6 ps on placement estimates,
+so the ECO script now repairs setup with a margin of 10 ps instead of the 3 ps that it keeps for hold, and the stage
+was run again.
