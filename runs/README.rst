@@ -422,11 +422,21 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - ECO stage route procedure
    * - mended design, partitions from commit 5715d92 with the flow of commit 0215695
      - ``kcd_dir``, ``kcd_vpipe``
-     - GDS and views, sign-off's timing and layout groups
+     - GDS and views, whole sign-off runs (both SIGNOFF PASS)
      - +28.4 / +4.9 (sign-off)
      - 0
      - +5.5 / +6.8 (sign-off)
      - 0
      - 0
      - 5,685.5 / 7,567.3
+     - Port order and reissued fills
+   * - mended design, pipeline ECO stage on the new base, commit 0215695
+     - ``kcd_vpipe_eco``
+     - ECO stage (31 cells), sign-off's timing, layout, size and frozen groups
+     - -1.1 (sign-off)
+     - -1.1
+     - +6.8 (sign-off)
+     -
+     - 0
+     -
      - Port order and reissued fills
