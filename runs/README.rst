@@ -438,5 +438,5 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - +6.8 (sign-off)
      -
      - 0
-     -
+     - 7,567.2
      - Port order and reissued fills
