@@ -431,11 +431,7 @@ legalize_changed $before
 report_stage eco_placed
 
 # setup and hold of the new paths
-# The new cone's path from install_set to the replay queue's early bits read 5.7 ps worse on extracted
-# wires than on the placement estimate (+4.6 to -1.1 ps in the build of commit 0215695), so setup is
-# repaired here with 10 ps.
-set eco_setup_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization [expr {max(85, $repair_utilization)}]
+repair_timing -setup -setup_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
 legalize_changed $before
