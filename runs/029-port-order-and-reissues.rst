@@ -155,6 +155,7 @@ endpoint:
    fail setup/func/SS: -0.001122 ns (at least 0), u_fill.install_set[5]$_DFF_P_/QN to u_replay.early[3]$_DFFE_PP_/D
 
 The path runs from the install register through the ECO's new gates in ``u_tag_we`` (``mark_replay``) to the
-first-mark and early logic of the replay queue. The stage's repair had met it by +4.6 ps on placement estimates,
-so the ECO script now repairs setup with a margin of 10 ps instead of the 3 ps that it keeps for hold, and the stage
-was run again.
+first-mark and early logic of the replay queue. The stage's repair had met it by +4.6 ps on placement estimates.
+A second run with a setup margin of 10 ps (commit 8e8bbdf) resized one cell and ended at the same -1.1 ps on
+extracted wires, so the margin went back to 3 ps. The miss needs a repair round on the routed database's extracted
+parasitics, which the ECO stage does not have yet, and the ECO revision is not signed off.
