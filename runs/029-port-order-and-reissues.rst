@@ -159,3 +159,22 @@ first-mark and early logic of the replay queue. The stage's repair had met it by
 A second run with a setup margin of 10 ps (commit 8e8bbdf) resized one cell and ended at the same -1.1 ps on
 extracted wires, so the margin went back to 3 ps. The miss needs a repair round on the routed database's extracted
 parasitics, which the ECO stage does not have yet, and the ECO revision is not signed off.
+
+The top
+-------
+
+The top's synthesis gives 6,266 cells of its own (11,317 before), since the answer queue and the wide answer path
+are gone. It was placed on the new partitions' views (10,704 cells, setup met at both corners, hold +34.6 ps at SS
+and +9.9 ps at FF in the flow's estimate) and its clock tree was built and tuned, but the stage then stopped while
+stitching the scan chains again by clock leaf:
+
+.. code-block:: text
+
+   cts: trim pass 1, partitions' mean 631.1 ps, 136 leaves from -2.2 to +3.9 ps, 0 moved a flavour
+   scan: chain 0, 390 flops, 348 of 389 hops on one clock leaf
+   [ERROR ODB-0375] Attempt to disconnect bterm of dont_touch net _0902_
+
+``_0902_`` is the output of ``verdict_data[0][50]``, the last flop of chain 0, which drives both the repeaters of
+``verdict0_data[50]`` and the ``scan_out[0]`` port. The placement hook makes a net dont_touch when it feeds only
+repeaters, and the relink could not take the port off it. The top is therefore not laid out, and neither the top's
+sign-off in either revision nor its flat timing, netlist bench, fast view check or hand-off sets were run.
