@@ -287,6 +287,16 @@ set in [open $build_dir/reports/scan_chains.txt]
 set stitched [split [read -nonewline $in] \n]
 close $in
 set out [open $build_dir/reports/scan_chains_4_cts.txt w]
+# The last flop of a chain can drive a repeated bus, whose first net the placement hook holds by
+# dont_touch, and the relink must move the chain's scan_out port off that net (ODB-0375).
+set held_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets [$net getName]
+  }
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach line $stitched {
     lassign [split $line " "] number name
@@ -302,6 +312,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   relink_by_leaf $start "scan_out\[$chain\]" $sync_first_stage $out $chain
 }
 close $out
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 
