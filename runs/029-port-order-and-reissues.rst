@@ -176,5 +176,15 @@ stitching the scan chains again by clock leaf:
 
 ``_0902_`` is the output of ``verdict_data[0][50]``, the last flop of chain 0, which drives both the repeaters of
 ``verdict0_data[50]`` and the ``scan_out[0]`` port. The placement hook makes a net dont_touch when it feeds only
-repeaters, and the relink could not take the port off it. The top is therefore not laid out, and neither the top's
-sign-off in either revision nor its flat timing, netlist bench, fast view check or hand-off sets were run.
+repeaters, and the relink could not take the port off it. Leaving that net free in placement
+instead stopped ``repair_design`` there (``RSZ-3006``, a buffer ahead of a dont_touch repeater), so the top's
+clock-tree stage now frees the ``scan_out`` nets while the chains are stitched again and holds them after it. Run
+again, the stage relinked all five chains:
+
+.. code-block:: text
+
+   scan: chain 0, 390 flops, 348 of 389 hops on one clock leaf
+   scan: chain 4, 86 flops, 78 of 85 hops on one clock leaf
+
+The rest of the top's layout was still running, so neither the top's sign-off in either revision nor its flat
+timing, netlist bench, fast view check or hand-off sets were run.
