@@ -520,6 +520,56 @@ set markers [regexp -all {violation type:} [read $in]]
 close $in
 puts "eco: $markers detailed-route markers"
 
+# The new cone can read several ps worse on extracted wires than on the placement estimate (+4.6 to
+# -1.1 ps from install_set to the replay queue's early bits on the base of commit 5715d92), so a setup
+# miss left after the route is repaired on extracted parasitics. Only the eco's own cells may change
+# or be added, and only the touched nets are routed again.
+extract_wires $build_dir/eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+report_stage eco_routed
+if {[sta::worst_slack -corner slow -max] < 0} {
+  set routed {}
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match $eco_instance/* [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_margin -max_utilization [expr {max(85, $repair_utilization)}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  legalize_changed $routed
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set repaired [$net getName] 1
+      }
+    }
+  }
+  destroy_wires [dict keys $repaired]
+  puts "eco: [dict size $repaired] nets routed again after the repair on extracted wires"
+  global_route -end_incremental
+  route_edited $build_dir/reports/eco_drc.rpt eco
+  if {![design_is_routed]} {
+    error "eco: unrouted nets are left after the repair"
+  }
+  set in [open $build_dir/reports/eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $in]]
+  close $in
+  puts "eco: $markers detailed-route markers after the repair"
+}
+
 # fill as in the base finish
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
