@@ -158,7 +158,24 @@ The path runs from the install register through the ECO's new gates in ``u_tag_w
 first-mark and early logic of the replay queue. The stage's repair had met it by +4.6 ps on placement estimates.
 A second run with a setup margin of 10 ps (commit 8e8bbdf) resized one cell and ended at the same -1.1 ps on
 extracted wires, so the margin went back to 3 ps. The miss needs a repair round on the routed database's extracted
-parasitics, which the ECO stage does not have yet, and the ECO revision is not signed off.
+parasitics. The stage now extracts after its route and, where setup misses at SS, repairs with every base cell held by
+dont-touch, legalizes the changed cells with the others locked and routes only the touched nets again. On this base
+it touched 5 nets, routed them with no marker and ended at +4.5 ps in the flow's report, still 31 cells added.
+
+The whole sign-off run of the ECO revision (``signoff run signoff/kcd_vpipe_eco.toml --record``) passes timing
+(+4.9 ps setup, +6.8 ps hold), frozen, DRC, LVS and equivalence, and fails on one bench run:
+
+.. code-block:: text
+
+   FAIL  bench  fail run/test=random,seed=3,resets: BENCH FAIL: 1 errors in test random by cycle 1379, after:
+                ERROR cycle 1338: first fill ID c3 of pipeline 3 after a core reset, c1 after an earlier one
+   SIGNOFF FAIL kcd_vpipe_eco (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+
+Coverage, the mutant draw and gate simulation fail on the same run. The bench's check holds each pipeline's first
+fill request at the DMA port after a core reset to the first one after the earlier reset. Pipeline 3's first was
+slot 1 (c3) instead of slot 0 (c1). The base revision passes the same run. Whether a fill of another bank can reach
+the DMA port first under the interface's rules, which would make the check stricter than the specification, or
+the ECO revision issues slot 0 late, was not traced, and the check stands as a failing one.
 
 The top
 -------

@@ -69,16 +69,16 @@ kcd_vpipe_eco,bench_hit_latency_cycles,6
 kcd_vpipe_eco,bench_lookups_per_cycle,4
 kcd_vpipe_eco,bench_window_end_ns,4244.2
 kcd_vpipe_eco,bench_window_start_ns,1966.8
-kcd_vpipe_eco,cell_area_um2,4014.88
+kcd_vpipe_eco,cell_area_um2,4056.05
 kcd_vpipe_eco,core_area_um2,13376.3
 kcd_vpipe_eco,die_area_um2,13884.8
 kcd_vpipe_eco,eco_cells,31
 kcd_vpipe_eco,excepted_endpoints,0
 kcd_vpipe_eco,exceptions,2
-kcd_vpipe_eco,hold_slack_ns,0.005064
+kcd_vpipe_eco,hold_slack_ns,0.006772
 kcd_vpipe_eco,period_ns,1.111
-kcd_vpipe_eco,power_mw,27.2163
-kcd_vpipe_eco,setup_slack_ns,0.026968
-kcd_vpipe_eco,synth_cells,21786
-kcd_vpipe_eco,timed_endpoints,28071
-kcd_vpipe_eco,wire_length_um,213416
+kcd_vpipe_eco,power_mw,27.4814
+kcd_vpipe_eco,setup_slack_ns,0.004883
+kcd_vpipe_eco,synth_cells,22554
+kcd_vpipe_eco,timed_endpoints,28256
+kcd_vpipe_eco,wire_length_um,221418

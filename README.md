@@ -38,7 +38,7 @@ laid out from commit 5715d92 (RTL), with the flow of commit 0215695, in one new 
 |---|---|---|
 | `kcd_dir` | GDS and views | SIGNOFF PASS (setup +28.4 ps at SS, hold +5.5 ps at FF, cell area 2,876.5 um2, power 25.07 mW; mutants 27 of 30 and 18 of 20). Starts placement at 44.5% against 53% (listed miss) |
 | `kcd_vpipe` | GDS and views | SIGNOFF PASS (setup +4.9 ps at SS, hold +6.8 ps at FF, cell area 4,056.1 um2, power 27.48 mW; mutants 28 of 30 and 17 of 20) |
-| `kcd_vpipe_eco` | ECO stage (31 cells, no route marker); misses setup by 1.1 ps at SS on the new cone, which a larger placement margin did not mend; a repair round on extracted wires is still to be written | timing, layout, size and frozen groups: setup -1.1 ps, the other 15 passed (frozen included); not signed off |
+| `kcd_vpipe_eco` | GDS and views; ECO stage with a repair round on extracted wires (31 cells, no route marker) | SIGNOFF FAIL: setup +4.9 ps, hold +6.8 ps, frozen, DRC, LVS and equivalence pass, but the bench run `random` (seed 3, with resets) fails its check that each pipeline's first fill ID is the same after every core reset (pipeline 3's first fill request at the DMA port named slot 1, not slot 0), and coverage, mutants and gate simulation fail on that run |
 | `kcd`, `kcd_eco` | placed (10,704 cells of its own); the first clock-tree stage stopped with ODB-0375 when the scan relink by clock leaf had to move `scan_out[0]` off a net that the placement hook holds by dont_touch. The stage now frees the scan_out nets for the relink; run again, it relinked all five chains, and its tree repair was under way at the stop | not run |
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
