@@ -440,3 +440,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,567.2
      - Port order and reissued fills
+   * - mended design, pipeline ECO stage with its repair round on extracted wires, commit 35b9c1f
+     - ``kcd_vpipe_eco``
+     - ECO stage (31 cells), GDS and views, whole sign-off run (SIGNOFF FAIL on one bench run)
+     - +4.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     -
+     - 0
+     - 7,567.2
+     - Port order and reissued fills
