@@ -22,9 +22,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# outline at RTL freeze: 6,674 um2 of cells, taps and macros at 53% starting
-# utilization (52.5 to 53.5%), plus the core margin
+# outline of the directory whose transactions keep no update context: 5,613 um2 of
+# cells, taps and macros at the start of placement, at 53% starting utilization
+# (52.5 to 53.5%), plus the core margin
 [[goal]]
 figure = "die_area_um2"
-min = 13050
-max = 13290
+min = 10990
+max = 11200

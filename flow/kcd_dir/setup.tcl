@@ -12,7 +12,7 @@ set synth_period 1111
 # floorplan
 # The outline is the specification's goal at 53% starting utilization, set on the grid of 0.432 um
 # tracks and 2.16 um row pairs. Scaled from the estimate instead, it came out 1% larger.
-set die {65.664 200.88}
+set die {65.664 168.48}
 set utilization 0.53
 set core_margin 1.08
 set macro_halo 2.0
