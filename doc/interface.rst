@@ -402,7 +402,9 @@ Where requests meet
        a fill response sampled at edge R, that is a request transferred at edge R+3 or R+4, or an earlier one that
        waited in the skid or in the replay queue, such as a raced request. When the fill was marked for replay,
        the requests that waited on it at the mark are answered from its return, ahead of earlier requests of the
-       key that were then in the pipeline or replaying, which wait for the next issue.
+       key that were then in the pipeline or replaying, which wait for the next issue. If an earlier miss of
+       another key that waits for a way of the set replays first and takes the new entry's way, they miss again,
+       and their order is free.
    * - Requests of different ports, same key
      - Each pipeline fills and caches the key on its own.
    * - Lookup and update of the same key index

@@ -123,7 +123,8 @@ Checks
      - The first fill request of each pipeline after a core reset carries the same fill ID as after every earlier
        core reset of the run.
    * - Replay order
-     - Requests of one port that wait on the same fill receive their verdicts in the order of their transfers.
+     - In the replay order and replay age cases, requests of one port that wait on the same fill receive their
+       verdicts in the order of their transfers.
    * - Registered outputs
      - No output changes between the falling edge at which the inputs change and the next rising edge of its
        clock.
