@@ -120,8 +120,8 @@ Checks
        cases, each key is fetched exactly as often as the specification predicts. A cached key makes no fill
        request, and an evicted or invalidated key makes one at its next lookup in each sharer.
    * - Fill IDs after a reset
-     - The first fill request of each pipeline after a core reset carries the same fill ID as after every earlier
-       core reset of the run.
+     - The first fill request of each pipeline and slot after a core reset carries the same fill ID as after every
+       earlier core reset of the run. Fills of different slots reach the port in any order.
    * - Replay order
      - In the replay order and replay age cases, requests of one port that wait on the same fill receive their
        verdicts in the order of their transfers.

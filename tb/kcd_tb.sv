@@ -188,9 +188,9 @@ module kcd_tb;
 
   bit fill_hold;
   logic [FILL_REQ_W-1:0] fill_last;
-  bit first_fill_seen [4];
-  bit first_fill_known [4];
-  logic [FILL_ID_W-1:0] first_fill_id [4];
+  bit first_fill_seen [4][2**SLOT_W];
+  bit first_fill_known [4][2**SLOT_W];
+  logic [FILL_ID_W-1:0] first_fill_id [4][2**SLOT_W];
 
   bit measure;
   longint measured_lookups;
@@ -256,7 +256,8 @@ module kcd_tb;
         dma.clear();
         fill_hold = 0;
         for (int pipe = 0; pipe < 4; pipe++)
-          first_fill_seen[pipe] = 0;
+          for (int slot = 0; slot < 2**SLOT_W; slot++)
+            first_fill_seen[pipe][slot] = 0;
       end
       if (core_low == 4)
         model.flush();
@@ -382,19 +383,21 @@ module kcd_tb;
     return $sformatf("%0d core edges after the release of a reset", core_high);
   endfunction
 
-  // fill IDs restart after a core reset, so every pipeline's first fill ID is the same after each reset
+  // fill IDs restart after a core reset, so the first fill ID of each slot is the same after each reset; the
+  // order of fills of different slots at the port is free
   function automatic void first_fill(logic [FILL_ID_W-1:0] id);
-    int pipe = int'(id[7:6]);
+    int pipe = int'(id[FILL_ID_W-1 -: 2]);
+    int slot = int'(id[SLOT_W:1]);
 
-    if (first_fill_seen[pipe])
+    if (first_fill_seen[pipe][slot])
       return;
-    first_fill_seen[pipe] = 1;
-    if (!first_fill_known[pipe]) begin
-      first_fill_known[pipe] = 1;
-      first_fill_id[pipe] = id;
-    end else if (id != first_fill_id[pipe]) begin
-      model.error($sformatf("cycle %0d: first fill ID %h of pipeline %0d after a core reset, %h after an earlier one",
-                            cycle, id, pipe, first_fill_id[pipe]));
+    first_fill_seen[pipe][slot] = 1;
+    if (!first_fill_known[pipe][slot]) begin
+      first_fill_known[pipe][slot] = 1;
+      first_fill_id[pipe][slot] = id;
+    end else if (id != first_fill_id[pipe][slot]) begin
+      model.error($sformatf("cycle %0d: first fill ID %h of pipeline %0d slot %0d after a core reset, %h after an earlier one",
+                            cycle, id, pipe, slot, first_fill_id[pipe][slot]));
     end
   endfunction
 
@@ -964,10 +967,11 @@ module kcd_tb;
     last_update_transfer = 0;
     fill_hold = 0;
     fill_last = 0;
-    for (int pipe = 0; pipe < 4; pipe++) begin
-      first_fill_seen[pipe] = 0;
-      first_fill_known[pipe] = 0;
-    end
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int slot = 0; slot < 2**SLOT_W; slot++) begin
+        first_fill_seen[pipe][slot] = 0;
+        first_fill_known[pipe][slot] = 0;
+      end
     measure = 0;
     measured_lookups = 0;
     measured_cycles = 0;
