@@ -198,9 +198,11 @@ on the east edge, fill ports are on the north edge and the update and AHB-Lite p
 directory column stops short of the north and south edges, where the fill logic and the update and AHB-Lite logic
 sit next to their pins.
 
-The outlines follow from the first synthesis at the specification's starting utilization of 53% (standard cells,
-taps and macros over the core area). They are set on the grid of 0.432 um tracks and 2.16 um row pairs, and the
-top follows from them with 10 um channels and 4.7 um edge bands.
+The outlines follow from synthesis at the specification's starting utilization of 53% (standard cells, taps and
+macros over the core area): the pipeline's from the first synthesis, the directory's from the one without update
+contexts in its transactions. They are set on the grid of 0.432 um tracks and 2.16 um row pairs, and the top
+follows from them with 10 um channels and 4.7 um edge bands. The figures below are those of the placed partitions
+of the layout in run record "Directory at its outline and the ECO fill ID check".
 
 .. list-table::
    :header-rows: 1
@@ -211,24 +213,20 @@ top follows from them with 10 um channels and 4.7 um edge bands.
      - Outline (um)
      - Utilization at the start of placement
    * - ``kcd_vpipe``
-     - 3,578
+     - 3,694
      - 3,511
      - 133.920 x 103.680 (13,884.8 um2)
-     - 53.0%
+     - 53.9%
    * - ``kcd_dir``
-     - 3,923
+     - 2,762
      - 2,809
-     - 65.664 x 200.880 (13,190.6 um2)
-     - 53.3%
+     - 65.664 x 168.480 (11,063.1 um2)
+     - 52.7%
    * - ``kcd``
      - 1,886
      - the five partitions
      - 363.312 x 226.800 (82,399.2 um2)
      -
-
-The directory's outline is fixed by the specification's die goal. Since its transactions hold no update context,
-the directory has 2,804 um2 of standard cells at the start of placement in that outline, 44.5% instead of 53%,
-which ``signoff/pending`` lists as a miss.
 
 The pipeline's ``fakeram_256x128`` is 16.72 by 84 um with every pin on one long side, and partitions route only up
 to M5, so nothing crosses it inside a pipeline. The two context SRAMs therefore stand against the west and east

@@ -20,18 +20,18 @@ kcd_dir,bench_hit_latency_cycles,6
 kcd_dir,bench_lookups_per_cycle,4
 kcd_dir,bench_window_end_ns,4244.2
 kcd_dir,bench_window_start_ns,1966.8
-kcd_dir,cell_area_um2,2876.49
-kcd_dir,core_area_um2,12619.5
-kcd_dir,die_area_um2,13190.6
+kcd_dir,cell_area_um2,2843.35
+kcd_dir,core_area_um2,10562
+kcd_dir,die_area_um2,11063.1
 kcd_dir,excepted_endpoints,0
 kcd_dir,exceptions,2
-kcd_dir,hold_slack_ns,0.005466
+kcd_dir,hold_slack_ns,0.005368
 kcd_dir,period_ns,1.111
-kcd_dir,power_mw,25.0679
-kcd_dir,setup_slack_ns,0.02844
+kcd_dir,power_mw,24.9309
+kcd_dir,setup_slack_ns,0.01928
 kcd_dir,synth_cells,21846
 kcd_dir,timed_endpoints,12733
-kcd_dir,wire_length_um,187166
+kcd_dir,wire_length_um,176921
 kcd_eco,bench_hit_latency_cycles,6
 kcd_eco,bench_lookups_per_cycle,4
 kcd_eco,bench_window_end_ns,4244.2
