@@ -1,0 +1,129 @@
+Directory at its outline and the ECO fill ID check
+==================================================
+
+The directory is laid out again on the outline that follows from its synthesis without update contexts, the
+pipeline's ECO revision is judged with the bench's fill ID check corrected to the interface specification, and the
+top is laid out on the new directory.
+
+The directory's outline
+-----------------------
+
+The specification's die goal for the directory is now 10,990 to 11,200 um2. On the grid of 0.432 um tracks and
+2.16 um row pairs the outline is 65.664 x 168.480 um (11,063.1 um2), the same width and 15 row pairs fewer. The
+four bank SRAMs keep their places against the core's corners, and the pipeline pins stay at the middle of the west
+and east sides, so the top places the column as before, centred between the pipeline rows.
+
+Built with commit 6e70038 in the folder of the earlier record's build, where the pipeline's stages were kept by
+their hashes; the directory on 8 threads to placement and 5 from its clock tree on. The flow's own figures (slack in
+ps, setup at SS and hold at FF):
+
+.. code-block:: text
+
+   kcd_dir  2_floorplan  cells 21846 std_area 2773.5 macro_area 2809.0 utilization 52.9%
+   kcd_dir  3_place      cells 21449 std_area 2761.8 utilization 52.7% slow wns 15.8 hold 9.7
+   kcd_dir  4_cts        cells 22466 utilization 53.7% slow wns 10.7 hold 5.0
+   kcd_dir  5_1_grt      cells 22755 utilization 54.0% slow wns 30.3 hold 9.7
+   kcd_dir  5_2_droute   slow wns 19.3 hold 1.8
+   kcd_dir  6_final      slow wns 19.3 hold 5.4
+
+The stages from synthesis to the views took 48 minutes (14:40 to 15:28), 24 of them in detailed routing.
+``make check-kcd_dir`` passes, the starting utilization among its checks.
+
+The whole sign-off run on that layout failed two groups:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/FF: 24 pins over; worst _29670_/B 0.3419 ns (at most 0.32), _29671_/A2 0.3417 ns (at most 0.32)
+   FAIL  record       15 of 18 items passed
+           fail core_area_um2: 10562, recorded as 12620 (within 252)
+   SIGNOFF FAIL kcd_dir (not signed off): 27 passed; failed: electrical, record
+
+The 24 pins are loads of one net, driven by the placement buffer ``place1473`` (BUFx24) with 84 loads, 0.311 ns at
+SS and 0.342 ns at FF on the extracted wires. The flow's fast corner on ``6_final.spef`` shows the same 24 pins;
+the route stage's ``repair_design`` judges slew on wire estimates, which passed the net. The pipeline met the same
+case in an earlier build and has a hook that repairs slew on extracted wires in its route stage; the directory now
+has it too. Run again from the route stage, the hook found the 24 pins, put one buffer on the net, and left none
+over the limit, with no detailed-route marker.
+
+The record rows of the directory are those of the failed run, since its outline changed: setup +19.3 ps, hold
++5.4 ps, 2,843.4 um2 of cells, 24.93 mW, 176,921 um of wire.
+
+With the hook (commit 351fa5d), the route stage, the finish stage and the views took 19 minutes. The whole sign-off
+run (``signoff run signoff/kcd_dir.toml -j 3``, 32 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS kcd_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +19.2 ps at SS, hold +5.4 ps at FF, 2,843.5 um2 of cells, 24.93 mW, 176,930 um of wire. The directory's
+mutant draw catches 27 of 30 and 18 of 20 in control, as on the earlier outline (survivors 16, 19, 26, 94, 101).
+Project checks on the final database, from their stamps' logs:
+
+.. code-block:: text
+
+   PASS check_chains kcd_dir: 2308 flops in 4 chains on 6_final.odb
+   PASS reset-xcheck kcd_dir 6_final: 19 control bits known from edge 1
+   PASS scan-shift kcd_dir: 2308 flops in 4 chains, lengths 577, 577, 577, 577
+   PASS clock_tree kcd_dir slow: clk_core insertion 236.4 to 257.2 ps, mean 244.0 ps, spread 20.8 ps
+   PASS clock_tree kcd_dir fast: clk_core insertion 139.5 to 154.4 ps, mean 145.4 ps, spread 14.9 ps
+   PASS cell_mix kcd_dir 3_place: 21449 cells, slvt 12.0%, utilization 52.7%
+   PASS cell_mix kcd_dir 6_final: 22759 cells, slvt 11.5%, utilization 54.0%
+
+The ECO revision's first fill ID after a core reset
+---------------------------------------------------
+
+The whole sign-off run of the pipeline's ECO revision in the earlier record failed the bench run ``random`` (seed
+3, with resets) on the bench's check that each pipeline's first fill ID after a core reset is the same as after the
+earlier one. The run was repeated outside sign-off in a Verilator build of the ECO revision's RTL with a monitor of
+the pipelines' miss ports and the directory's fill forwards (``+verbose``), after the second core reset:
+
+.. code-block:: text
+
+   cycle 1317: probe miss pipe 3 data 0011402017001140       slot 0, key 17001140 (pipeline 1 misses the same key)
+   cycle 1321: probe fwd bank 0 data 1700114041              pipeline 1's fill of that key
+   cycle 1326: probe fwd bank 0 data 71000c3043
+   cycle 1327: probe fwd bank 0 data 4000045083
+   cycle 1331: probe miss pipe 3 data 0014312177001431       slot 1, key 77001431
+   cycle 1331: probe fwd bank 1 data 95000d7185
+   cycle 1332: probe fwd bank 0 data 17001140c1              pipeline 3, slot 0
+   cycle 1334: fill request id 43 key 71000c30
+   cycle 1335: probe fwd bank 1 data 77001431c3              pipeline 3, slot 1
+   cycle 1336: fill request id 85 key 95000d71
+   cycle 1337: fill request id 83 key 40000450
+   ERROR cycle 1338: first fill ID c3 of pipeline 3 after a core reset, c1 after an earlier one
+   cycle 1338: fill request id c3 key 77001431
+   cycle 1339: fill request id c1 key 17001140
+
+Pipeline 3 sent its slot-0 miss first. Bank 0 forwarded it behind its queued fills of pipelines 1 and 2, and the
+fill arbiter's round robin between the banks then gave the DMA port bank 1's fill (slot 1) one cycle before bank
+0's (slot 0). Both carry the first generation, as every slot's first fill after a reset does. The interface
+specification says only that fill IDs restart after a core reset, and gives no order among the fills of different
+slots, so the check was stricter than the specification, and no fault of the ECO revision is involved. The base
+passed only because its traffic differs from the ECO's after the first cancelled install.
+
+The check now compares the first fill ID of each pipeline and slot after every core reset. In Verilator builds at
+-O0 outside sign-off, all eleven ``make sim`` runs pass on both revisions with it, and on a copy of the RTL whose
+fill table keeps its generation bits through a core reset (the reset assignment of ``generation`` removed) it fails
+``reset_core`` and ``random`` with resets on seeds 1 to 5, with 8 to 13 errors a run:
+
+.. code-block:: text
+
+   ERROR cycle 1280: first fill ID 81 of pipeline 2 slot 0 after a core reset, 80 after an earlier one
+
+The pipeline's sign-off runs with that bench, 3 to 4 threads each, beside the directory's layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS kcd_vpipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kcd_vpipe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both have setup +4.9 ps at SS and hold +6.8 ps at FF, the figures of the earlier record, and both draws catch 28 of
+30 and 17 of 20 in control (survivors 9, 25 or 26, 97, 108, 109). The pipeline's project checks pass: four chains of
+1,355 or 1,356 flops, clock spread 32.5 ps at SS and 31.1 ps at FF, 9.8% SLVT and 56.9% utilization at the end, and
+the power grid equal in both revisions with 31 of the 200 allowed cells added or moved.
+
+The hand-off sets of the three partition runs (``make handoff-base-kcd_dir``, ``handoff-base-kcd_vpipe``,
+``handoff-eco-kcd_vpipe``) were built from these runs, each mode's SDC read back by OpenSTA without a warning.

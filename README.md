@@ -30,16 +30,18 @@ progress and hot keys" and "Port order and reissued fills"):
   each output's own clock, written without the input driving cell.
 
 Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass
-(`make sim` at commit dade167). The mended design synthesizes (the flow's counts) to 22,498 cells a pipeline,
-21,850 for the directory and 6,266 of the top's own, 118,108 in all against the estimate of about 118,000. It is being
-laid out from commit 5715d92 (RTL), with the flow of commit 0215695, in one new run of every level. So far:
+(`make sim`). The mended design synthesizes (the flow's counts) to 22,498 cells a pipeline, 21,850 for the
+directory and 6,266 of the top's own, 118,108 in all against the estimate of about 118,000. The directory's outline
+follows from that synthesis (65.664 x 168.480 um, 52.7% at the start of placement). The layout is one new run of
+every level from the RTL of commit 5715d92 with the flow of commit 351fa5d (run record "Directory at its outline and
+the ECO fill ID check"). So far:
 
 | Level | Stage | Sign-off |
 |---|---|---|
-| `kcd_dir` | GDS and views | SIGNOFF PASS (setup +28.4 ps at SS, hold +5.5 ps at FF, cell area 2,876.5 um2, power 25.07 mW; mutants 27 of 30 and 18 of 20). Starts placement at 44.5% against 53% (listed miss) |
-| `kcd_vpipe` | GDS and views | SIGNOFF PASS (setup +4.9 ps at SS, hold +6.8 ps at FF, cell area 4,056.1 um2, power 27.48 mW; mutants 28 of 30 and 17 of 20) |
-| `kcd_vpipe_eco` | GDS and views; ECO stage with a repair round on extracted wires (31 cells, no route marker) | SIGNOFF FAIL: setup +4.9 ps, hold +6.8 ps, frozen, DRC, LVS and equivalence pass, but the bench run `random` (seed 3, with resets) fails its check that each pipeline's first fill ID is the same after every core reset (pipeline 3's first fill request at the DMA port named slot 1, not slot 0), and coverage, mutants and gate simulation fail on that run |
-| `kcd`, `kcd_eco` | placed (10,704 cells of its own); the first clock-tree stage stopped with ODB-0375 when the scan relink by clock leaf had to move `scan_out[0]` off a net that the placement hook holds by dont_touch. The stage now frees the scan_out nets for the relink; run again, it relinked all five chains, and its tree repair was under way at the stop | not run |
+| `kcd_dir` | GDS, views and hand-off set | SIGNOFF PASS (setup +19.2 ps at SS, hold +5.4 ps at FF, cell area 2,843.5 um2, power 24.93 mW; mutants 27 of 30 and 18 of 20) |
+| `kcd_vpipe` | GDS, views and hand-off set | SIGNOFF PASS (setup +4.9 ps at SS, hold +6.8 ps at FF, cell area 4,056.1 um2, power 27.48 mW; mutants 28 of 30 and 17 of 20) |
+| `kcd_vpipe_eco` | GDS, views and hand-off set; ECO stage with a repair round on extracted wires (31 cells, no route marker) | SIGNOFF PASS (setup +4.9 ps, hold +6.8 ps; frozen, DRC, LVS and equivalence pass; mutants 28 of 30 and 17 of 20) |
+| `kcd`, `kcd_eco` | under way on the new directory | not run |
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
@@ -132,9 +134,6 @@ flop to flop with no logic between them.
 - The mended design's layout and its sign-off runs are under way (see "Release 1.1"). The figures of release 1.0
   below are of the design before the mends, and the top's views have not yet been measured against flat timing
   (`make handoff-hold-kcd`).
-- The directory of the mended design starts placement at 44.5% of its core, against the specification's 53%,
-  because its outline is held to the locked die goal, which follows from the RTL at freeze, and the directory
-  lost about a quarter of its cells with the update contexts (`signoff/pending`).
 - A fill held behind an update is retried when a transaction retires, in the bank's round robin with the next
   update of the same key. By reading that round robin it loses at most once, but neither the bank model nor a test
   checks progress while updates of one key keep arriving (chapter "Protocol models").
