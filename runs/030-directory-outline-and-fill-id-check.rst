@@ -127,3 +127,37 @@ the power grid equal in both revisions with 31 of the 200 allowed cells added or
 
 The hand-off sets of the three partition runs (``make handoff-base-kcd_dir``, ``handoff-base-kcd_vpipe``,
 ``handoff-eco-kcd_vpipe``) were built from these runs, each mode's SDC read back by OpenSTA without a warning.
+
+The top
+-------
+
+The top was built on the directory's final views with the flow of commit 351fa5d (``make backend-kcd``, 8 threads,
+its ECO stage on 12), from 16:07 to 18:26. An earlier start at 15:30 stopped at once: the top's make and the
+directory's sign-off make both judged the directory's view hash at the same moment, and one removed the other's
+temporary file. A second start on the first directory layout was stopped in its global route when that layout
+failed sign-off. The flow's own figures:
+
+.. code-block:: text
+
+   kcd  3_place     cells 10574 std_area 1889.3 macro_area 66602.4 slow wns 0.0 hold 9.2
+   kcd  4_cts       cells 12161 slow wns -20.8 hold 10.0
+   kcd  5_1_grt     cells 12634 slow wns -11.2 tns -22.3 hold 7.4, no overflow
+   kcd  5_2_droute  slow wns -27.4 tns -54.6 hold -1.9
+   kcd  6_final     slow wns 0.0 hold 4.4
+
+The clock-tree stage's worst path is a shift path from the last flop of chain 3 in the west band to ``scan_out[3]``
+on the south edge, on estimated wires; the global route's is the core reset from its synchronizer to
+``u_vpipe0/rst_core_n`` through a weak inverter (265 ps slew). The route stage repaired 16 pins over the slew limit
+on extracted wires (12 drivers sized up, 3 buffers), routed the whole top again around the clock nets and ended with
+no detailed-route marker. The ECO stage's rounds:
+
+.. code-block:: text
+
+   fix: round 0: 50 misses, 64 misses and near misses in all checks (80 s)
+   fix: cells added 16 resized 4 moved 0 removed 0, nets routed again 39
+   fix: round 1: 0 misses, 6 misses and near misses in all checks (97 s)
+   fix: cells added 1 resized 1 moved 0 removed 0, nets routed again 7
+   fix: round 2: 0 misses, 0 misses and near misses in all checks (101 s)
+
+Round 0's misses were slew alone, 25 pins through each revision's views; flat timing in both revisions had no miss
+(setup met with the lockup latches borrowing, hold +4.4 ps at FF and +18.1 ps at SS).
