@@ -3,19 +3,19 @@ kcd,bench_hit_latency_cycles,6
 kcd,bench_lookups_per_cycle,4
 kcd,bench_window_end_ns,4244.2
 kcd,bench_window_start_ns,1966.8
-kcd,cell_area_um2,2920.75
+kcd,cell_area_um2,2044.66
 kcd,core_area_um2,81129.2
 kcd,die_area_um2,82399.2
-kcd,excepted_endpoints,1364
+kcd,excepted_endpoints,1360
 kcd,exceptions,10
-kcd,hold_slack_ns,0.005334
+kcd,hold_slack_ns,0.004368
 kcd,max_delays_ns,13.111
 kcd,period_ns,1.111
-kcd,power_mw,150.02
+kcd,power_mw,147.045
 kcd,setup_slack_ns,0
-kcd,synth_cells,11304
-kcd,timed_endpoints,18139
-kcd,wire_length_um,578819
+kcd,synth_cells,6261
+kcd,timed_endpoints,12808
+kcd,wire_length_um,463820
 kcd_dir,bench_hit_latency_cycles,6
 kcd_dir,bench_lookups_per_cycle,4
 kcd_dir,bench_window_end_ns,4244.2
