@@ -36,19 +36,19 @@ kcd_eco,bench_hit_latency_cycles,6
 kcd_eco,bench_lookups_per_cycle,4
 kcd_eco,bench_window_end_ns,4244.2
 kcd_eco,bench_window_start_ns,1966.8
-kcd_eco,cell_area_um2,3026.59
+kcd_eco,cell_area_um2,2044.66
 kcd_eco,core_area_um2,81129.2
 kcd_eco,die_area_um2,82399.2
-kcd_eco,excepted_endpoints,1364
+kcd_eco,excepted_endpoints,1360
 kcd_eco,exceptions,10
-kcd_eco,hold_slack_ns,0.006075
+kcd_eco,hold_slack_ns,0.004368
 kcd_eco,max_delays_ns,13.111
 kcd_eco,period_ns,1.111
-kcd_eco,power_mw,149.958
+kcd_eco,power_mw,147.044
 kcd_eco,setup_slack_ns,0
-kcd_eco,synth_cells,11304
-kcd_eco,timed_endpoints,18139
-kcd_eco,wire_length_um,606857
+kcd_eco,synth_cells,6261
+kcd_eco,timed_endpoints,12808
+kcd_eco,wire_length_um,463820
 kcd_vpipe,bench_hit_latency_cycles,6
 kcd_vpipe,bench_lookups_per_cycle,4
 kcd_vpipe,bench_window_end_ns,4244.2
