@@ -266,7 +266,40 @@ which the NIC's top level receives, are written the same way, from constraints w
 Each clock-to-output arc of the fast view carries the early arrival from its own clock (``clk_fab`` for
 ``ahb_h*`` and ``scan_out[4]``, ``clk_core`` for the rest). ``make handoff-hold-kcd`` and ``handoff-hold-kcd_eco``
 time hold at the block's outputs through the fast view, as the one instance of a parent with 8 ps of hold
-uncertainty, against flat timing of the whole hierarchy, and give the margin that remains by port group.
+uncertainty, against flat timing of the whole hierarchy, and give the margin that remains by port group. On the
+release 1.1 layout (run record "Directory at its outline and the ECO fill ID check") both revisions give the same
+figures. The view reads 1.9 to 3.8 ps pessimistic at every output but one, so 9.9 to 11.8 ps of margin remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - View less flat (ps)
+     - Margin of 8 ps (ps)
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out[4]``
+     - ``clk_fab``
+     - -2.0 to -1.9
+     - 9.9 to 10.0
+   * - ``fill_req_*``, ``req<i>_ready``, ``upd_ready``, ``verdict<i>_*``
+     - ``clk_core``
+     - -3.8 to -2.4
+     - 10.4 to 11.8
+   * - ``scan_out[0]``, ``scan_out[2]``, ``scan_out[3]``
+     - ``clk_core``
+     - -3.5 to -3.4
+     - 11.4 to 11.5
+   * - ``scan_out[1]``
+     - ``clk_core``
+     - +66.1
+     - -58.1
+
+At ``scan_out[1]`` the fast view is optimistic: the parent reads 143.1 ps of hold slack where flat timing gives
+77.0 ps, so ``make handoff-hold-kcd`` and ``handoff-hold-kcd_eco`` fail there. Its earliest path runs from
+``verdict_data[3][14]`` through a BUFx16f repeater and 51.6 ps of wire to the port, and its arc in the view is
+tabled over that repeater's loads (11.52 to 737.28 fF) where every other output's starts at 1.44 fF. The cause is
+not traced further. A parent that times hold at ``scan_out[1]`` through the fast view must not rely on it: flat,
+the output has 77.0 ps of hold slack, which covers the 8 ps of uncertainty.
 
 Each mode's SDC is written by the timing tool on the level's final database and is plain SDC. Every port delay
 names a reference pin, the clock pin of the register whose arrival is nearest the mean clock arrival at the block's

@@ -161,3 +161,66 @@ no detailed-route marker. The ECO stage's rounds:
 
 Round 0's misses were slew alone, 25 pins through each revision's views; flat timing in both revisions had no miss
 (setup met with the lockup latches borrowing, hold +4.4 ps at FF and +18.1 ps at SS).
+
+The top's first whole sign-off runs (``signoff run signoff/kcd.toml -j 6`` from 18:45, 26 minutes, and the same
+for ``kcd_eco`` after ``make eco-kcd``) failed only their record of release 1.0's tops, whose answer queue and
+update contexts are gone (synthesized cells 6,261 against 11,304, cell area 2,044.7 against 2,920.8 um2, wire
+463,820 against 578,820 um, timed endpoints 12,808 against 18,139). The record rows are those runs' figures, and
+the runs made again on them:
+
+.. code-block:: text
+
+   SIGNOFF PASS kcd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kcd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Setup is met at every corner with the lockup latches borrowing, hold +4.4 ps at FF through the partitions' views,
+IR drop 1.79% (VSS) and 1.76% (VDD) of 2%, 147.04 mW, port skew 19.3 ps at SS of 55.5 ps. The top's mutant draw
+catches 26 of 30 and 17 of 20, with the survivors of the earlier record (18, 19, 26, 30; 91, 103, 104), and line
+and branch coverage are 99.6% and 99.3%. The ECO top's frozen group finds no change of the top's own ports,
+netlist, clock tree, placement, pins, pin order, outline or wires.
+
+Project checks on the top, from their stamps' logs:
+
+.. code-block:: text
+
+   PASS flat_timing kcd slow func: setup 0.0 ps (worst endpoint but the lockup latches 19.2 ps at u_dir/u_transactions.index[182]$_DFFE_PP_/D), hold 18.1 ps
+   PASS flat_timing kcd slow shift: setup 4225.2 ps, hold 18.1 ps
+   PASS flat_timing kcd fast func: setup 0.0 ps (worst endpoint but the lockup latches 244.4 ps at verdict0_data[0]), hold 4.4 ps
+   PASS flat_timing kcd fast shift: setup 4282.9 ps, hold 4.4 ps
+   (kcd_eco: the same figures in all four)
+   PASS clock_tree kcd slow: clk_core insertion 571.9 to 631.7 ps, mean 602.9 ps, spread 59.8 ps across the levels at 25594 pins, limit 60 ps; kcd own 17.9 ps, kcd_vpipe own 32.3 ps, kcd_dir own 20.8 ps; 4 port lockups left out
+   PASS clock_tree kcd fast: clk_core insertion 334.6 to 383.9 ps, mean 358.3 ps, spread 49.3 ps across the levels
+   PASS cell_mix kcd 3_place: 10574 cells, slvt 8.2%, utilization 84.4%, 6 channels
+   PASS cell_mix kcd 6_final: 12771 cells, slvt 8.0%, utilization 84.9%, 6 channels
+   PASS scan-shift kcd: 25640 flops in 5 chains, lengths 6387, 6388, 6387, 6392, 86
+   PASS check_chains kcd: 1648 flops in 5 chains on 6_final.odb
+   PASS reset-xcheck kcd 6_final: 12 control bits known from edge 6
+
+The clock spread across the levels, a listed miss since release 1.0 (80.2 ps), passes at both corners, so its row
+leaves ``signoff/pending``; at SS it is 0.2 ps inside the limit.
+
+The fast view against flat timing
+---------------------------------
+
+``make handoff-hold-kcd`` and ``make handoff-hold-kcd_eco``, hold at the top's outputs through its fast view in a
+parent of one instance against flat timing at FF, give the same figures in both revisions:
+
+.. code-block:: text
+
+   group              clock     ports    worst     best     mean   spread  view wns  flat wns  margin
+   ahb_hrdata         clk_fab      32    -1.98    -2.01    -2.00     0.03     37.16     39.16    9.98
+   fill_req_data      clk_core     40    -3.39    -3.42    -3.41     0.03     31.88     35.30   11.39
+   req<i>_ready       clk_core      4    -3.31    -3.43    -3.39     0.12     24.73     28.15   11.31
+   scan_out           clk_core      4    66.07    -3.48    13.95    69.55     30.57     33.96  -58.07
+   upd_ready          clk_core      1    -3.83    -3.83    -3.83     0.00    131.03    134.86   11.83
+   verdict<i>_data    clk_core    352    -2.40    -3.51    -3.37     1.11     44.13     47.55   10.40
+   FAIL handoff_hold kcd fast func views: 441 outputs, least margin -58.07 ps of 8 at scan_out[1] (clk_core)
+
+The view is 1.9 to 3.8 ps pessimistic at 440 of the 441 outputs. At ``scan_out[1]`` it reads 143.1 ps of hold
+slack where flat timing gives 77.0 ps. The flat earliest path there is ``verdict_data[3][14]`` to a BUFx16f
+repeater (``wire8221``) and 51.6 ps of wire to the port, with no port buffer, and the view's arc for that output is
+tabled over the repeater's loads, 11.52 to 737.28 fF, where the other outputs' arcs start at 1.44 fF. The cause
+was not traced beyond that, and the check stands failed.
+
+The six hand-off sets (``make handoff-base-kcd`` and the same for every level and revision) were built from these
+runs, each mode's SDC read back by OpenSTA without a warning.

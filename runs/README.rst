@@ -450,3 +450,43 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 7,567.2
      - Port order and reissued fills
+   * - directory at its outline (65.664 x 168.480 um), commit 6e70038
+     - ``kcd_dir``
+     - GDS and views, whole sign-off run (SIGNOFF FAIL: slew at FF on one placement buffer's net, record)
+     - +19.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 5,652.4
+     - Directory at its outline and the ECO fill ID check
+   * - directory with the slew repair on extracted wires, commit 351fa5d
+     - ``kcd_dir``
+     - GDS, views and hand-off set, whole sign-off run (SIGNOFF PASS)
+     - +19.2 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 5,652.5
+     - Directory at its outline and the ECO fill ID check
+   * - pipeline and its ECO revision with the fill ID check per slot, bench of commit de36639
+     - ``kcd_vpipe``, ``kcd_vpipe_eco``
+     - whole sign-off runs on the earlier record's layouts (both SIGNOFF PASS), hand-off sets
+     - +4.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 7,567.3
+     - Directory at its outline and the ECO fill ID check
+   * - top on the directory at its outline, flow of commit 351fa5d
+     - ``kcd``, ``kcd_eco``
+     - GDS and views, ECO stage in three rounds, whole sign-off runs (both SIGNOFF PASS), hand-off sets
+     - 0.0 (sign-off, lockup latches borrow)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 68,647.1
+     - Directory at its outline and the ECO fill ID check

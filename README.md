@@ -6,9 +6,9 @@ and a directory keeps the four caches coherent with the context updates of the c
 ASAP7 for a 900 MHz core clock at SS, 0.63 V, 100 C, as four copies of the pipeline partition `kcd_vpipe`, one
 directory partition `kcd_dir` and the top `kcd`.
 
-![The top of release 1.0: partition outlines labelled in um, srams hatched, the top's cells and its routing on M1 to M7](runs/img/kcd.png)
+![The top of the release 1.1 layout: partition outlines labelled in um, srams hatched, the top's cells and its routing on M1 to M7](runs/img/kcd.png)
 
-## Release 1.1 (under way)
+## Release 1.1 layout
 
 Release 1.1 is the flow of the 1.1 trial (run record "Tag SRAM islands and scan order after the tree") applied to
 a design in which six faults of release 1.0 and of the trial are mended (run records "Core reset acceptance, update
@@ -32,16 +32,23 @@ progress and hot keys" and "Port order and reissued fills"):
 Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass
 (`make sim`). The mended design synthesizes (the flow's counts) to 22,498 cells a pipeline, 21,850 for the
 directory and 6,266 of the top's own, 118,108 in all against the estimate of about 118,000. The directory's outline
-follows from that synthesis (65.664 x 168.480 um, 52.7% at the start of placement). The layout is one new run of
-every level from the RTL of commit 5715d92 with the flow of commit 351fa5d (run record "Directory at its outline and
-the ECO fill ID check"). So far:
+follows from that synthesis (65.664 x 168.480 um, 52.7% at the start of placement). Every level of both revisions
+was laid out once from the RTL of commit 5715d92 with the flow of commit 351fa5d, in one build folder (run record
+"Directory at its outline and the ECO fill ID check"):
 
-| Level | Stage | Sign-off |
-|---|---|---|
-| `kcd_dir` | GDS, views and hand-off set | SIGNOFF PASS (setup +19.2 ps at SS, hold +5.4 ps at FF, cell area 2,843.5 um2, power 24.93 mW; mutants 27 of 30 and 18 of 20) |
-| `kcd_vpipe` | GDS, views and hand-off set | SIGNOFF PASS (setup +4.9 ps at SS, hold +6.8 ps at FF, cell area 4,056.1 um2, power 27.48 mW; mutants 28 of 30 and 17 of 20) |
-| `kcd_vpipe_eco` | GDS, views and hand-off set; ECO stage with a repair round on extracted wires (31 cells, no route marker) | SIGNOFF PASS (setup +4.9 ps, hold +6.8 ps; frozen, DRC, LVS and equivalence pass; mutants 28 of 30 and 17 of 20) |
-| `kcd`, `kcd_eco` | under way on the new directory | not run |
+| Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop | Power | Cell area |
+|---|---|---|---|---|---|---|---|
+| `kcd_vpipe` | base | SIGNOFF PASS | +4.9 ps | +6.8 ps | 0.30% | 27.48 mW | 4,056.1 um2 |
+| `kcd_vpipe_eco` | ECO (31 cells) | SIGNOFF PASS | +4.9 ps | +6.8 ps | 0.30% | 27.48 mW | 4,056.1 um2 |
+| `kcd_dir` | both | SIGNOFF PASS | +19.2 ps | +5.4 ps | 0.24% | 24.93 mW | 2,843.5 um2 |
+| `kcd` | base | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
+| `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
+
+Every level gives SIGNOFF PASS in both revisions, and the project's checks pass on it (flat timing in both
+revisions at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid),
+but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]` (see "Open items"). The six hand-off
+sets are built from these runs. The build kept the pipeline's stages of the earlier build by their hashes; it is
+not a build from a fresh clone.
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
@@ -75,7 +82,7 @@ only.
 Every level gives SIGNOFF PASS in both revisions, but the design is **not signed off**. One project check fails
 at SS: the clock spread across the levels is 80.2 ps against the project's own limit of 60 ps, and the pipeline's
 alone 60.1 ps (54.8 and 43.5 ps at FF pass). 35 of the build's 37 sign-off runs and checks pass (`make
-signoff-status`). Three attempts at the pipeline's clock tree left it a listed miss in `signoff/pending` (see "Open items").
+signoff-status`). Three attempts at the pipeline's clock tree left it a listed miss of that release.
 
 | Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop | Power |
 |---|---|---|---|---|---|---|
@@ -90,40 +97,38 @@ six hand-off sets (`make handoff`, three levels in two revisions) are built from
 
 ## Targets and results
 
-All figures are from the release build.
+All figures are from the release 1.1 layout (run record "Directory at its outline and the ECO fill ID check").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on each partition's final netlist, and on the final netlists of the whole engine in both revisions | sign-off bench and gate simulation; `make sim-netlist` |
+| Lookups per core cycle | at least 4.0 | 4.000 on RTL and on each level's final netlist | sign-off bench and gate simulation |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Setup at SS, hold at FF, every level | met | see the table above; flat across the levels met in both revisions at both corners in both modes (hold +4.0 ps at FF, +15.1 ps at SS) | sign-off; flat-timing script |
-| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps (the project's) | 80.2 ps at SS (fails), 54.8 ps at FF; the pipeline alone 60.2 ps, the directory 36.7 ps, the top's own registers 46.6 ps | clock-tree script |
-| Port skew at the top's port registers | at most 55.5 ps | 28.8 ps | sign-off |
-| Starting utilization, outline | 52.5 to 53.5%, die goals | 53.4% pipeline, 53.8% directory; top 363.312 x 226.800 um | cell-mix script, sign-off |
-| SLVT share of cells | at most 32% | 10.6% pipeline, 15.1% directory, 3.1% top | cell-mix script |
-| Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.28% pipeline, 0.53% directory, 1.53% top | sign-off |
+| Setup at SS, hold at FF, every level | met | see the table above; flat across the levels met in both revisions at both corners in both modes (hold +4.4 ps at FF, +18.1 ps at SS; worst endpoint but the lockup latches +19.2 ps at SS) | sign-off; flat-timing script |
+| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps (the project's) | 59.8 ps at SS, 49.3 ps at FF; the pipeline alone 32.3 ps, the directory 20.8 ps, the top's own registers 17.9 ps | clock-tree script |
+| Port skew at the top's port registers | at most 55.5 ps | 19.3 ps at SS, 31.4 ps at FF | sign-off |
+| Starting utilization, outline | 52.5 to 53.5%, die goals | 53.9% pipeline (at placement), 52.7% directory; top 363.312 x 226.800 um | cell-mix script, sign-off |
+| SLVT share of cells | at most 32% | 9.8% pipeline, 11.5% directory, 8.0% top | cell-mix script |
+| Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.30% pipeline, 0.24% directory, 1.79% top | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at every level: pipeline 4 chains of 1,346 flops, directory 978 and 979, top core chains of 7,005 to 7,007 flops through every level and a fabric chain of 86 | project scripts on the final netlists |
-| RTL line and branch coverage | at least 90% | pass at every level | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 19, pipeline 28 and 19, directory 29 and 18 | sign-off |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at every level: pipeline 4 chains of 1,355 and 1,356 flops, directory 4 of 577, top core chains of 6,387 to 6,392 flops through every level and a fabric chain of 86; every control output known after reset (pipeline 10 bits and directory 19 from edge 1, top 12 from edge 6) | project scripts on the final netlists |
+| RTL line and branch coverage | at least 90% | pass at every level (top 99.6% of lines, 99.3% of branches) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17, pipeline 28 and 17, directory 27 and 18 | sign-off |
+| Fast view's hold at the top's outputs, with the parent's 8 ps of hold uncertainty | margin left | fails at one output: 9.9 to 11.8 ps left at 440 of 441 outputs in both revisions (the view 1.9 to 3.8 ps pessimistic), but at `scan_out[1]` the view reads 66.1 ps optimistic (flat hold slack 77.0 ps) | `make handoff-hold-kcd`, `make handoff-hold-kcd_eco` |
 
 ### Cells
 
-The estimate is about 118,000 cells in all. Synthesis gives 127,669 (pipeline 21,656 four times, directory 29,741,
-top 11,304), about 8% over, mainly because the directory needs about 29,000 cells where 20,000 were planned. The
-final databases hold, by kind (`make cell-kinds`):
+The estimate is about 118,000 cells in all. Synthesis gives 118,108 (pipeline 22,498 four times, directory 21,850,
+top 6,266). The final databases hold, by kind (`make cell-kinds` on the release 1.1 layout):
 
 | Level | Logic and registers | Hold buffers | Timing and port buffers | Clock tree | Taps and end caps | All |
 |---|---|---|---|---|---|---|
-| `kcd_vpipe` (each of four) | 19,711 | 4,504 | 1,452 | 1,084 | 1,972 | 28,723 |
-| `kcd_dir` | 26,997 | 1,905 | 3,350 | 519 | 2,043 | 34,814 |
-| `kcd` (own cells) | 10,584 | 2,489 | 5,074 | 855 | 6,712 | 25,714 |
-| whole engine, base | 116,425 | 22,410 | 14,232 | 5,710 | 16,643 | 175,420 |
+| `kcd_vpipe` (each of four) | 20,299 | 1,797 | 1,402 | 1,022 | 1,622 | 26,142 |
+| `kcd_vpipe_eco` | 20,305 | 1,798 | 1,400 | 1,022 | 1,622 | 26,147 |
+| `kcd_dir` | 19,744 | 599 | 2,242 | 174 | 1,683 | 24,442 |
+| `kcd` (own cells) | 5,842 | 2,511 | 3,850 | 568 | 6,652 | 19,423 |
+| whole engine, base | 106,782 | 10,298 | 11,700 | 4,830 | 14,823 | 148,433 |
 
-The ECO pipeline has 28,730 (19,717 logic and registers, one more hold buffer). Without taps and end caps the base
-engine has 158,777 cells. Most of the pipeline's 4,504 hold buffers sit on scan paths: 3,195 end at a scan input,
-37 at an SRAM pin and 1,272 on functional paths (`make hold-buffers-kcd_vpipe`), because the shift paths run from
-flop to flop with no logic between them.
+Without taps and end caps the base engine has 133,610 cells.
 
 ![M6 and M7 over the middle channel and the directory, where about 1,200 nets cross](runs/img/kcd_m6_m7.png)
 
@@ -131,22 +136,27 @@ flop to flop with no logic between them.
 
 ## Open items
 
-- The mended design's layout and its sign-off runs are under way (see "Release 1.1"). The figures of release 1.0
-  below are of the design before the mends, and the top's views have not yet been measured against flat timing
-  (`make handoff-hold-kcd`).
+- The top's fast view is optimistic for hold at `scan_out[1]` by 66.1 ps against flat timing, so `make
+  handoff-hold-kcd` and `handoff-hold-kcd_eco` fail there (flat hold slack 77.0 ps). Every other output keeps 9.9
+  to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). Not traced further than
+  the output's arc, which is tabled over its BUFx16f repeater's loads.
+- The bench on the final netlists of the whole engine (`make sim-netlist`, both revisions) had not ended on this
+  layout when this was written, so lookups per cycle and hit latency on the whole engine's netlists are release
+  1.0's figures; each partition's gate simulation passed in its sign-off run.
 - A fill held behind an update is retried when a transaction retires, in the bank's round robin with the next
   update of the same key. By reading that round robin it loses at most once, but neither the bank model nor a test
   checks progress while updates of one key keep arriving (chapter "Protocol models").
-- The clock spread across the levels is 80.2 ps at SS against the project's 60 ps (54.8 ps at FF passes). Each
-  pipeline copy spans 60.2 ps on its own, set by branch nets that run around the tag srams to leaf buffers on
-  their far side, and the top's own registers span 46.6 ps. Three attempts at the pipeline's tree left the best
-  figure at 49.1 ps for the pipeline alone on the global route, short of the 45 ps that the levels need, so the
-  tree is kept and the check stands as a miss in `signoff/pending`.
+- The clock spread across the levels is 59.8 ps at SS on this layout, 0.2 ps inside the project's 60 ps (49.3 ps
+  at FF). It passes, but with no margin for a change of the tree.
+- The pipeline starts placement at 53.9% of its core (53.6% at the floorplan), above the 52.5 to 53.5% band around
+  the specification's 53%, since the mends added about 800 cells to the pipeline and its outline was kept. An
+  outline of about 14,000 um2, inside the specification's die goal of 13,750 to 14,000 um2, would give about
+  53.4%; it needs a new layout of the pipeline and the top.
 - Requirement 7 names any invalidation on the set, but the ECO cancels an install only for update invalidations,
   because cancelling on every invalidation livelocks in the message model (interface specification, ECO). This is a
   deviation from the requirement's wording. The rule is proved with three fill table entries and one update, not
   beyond.
-- Surviving mutants of the top's draw on the mended design (bench of commit dade167): 4 of 30 and 3 of 20. Mutants
+- Surviving mutants of the top's draw on the mended design: 4 of 30 and 3 of 20. Mutants
   30 and 104 act only when a miss finds the fill table full, which no case reaches under the mended rules, and
   have no test yet. Mutant 103 has not been analysed. 18, 19, 26 and 91 change only the order of fill requests or
   notices, the first cycle of a reset, or a latch that carries a constant, as in earlier draws.
