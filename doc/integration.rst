@@ -296,9 +296,10 @@ figures. The view reads 1.9 to 3.8 ps pessimistic at every output but one, so 9.
 
 At ``scan_out[1]`` the fast view is optimistic: the parent reads 143.1 ps of hold slack where flat timing gives
 77.0 ps, so ``make handoff-hold-kcd`` and ``handoff-hold-kcd_eco`` fail there. Its earliest path runs from
-``verdict_data[3][14]`` through a BUFx16f repeater and 51.6 ps of wire to the port, and its arc in the view is
-tabled over that repeater's loads (11.52 to 737.28 fF) where every other output's starts at 1.44 fF. The cause is
-not traced further. A parent that times hold at ``scan_out[1]`` through the fast view must not rely on it: flat,
+``verdict_data[3][14]`` through a BUFx16f repeater and 51.6 ps of wire to the port, with no port buffer at the pin.
+The view gives that output a pin capacitance of 26.13 fF, the wire's, where every other output has 0.07 to 0.11 fF.
+A parent adds it to its own load although the arc's tables already hold the wire, so it reads the arc at about
+30 fF instead of 4. A parent that times hold at ``scan_out[1]`` through the fast view must not rely on it: flat,
 the output has 77.0 ps of hold slack, which covers the 8 ps of uncertainty.
 
 Each mode's SDC is written by the timing tool on the level's final database and is plain SDC. Every port delay

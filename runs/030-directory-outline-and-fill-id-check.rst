@@ -219,8 +219,12 @@ parent of one instance against flat timing at FF, give the same figures in both 
 The view is 1.9 to 3.8 ps pessimistic at 440 of the 441 outputs. At ``scan_out[1]`` it reads 143.1 ps of hold
 slack where flat timing gives 77.0 ps. The flat earliest path there is ``verdict_data[3][14]`` to a BUFx16f
 repeater (``wire8221``) and 51.6 ps of wire to the port, with no port buffer, and the view's arc for that output is
-tabled over the repeater's loads, 11.52 to 737.28 fF, where the other outputs' arcs start at 1.44 fF. The cause
-was not traced beyond that, and the check stands failed.
+tabled over the repeater's loads, 11.52 to 737.28 fF, where the other outputs' arcs start at 1.44 fF. The view
+also gives the output pin a capacitance of 26.13 fF, the wire's (the other outputs 0.07 to 0.11 fF). The parent
+adds that to its 4 fF load although the tables already hold the wire, so it reads the arc at about 30 fF: at the
+table's slope of 2.8 ps/fF that accounts for the 66 ps. Either a port buffer at the pin, as every other output
+has, or views that write an output's own pin capacitance alone would mend it; both change the top's views, and
+neither was made here. The check stands failed.
 
 The six hand-off sets (``make handoff-base-kcd`` and the same for every level and revision) were built from these
 runs, each mode's SDC read back by OpenSTA without a warning.

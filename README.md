@@ -138,8 +138,9 @@ Without taps and end caps the base engine has 133,610 cells.
 
 - The top's fast view is optimistic for hold at `scan_out[1]` by 66.1 ps against flat timing, so `make
   handoff-hold-kcd` and `handoff-hold-kcd_eco` fail there (flat hold slack 77.0 ps). Every other output keeps 9.9
-  to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). Not traced further than
-  the output's arc, which is tabled over its BUFx16f repeater's loads.
+  to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). The output has no port buffer:
+  a BUFx16f repeater drives it over 51.6 ps of wire, and the view gives the pin the wire's 26.13 fF of capacitance,
+  which a parent adds to its load although the arc's tables already hold the wire. Not mended in this layout.
 - The bench on the final netlists of the whole engine (`make sim-netlist`, both revisions) had not ended on this
   layout when this was written, so lookups per cycle and hit latency on the whole engine's netlists are release
   1.0's figures; each partition's gate simulation passed in its sign-off run.
