@@ -196,6 +196,15 @@ Project checks on the top, from their stamps' logs:
    PASS check_chains kcd: 1648 flops in 5 chains on 6_final.odb
    PASS reset-xcheck kcd 6_final: 12 control bits known from edge 6
 
+The bench on the final netlists of the whole engine (``make sim-netlist`` through its stamps, both revisions):
+
+.. code-block:: text
+
+   races base 6_final BENCH PASS   217.136 s
+   3 passed, 0 failed        (workload, basic, races; 4.000 lookups a cycle, hit latency 6)
+   races eco 6_final  BENCH PASS   219.460 s
+   3 passed, 0 failed
+
 The clock spread across the levels, a listed miss since release 1.0 (80.2 ps), passes at both corners, so its row
 leaves ``signoff/pending``; at SS it is 0.2 ps inside the limit.
 
@@ -222,7 +231,7 @@ repeater (``wire8221``) and 51.6 ps of wire to the port, with no port buffer, an
 tabled over the repeater's loads, 11.52 to 737.28 fF, where the other outputs' arcs start at 1.44 fF. The view
 also gives the output pin a capacitance of 26.13 fF, the wire's (the other outputs 0.07 to 0.11 fF). The parent
 adds that to its 4 fF load although the tables already hold the wire, so it reads the arc at about 30 fF: at the
-table's slope of 2.8 ps/fF that accounts for the 66 ps. Either a port buffer at the pin, as every other output
+table's slope of 2.8 ps/fF that accounts for most of the 66 ps. Either a port buffer at the pin, as every other output
 has, or views that write an output's own pin capacitance alone would mend it; both change the top's views, and
 neither was made here. The check stands failed.
 

@@ -45,8 +45,8 @@ was laid out once from the RTL of commit 5715d92 with the flow of commit 351fa5d
 | `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
 
 Every level gives SIGNOFF PASS in both revisions, and the project's checks pass on it (flat timing in both
-revisions at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid),
-but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]` (see "Open items"). The six hand-off
+revisions at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid, the
+bench on the whole engine's final netlists), but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]` (see "Open items"). The six hand-off
 sets are built from these runs. The build kept the pipeline's stages of the earlier build by their hashes; it is
 not a build from a fresh clone.
 
@@ -101,7 +101,7 @@ All figures are from the release 1.1 layout (run record "Directory at its outlin
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lookups per core cycle | at least 4.0 | 4.000 on RTL and on each level's final netlist | sign-off bench and gate simulation |
+| Lookups per core cycle | at least 4.0 | 4.000 on RTL, on each level's final netlist, and on the final netlists of the whole engine in both revisions | sign-off bench and gate simulation; `make sim-netlist` |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
 | Setup at SS, hold at FF, every level | met | see the table above; flat across the levels met in both revisions at both corners in both modes (hold +4.4 ps at FF, +18.1 ps at SS; worst endpoint but the lockup latches +19.2 ps at SS) | sign-off; flat-timing script |
 | Clock spread across the levels, every register and SRAM clock pin | at most 60 ps (the project's) | 59.8 ps at SS, 49.3 ps at FF; the pipeline alone 32.3 ps, the directory 20.8 ps, the top's own registers 17.9 ps | clock-tree script |
@@ -141,9 +141,6 @@ Without taps and end caps the base engine has 133,610 cells.
   to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). The output has no port buffer:
   a BUFx16f repeater drives it over 51.6 ps of wire, and the view gives the pin the wire's 26.13 fF of capacitance,
   which a parent adds to its load although the arc's tables already hold the wire. Not mended in this layout.
-- The bench on the final netlists of the whole engine (`make sim-netlist`, both revisions) had not ended on this
-  layout when this was written, so lookups per cycle and hit latency on the whole engine's netlists are release
-  1.0's figures; each partition's gate simulation passed in its sign-off run.
 - A fill held behind an update is retried when a transaction retires, in the bank's round robin with the next
   update of the same key. By reading that round robin it loses at most once, but neither the bank model nor a test
   checks progress while updates of one key keep arriving (chapter "Protocol models").
