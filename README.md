@@ -44,11 +44,11 @@ was laid out once from the RTL of commit 5715d92 with the flow of commit 351fa5d
 | `kcd` | base | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
 | `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
 
-Every level gives SIGNOFF PASS in both revisions, and the project's checks pass on it (flat timing in both
-revisions at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid, the
-bench on the whole engine's final netlists), but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]` (see "Open items"). The six hand-off
-sets are built from these runs. The build kept the pipeline's stages of the earlier build by their hashes; it is
-not a build from a fresh clone.
+Every level gives SIGNOFF PASS in both revisions, and the project's checks pass on it (flat timing in both revisions
+at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid, the bench
+on the whole engine's final netlists), but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]`
+(see "Open items"). The six hand-off sets are built from these runs. The build kept the pipeline's stages of the
+earlier build by their hashes; it is not a build from a fresh clone.
 
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
