@@ -392,6 +392,21 @@ fails. The run also lists the ECO's added, moved, resized and removed cells (fil
 than 200 are added or moved. ``BREAK`` moves one VDD strap of the ECO copy a track east in memory.
 ``make layout-checks`` runs it.
 
+Via enclosure
+-------------
+
+The kit's rules for an upper via cut want its metal to enclose it by 5 nm (V2 in M2, V3 in M3), 11 nm (V3 in M4,
+V4 to V7 in their lower metals) or 20 nm (V8 in M8 and M9) on at least two opposite sides. The flow's KLayout deck
+measures these with projection edges and passes a cut that a 32 nm wide metal column ends at without enclosure;
+sign-off reads its deck in some windows of a large die only. ``signoff/decks/via_enclosure.drc`` measures every
+cut of the whole layout in KLayout's deep mode: a cut passes when its metal holds the cut grown by the enclosure
+left and right, or below and above. Sign-off runs it at every level as an own deck (``[decks] own``, items
+``own/via_enclosure/RULE``). ``make via-enclosure-<level>`` runs it alone on ``build/<level>/6_final.gds`` and
+counts the markers by rule from its report (``scripts/via_enclosure/markers.py``); any marker, an unreadable report
+or a report without its items section fails. Markers are counted once per cell in which deep mode finds them, not
+once per placed copy. ``make via-enclosure-kcd-broken`` (and ``-kcd_eco-broken``) cuts the M7 around every V7 cut
+back to the cut's outline and must give V7.M7.EN.1 markers.
+
 Bench on the netlists of the whole engine
 -----------------------------------------
 

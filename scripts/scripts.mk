@@ -287,3 +287,22 @@ cell-kinds:
 # one synthesized cell of the pipeline renamed, which must fail
 cell-kinds-broken:
 	LEVEL=kcd_vpipe ODB=$(BUILD)/kcd_vpipe/6_final.odb BREAK=1 openroad -no_init -no_splash -exit -threads 1 scripts/record/cell_kinds.tcl
+
+# Via enclosure on two opposite sides over every cut of a level's gds: the own deck that sign-off runs,
+# alone. Markers are counted by rule. The broken copy, of a top (the partitions have no V7), cuts the M7
+# around every V7 cut back to the cut.
+VIA_ENCLOSURE_LEVELS := kcd kcd_eco kcd_vpipe kcd_vpipe_eco kcd_dir
+via_top_cell = $(patsubst %_eco,%,$(1))
+via_enclosure = mkdir -p $(CHECKS_DIR)/$(1) && klayout -b -r signoff/decks/via_enclosure.drc -rd input=$(BUILD)/$(1)/6_final.gds \
+	-rd top_cell=$(call via_top_cell,$(1)) -rd report=$(abspath $(CHECKS_DIR)/$(1)/via_enclosure$(if $(2),_broken).lyrdb) $(if $(2),-rd break=1) \
+	> $(CHECKS_DIR)/$(1)/via_enclosure$(if $(2),_broken).log 2>&1 && \
+	python3 scripts/via_enclosure/markers.py $(CHECKS_DIR)/$(1)/via_enclosure$(if $(2),_broken).lyrdb $(if $(2),--expect V7.M7.EN.1)
+.PHONY: $(foreach l,$(VIA_ENCLOSURE_LEVELS),via-enclosure-$(l)) via-enclosure-kcd-broken via-enclosure-kcd_eco-broken
+define via_enclosure_rules
+via-enclosure-$(1):
+	$$(call via_enclosure,$(1))
+endef
+$(foreach l,$(VIA_ENCLOSURE_LEVELS),$(eval $(call via_enclosure_rules,$(l))))
+
+via-enclosure-kcd-broken via-enclosure-kcd_eco-broken: via-enclosure-%-broken:
+	$(call via_enclosure,$*,broken)

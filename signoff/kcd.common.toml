@@ -102,3 +102,7 @@ scheme = "qualified"
 from = ["u_counter_bridge.read_data"]
 reason = "read word held by the core domain from the acknowledge until the next request, sampled by the fabric domain after the synchronized acknowledge"
 
+
+# via enclosure on two opposite sides, measured on every cut of the layout
+[decks]
+own = ["signoff/decks/via_enclosure.drc"]

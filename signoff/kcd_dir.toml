@@ -86,3 +86,7 @@ macro_mw.fakeram_256x64 = 2.5
 what = "unread_input"
 names = ["test_mode"]
 reason = "every partition has the same scan ports, and the directory has no reset synchronizer or clock mux for test mode to bypass"
+
+# via enclosure on two opposite sides, measured on every cut of the layout
+[decks]
+own = ["signoff/decks/via_enclosure.drc"]

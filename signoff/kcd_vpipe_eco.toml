@@ -106,3 +106,7 @@ reason = "the six verdict statuses need three of the four status bits, so the to
 what = "unread_input"
 names = ["test_mode"]
 reason = "every partition has the same scan ports, and the pipeline has no reset synchronizer or clock mux for test mode to bypass"
+
+# via enclosure on two opposite sides, measured on every cut of the layout
+[decks]
+own = ["signoff/decks/via_enclosure.drc"]
