@@ -258,6 +258,8 @@ sit next to the middle channel on the west and east edges, and the near pipeline
 pipelines' pins outermost, their nets crossed the near pipeline diagonally and the global router took some of
 them twice their length. M8
 and M9 carry the top's power grid, with via stacks to the partitions' M5 straps and to the top's own channel rails.
+The kit's generate rule for V7 arrays gives them no M7 enclosure, so the grid script adds 11 nm of M7 above and
+below each array, which the rule V7.M7.EN.1 asks for on two opposite sides.
 
 Budgets
 -------
