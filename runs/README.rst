@@ -490,3 +490,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      - 68,647.1
      - Directory at its outline and the ECO fill ID check
+   * - top with 11 nm of M7 around each V7 array, commit ecf8609; partitions again from an empty folder
+     - ``kcd``, ``kcd_vpipe``, ``kcd_vpipe_eco``, ``kcd_dir``
+     - partitions: whole sign-off runs (SIGNOFF PASS); top: GDS and views, ECO stage in three rounds, no sign-off run
+     - 0.0 (flow)
+     - 0
+     - +5.8 (flow)
+     - 0
+     - 0
+     -
+     - V7 enclosure in the top's grid

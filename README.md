@@ -50,6 +50,13 @@ on the whole engine's final netlists), but one: the top's fast view reads hold 6
 (see "Open items"). The six hand-off sets are built from these runs. The build kept the pipeline's stages of the
 earlier build by their hashes; it is not a build from a fresh clone.
 
+**These tops are not signed off.** Their power grid broke the kit's rule V7.M7.EN.1 at the end cuts of every V7
+column (5,930 of 29,649 cuts), which sign-off's deck does not mark. The grid script now adds 11 nm of M7 above and
+below each V7 array, and an own deck that sign-off runs measures via enclosure on every cut (run record "V7
+enclosure in the top's grid"). With it, the partitions were built again from an empty folder and give SIGNOFF
+PASS with the figures above; the top was built again to its views (no marker of the own deck on its GDS), but its
+whole sign-off runs, the ECO top and the top's project checks have not been run on that layout.
+
 The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
 
 | Figure | Release 1.0 | Release 1.1 trial |
@@ -109,7 +116,7 @@ All figures are from the release 1.1 layout (run record "Directory at its outlin
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.9% pipeline (at placement), 52.7% directory; top 363.312 x 226.800 um | cell-mix script, sign-off |
 | SLVT share of cells | at most 32% | 9.8% pipeline, 11.5% directory, 8.0% top | cell-mix script |
 | Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.30% pipeline, 0.24% directory, 1.79% top | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at every level: the flow's deck in the windows that sign-off draws (36 or a fifth of a die's 10 um windows), and the own via enclosure deck on every cut of the whole layout | sign-off; `make via-enclosure-<level>` |
 | Scan shift, four-state reset | every chain, no unknown control output | pass at every level: pipeline 4 chains of 1,355 and 1,356 flops, directory 4 of 577, top core chains of 6,387 to 6,392 flops through every level and a fabric chain of 86; every control output known after reset (pipeline 10 bits and directory 19 from edge 1, top 12 from edge 6) | project scripts on the final netlists |
 | RTL line and branch coverage | at least 90% | pass at every level (top 99.6% of lines, 99.3% of branches) | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17, pipeline 28 and 17, directory 27 and 18 | sign-off |
@@ -136,6 +143,8 @@ Without taps and end caps the base engine has 133,610 cells.
 
 ## Open items
 
+- The top with the grid's mend has no whole sign-off run yet, in either revision, and the ECO top's GDS, the top's
+  project checks and hand-off sets are not rebuilt on it (run record "V7 enclosure in the top's grid").
 - The top's fast view is optimistic for hold at `scan_out[1]` by 66.1 ps against flat timing, so `make
   handoff-hold-kcd` and `handoff-hold-kcd_eco` fail there (flat hold slack 77.0 ps). Every other output keeps 9.9
   to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). The output has no port buffer:
@@ -179,6 +188,7 @@ The protocol models need the `rumur` package.
 | `make view-accuracy` | view-based against flat slack at every boundary pin of the pipelines and the directory, by port group |
 | `make layout-view-kcd` | the top's pictures in `runs/img/`: the whole die with the partitions' outlines and srams, the top's cells and its routing on M1 to M7; M6 and M7 over the middle channel and the directory; the cells where the west channel meets the middle channel |
 | `make layout-view-kcd_vpipe`, `make layout-view-kcd_dir` | a partition's picture in `runs/img/`: its outline and srams, its cells coloured by unit with a legend, and its clock leaves as flight lines from each leaf buffer to its registers; the pipeline's tag srams close up as well |
+| `make via-enclosure-kcd`, `make via-enclosure-kcd_eco` (and the partitions) | the own via enclosure deck alone on a level's GDS, markers counted by rule; `-broken` on a top cuts M7 back to every V7 cut and must fail |
 | `make cell-kinds` | the cells of every level's final database by kind |
 | `make repeat-kcd_vpipe TRIAL_BUILD=<folder>` | a partition (or `kcd_dir`, `kcd_vpipe_eco`) against an earlier build of it: netlist, DEF and parasitics by bytes, GDS by a layer-wise XOR |
 | `make tree-groups-kcd_vpipe`, `make hold-buffers-kcd_vpipe` | a partition's clock arrival by tree group, and its hold buffers by the loads they serve |
