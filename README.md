@@ -116,7 +116,7 @@ All figures are from the release 1.1 layout (run record "Directory at its outlin
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.9% pipeline (at placement), 52.7% directory; top 363.312 x 226.800 um | cell-mix script, sign-off |
 | SLVT share of cells | at most 32% | 9.8% pipeline, 11.5% directory, 8.0% top | cell-mix script |
 | Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.30% pipeline, 0.24% directory, 1.79% top | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at every level: the flow's deck in the windows that sign-off draws (36 or a fifth of a die's 10 um windows), and the own via enclosure deck on every cut of the whole layout | sign-off; `make via-enclosure-<level>` |
+| DRC, LVS | no class beyond a stock block's | the partitions pass in sign-off (the flow's deck in 36 or a fifth of a die's 10 um windows, and the own via enclosure deck on every cut); the top's GDS with the grid's mend passes the own deck alone (`kcd_eco` not built), its sign-off drc not run | sign-off; `make via-enclosure-<level>` |
 | Scan shift, four-state reset | every chain, no unknown control output | pass at every level: pipeline 4 chains of 1,355 and 1,356 flops, directory 4 of 577, top core chains of 6,387 to 6,392 flops through every level and a fabric chain of 86; every control output known after reset (pipeline 10 bits and directory 19 from edge 1, top 12 from edge 6) | project scripts on the final netlists |
 | RTL line and branch coverage | at least 90% | pass at every level (top 99.6% of lines, 99.3% of branches) | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17, pipeline 28 and 17, directory 27 and 18 | sign-off |
