@@ -47,7 +47,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash $(LIB_DIR)/.done
 	  yosys -q -l logs/1_synth.log -c $(CURDIR)/$(FLOW)/lib/synth.tcl > /dev/null
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $$($(1)_VIEWS) FORCE
-	$$(call hash_inputs,$$< $$($(1)_VIEWS) $(addprefix $(FLOW)/lib/,common.tcl scan.tcl pdn.tcl floorplan.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl $$(wildcard $(FLOW)/$(1)/pdn.tcl $(FLOW)/$(1)/scan.tcl) constraints/$(1).sdc,)
+	$$(call hash_inputs,$$< $$($(1)_VIEWS) $(addprefix $(FLOW)/lib/,common.tcl scan.tcl pdn.tcl v7_enclosure.tcl floorplan.tcl) $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl $$(wildcard $(FLOW)/$(1)/pdn.tcl $(FLOW)/$(1)/scan.tcl) constraints/$(1).sdc,)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/2_floorplan.log $(FLOW)/lib/floorplan.tcl

@@ -306,3 +306,10 @@ $(foreach l,$(VIA_ENCLOSURE_LEVELS),$(eval $(call via_enclosure_rules,$(l))))
 
 via-enclosure-kcd-broken via-enclosure-kcd_eco-broken: via-enclosure-%-broken:
 	$(call via_enclosure,$*,broken)
+
+# the flow library's grid for a top with partitions, on the top's floorplan, without and with its V7 enclosure
+.PHONY: via-enclosure-lib-grid via-enclosure-lib-grid-broken
+via-enclosure-lib-grid:
+	scripts/via_enclosure/lib_grid.sh $(BUILD) $(CHECKS_DIR)/lib_grid
+via-enclosure-lib-grid-broken:
+	scripts/via_enclosure/lib_grid.sh $(BUILD) $(CHECKS_DIR)/lib_grid_broken broken

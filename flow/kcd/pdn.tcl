@@ -1,3 +1,5 @@
+source $flow_dir/lib/v7_enclosure.tcl
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -60,26 +62,4 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -split
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
-# The kit's M8_M7 rule generates V7 arrays with no M7 enclosure, which leaves the end cuts of each
-# column with none on any side (V7.M7.EN.1 wants 11 nm on two opposite sides). M7 runs vertically,
-# so every generated V7 array gets 11 nm of M7 above and below it.
-set v7_enclosure [expr {round(0.011 * $dbu)}]
-set v7_vias 0
-foreach via [$block getVias] {
-  if {![$via hasParams]} {
-    continue
-  }
-  set params [$via getViaParams]
-  if {[[$params getBottomLayer] getName] ne "M7" || [[$params getTopLayer] getName] ne "M8"} {
-    continue
-  }
-  if {[$params getYBottomEnclosure] < $v7_enclosure} {
-    $params setYBottomEnclosure $v7_enclosure
-    $via setViaParams $params
-  }
-  incr v7_vias
-}
-if {!$v7_vias} {
-  error "pdn: no generated M7 to M8 via to enclose"
-}
-puts "pdn: $v7_vias generated M7 to M8 vias with $v7_enclosure dbu of M7 enclosure above and below"
+enclose_v7_arrays

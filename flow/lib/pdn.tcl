@@ -1,3 +1,5 @@
+source $flow_dir/lib/v7_enclosure.tcl
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -34,3 +36,7 @@ if {![llength $partitions]} {
 }
 
 pdngen
+
+if {[llength $partitions]} {
+  enclose_v7_arrays
+}
