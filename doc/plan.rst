@@ -256,10 +256,10 @@ middle of the east pipeline before its pin. The repeaters stand at these points 
 repair, which may not remove them. The pins follow the same topology: the far pipelines' requests and verdicts
 sit next to the middle channel on the west and east edges, and the near pipelines' farther out. With the far
 pipelines' pins outermost, their nets crossed the near pipeline diagonally and the global router took some of
-them twice their length. M8
-and M9 carry the top's power grid, with via stacks to the partitions' M5 straps and to the top's own channel rails.
-The kit's generate rule for V7 arrays gives them no M7 enclosure, so the grid script adds 11 nm of M7 above and
-below each array, which the rule V7.M7.EN.1 asks for on two opposite sides.
+them twice their length. M8 and M9 carry the top's power grid, with via stacks to the partitions' M5 straps and
+to the top's own channel rails. The kit's generate rule for V7 arrays gives them no M7 enclosure, so the top's grid
+script, and the flow library's grid for a top with partitions, add 11 nm of M7 above and below each array, which
+the rule V7.M7.EN.1 asks for on two opposite sides.
 
 Budgets
 -------

@@ -405,7 +405,10 @@ left and right, or below and above. Sign-off runs it at every level as an own de
 counts the markers by rule from its report (``scripts/via_enclosure/markers.py``); any marker, an unreadable report
 or a report without its items section fails. Markers are counted once per cell in which deep mode finds them, not
 once per placed copy. ``make via-enclosure-kcd-broken`` (and ``-kcd_eco-broken``) cuts the M7 around every V7 cut
-back to the cut's outline and must give V7.M7.EN.1 markers.
+back to the cut's outline and must give V7.M7.EN.1 markers. ``make via-enclosure-lib-grid`` floorplans the top
+again in a scratch folder with the flow library's grid for a top with partitions, which no level builds
+(``scripts/via_enclosure/lib_grid.sh``), streams it with the partitions' layouts and runs the deck on it; its
+``-broken`` target cuts the M7 back as above and must give V7.M7.EN.1 markers.
 
 Bench on the netlists of the whole engine
 -----------------------------------------
