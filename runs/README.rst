@@ -500,3 +500,13 @@ The run records beside this table give the tool's lines, the diagnosis and the f
      - 0
      -
      - V7 enclosure in the top's grid
+   * - tops of both revisions on the layout with the grid's mend, commit 2370e3f; partitions again from an empty folder
+     - ``kcd``, ``kcd_eco``, ``kcd_vpipe``, ``kcd_vpipe_eco``, ``kcd_dir``
+     - tops: whole sign-off runs (SIGNOFF PASS), drc with ``--seed 2``, project checks, hand-off sets; partitions: repeat of the earlier build
+     - 0.0 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     -
+     - Tops signed off on the mended grid

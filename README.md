@@ -10,9 +10,9 @@ directory partition `kcd_dir` and the top `kcd`.
 
 ## Release 1.1 layout
 
-Release 1.1 is the flow of the 1.1 trial (run record "Tag SRAM islands and scan order after the tree") applied to
-a design in which six faults of release 1.0 and of the trial are mended (run records "Core reset acceptance, update
-progress and hot keys" and "Port order and reissued fills"):
+Release 1.1 is the layout signed off with the RTL of commit 5715d92 and the flow of commit 2370e3f (run records "V7
+enclosure in the top's grid" and "Tops signed off on the mended grid"). Against release 1.0 it mends six faults
+(run records "Core reset acceptance, update progress and hot keys" and "Port order and reissued fills"):
 
 - `req<i>_ready` and `upd_ready` were still high at the first edge of a core reset, so a request and an update
   were taken into logic that was being reset. Both are now gated by the synchronized reset.
@@ -30,97 +30,52 @@ progress and hot keys" and "Port order and reissued fills"):
   each output's own clock, written without the input driving cell.
 
 Each fault has a test in the bench that fails before its mend and passes after it, and all eleven bench runs pass
-(`make sim`). The mended design synthesizes (the flow's counts) to 22,498 cells a pipeline, 21,850 for the
-directory and 6,266 of the top's own, 118,108 in all against the estimate of about 118,000. The directory's outline
-follows from that synthesis (65.664 x 168.480 um, 52.7% at the start of placement). Every level of both revisions
-was laid out once from the RTL of commit 5715d92 with the flow of commit 351fa5d, in one build folder (run record
-"Directory at its outline and the ECO fill ID check"):
+(`make sim`). The design synthesizes (the flow's counts) to 22,498 cells a pipeline, 21,850 for the directory and
+6,266 of the top's own, 118,108 in all against the estimate of about 118,000. The top's power grid has 11 nm of M7
+above and below each V7 array (the kit's rule V7.M7.EN.1), and an own deck that sign-off runs measures via
+enclosure on every cut.
 
 | Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop | Power | Cell area |
 |---|---|---|---|---|---|---|---|
 | `kcd_vpipe` | base | SIGNOFF PASS | +4.9 ps | +6.8 ps | 0.30% | 27.48 mW | 4,056.1 um2 |
 | `kcd_vpipe_eco` | ECO (31 cells) | SIGNOFF PASS | +4.9 ps | +6.8 ps | 0.30% | 27.48 mW | 4,056.1 um2 |
 | `kcd_dir` | both | SIGNOFF PASS | +19.2 ps | +5.4 ps | 0.24% | 24.93 mW | 2,843.5 um2 |
-| `kcd` | base | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
-| `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +4.4 ps | 1.79% | 147.04 mW | 2,044.7 um2 of its own |
+| `kcd` | base | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +5.8 ps | 1.78% | 147.06 mW | 2,047.4 um2 of its own |
+| `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +5.8 ps | 1.78% | 147.06 mW | 2,047.4 um2 of its own |
 
-Every level gives SIGNOFF PASS in both revisions, and the project's checks pass on it (flat timing in both revisions
-at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid, the bench
-on the whole engine's final netlists), but one: the top's fast view reads hold 66.1 ps optimistic at `scan_out[1]`
-(see "Open items"). The six hand-off sets are built from these runs. The build kept the pipeline's stages of the
-earlier build by their hashes; it is not a build from a fresh clone.
+Every level gives SIGNOFF PASS in both revisions, and 41 of the project's checks pass on it (flat timing in both
+revisions at both corners in both modes, clock spread, scan shift, chains, four-state reset, cell mix, power grid,
+the bench on the whole engine's final netlists in both revisions). One listed check fails: the top's fast view
+reads hold 70.6 ps optimistic at `scan_out[1]` (see "Open items"). The six hand-off sets are built from these runs.
+The partitions were built from an empty folder and signed off at commit 7a02ac9, and built again from an empty
+folder at commit 2370e3f with the same bytes (`make repeat-<level>`). The tops' stages were built at commit ecf8609;
+at commit 2370e3f their floorplan came out the same bytes, so make kept the later stages. This is not a release
+build from a fresh clone (`make signoff`).
 
-**These tops are not signed off.** Their power grid broke the kit's rule V7.M7.EN.1 at the end cuts of every V7
-column (5,930 of 29,649 cuts), which sign-off's deck does not mark. The grid script now adds 11 nm of M7 above and
-below each V7 array, and an own deck that sign-off runs measures via enclosure on every cut (run record "V7
-enclosure in the top's grid"). With it, the partitions were built again from an empty folder and give SIGNOFF
-PASS with the figures above; the top was built again to its views (no marker of the own deck on its GDS), but its
-whole sign-off runs, the ECO top and the top's project checks have not been run on that layout.
-
-The trial's figures, for comparison with release 1.0 (commit 159b7fe for the flow, run record "Trial sign-off"):
-
-| Figure | Release 1.0 | Release 1.1 trial |
-|---|---|---|
-| Pipeline: clock spread at SS / FF over registers and SRAMs, final (registers alone) | 60.1 / 43.5 ps | 33.1 / 27.3 ps (28.3 / 17.1) |
-| Pipeline: hold buffers, scan hops / SRAM inputs / functional / all | 3,195 / 37 / 1,272 / 4,504 | 524 / 35 / 1,289 / 1,848 |
-| Pipeline: cells, cell area, power, wire | 28,723, 4,279.8 um2, 27.23 mW, 221,886 um | 25,659, 4,015.0 um2, 27.22 mW, 213,262 um |
-| Pipeline: setup at SS / hold | +18.9 / +5.1 ps | +26.2 / +5.0 ps |
-| Directory: hold buffers, scan hops / SRAM inputs / functional / all | 1,298 / 26 / 581 / 1,905 | 216 / 26 / 578 / 820 |
-| Directory: cell area, power, setup at SS / hold | 4,300.3 um2, 26.32 mW, +10.8 / +0.1 ps | 4,190.8 um2, 26.33 mW, +12.3 / +1.0 ps |
-| Clock spread across the levels at SS / FF, final (project's limit 60 ps) | 80.2 / 54.8 ps | 49.6 / 39.2 ps |
-| Top's own registers' spread at SS / FF, final | 46.6 ps at SS | 15.9 / 23.1 ps |
-| Top: hold buffers, scan hops / partition inputs / functional / all | 2,489 (not counted by kind) | 103 / 97 / 2,105 / 2,305 |
-| Top: flat timing at SS, func, worst endpoint but the lockup latches / hold | not reported | +12.3 ps (directory, `d1_index_q[10]`) / +11.6 ps |
-
-In the trial every level passed every sign-off check but its record of 1.0's figures, and the top's project
-checks, the clock-tree check among them, passed at both corners. Release 1.0 is rebuilt by `make signoff` in a
-fresh clone of commit 0ca914a. It has the four faults above.
-
-## Release 1.0
-
-Release 1.0 is the build of commit 0ca914a: `make signoff` in a fresh clone with an empty build folder, which made
-every level of both revisions from RTL to GDS, ran the sign-off command on each and ran every project check (run
-record "Release build"). It ran from 07:20 to 16:03 on 2026-12-25, 8 h 43 min on this machine's 15 cores and 48 GB,
-of which 13 minutes were a stop between two working sessions. It was stopped once more to take commit f1c136c, and
-each top's whole sign-off run was made twice, since the first runs failed only their record of the figures of the
-earlier top. Make's hashes kept every stage from the commits before 0ca914a, and the later commits change documents
-only.
-
-Every level gives SIGNOFF PASS in both revisions, but the design is **not signed off**. One project check fails
-at SS: the clock spread across the levels is 80.2 ps against the project's own limit of 60 ps, and the pipeline's
-alone 60.1 ps (54.8 and 43.5 ps at FF pass). 35 of the build's 37 sign-off runs and checks pass (`make
-signoff-status`). Three attempts at the pipeline's clock tree left it a listed miss of that release.
-
-| Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop | Power |
-|---|---|---|---|---|---|---|
-| `kcd_vpipe` | base | SIGNOFF PASS | +18.9 ps | +5.1 ps | 0.28% | 27.2 mW |
-| `kcd_vpipe_eco` | ECO (31 cells added or moved) | SIGNOFF PASS | +19.7 ps | +4.5 ps | 0.28% | 27.2 mW |
-| `kcd_dir` | both | SIGNOFF PASS | +10.8 ps | +0.1 ps | 0.53% | 26.3 mW |
-| `kcd` | base | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +6.1 ps | 1.53% | 150.0 mW |
-| `kcd_eco` | ECO | SIGNOFF PASS | met (0.0 ps, lockup latches borrow) | +6.1 ps | 1.53% | 150.0 mW |
-
-The partitions repeat their trial builds byte for byte (netlist, DEF and parasitics; no GDS XOR difference). The
-six hand-off sets (`make handoff`, three levels in two revisions) are built from these runs.
+Release 1.0 (commit 0ca914a, run record "Release build") was not signed off: its clock spread across the levels was
+80.2 ps at SS against the project's 60 ps, and it has the first four faults above. Its figures and those of the
+trial between the releases are in run records "Release build" and "Tag SRAM islands and scan order after the tree".
 
 ## Targets and results
 
-All figures are from the release 1.1 layout (run record "Directory at its outline and the ECO fill ID check").
+All figures are from the release 1.1 layout (run records "V7 enclosure in the top's grid" for the partitions and "Tops
+signed off on the mended grid" for the tops and the checks across the levels).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lookups per core cycle | at least 4.0 | 4.000 on RTL, on each level's final netlist, and on the final netlists of the whole engine in both revisions | sign-off bench and gate simulation; `make sim-netlist` |
 | Hit latency, west pins to east pins | at most 7 cycles | 6 | as above |
-| Setup at SS, hold at FF, every level | met | see the table above; flat across the levels met in both revisions at both corners in both modes (hold +4.4 ps at FF, +18.1 ps at SS; worst endpoint but the lockup latches +19.2 ps at SS) | sign-off; flat-timing script |
-| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps (the project's) | 59.8 ps at SS, 49.3 ps at FF; the pipeline alone 32.3 ps, the directory 20.8 ps, the top's own registers 17.9 ps | clock-tree script |
-| Port skew at the top's port registers | at most 55.5 ps | 19.3 ps at SS, 31.4 ps at FF | sign-off |
+| Setup at SS, hold at FF, every level | met | see the table above; flat across the levels met in both revisions at both corners in both modes (hold +5.4 ps at FF, +18.1 ps at SS; worst endpoint but the lockup latches +19.2 ps at SS) | sign-off; flat-timing script |
+| Clock spread across the levels, every register and SRAM clock pin | at most 60 ps (the project's) | 56.9 ps at SS, 46.8 ps at FF; the pipeline alone 32.3 ps, the directory 20.8 ps, the top's own registers 15.3 ps | clock-tree script |
+| Port skew at the top's port registers | at most 55.5 ps | 26.3 ps at SS, 37.0 ps at FF | sign-off |
 | Starting utilization, outline | 52.5 to 53.5%, die goals | 53.9% pipeline (at placement), 52.7% directory; top 363.312 x 226.800 um | cell-mix script, sign-off |
 | SLVT share of cells | at most 32% | 9.8% pipeline, 11.5% directory, 8.0% top | cell-mix script |
-| Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.30% pipeline, 0.24% directory, 1.79% top | sign-off |
-| DRC, LVS | no class beyond a stock block's | the partitions pass in sign-off (the flow's deck in 36 or a fifth of a die's 10 um windows, and the own via enclosure deck on every cut); the top's GDS with the grid's mend passes the own deck alone (`kcd_eco` not built), its sign-off drc not run | sign-off; `make via-enclosure-<level>` |
+| Static IR drop | 1% per partition, 2% at the top, 3% in all | 0.30% pipeline, 0.24% directory, 1.78% top | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at every level in both revisions: sign-off's drc runs the flow's deck in some of a die's 10 um windows (36 of 154 for the pipeline, 36 of 119 for the directory, 171 of 851 for the tops, whose drc also ran with `--seed 2`, which draws another 171) and the own via enclosure deck on every cut; the own deck alone passes on each level's GDS, and its broken copy fails on both tops | sign-off; `make via-enclosure-<level>` |
 | Scan shift, four-state reset | every chain, no unknown control output | pass at every level: pipeline 4 chains of 1,355 and 1,356 flops, directory 4 of 577, top core chains of 6,387 to 6,392 flops through every level and a fabric chain of 86; every control output known after reset (pipeline 10 bits and directory 19 from edge 1, top 12 from edge 6) | project scripts on the final netlists |
 | RTL line and branch coverage | at least 90% | pass at every level (top 99.6% of lines, 99.3% of branches) | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17, pipeline 28 and 17, directory 27 and 18 | sign-off |
-| Fast view's hold at the top's outputs, with the parent's 8 ps of hold uncertainty | margin left | fails at one output: 9.9 to 11.8 ps left at 440 of 441 outputs in both revisions (the view 1.9 to 3.8 ps pessimistic), but at `scan_out[1]` the view reads 66.1 ps optimistic (flat hold slack 77.0 ps) | `make handoff-hold-kcd`, `make handoff-hold-kcd_eco` |
+| Fast view's hold at the top's outputs, with the parent's 8 ps of hold uncertainty | margin left | fails at one output: 9.9 to 11.8 ps left at 440 of 441 outputs in both revisions (the view 1.9 to 3.8 ps pessimistic), but at `scan_out[1]` the view reads 70.6 ps optimistic (flat hold slack 81.1 ps) | `make handoff-hold-kcd`, `make handoff-hold-kcd_eco` |
 
 ### Cells
 
@@ -132,10 +87,10 @@ top 6,266). The final databases hold, by kind (`make cell-kinds` on the release 
 | `kcd_vpipe` (each of four) | 20,299 | 1,797 | 1,402 | 1,022 | 1,622 | 26,142 |
 | `kcd_vpipe_eco` | 20,305 | 1,798 | 1,400 | 1,022 | 1,622 | 26,147 |
 | `kcd_dir` | 19,744 | 599 | 2,242 | 174 | 1,683 | 24,442 |
-| `kcd` (own cells) | 5,842 | 2,511 | 3,850 | 568 | 6,652 | 19,423 |
-| whole engine, base | 106,782 | 10,298 | 11,700 | 4,830 | 14,823 | 148,433 |
+| `kcd` (own cells) | 5,842 | 2,511 | 3,866 | 568 | 6,652 | 19,439 |
+| whole engine, base | 106,782 | 10,298 | 11,716 | 4,830 | 14,823 | 148,449 |
 
-Without taps and end caps the base engine has 133,610 cells.
+Without taps and end caps the base engine has 133,626 cells.
 
 ![M6 and M7 over the middle channel and the directory, where about 1,200 nets cross](runs/img/kcd_m6_m7.png)
 
@@ -143,18 +98,16 @@ Without taps and end caps the base engine has 133,610 cells.
 
 ## Open items
 
-- The top with the grid's mend has no whole sign-off run yet, in either revision, and the ECO top's GDS, the top's
-  project checks and hand-off sets are not rebuilt on it (run record "V7 enclosure in the top's grid").
-- The top's fast view is optimistic for hold at `scan_out[1]` by 66.1 ps against flat timing, so `make
-  handoff-hold-kcd` and `handoff-hold-kcd_eco` fail there (flat hold slack 77.0 ps). Every other output keeps 9.9
+- The top's fast view is optimistic for hold at `scan_out[1]` by 70.6 ps against flat timing, so `make
+  handoff-hold-kcd` and `handoff-hold-kcd_eco` fail there (flat hold slack 81.1 ps). Every other output keeps 9.9
   to 11.8 ps of the parent's 8 ps of uncertainty (integration notes, "Revisions"). The output has no port buffer:
-  a BUFx16f repeater drives it over 51.6 ps of wire, and the view gives the pin the wire's 26.13 fF of capacitance,
+  a BUFx16f repeater drives it over a long wire, and the view gives the pin the wire's 27.52 fF of capacitance,
   which a parent adds to its load although the arc's tables already hold the wire. Not mended in this layout.
 - A fill held behind an update is retried when a transaction retires, in the bank's round robin with the next
   update of the same key. By reading that round robin it loses at most once, but neither the bank model nor a test
   checks progress while updates of one key keep arriving (chapter "Protocol models").
-- The clock spread across the levels is 59.8 ps at SS on this layout, 0.2 ps inside the project's 60 ps (49.3 ps
-  at FF). It passes, but with no margin for a change of the tree.
+- The clock spread across the levels is 56.9 ps at SS on this layout, 3.1 ps inside the project's 60 ps (46.8 ps
+  at FF). It passes, with little margin for a change of the tree.
 - The pipeline starts placement at 53.9% of its core (53.6% at the floorplan), above the 52.5 to 53.5% band around
   the specification's 53%, since the mends added about 800 cells to the pipeline and its outline was kept. An
   outline of about 14,000 um2, inside the specification's die goal of 13,750 to 14,000 um2, would give about
@@ -188,7 +141,7 @@ The protocol models need the `rumur` package.
 | `make view-accuracy` | view-based against flat slack at every boundary pin of the pipelines and the directory, by port group |
 | `make layout-view-kcd` | the top's pictures in `runs/img/`: the whole die with the partitions' outlines and srams, the top's cells and its routing on M1 to M7; M6 and M7 over the middle channel and the directory; the cells where the west channel meets the middle channel |
 | `make layout-view-kcd_vpipe`, `make layout-view-kcd_dir` | a partition's picture in `runs/img/`: its outline and srams, its cells coloured by unit with a legend, and its clock leaves as flight lines from each leaf buffer to its registers; the pipeline's tag srams close up as well |
-| `make via-enclosure-kcd`, `make via-enclosure-kcd_eco` (and the partitions) | the own via enclosure deck alone on a level's GDS, markers counted by rule; `-broken` on a top cuts M7 back to every V7 cut and must fail |
+| `make via-enclosure-kcd`, `make via-enclosure-kcd_eco` (and the partitions) | the own via enclosure deck alone on a level's GDS, markers counted by rule; `-broken` on a top cuts M7 back to every V7 cut and must fail; `make via-enclosure-lib-grid` runs it on the top floorplanned with the flow library's grid for a top with partitions |
 | `make cell-kinds` | the cells of every level's final database by kind |
 | `make repeat-kcd_vpipe TRIAL_BUILD=<folder>` | a partition (or `kcd_dir`, `kcd_vpipe_eco`) against an earlier build of it: netlist, DEF and parasitics by bytes, GDS by a layer-wise XOR |
 | `make tree-groups-kcd_vpipe`, `make hold-buffers-kcd_vpipe` | a partition's clock arrival by tree group, and its hold buffers by the loads they serve |
