@@ -12,7 +12,8 @@ directory partition `kcd_dir` and the top `kcd`.
 
 Release 1.1 is the layout signed off with the RTL of commit 5715d92 and the flow of commit 2370e3f (run records "V7
 enclosure in the top's grid" and "Tops signed off on the mended grid"). It mends six faults of release 1.0 and of
-the trial between the releases (run records "Core reset acceptance, update progress and hot keys" and "Port order and reissued fills"):
+the trial between the releases (run records "Core reset acceptance, update progress and hot keys" and "Port order
+and reissued fills"):
 
 - `req<i>_ready` and `upd_ready` were still high at the first edge of a core reset, so a request and an update
   were taken into logic that was being reset. Both are now gated by the synchronized reset.
